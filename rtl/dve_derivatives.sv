@@ -1,6 +1,7 @@
 module dve_derivatives (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        in_first,
   input  logic [19:0] uv,
   input  logic [19:0] weight_x,
@@ -13,6 +14,8 @@ module dve_derivatives (
 );
 
   logic        first_1;
+  logic        shift_clk;
+  logic        rcp_clk;
   logic [18:0] rcp_2;
   logic [8:0]  rcp_high_2;
   logic [3:0]  s_1;
@@ -68,14 +71,27 @@ module dve_derivatives (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_first) begin
-      s_1 <= s;
-    end
-    if (first_1) begin
-      rcp_2 <= rcp;
-      rcp_high_2 <= rcp[18] ? 9'h100 : rcp[17:9];
-    end
+  dve_clock_gate u_shift_gate (
+    .clk(clk),
+    .en(in_first),
+    .test_en(test_mode),
+    .gated_clk(shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    s_1 <= s;
+  end
+
+  dve_clock_gate u_rcp_gate (
+    .clk(clk),
+    .en(first_1),
+    .test_en(test_mode),
+    .gated_clk(rcp_clk)
+  );
+
+  always_ff @(posedge rcp_clk) begin
+    rcp_2 <= rcp;
+    rcp_high_2 <= rcp[18] ? 9'h100 : rcp[17:9];
   end
 
   always_ff @(posedge clk) begin

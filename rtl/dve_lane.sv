@@ -83,9 +83,6 @@ module dve_lane (
   logic         fill_valid_q;
   logic         fill_cancel_q;
   logic         miss_ready_q;
-  logic [1:0]   flip_ctx_q;
-  logic         flip_frame_q;
-  logic         span_clk;
   logic [1:0]   span_ctx_q;
   logic         span_frame_q;
   logic         span_ctx_valid_q;
@@ -104,7 +101,6 @@ module dve_lane (
   logic [9:0]   span_tiles_h_q;
   logic [3:0]   span_levels_q;
   logic [7:0]   span_bias_q;
-  logic         fill_clk;
   logic [4:0]   fill_slot_q;
   logic [2:0]   fill_row_q;
   logic         fill_half_q;
@@ -184,16 +180,12 @@ module dve_lane (
   logic         filter_valid;
   logic         filter_nosrc;
   logic         filter_late;
-  logic [31:0]  a_t00;
-  logic [31:0]  a_t10;
-  logic [31:0]  a_t01;
-  logic [31:0]  a_t11;
+  logic [31:0]  t00;
+  logic [31:0]  t10;
+  logic [31:0]  t01;
+  logic [31:0]  t11;
   logic [3:0]   a_fu;
   logic [3:0]   a_fv;
-  logic [31:0]  b_t00;
-  logic [31:0]  b_t10;
-  logic [31:0]  b_t01;
-  logic [31:0]  b_t11;
   logic [3:0]   b_fu;
   logic [3:0]   b_fv;
   logic [3:0]   filter_f;
@@ -224,31 +216,15 @@ module dve_lane (
     end
   end
 
+  // The span and fill registers take no clock gate, because a gate's enable from an input
+  // pin would see the clock tree's insertion twice. Fields that the front reads only when
+  // the span starts, and every fill field, are loaded in every cycle. The rest hold.
   always_ff @(posedge clk) begin
-    flip_ctx_q <= span_ctx;
-    flip_frame_q <= span_frame;
-  end
-
-  // span fields change only with a span, so the front sees them held until the next one
-  dve_clock_gate u_span_gate (
-    .clk(clk),
-    .en(span_valid),
-    .test_en(test_mode),
-    .gated_clk(span_clk)
-  );
-
-  always_ff @(posedge span_clk) begin
     span_ctx_q <= span_ctx;
     span_frame_q <= span_frame;
-    span_ctx_valid_q <= span_ctx_valid;
-    span_beats_q <= span_beats;
-    span_delay_q <= span_delay;
     span_hu_q <= span_hu;
     span_hv_q <= span_hv;
     span_hw_q <= span_hw;
-    span_du_q <= span_du;
-    span_dv_q <= span_dv;
-    span_dw_q <= span_dw;
     span_eu_q <= span_eu;
     span_ev_q <= span_ev;
     span_ew_q <= span_ew;
@@ -258,14 +234,18 @@ module dve_lane (
     span_bias_q <= span_bias;
   end
 
-  dve_clock_gate u_fill_gate (
-    .clk(clk),
-    .en(fill_valid),
-    .test_en(test_mode),
-    .gated_clk(fill_clk)
-  );
+  always_ff @(posedge clk) begin
+    if (span_valid) begin
+      span_ctx_valid_q <= span_ctx_valid;
+      span_beats_q <= span_beats;
+      span_delay_q <= span_delay;
+      span_du_q <= span_du;
+      span_dv_q <= span_dv;
+      span_dw_q <= span_dw;
+    end
+  end
 
-  always_ff @(posedge fill_clk) begin
+  always_ff @(posedge clk) begin
     fill_slot_q <= fill_slot;
     fill_row_q <= fill_row;
     fill_half_q <= fill_half;
@@ -285,6 +265,7 @@ module dve_lane (
   dve_pixel_front u_front (
     .clk(clk),
     .rst_n(rst_q),
+    .test_mode(test_mode),
     .span_start(span_valid_q),
     .span_ctx(span_ctx_q),
     .span_frame(span_frame_q),
@@ -330,7 +311,7 @@ module dve_lane (
     .clk(clk),
     .rst_n(rst_q),
     .test_mode(test_mode),
-    .now(now),
+    .now(now[8:0]),
     .pix_valid(pix_valid),
     .pix_ctx(pix_ctx),
     .pix_frame(pix_frame),
@@ -350,8 +331,8 @@ module dve_lane (
     .pix_b_fu(pix_b_fu),
     .pix_b_fv(pix_b_fv),
     .flip_valid(span_flip_q),
-    .flip_ctx(flip_ctx_q),
-    .flip_frame(flip_frame_q),
+    .flip_ctx(span_ctx_q),
+    .flip_frame(span_frame_q),
     .cancel(fill_cancel_q),
     .sent_valid(miss_valid),
     .sent_slot(miss_slot),
@@ -386,6 +367,7 @@ module dve_lane (
   dve_lane_requests u_requests (
     .clk(clk),
     .rst_n(rst_q),
+    .test_mode(test_mode),
     .push_need(request_need),
     .push_commit(request_commit),
     .push_slot(request_slot),
@@ -457,16 +439,12 @@ module dve_lane (
     .filter_valid(filter_valid),
     .filter_nosrc(filter_nosrc),
     .filter_late(filter_late),
-    .a_t00(a_t00),
-    .a_t10(a_t10),
-    .a_t01(a_t01),
-    .a_t11(a_t11),
+    .t00(t00),
+    .t10(t10),
+    .t01(t01),
+    .t11(t11),
     .a_fu(a_fu),
     .a_fv(a_fv),
-    .b_t00(b_t00),
-    .b_t10(b_t10),
-    .b_t01(b_t01),
-    .b_t11(b_t11),
     .b_fu(b_fu),
     .b_fv(b_fv),
     .filter_f(filter_f)
@@ -512,16 +490,12 @@ module dve_lane (
     .in_valid(filter_valid),
     .in_nosrc(filter_nosrc),
     .in_late(filter_late),
-    .a_t00(a_t00),
-    .a_t10(a_t10),
-    .a_t01(a_t01),
-    .a_t11(a_t11),
+    .t00(t00),
+    .t10(t10),
+    .t01(t01),
+    .t11(t11),
     .a_fu(a_fu),
     .a_fv(a_fv),
-    .b_t00(b_t00),
-    .b_t10(b_t10),
-    .b_t01(b_t01),
-    .b_t11(b_t11),
     .b_fu(b_fu),
     .b_fv(b_fv),
     .f(filter_f),

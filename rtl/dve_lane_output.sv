@@ -47,6 +47,8 @@ module dve_lane_output (
   logic                        accept;
   logic [2:0]                  head_entry;
   logic                        complete;
+  logic [BEATS-1:0]            head_select;
+  logic [191:0]                head_data;
 
   always_comb begin
     pending = record_count != 5'd0;
@@ -58,10 +60,22 @@ module dve_lane_output (
     advance = due || missed;
   end
 
-  always_ff @(posedge clk) begin
-    if (record_valid) begin
-      record[record_tail] <= {record_time, record_beats};
+  for (genvar e = 0; e < RECORDS; e++) begin : g_record
+    logic        record_clk;
+    logic [11:0] record_data;
+
+    dve_clock_gate u_record_gate (
+      .clk(clk),
+      .en(record_valid && record_tail == 4'(e)),
+      .test_en(test_mode),
+      .gated_clk(record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      record_data <= {record_time, record_beats};
     end
+
+    assign record[e] = record_data;
   end
 
   always_ff @(posedge clk) begin
@@ -91,6 +105,10 @@ module dve_lane_output (
     accept = result_valid && distance < 7'(BEATS);
     head_entry = release_beat[2:0];
     complete = store_done[head_entry] == 3'b111;
+    head_data = '0;
+    for (int b = 0; b < BEATS; b++) begin
+      head_data = head_data | ({192{head_select[b]}} & store_data[b]);
+    end
     for (int b = 0; b < BEATS; b++) begin
       for (int i = 0; i < 3; i++) begin
         store_write[b][i] = accept && result_beat[2:0] == 3'(b) && result_index == 2'(i);
@@ -125,6 +143,7 @@ module dve_lane_output (
       result_beat <= '0;
       result_index <= '0;
       release_beat <= '0;
+      head_select <= BEATS'(1);
       store_done <= '0;
     end else begin
       if (result_valid) begin
@@ -133,6 +152,7 @@ module dve_lane_output (
       end
       if (advance) begin
         release_beat <= release_beat + 7'd1;
+        head_select <= {head_select[BEATS-2:0], head_select[BEATS-1]};
       end
       for (int b = 0; b < BEATS; b++) begin
         if (advance && head_entry == 3'(b)) begin
@@ -152,7 +172,7 @@ module dve_lane_output (
       lpx_late <= '0;
     end else begin
       lpx_valid <= due;
-      lpx_data <= due && complete ? store_data[head_entry] : 192'd0;
+      lpx_data <= due && complete ? head_data : 192'd0;
       lpx_late <= !due ? 3'b000 : complete ? store_late[head_entry] : 3'b111;
     end
   end

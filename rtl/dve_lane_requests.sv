@@ -1,6 +1,7 @@
 module dve_lane_requests (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   input  logic [3:0]       push_need,
   input  logic             push_commit,
@@ -39,6 +40,7 @@ module dve_lane_requests (
   logic                        pop;
   logic [3:0]                  free_stay;
   logic [3:0]                  free_take;
+  logic [DEPTH-1:0]            entry_load;
 
   // room is taken when a lookup commits, and its requests enter the queue one cycle later
   always_comb begin
@@ -71,14 +73,34 @@ module dve_lane_requests (
   end
 
   // staged requests packed behind the tail
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_next;
+    logic [WIDTH-1:0] entry_data;
+
+    always_comb begin
+      entry_load[e] = 1'b0;
+      entry_next = stage[0];
       for (int i = 0; i < 4; i++) begin
         if (stage_need[i] && tail + offset[i] == 3'(e)) begin
-          entry[e] <= stage[i];
+          entry_load[e] = 1'b1;
+          entry_next = stage[i];
         end
       end
     end
+
+    dve_clock_gate u_entry_gate (
+      .clk(clk),
+      .en(entry_load[e]),
+      .test_en(test_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= entry_next;
+    end
+
+    assign entry[e] = entry_data;
   end
 
   always_ff @(posedge clk) begin

@@ -4,7 +4,7 @@ module dve_lane_tags #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
-  input  logic [9:0]       now,
+  input  logic [8:0]       now,
 
   input  logic             pix_valid,
   input  logic [1:0]       pix_ctx,
@@ -100,7 +100,7 @@ module dve_lane_tags #(
   logic [SLOTS-1:0][2:0]  tag_level;
   logic [SLOTS-1:0][9:0]  tag_column;
   logic [SLOTS-1:0][12:0] tag_top;
-  logic [SLOTS-1:0][9:0]  tag_expire;
+  logic [SLOTS-1:0][8:0]  tag_expire;
   logic [SLOTS-1:0]       tag_match;
   logic [SLOTS-1:0]       tag_aged;
   logic [8*SLOTS-1:0]     row_pending;
@@ -234,8 +234,14 @@ module dve_lane_tags #(
   logic [SLOTS-1:0]      allocate_pre;
   logic [SLOTS-1:0]      touch;
   logic [SLOTS-1:0]      allocate;
-  logic [8*SLOTS-1:0]    request_rows;
-  logic [9:0]            expire_time;
+  logic [1:0][SLOTS-1:0] done_hit;
+  logic [SLOTS-1:0]      sent_hit;
+  logic [SLOTS-1:0]      request_first;
+  logic [SLOTS-1:0]      request_second;
+  logic [7:0]            done_first_half;
+  logic [7:0]            done_second_half;
+  logic [7:0]            sent_rows;
+  logic [8:0]            expire_time;
   logic                  flip_new;
 
   // pixel register, written by the front every second cycle at most
@@ -469,12 +475,10 @@ module dve_lane_tags #(
     for (int s = 0; s < SLOTS; s++) begin
       touch_pre[s] = (needed[0] && final_onehot[0][s]) || (needed[1] && final_onehot[1][s]);
       allocate_pre[s] = (miss[0] && alloc_onehot[0][s]) || (miss[1] && alloc_onehot[1][s]);
-      request_rows[8 * s +: 8] = ({8{needed[0] && final_onehot[0][s]}} & row_mask[0])
-                                 | ({8{needed[1] && final_onehot[1][s]}} & row_mask[1]);
     end
     touch = {SLOTS{ok}} & touch_pre;
     allocate = {SLOTS{ok}} & allocate_pre;
-    expire_time = now + 10'(REUSE_DELAY - 2);
+    expire_time = now + 9'(REUSE_DELAY - 2);
     flip_new = flip_valid && decide_ctx == flip_ctx && decide_frame == flip_frame;
   end
 
@@ -498,24 +502,54 @@ module dve_lane_tags #(
     request_level = decide_level;
   end
 
-  // tag keys and last reference
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (allocate[s]) begin
-        tag_ctx[s] <= decide_ctx;
-        tag_frame[s] <= decide_frame;
-        tag_level[s] <= decide_level;
-        tag_column[s] <= miss[0] && alloc_onehot[0][s] ? decide_column[0] : decide_column[1];
-        tag_top[s] <= decide_row0;
-      end
-      if (touch[s]) begin
-        tag_expire[s] <= expire_time;
-      end
+  // tag keys and last reference, clocked only when written
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic        key_clk;
+    logic        expire_clk;
+    logic [1:0]  key_ctx;
+    logic        key_frame;
+    logic [2:0]  key_level;
+    logic [9:0]  key_column;
+    logic [12:0] key_top;
+    logic [8:0]  expire;
+
+    dve_clock_gate u_key_gate (
+      .clk(clk),
+      .en(allocate[s]),
+      .test_en(test_mode),
+      .gated_clk(key_clk)
+    );
+
+    dve_clock_gate u_expire_gate (
+      .clk(clk),
+      .en(touch[s]),
+      .test_en(test_mode),
+      .gated_clk(expire_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      key_ctx <= decide_ctx;
+      key_frame <= decide_frame;
+      key_level <= decide_level;
+      key_column <= miss[0] && alloc_onehot[0][s] ? decide_column[0] : decide_column[1];
+      key_top <= decide_row0;
     end
+
+    always_ff @(posedge expire_clk) begin
+      expire <= expire_time;
+    end
+
+    assign tag_ctx[s] = key_ctx;
+    assign tag_frame[s] = key_frame;
+    assign tag_level[s] = key_level;
+    assign tag_column[s] = key_column;
+    assign tag_top[s] = key_top;
+    assign tag_expire[s] = expire;
   end
 
-  // the aged flag rises REUSE_DELAY - 1 cycles after the last reference, and the
-  // allocation that reads it decides one cycle later
+  // The aged flag rises REUSE_DELAY - 1 cycles after the last reference, and the
+  // allocation that reads it decides one cycle later. The flag holds once it is set,
+  // so the expiry compares nine bits of the cycle count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_match <= '0;
@@ -536,31 +570,41 @@ module dve_lane_tags #(
     end
   end
 
+  // slot and row events of the cycle
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      done_hit[0][s] = done_valid[0] && done_slot[0] == 5'(s);
+      done_hit[1][s] = done_valid[1] && done_slot[1] == 5'(s);
+      sent_hit[s] = sent_valid && sent_slot == 5'(s);
+      request_first[s] = ok && needed[0] && final_onehot[0][s];
+      request_second[s] = ok && needed[1] && final_onehot[1][s];
+    end
+    for (int r = 0; r < 8; r++) begin
+      done_first_half[r] = done_pair[r % 2] == 2'(r / 2) && !done_half[r % 2];
+      done_second_half[r] = done_pair[r % 2] == 2'(r / 2) && done_half[r % 2];
+      sent_rows[r] = sent_row == 3'(r) || (sent_two && sent_row + 3'd1 == 3'(r));
+    end
+  end
+
   // row pending and written halves. A cancel keeps the rows of the request leaving on the
   // miss port in that cycle, because it reaches the top after the cancel and will be filled.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int r = 0; r < 8; r++) begin
-        logic done_here;
         logic half0_next;
         logic half1_next;
         logic hold;
-        done_here = done_valid[r % 2] && done_slot[r % 2] == 5'(s) && done_pair[r % 2] == 2'(r / 2) && row_pending[8 * s + r];
-        half0_next = !allocate[s] && (row_half0[8 * s + r] || (done_here && !done_half[r % 2]));
-        half1_next = !allocate[s] && (row_half1[8 * s + r] || (done_here && done_half[r % 2]));
+        half0_next = !allocate[s] && (row_half0[8 * s + r] || (done_hit[r % 2][s] && done_first_half[r] && row_pending[8 * s + r]));
+        half1_next = !allocate[s] && (row_half1[8 * s + r] || (done_hit[r % 2][s] && done_second_half[r] && row_pending[8 * s + r]));
         row_half0[8 * s + r] <= half0_next;
         row_half1[8 * s + r] <= half1_next;
-        hold = row_pending[8 * s + r] && !(half0_next && half1_next);
+        hold = row_pending[8 * s + r] && !(half0_next && half1_next) && !allocate[s];
         if (!rst_n) begin
           row_pending[8 * s + r] <= 1'b0;
         end else if (cancel) begin
-          row_pending[8 * s + r] <= sent_valid && sent_slot == 5'(s) && (sent_row == 3'(r) || (sent_two && sent_row + 3'd1 == 3'(r)));
-        end else if (!ok) begin
-          row_pending[8 * s + r] <= hold;
-        end else if (allocate_pre[s]) begin
-          row_pending[8 * s + r] <= request_rows[8 * s + r];
+          row_pending[8 * s + r] <= sent_hit[s] && sent_rows[r];
         end else begin
-          row_pending[8 * s + r] <= hold || request_rows[8 * s + r];
+          row_pending[8 * s + r] <= hold || (request_first[s] && row_mask[0][r]) || (request_second[s] && row_mask[1][r]);
         end
       end
     end
@@ -590,14 +634,17 @@ module dve_lane_tags #(
     prior_touch <= touch;
   end
 
+  // the level L result is taken in the cycle after its decision, the level L+1 result
+  // may wait one more cycle for an even cycle
   always_ff @(posedge clk) begin
-    if (decide_pixel && !decide_second) begin
-      first_footprint <= {decide_footprint, decide_two_columns ? final_slot[1] : final_slot[0], final_slot[0]};
-      first_late <= decide_valid & ~ok;
-      first_f <= decide_f;
-      first_nosrc <= decide_nosrc;
-      first_used <= decide_f != 4'd0;
-    end
+    first_footprint <= {decide_footprint, decide_two_columns ? final_slot[1] : final_slot[0], final_slot[0]};
+    first_late <= decide_valid & ~ok;
+    first_f <= decide_f;
+    first_nosrc <= decide_nosrc;
+    first_used <= decide_f != 4'd0;
+  end
+
+  always_ff @(posedge clk) begin
     if (decide_pixel && decide_second) begin
       second_footprint <= {decide_footprint, decide_two_columns ? final_slot[1] : final_slot[0], final_slot[0]};
       second_late <= decide_valid & ~ok;

@@ -38,6 +38,7 @@ module dve_lead_fifo #(
   localparam logic [7:0] TRAIL = 8'((LEAD_DELAY - 1) / 2);
 
   logic         even;
+  logic         hold_clk;
   logic         hold_late;
   logic [31:0]  hold_footprint;
   logic [3:0]   hold_f;
@@ -62,14 +63,19 @@ module dve_lead_fifo #(
   assign even = !now[0];
 
   // level L result, held until the entry is written
-  always_ff @(posedge clk) begin
-    if (first_valid) begin
-      hold_footprint <= first_footprint;
-      hold_late <= first_late;
-      hold_f <= first_f;
-      hold_nosrc <= first_nosrc;
-      hold_used <= first_used;
-    end
+  dve_clock_gate u_hold_gate (
+    .clk(clk),
+    .en(first_valid),
+    .test_en(test_mode),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_footprint <= first_footprint;
+    hold_late <= first_late;
+    hold_f <= first_f;
+    hold_nosrc <= first_nosrc;
+    hold_used <= first_used;
   end
 
   // a pixel completes with its level L+1 result and waits for an even cycle

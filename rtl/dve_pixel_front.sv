@@ -1,6 +1,7 @@
 module dve_pixel_front (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        span_start,
   input  logic [1:0]  span_ctx,
   input  logic        span_frame,
@@ -89,10 +90,14 @@ module dve_pixel_front (
   logic [43:0] pair_12;
   logic [43:0] pair_14;
   logic        in_picture;
+  logic [4:0]  pair_load;
+  logic [4:0]  pair_clk;
+  logic        reciprocal_clk;
 
   dve_stepper u_stepper (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .span_start (span_start),
     .span_beats (span_beats),
     .span_hu    (span_hu),
@@ -121,21 +126,70 @@ module dve_pixel_front (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      weight_x[next_slot[0]] <= span_dw[31:12];
-      weight_y[next_slot[0]] <= span_ew[31:12];
-      step_ux[next_slot[0]] <= 28'($signed(span_du[31:6])) + (28'($signed(span_dw[31:12])) <<< 7);
-      step_uy[next_slot[0]] <= 28'($signed(span_eu[31:6])) + (28'($signed(span_ew[31:12])) <<< 7);
-      step_vx[next_slot[0]] <= 28'($signed(span_dv[31:6])) + (28'($signed(span_dw[31:12])) <<< 7);
-      step_vy[next_slot[0]] <= 28'($signed(span_ev[31:6])) + (28'($signed(span_ew[31:12])) <<< 7);
-      tiles_w[next_slot] <= span_tiles_w == 10'd0 ? 10'd1 : span_tiles_w;
-      tiles_h[next_slot] <= span_tiles_h == 10'd0 ? 10'd1 : span_tiles_h;
-      last_level[next_slot] <= span_levels == 4'd0 ? 3'd0 : span_levels > 4'd8 ? 3'd7 : 3'(span_levels - 4'd1);
-      bias[next_slot] <= span_bias;
-      ctx[next_slot] <= span_ctx;
-      frame[next_slot] <= span_frame;
+  for (genvar i = 0; i < 2; i++) begin : g_matrix
+    logic        matrix_clk;
+    logic [19:0] matrix_weight_x;
+    logic [19:0] matrix_weight_y;
+    logic [27:0] matrix_step_ux;
+    logic [27:0] matrix_step_uy;
+    logic [27:0] matrix_step_vx;
+    logic [27:0] matrix_step_vy;
+
+    dve_clock_gate u_matrix_gate (
+      .clk(clk),
+      .en(write && next_slot[0] == 1'(i)),
+      .test_en(test_mode),
+      .gated_clk(matrix_clk)
+    );
+
+    always_ff @(posedge matrix_clk) begin
+      matrix_weight_x <= span_dw[31:12];
+      matrix_weight_y <= span_ew[31:12];
+      matrix_step_ux <= 28'($signed(span_du[31:6])) + (28'($signed(span_dw[31:12])) <<< 7);
+      matrix_step_uy <= 28'($signed(span_eu[31:6])) + (28'($signed(span_ew[31:12])) <<< 7);
+      matrix_step_vx <= 28'($signed(span_dv[31:6])) + (28'($signed(span_dw[31:12])) <<< 7);
+      matrix_step_vy <= 28'($signed(span_ev[31:6])) + (28'($signed(span_ew[31:12])) <<< 7);
     end
+
+    assign weight_x[i] = matrix_weight_x;
+    assign weight_y[i] = matrix_weight_y;
+    assign step_ux[i] = matrix_step_ux;
+    assign step_uy[i] = matrix_step_uy;
+    assign step_vx[i] = matrix_step_vx;
+    assign step_vy[i] = matrix_step_vy;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_size
+    logic       size_clk;
+    logic [9:0] size_tiles_w;
+    logic [9:0] size_tiles_h;
+    logic [2:0] size_last_level;
+    logic [7:0] size_bias;
+    logic [1:0] size_ctx;
+    logic       size_frame;
+
+    dve_clock_gate u_size_gate (
+      .clk(clk),
+      .en(write && next_slot == 2'(i)),
+      .test_en(test_mode),
+      .gated_clk(size_clk)
+    );
+
+    always_ff @(posedge size_clk) begin
+      size_tiles_w <= span_tiles_w == 10'd0 ? 10'd1 : span_tiles_w;
+      size_tiles_h <= span_tiles_h == 10'd0 ? 10'd1 : span_tiles_h;
+      size_last_level <= span_levels == 4'd0 ? 3'd0 : span_levels > 4'd8 ? 3'd7 : 3'(span_levels - 4'd1);
+      size_bias <= span_bias;
+      size_ctx <= span_ctx;
+      size_frame <= span_frame;
+    end
+
+    assign tiles_w[i] = size_tiles_w;
+    assign tiles_h[i] = size_tiles_h;
+    assign last_level[i] = size_last_level;
+    assign bias[i] = size_bias;
+    assign ctx[i] = size_ctx;
+    assign frame[i] = size_frame;
   end
 
   // pixel tokens: first[j] marks a pixel's first cycle at stage j
@@ -167,6 +221,7 @@ module dve_pixel_front (
   dve_reciprocal u_reciprocal (
     .clk      (clk),
     .rst_n    (rst_n),
+    .test_mode(test_mode),
     .in_first (issue),
     .hw       (hw),
     .w_ok     (w_ok),
@@ -178,6 +233,7 @@ module dve_pixel_front (
   dve_project u_project (
     .clk      (clk),
     .rst_n    (rst_n),
+    .test_mode(test_mode),
     .in_first (issue),
     .hu       (hu),
     .hv       (hv),
@@ -190,11 +246,19 @@ module dve_pixel_front (
   );
 
   // derivatives and level of detail, weight and step terms read a cycle ahead
+  dve_clock_gate u_reciprocal_gate (
+    .clk(clk),
+    .en(first[5]),
+    .test_en(test_mode),
+    .gated_clk(reciprocal_clk)
+  );
+
+  always_ff @(posedge reciprocal_clk) begin
+    rcp_6 <= rcp;
+    s_6 <= s_held;
+  end
+
   always_ff @(posedge clk) begin
-    if (first[5]) begin
-      rcp_6 <= rcp;
-      s_6 <= s_held;
-    end
     weight_x_6 <= weight_x[entry[5][0]];
     weight_y_6 <= weight_y[entry[5][0]];
     step_x_7 <= first[6] ? step_ux[entry[6][0]] : step_vx[entry[6][0]];
@@ -204,6 +268,7 @@ module dve_pixel_front (
   dve_derivatives u_derivatives (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .in_first  (first[6]),
     .uv        (uv[19:0]),
     .weight_x  (weight_x_6),
@@ -226,22 +291,35 @@ module dve_pixel_front (
   );
 
   // projected coordinates wait for the level, loaded once a pixel
-  always_ff @(posedge clk) begin
-    if (first[6]) begin
-      u_7 <= uv;
-    end
-    if (first[7]) begin
-      pair_8 <= {u_7, uv};
-    end
-    if (first[9]) begin
-      pair_10 <= pair_8;
-    end
-    if (first[11]) begin
-      pair_12 <= pair_10;
-    end
-    if (first[13]) begin
-      pair_14 <= pair_12;
-    end
+  assign pair_load = {first[13], first[11], first[9], first[7], first[6]};
+
+  for (genvar j = 0; j < 5; j++) begin : g_pair_gate
+    dve_clock_gate u_pair_gate (
+      .clk(clk),
+      .en(pair_load[j]),
+      .test_en(test_mode),
+      .gated_clk(pair_clk[j])
+    );
+  end
+
+  always_ff @(posedge pair_clk[0]) begin
+    u_7 <= uv;
+  end
+
+  always_ff @(posedge pair_clk[1]) begin
+    pair_8 <= {u_7, uv};
+  end
+
+  always_ff @(posedge pair_clk[2]) begin
+    pair_10 <= pair_8;
+  end
+
+  always_ff @(posedge pair_clk[3]) begin
+    pair_12 <= pair_10;
+  end
+
+  always_ff @(posedge pair_clk[4]) begin
+    pair_14 <= pair_12;
   end
 
   dve_footprint u_footprint (

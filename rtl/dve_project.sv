@@ -1,6 +1,7 @@
 module dve_project (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        in_first,
   input  logic [47:0] hu,
   input  logic [47:0] hv,
@@ -36,6 +37,8 @@ module dve_project (
   logic        range_ok;
   logic        in_range;
   logic        u_in_range;
+  logic        numerator_clk;
+  logic        wait_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -57,19 +60,29 @@ module dve_project (
 
   // numerators wait for the reciprocal, loaded once a pixel. A numerator beyond 33 bits
   // puts |U| above 2^23 and the pixel outside the picture, so 33 bits are kept.
-  always_ff @(posedge clk) begin
-    if (first_1) begin
-      hu_2 <= {~hu[32], hu[31:0]};
-      hv_2 <= {~hv[32], hv[31:0]};
-      ok_2 <= (&hu[47:32] || hu[47:32] == 16'd0) && (&hv[47:32] || hv[47:32] == 16'd0);
-    end
+  dve_clock_gate u_numerator_gate (
+    .clk(clk),
+    .en(first_1),
+    .test_en(test_mode),
+    .gated_clk(numerator_clk)
+  );
+
+  always_ff @(posedge numerator_clk) begin
+    hu_2 <= {~hu[32], hu[31:0]};
+    hv_2 <= {~hv[32], hv[31:0]};
+    ok_2 <= (&hu[47:32] || hu[47:32] == 16'd0) && (&hv[47:32] || hv[47:32] == 16'd0);
   end
 
-  always_ff @(posedge clk) begin
-    if (first_3) begin
-      hv_4 <= hv_2;
-      ok_4 <= ok_2;
-    end
+  dve_clock_gate u_wait_gate (
+    .clk(clk),
+    .en(first_3),
+    .test_en(test_mode),
+    .gated_clk(wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
+    hv_4 <= hv_2;
+    ok_4 <= ok_2;
   end
 
   // U in the pixel's first cycle, V in its second. The numerator is offset by 2^32 to

@@ -1,6 +1,7 @@
 module dve_reciprocal (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        in_first,
   input  logic [47:0] hw,
   output logic        w_ok,
@@ -14,6 +15,7 @@ module dve_reciprocal (
   logic        first_1;
   logic        first_2;
   logic        first_3;
+  logic        result_clk;
   logic [7:0]  index_1;
   logic [8:0]  low_1;
   logic [3:0]  s_1;
@@ -98,13 +100,18 @@ module dve_reciprocal (
     w_ok <= ok_3;
   end
 
-  always_ff @(posedge clk) begin
-    // rcp reaches 2^18 only with its low bits zero, so its high part is also given as
-    // nine bits, 256 standing for 512, to keep the multipliers at nine rows
-    if (first_3) begin
-      rcp <= product[36:18];
-      rcp_high <= product[36] ? 9'h100 : product[35:27];
-    end
+  dve_clock_gate u_result_gate (
+    .clk(clk),
+    .en(first_3),
+    .test_en(test_mode),
+    .gated_clk(result_clk)
+  );
+
+  // rcp reaches 2^18 only with its low bits zero, so its high part is also given as
+  // nine bits, 256 standing for 512, to keep the multipliers at nine rows
+  always_ff @(posedge result_clk) begin
+    rcp <= product[36:18];
+    rcp_high <= product[36] ? 9'h100 : product[35:27];
   end
 
 endmodule

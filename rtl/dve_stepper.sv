@@ -1,6 +1,7 @@
 module dve_stepper (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        span_start,
   input  logic [2:0]  span_beats,
   input  logic [47:0] span_hu,
@@ -17,12 +18,12 @@ module dve_stepper (
 );
 
   logic        second;
-  logic        from_span;
   logic [4:0]  left;
   logic [4:0]  span_pixels;
   logic [47:0] next_hu;
   logic [47:0] next_hv;
   logic [47:0] next_hw;
+  logic        step_clk;
 
   // issue control
   assign span_pixels = 5'(span_beats) * 5'd3;
@@ -32,11 +33,9 @@ module dve_stepper (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second <= 1'b0;
-      from_span <= 1'b0;
       left <= 5'd0;
     end else begin
       second <= issue;
-      from_span <= span_start;
       if (span_start) begin
         left <= span_pixels - 5'(span_beats != 3'd0);
       end else if (issue) begin
@@ -45,17 +44,23 @@ module dve_stepper (
     end
   end
 
-  // the vector of a pixel stays on the outputs for both of its cycles
-  assign hu = (span_start || from_span) ? span_hu : next_hu;
-  assign hv = (span_start || from_span) ? span_hv : next_hv;
-  assign hw = (span_start || from_span) ? span_hw : next_hw;
+  // The vector of a pixel stays on the outputs for both of its cycles. The start vector
+  // is read from the span register only when the span starts and is copied with no step.
+  assign hu = span_start ? span_hu : next_hu;
+  assign hv = span_start ? span_hv : next_hv;
+  assign hw = span_start ? span_hw : next_hw;
 
-  always_ff @(posedge clk) begin
-    if (second) begin
-      next_hu <= hu + {{16{span_du[31]}}, span_du};
-      next_hv <= hv + {{16{span_dv[31]}}, span_dv};
-      next_hw <= hw + {{16{span_dw[31]}}, span_dw};
-    end
+  dve_clock_gate u_step_gate (
+    .clk(clk),
+    .en(second || span_start),
+    .test_en(test_mode),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    next_hu <= hu + ({{16{span_du[31]}}, span_du} & {48{!span_start}});
+    next_hv <= hv + ({{16{span_dv[31]}}, span_dv} & {48{!span_start}});
+    next_hw <= hw + ({{16{span_dw[31]}}, span_dw} & {48{!span_start}});
   end
 
 endmodule

@@ -19,16 +19,12 @@ module dve_texel_read (
   output logic                 filter_valid,
   output logic                 filter_nosrc,
   output logic                 filter_late,
-  output logic [31:0]          a_t00,
-  output logic [31:0]          a_t10,
-  output logic [31:0]          a_t01,
-  output logic [31:0]          a_t11,
+  output logic [31:0]          t00,
+  output logic [31:0]          t10,
+  output logic [31:0]          t01,
+  output logic [31:0]          t11,
   output logic [3:0]           a_fu,
   output logic [3:0]           a_fv,
-  output logic [31:0]          b_t00,
-  output logic [31:0]          b_t10,
-  output logic [31:0]          b_t01,
-  output logic [31:0]          b_t11,
   output logic [3:0]           b_fu,
   output logic [3:0]           b_fv,
   output logic [3:0]           filter_f
@@ -37,20 +33,20 @@ module dve_texel_read (
   // one level footprint: {fv, fu, c1 mod 16, c0 mod 16, r1 mod 8, r0 mod 8, slot of c1, slot of c0}
   logic [23:0]     source;
   logic            source_active;
-  logic            source_second;
   logic [3:0]      grant_read;
   logic [3:0][7:0] grant_addr;
-  logic [3:0]      grant_select [4];
-  logic [15:0]     grant_check;
+  logic [15:0]     grant_select [4];
+  logic [5:0]      grant_rows;
+  logic [31:0]     grant_slot_first;
+  logic [31:0]     grant_slot_second;
+  logic [7:0]      valid_first;
+  logic [7:0]      valid_second;
   logic            grant_active;
-  logic            grant_second;
   logic            check_late;
-  logic [3:0]      align_select [4];
+  logic [15:0]     align_select [4];
   logic            align_active;
-  logic            align_second;
   logic [3:0][31:0] texel;
-  logic            first_clk;
-  logic            second_clk;
+  logic            texel_clk;
 
   // pixel control through the read pipeline
   logic            stage1_valid;
@@ -78,11 +74,9 @@ module dve_texel_read (
     if (entry_pixel) begin
       source = entry_first[23:0];
       source_active = !entry_nosrc && !entry_late;
-      source_second = 1'b0;
     end else begin
       source = stage1_second[23:0];
       source_active = stage1_second_read;
-      source_second = 1'b1;
     end
   end
 
@@ -96,14 +90,13 @@ module dve_texel_read (
     end
   end
 
+  // read in the cycle after the entry only
   always_ff @(posedge clk) begin
-    if (entry_pixel) begin
-      stage1_second <= entry_second;
-      stage1_f <= entry_f;
-      stage1_weights <= entry_first[31:24];
-      stage1_nosrc <= entry_nosrc;
-      stage1_late <= entry_late;
-    end
+    stage1_second <= entry_second;
+    stage1_f <= entry_f;
+    stage1_weights <= entry_first[31:24];
+    stage1_nosrc <= entry_nosrc;
+    stage1_late <= entry_late;
   end
 
   // bank k = wx mod 2 + 2 (r mod 2) holds row r and word column wx
@@ -133,27 +126,35 @@ module dve_texel_read (
       half = source[18] == k[0] ? source[19] : source[23];
       grant_addr[k] <= {slot, pair, half};
     end
-    grant_select[0] <= {source[10], source[18], source[17:16]};
-    grant_select[1] <= {source[10], source[22], source[21:20]};
-    grant_select[2] <= {source[13], source[18], source[17:16]};
-    grant_select[3] <= {source[13], source[22], source[21:20]};
-    grant_check <= {source[15:13], source[12:10], source[9:5], source[4:0]};
-    grant_second <= source_second;
+    grant_select[0] <= 16'd1 << {source[10], source[18], source[17:16]};
+    grant_select[1] <= 16'd1 << {source[10], source[22], source[21:20]};
+    grant_select[2] <= 16'd1 << {source[13], source[18], source[17:16]};
+    grant_select[3] <= 16'd1 << {source[13], source[22], source[21:20]};
+    grant_rows <= {source[15:13], source[12:10]};
+    grant_slot_first <= 32'd1 << source[4:0];
+    grant_slot_second <= 32'd1 << source[9:5];
   end
 
   assign bank_read = grant_read;
   assign bank_addr = grant_addr;
 
-  // rows must be valid at the grant
+  // rows must be valid at the grant, each slot's row flags picked first
+  always_comb begin
+    valid_first = '0;
+    valid_second = '0;
+    for (int n = 0; n < 32; n++) begin
+      valid_first = valid_first | ({8{grant_slot_first[n]}} & row_valid[8 * n +: 8]);
+      valid_second = valid_second | ({8{grant_slot_second[n]}} & row_valid[8 * n +: 8]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_late <= 1'b0;
       align_active <= 1'b0;
     end else begin
-      check_late <= grant_active && !(row_valid[{grant_check[4:0], grant_check[12:10]}]
-                                      && row_valid[{grant_check[9:5], grant_check[12:10]}]
-                                      && row_valid[{grant_check[4:0], grant_check[15:13]}]
-                                      && row_valid[{grant_check[9:5], grant_check[15:13]}]);
+      check_late <= grant_active && !(valid_first[grant_rows[2:0]] && valid_second[grant_rows[2:0]]
+                                      && valid_first[grant_rows[5:3]] && valid_second[grant_rows[5:3]]);
       align_active <= grant_active;
     end
   end
@@ -162,44 +163,31 @@ module dve_texel_read (
     for (int t = 0; t < 4; t++) begin
       align_select[t] <= grant_select[t];
     end
-    align_second <= grant_second;
   end
 
-  // pair alignment straight from the macros: t00, t10, t01, t11
+  // pair alignment straight from the macros: t00, t10, t01, t11, each picked by bank and texel
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      logic [127:0] word;
-      word = bank_data[{align_select[t][3], align_select[t][2]}];
-      texel[t] = word[32 * align_select[t][1:0] +: 32];
+      texel[t] = '0;
+      for (int n = 0; n < 16; n++) begin
+        texel[t] = texel[t] | ({32{align_select[t][n]}} & bank_data[n / 4][32 * (n % 4) +: 32]);
+      end
     end
   end
 
-  dve_clock_gate u_first_gate (
+  // one texel register for both levels, level L in the filter's first cycle and level L+1 in its second
+  dve_clock_gate u_texel_gate (
     .clk(clk),
-    .en(align_active && !align_second),
+    .en(align_active),
     .test_en(test_mode),
-    .gated_clk(first_clk)
+    .gated_clk(texel_clk)
   );
 
-  dve_clock_gate u_second_gate (
-    .clk(clk),
-    .en(align_active && align_second),
-    .test_en(test_mode),
-    .gated_clk(second_clk)
-  );
-
-  always_ff @(posedge first_clk) begin
-    a_t00 <= texel[0];
-    a_t10 <= texel[1];
-    a_t01 <= texel[2];
-    a_t11 <= texel[3];
-  end
-
-  always_ff @(posedge second_clk) begin
-    b_t00 <= texel[0];
-    b_t10 <= texel[1];
-    b_t01 <= texel[2];
-    b_t11 <= texel[3];
+  always_ff @(posedge texel_clk) begin
+    t00 <= texel[0];
+    t10 <= texel[1];
+    t01 <= texel[2];
+    t11 <= texel[3];
   end
 
   // late from the lookup, from level L at stage 2, from level L+1 at stage 3
@@ -207,11 +195,9 @@ module dve_texel_read (
     if (!rst_n) begin
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
-      filter_valid <= 1'b0;
     end else begin
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
-      filter_valid <= stage3_valid;
     end
   end
 
@@ -226,10 +212,12 @@ module dve_texel_read (
     stage3_nosrc <= stage2_nosrc;
     stage3_late <= stage2_late || check_late;
     stage3_second_read <= stage2_second_read;
-    filter_f <= stage3_f;
-    {b_fv, b_fu, a_fv, a_fu} <= stage3_weights;
-    filter_nosrc <= stage3_nosrc;
-    filter_late <= stage3_late || (stage3_second_read && check_late);
   end
+
+  assign filter_valid = stage3_valid;
+  assign filter_f = stage3_f;
+  assign {b_fv, b_fu, a_fv, a_fu} = stage3_weights;
+  assign filter_nosrc = stage3_nosrc;
+  assign filter_late = stage3_late || (stage3_second_read && check_late);
 
 endmodule
