@@ -317,7 +317,7 @@ AXI4 read master
 
 The engine issues one burst for each row request that it does not merge, with
 ``m_axi_araddr`` the address of the first texel of the first row, ``arlen`` 1
-or 3, ``arsize`` 5 and ``arburst`` INCR. At most 128 bursts are outstanding,
+or 3, ``arsize`` 5 and ``arburst`` INCR. At most 127 bursts are outstanding,
 and no two outstanding bursts share an ID. An ID is reused only after the
 last beat of its burst has been accepted. IDs are taken in no particular
 order. The 7-bit ID replaces the 6-bit ID of the architecture plan, because a
@@ -374,7 +374,7 @@ Requests that meet
    * - Case
      - Outcome
    * - Two lanes miss the same rows (same context, frame bit, level, tile column, first row and row count).
-     - Merged while the first request's burst is open, that is not yet issued or issued with no beat returned. One burst is read and each waiting lane receives its beats. After the first beat has returned, a second burst is issued.
+     - Merged while the first request's burst is open and among the 16 bursts allocated last. Open means not yet issued, or issued with no beat at the head of the return path. One burst is read and each waiting lane receives its beats. Otherwise a second burst is issued.
    * - One lane misses rows that its own open burst already carries.
      - Not merged, because a burst holds one slot for each lane. A second burst is issued.
    * - Requests overlap without being equal (rows r and r+1 against row r+1 alone).
@@ -392,7 +392,7 @@ Requests that meet
    * - FRAME_START of a context while fills of its earlier frames are outstanding.
      - The fills complete into their windows. Those windows carry the old frame bit, or lose their match bit at the frame start when they carry the new one, so the new frame never hits them. They age out under the reuse rule.
    * - A request of frame n + 1 meets an open burst of frame n - 1 of the same context with the same key.
-     - Not merged. FRAME_START of frame n + 1 closes every open burst of that context with the new frame bit, and the closed burst still delivers its beats to the lanes that asked for them (DR-23). The request takes a burst of its own. This rule is not yet in the RTL, which merges the request, so the window of frame n + 1 receives the rows read for frame n - 1. That is exact only when both frames read the same pyramid with the same contents.
+     - Not merged. FRAME_START of frame n + 1 closes every open burst of that context with the new frame bit, and the closed burst still delivers its beats to the lanes that asked for them (DR-23). The request takes a burst of its own.
    * - A request of frame n - 1 reaches the top after FRAME_START of frame n has applied a new configuration.
      - Its burst is addressed from the configuration of frame n - 1, which the top keeps for requests that carry that frame bit.
    * - FRAME_START of a context that is not in blanking.

@@ -65,7 +65,14 @@ cycle, at any other word, at a change of context and at a non-contiguous x,
 so its beats are consecutive and one time stamp gives each beat's release
 (DR-8). The terms ``m01*y + m02``, ``m11*y + m12`` and ``m21*y + m22`` are
 formed at each LINE_START, and a span adds the ``m00*x0`` terms to give its
-start vector. Line setup tracks the remaining busy time of each lane (0 when
+start vector. Each row has one multiplier, a carry-save tree of the 13
+partial products of the 13-bit factor with the 32-bit matrix term and the
+addend, shared by line starts (factor y, addend ``m02``, ``m12`` or ``m22``)
+and spans (factor x0, addend the line base). The 48-bit sum is resolved in
+the next stage by a carry-select adder of two 24-bit halves. A line start uses
+the tree for one cycle, and the next span waits one cycle for the new line
+base. The span terms cannot be spread over several cycles, because spans of
+one beat can follow each other every cycle. Line setup tracks the remaining busy time of each lane (0 when
 idle), hands the span to the lane with the smallest (the lowest index on a
 tie)
 and sets its release delay ``span_delay`` so that beat j leaves ``px_*``
@@ -78,35 +85,68 @@ two cycles after dispatch. A frame start notice (``span_flip``) takes one
 dispatch cycle and goes to all lanes at once.
 
 Fill arbiter. Each lane's row requests enter a miss buffer of eight places,
-four of them kept for requests in flight. The arbiter takes one request a
-cycle, round robin over the lanes. A 128-entry outstanding table is keyed by
-context, frame bit, level, tile column, first row and row count. A request
-whose key matches an open entry (not yet issued, or issued with no beat
-returned) adds its lane and slot to that entry, unless that lane is already
-in it. Otherwise it takes a free entry, whose index is the AXI4 ID, and
+seven in a FIFO and one head register, and four of them are kept for requests
+in flight. A request that finds the buffer empty goes straight to the head
+register. The arbiter takes one request a cycle from the head registers,
+round robin over the lanes.
+
+Each burst holds one of 128 IDs, which is its AXI4 ID, from its allocation to
+its last beat. For each ID the outstanding table keeps only what the return
+needs: a destination bit and a slot for each lane, the first row and a count of
+returned beats. Requests are merged in a merge window that holds the 16 bursts
+allocated last that are still open, keyed by context, frame bit, level, tile
+column, first row and row count. A request whose key matches an entry of the
+window adds its lane and slot to that burst, unless the lane is already in it.
+Otherwise it takes a free ID, replaces the oldest entry of the window, and
 queues an address formed from the pyramid of the request's frame. A request
 whose frame bit differs from the context's current bit takes the bases and
 width of the ended frame (DR-22).
 
-At a FRAME_START the arbiter is to close every open entry of that context
-whose frame bit equals the new bit. A closed entry takes no further request,
-and its beats still go to the lanes that asked for them (DR-23). This rule is
-not yet in the RTL. The outstanding table closes an entry only at its first
-returned beat, so a request of frame n + 2 can still join an entry of frame
-n that is held open, for example by ``m_axi_arready``, and receive the texels
-of frame n. Two frame starts of one context must be at least 304 cycles
-apart, a rule of the command stream given in the interface specification.
+The window holds at most one entry for a key, so a request that allocates
+because its lane is already in the matching burst takes that entry's place. An
+entry leaves the window when it is replaced, when a beat of its burst reaches
+the head of the return FIFO or the place behind it, and at a frame start. A
+burst that has left the window takes no further lane, and a later request for
+its rows is read by a burst of its own.
+
+At a FRAME_START of a context the arbiter closes every open entry of that
+context whose frame bit equals the new bit, which removes it from the merge
+window. A closed burst takes no further request, and its beats still go to the
+lanes that asked for them (DR-23). Two frame starts of one context must be at
+least 304 cycles apart, a rule of the command stream given in the interface
+specification.
+
+Free IDs are kept in eight groups of 16. Each group holds its lowest free ID in
+a register, so an allocation only chooses a group, and the group finds its next
+free ID in the following cycle. The arbiter takes a request only while at most
+124 IDs are counted busy and the request FIFO holds at most 10 entries, which
+leaves room for the requests already in the pipeline.
+
+=========  ==========================================================
+Stage      Work
+=========  ==========================================================
+head       miss buffer head registers, round-robin grant
+m          request register, merge window compare, free ID, pyramid base
+d          decision register, table write, tile row times stride
+p          base plus tile column plus product
+q          address register, push into the request FIFO
+=========  ==========================================================
 
 AXI4 crossing. A request FIFO of 16 entries carries addresses to the fabric
 domain and a return FIFO of 8 entries carries beats back. Both are
 asynchronous FIFOs with Gray pointers passed through ``dve_sync``. The fabric side holds the AR output
 register and a count of outstanding bursts.
 
-Return. Beats are routed by ID in any order and interleaved. Beat b of a
-burst goes to row ``first_row + (b >> 1)``, half ``b & 1``, and is put on the
-fill bus with the valid and slot of each lane that waits for it. A beat waits
-until each of its lanes has a credit. The entry frees after its last
-beat.
+Return. Beats are routed by ID in any order and interleaved. The ID and last
+flag at the head of the return FIFO are copied into a register, and the table
+is read from that register, so no path runs from the FIFO's read pointer into
+the table. Beat b of a burst goes to row ``first_row + (b >> 1)``, half
+``b & 1``. When every lane has a credit left, the beat goes from the lookup
+straight into the fill bus register. Otherwise it waits in a ready register
+until each of its lanes has a credit, and the fill bus waits with it. A merge
+decided in the cycle before its burst left the merge window is written into the
+table one edge after the lookup reads it, so the lookup adds that lane. The ID
+is free again after the last beat.
 
 Merge. The lanes' outputs are ORed in two register stages along the east
 spine (lane pairs, then the pairs) and registered once more at the ``px_*``
@@ -413,6 +453,25 @@ more. A scale of 0.75, for example, reads 10.7 bytes a pixel from level 0 and
 5.3 from level 1, 16 in all, which an 8K raster cannot sustain. Beyond the
 envelope, pixels go late, and the output timing never changes.
 
+The merge window covers adjacent spans, which request a tile column within a
+few cycles of each other. Requests further apart, for example on the next line
+of a narrow window, find their burst only while it is among the 16 latest, and
+otherwise read the rows again. The bench runs measure the bursts issued with
+the window against a table that matched every open burst:
+
+=================  ==================  ===============
+Run                all open bursts     merge window
+=================  ==================  ===============
+workload           602                 602
+scale_translate    387                 387
+keystone           351                 359
+rotate_birdseye    276                 292
+contexts4k         406                 406
+rate2376           400                 400
+fabric             421                 421
+overload           703                 701
+=================  ==================  ===============
+
 Outstanding bursts
 ------------------
 
@@ -679,11 +738,21 @@ Resets
 synchronous reset or none, because no ASAP7 scan flip-flop has an
 asynchronous reset. The only exceptions are ``m_axi_arvalid`` and
 ``m_axi_rready``, which are ANDed with the ``aresetn`` pin so that they are
-low for the whole reset (DR-12). The lanes receive the main reset already
-synchronized and pipelined along the west spine and register it once at
-their edge. The reset reaches all main-domain registers within 32 cycles of
-the pin. What each reset does at the ports is given under Resets in the
-interface specification.
+low for the whole reset (DR-12).
+
+Of the units on the command side, only the decoder takes the output of the
+main synchronizer directly, because the command path is delayed to match it
+and a command in the first cycle after ``rst_n`` rises must find the decoder
+out of reset (DR-13). The contexts, line setup and status each register a
+local copy, so they enter and leave reset one cycle after the decoder.
+Nothing can reach them earlier, because the first word after a reset spends
+at least two cycles in the decoder and its queue. The span spine registers
+the reset once for each lane pair, and the lanes register it again at their
+edge. The local copy in the contexts drives only the gates that force the
+value bus to zero and the clock-gate enables, because the shadow and active
+copies are cleared through the data path. The reset reaches all main-domain
+registers within 32 cycles of the pin. What each reset does at the ports is
+given under Resets in the interface specification.
 
 The two crossing FIFOs and the outstanding table are reset as one unit
 through a request and acknowledge pair of synchronizers, so neither side is

@@ -157,8 +157,9 @@ module dve #(
   logic                    return_next_valid;
   logic [7:0]              return_next;
 
+  logic [1:0]              close_valid;
+  logic [1:0][6:0]         close_id;
   logic [6:0]              look_id;
-  logic                    look_valid;
   logic                    look_take;
   logic                    look_last;
   logic [LANES-1:0]        look_dest;
@@ -325,8 +326,9 @@ module dve #(
     .request_push    (request_push),
     .request_data    (request_data),
     .request_count   (request_count),
+    .close_valid     (close_valid),
+    .close_id        (close_id),
     .look_id         (look_id),
-    .look_valid      (look_valid),
     .look_take       (look_take),
     .look_last       (look_last),
     .look_dest       (look_dest),
@@ -340,6 +342,7 @@ module dve #(
   ) u_fill_return (
     .clk              (clk),
     .rst_n            (main_rst_n),
+    .test_mode        (test_mode),
     .flush            (main_flush),
     .cancel           (main_cancel),
     .return_valid     (return_valid),
@@ -347,8 +350,9 @@ module dve #(
     .return_next_valid(return_next_valid),
     .return_next      (return_next),
     .return_pop       (return_pop),
+    .close_valid      (close_valid),
+    .close_id         (close_id),
     .look_id          (look_id),
-    .look_valid       (look_valid),
     .look_take        (look_take),
     .look_last        (look_last),
     .look_dest        (look_dest),

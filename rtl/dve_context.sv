@@ -24,12 +24,18 @@ module dve_context (
   localparam logic [2:0] KIND_CONFIG = 3'd2;
   localparam logic [2:0] KIND_COMMIT = 3'd3;
 
+  logic        reset_n;
   logic [31:0] value;
   logic [3:0]  level_count;
 
+  // local copy of the main reset
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // the value bus is forced to zero in reset and every shadow register is
   // enabled, so reset clears the shadow copies without a reset term per bit
-  assign value = rst_n ? write_value : '0;
+  assign value = reset_n ? write_value : '0;
 
   always_comb begin
     if (value[3:0] == 4'd0) begin
@@ -58,7 +64,7 @@ module dve_context (
 
     // shadow registers, one clock gate each
     for (genvar r = 0; r < 19; r++) begin : g_register
-      assign write_enable[r] = !rst_n || (write_valid && (write_kind == KIND_CONFIG) && (write_ctx == 2'(c)) && (write_register == 5'(r)));
+      assign write_enable[r] = !reset_n || (write_valid && (write_kind == KIND_CONFIG) && (write_ctx == 2'(c)) && (write_register == 5'(r)));
 
       dve_clock_gate u_gate (
         .clk      (clk),
@@ -99,7 +105,7 @@ module dve_context (
     // active copy, loaded at a frame start with a commit pending
     dve_clock_gate u_active_gate (
       .clk      (clk),
-      .en       (apply || !rst_n),
+      .en       (apply || !reset_n),
       .test_en  (test_mode),
       .gated_clk(active_clk)
     );
@@ -123,7 +129,7 @@ module dve_context (
 
     dve_clock_gate u_previous_gate (
       .clk      (clk),
-      .en       (flip || !rst_n),
+      .en       (flip || !reset_n),
       .test_en  (test_mode),
       .gated_clk(previous_clk)
     );
@@ -143,7 +149,7 @@ module dve_context (
     assign base[c] = active_base;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         pending[c] <= 1'b0;
         ctx_valid[c] <= 1'b0;
         frame[c] <= 1'b0;

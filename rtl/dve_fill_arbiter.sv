@@ -24,8 +24,9 @@ module dve_fill_arbiter #(
   output logic                   request_push,
   output logic [41:0]            request_data,
   input  logic [4:0]             request_count,
+  input  logic [1:0]             close_valid,
+  input  logic [1:0][6:0]        close_id,
   input  logic [6:0]             look_id,
-  input  logic                   look_valid,
   input  logic                   look_take,
   input  logic                   look_last,
   output logic [LANES-1:0]       look_dest,
@@ -34,13 +35,16 @@ module dve_fill_arbiter #(
   output logic                   look_half
 );
 
-  localparam int BUFFER_DEPTH = 8;
-  localparam int REQUEST_DEPTH = 16;
+  localparam int BUFFER_DEPTH = 7;
 
   logic [LANES-1:0]          buffer_valid;
   logic [LANES-1:0][34:0]    buffer_head;
-  logic [LANES-1:0][3:0]     buffer_count;
+  logic [LANES-1:0][2:0]     buffer_count;
   logic [LANES-1:0]          buffer_pop;
+  logic [LANES-1:0]          head_valid;
+  logic [LANES-1:0][34:0]    head;
+  logic [LANES-1:0]          head_take;
+  logic [LANES-1:0]          head_direct;
   logic [2:0]                reset_hold;
   logic                      buffer_rst_n;
   logic                      cancel_hold;
@@ -48,6 +52,9 @@ module dve_fill_arbiter #(
 
   logic [LW-1:0]             last_grant;
   logic [LW-1:0]             grant;
+  logic [LANES-1:0]          grant_first;
+  logic [LANES-1:0]          grant_any;
+  logic [LANES-1:0]          grant_onehot;
   logic                      grant_valid;
   logic                      room;
   logic                      take;
@@ -58,15 +65,15 @@ module dve_fill_arbiter #(
   logic [1:0]                m_ctx;
   logic [2:0]                m_level;
   logic [13:0]               m_width;
-  logic [7:0][30:0]          m_bases;
+  logic [30:0]               m_base;
   logic [9:0]                m_tiles_w;
   logic                      m_previous;
   logic [9:0]                m_stride;
 
   logic [30:0]               c_base;
   logic [9:0]                c_stride;
-  logic [9:0]                c_tile_x;
   logic [9:0]                c_tile_row;
+  logic [9:0]                c_tile_x;
   logic [2:0]                c_row;
   logic                      c_two;
 
@@ -75,11 +82,11 @@ module dve_fill_arbiter #(
   logic [6:0]                decide_id;
   logic [7:0]                used;
 
+
   logic                      p_valid;
   logic [6:0]                p_id;
   logic [30:0]               p_base;
   logic [19:0]               p_product;
-  logic [9:0]                p_tile_x;
   logic [2:0]                p_row;
   logic                      p_two;
 
@@ -110,7 +117,8 @@ module dve_fill_arbiter #(
 
   assign drop = cancel || cancel_hold;
 
-  // per-lane miss buffers; ready leaves room for four requests in flight
+  // per-lane miss buffers of seven places and a head register, eight in
+  // all; ready leaves room for four requests in flight
   for (genvar i = 0; i < LANES; i++) begin : g_buffer
     dve_sync_fifo #(
       .WIDTH(35),
@@ -120,7 +128,7 @@ module dve_fill_arbiter #(
       .rst_n    (buffer_rst_n),
       .test_mode(test_mode),
       .clear    (drop),
-      .push     (miss_valid[i]),
+      .push     (miss_valid[i] && !head_direct[i]),
       .push_data({miss_slot[i], miss_ctx[i], miss_frame[i], miss_level[i], miss_tile_x[i], miss_row[i], miss_two[i]}),
       .pop      (buffer_pop[i]),
       .valid    (buffer_valid[i]),
@@ -128,40 +136,92 @@ module dve_fill_arbiter #(
       .count    (buffer_count[i])
     );
 
+    // a request that finds the buffer empty goes straight to the head
+    assign buffer_pop[i] = !head_valid[i] || head_take[i];
+    assign head_direct[i] = buffer_pop[i] && !buffer_valid[i];
+
+    always_ff @(posedge clk) begin
+      if (!buffer_rst_n || drop) begin
+        head_valid[i] <= 1'b0;
+      end else if (buffer_pop[i]) begin
+        head_valid[i] <= buffer_valid[i] || miss_valid[i];
+      end
+    end
+
+    logic        head_clk;
+    logic [34:0] head_word;
+
+    dve_clock_gate u_head_gate (
+      .clk      (clk),
+      .en       (buffer_pop[i] && (buffer_valid[i] || miss_valid[i])),
+      .test_en  (test_mode),
+      .gated_clk(head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      if (buffer_valid[i]) begin
+        head_word <= buffer_head[i];
+      end else begin
+        head_word <= {miss_slot[i], miss_ctx[i], miss_frame[i], miss_level[i], miss_tile_x[i], miss_row[i], miss_two[i]};
+      end
+    end
+
+    assign head[i] = head_word;
+
     always_ff @(posedge clk) begin
       if (!buffer_rst_n || drop) begin
         miss_ready[i] <= 1'b0;
       end else begin
-        miss_ready[i] <= (buffer_count[i] + 4'(miss_valid[i]) - 4'(buffer_pop[i])) <= 4'd4;
+        miss_ready[i] <= (4'(buffer_count[i]) + 4'(head_valid[i]) + 4'(miss_valid[i]) - 4'(head_take[i])) <= 4'd4;
       end
     end
   end
 
-  // round robin over the lanes, one request a cycle; a request enters only
-  // when the table and the request queue can take everything in flight
-  // (table: this one, stages m and c, and one allocation not yet counted;
-  // queue: this one and stages m, c, p and q)
+  // round robin over the head registers, one request a cycle: the lanes
+  // after the last grant first, then from lane 0
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    grant_first = '0;
+    grant_any = '0;
+    for (int i = 0; i < LANES; i++) begin
+      grant_first[i] = head_valid[i] && (i > int'(last_grant)) && !found;
+      found = found || grant_first[i];
+    end
+    found = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      grant_any[i] = head_valid[i] && !found;
+      found = found || grant_any[i];
+    end
+  end
+
+  assign grant_onehot = (grant_first != '0) ? grant_first : grant_any;
+  assign grant_valid = (head_valid != '0);
+
   always_comb begin
     grant = '0;
-    grant_valid = 1'b0;
-    for (int k = LANES; k >= 1; k--) begin
-      logic [LW:0] lane;
-      lane = {1'b0, last_grant} + (LW + 1)'(k);
-      if (lane >= (LW + 1)'(LANES)) begin
-        lane = lane - (LW + 1)'(LANES);
-      end
-      if (buffer_valid[lane[LW-1:0]]) begin
-        grant = lane[LW-1:0];
-        grant_valid = 1'b1;
-      end
+    for (int i = 0; i < LANES; i++) begin
+      grant = grant | (grant_onehot[i] ? LW'(i) : '0);
     end
   end
 
-  assign room = (used <= 8'd124) && (request_count <= 5'(REQUEST_DEPTH - 5));
-  assign take = grant_valid && room && !flush && !cancel;
+  // A request enters only when the table and the request queue can take
+  // everything in flight. The table keeps free the ids of the two requests
+  // not yet counted, this one and a spare for the one-cycle lag of the
+  // free-id search. The queue check is a register, a cycle old, so it keeps
+  // the places of six requests not yet pushed.
+  always_ff @(posedge clk) begin
+    if (!rst_n || cancel) begin
+      room <= 1'b0;
+    end else begin
+      room <= (request_count <= 5'd10);
+    end
+  end
 
-  for (genvar i = 0; i < LANES; i++) begin : g_pop
-    assign buffer_pop[i] = take && (grant == LW'(i));
+  assign take = grant_valid && room && (used <= 8'd124) && !flush && !cancel;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_take
+    assign head_take[i] = take && grant_onehot[i];
   end
 
   always_ff @(posedge clk) begin
@@ -179,7 +239,7 @@ module dve_fill_arbiter #(
   always_ff @(posedge clk) begin
     if (take) begin
       m_lane <= grant;
-      m_request <= buffer_head[grant];
+      m_request <= head[grant];
     end
   end
 
@@ -194,6 +254,7 @@ module dve_fill_arbiter #(
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .cancel       (cancel),
+    .frame        (frame),
     .request_valid(m_valid && !cancel),
     .request_key  (m_request[29:0]),
     .request_lane (m_lane),
@@ -202,8 +263,9 @@ module dve_fill_arbiter #(
     .decide_new   (decide_new),
     .decide_id    (decide_id),
     .used         (used),
+    .close_valid  (close_valid),
+    .close_id     (close_id),
     .look_id      (look_id),
-    .look_valid   (look_valid),
     .look_take    (look_take),
     .look_last    (look_last),
     .look_dest    (look_dest),
@@ -212,16 +274,27 @@ module dve_fill_arbiter #(
     .look_half    (look_half)
   );
 
-  // address, first part: level width in texels and the stride in tiles
-  // a request of the frame before the current one uses that frame's bases
+  // address, first part: level width in texels and the stride in tiles.
+  // A request of the frame before the current one uses that frame's bases.
+  // The base is picked by an AND-OR over the 64 candidates.
   assign m_previous = (m_request[27] != frame[m_ctx]);
-  assign m_bases = m_previous ? previous_base[m_ctx] : base[m_ctx];
   assign m_tiles_w = m_previous ? previous_tiles_w[m_ctx] : tiles_w[m_ctx];
   assign m_width = {m_tiles_w, 4'd0} >> m_level;
   assign m_stride = (m_width == '0) ? 10'd1 : 10'((m_width + 14'd15) >> 4);
 
+  always_comb begin
+    m_base = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int l = 0; l < 8; l++) begin
+        if ((m_ctx == 2'(k)) && (m_level == 3'(l))) begin
+          m_base = m_base | (m_previous ? previous_base[k][l] : base[k][l]);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    c_base <= m_bases[m_level];
+    c_base <= m_base;
     c_stride <= m_stride;
     c_tile_x <= m_request[23:14];
     c_tile_row <= m_request[13:4];
@@ -229,7 +302,8 @@ module dve_fill_arbiter #(
     c_two <= m_request[0];
   end
 
-  // second part: rows of tiles times the stride
+  // second part: rows of tiles times the stride, and the base plus the tile
+  // column
   always_ff @(posedge clk) begin
     if (!rst_n || cancel) begin
       p_valid <= 1'b0;
@@ -242,9 +316,8 @@ module dve_fill_arbiter #(
 
   always_ff @(posedge clk) begin
     p_id <= decide_id;
-    p_base <= c_base;
+    p_base <= c_base + 31'(c_tile_x);
     p_product <= c_tile_row * c_stride;
-    p_tile_x <= c_tile_x;
     p_row <= c_row;
     p_two <= c_two;
   end
@@ -252,7 +325,7 @@ module dve_fill_arbiter #(
   // third part: tile address, byte address [39:9]
   always_ff @(posedge clk) begin
     q_id <= p_id;
-    q_address <= p_base + 31'(p_product) + 31'(p_tile_x);
+    q_address <= p_base + 31'(p_product);
     q_row <= p_row;
     q_two <= p_two;
   end

@@ -62,6 +62,7 @@ module dve_line_setup #(
   // with D below 350.
   localparam logic [8:0] DELAY_OFFSET = 9'd376;
 
+  logic                  reset_n;
   logic [LANES-1:0][4:0] busy;
   logic [LANES-1:0]      lane_free;
   logic [LW-1:0]         pick;
@@ -105,6 +106,11 @@ module dve_line_setup #(
   logic [8:0][31:0]      b_matrix;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // local copy of the main reset
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // lane choice: a lane counts down from 6*beats-1 after a span is given to
   // it and takes the next span when it reaches zero, lowest index first
   for (genvar i = 0; i < LANES; i++) begin : g_free
@@ -130,7 +136,7 @@ module dve_line_setup #(
   assign take_span = queue_pop && head_span;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       busy <= '0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
@@ -145,7 +151,7 @@ module dve_line_setup #(
 
   // stage a: the word leaves the queue; context words act at the end of it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       a_valid <= 1'b0;
     end else begin
       a_valid <= queue_pop || refresh;
@@ -177,7 +183,7 @@ module dve_line_setup #(
   assign a_stamp = a_payload[23:15];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       line_y <= '0;
     end else if (a_valid && a_line) begin
       line_y[a_ctx] <= a_factor;
@@ -249,7 +255,7 @@ module dve_line_setup #(
 
   // stage b
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       b_span <= 1'b0;
       b_flip <= 1'b0;
       b_line <= 1'b0;
@@ -276,8 +282,17 @@ module dve_line_setup #(
     b_carry <= reduced_carry;
   end
 
+  // carry-select halves keep the 48-bit add within stage b; the upper sum
+  // with a carry in is a plain two-operand add with a one below each operand
   for (genvar r = 0; r < 3; r++) begin : g_add
-    assign line_result[r] = b_sum[r] + b_carry[r];
+    logic [24:0] low;
+    logic [23:0] high;
+    logic [23:0] high_carry;
+
+    assign low = {1'b0, b_sum[r][23:0]} + {1'b0, b_carry[r][23:0]};
+    assign high = b_sum[r][47:24] + b_carry[r][47:24];
+    assign high_carry = 24'(({b_sum[r][47:24], 1'b1} + {b_carry[r][47:24], 1'b1}) >> 1);
+    assign line_result[r] = {low[24] ? high_carry : high, low[23:0]};
   end
 
   // line bases, cleared through the data path during reset
@@ -287,13 +302,13 @@ module dve_line_setup #(
 
     dve_clock_gate u_gate (
       .clk      (clk),
-      .en       (!rst_n || (b_line && (b_ctx == 2'(c)))),
+      .en       (!reset_n || (b_line && (b_ctx == 2'(c)))),
       .test_en  (test_mode),
       .gated_clk(base_clk)
     );
 
     always_ff @(posedge base_clk) begin
-      base_q <= rst_n ? line_result : '0;
+      base_q <= reset_n ? line_result : '0;
     end
 
     assign line_base[c] = base_q;
@@ -304,7 +319,7 @@ module dve_line_setup #(
   assign b_matrix = matrix[b_ctx];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       span_valid <= '0;
       span_flip <= 1'b0;
     end else begin

@@ -6,6 +6,7 @@ module dve_outstanding_table #(
   input  logic                  rst_n,
   input  logic                  test_mode,
   input  logic                  cancel,
+  input  logic [3:0]            frame,
   input  logic                  request_valid,
   input  logic [29:0]           request_key,
   input  logic [LW-1:0]         request_lane,
@@ -14,8 +15,9 @@ module dve_outstanding_table #(
   output logic                  decide_new,
   output logic [6:0]            decide_id,
   output logic [7:0]            used,
+  input  logic [1:0]            close_valid,
+  input  logic [1:0][6:0]       close_id,
   input  logic [6:0]            look_id,
-  input  logic                  look_valid,
   input  logic                  look_take,
   input  logic                  look_last,
   output logic [LANES-1:0]      look_dest,
@@ -25,206 +27,261 @@ module dve_outstanding_table #(
 );
 
   localparam int ENTRIES = 128;
+  localparam int GROUPS = 8;
+  localparam int OPEN = 16;
+  localparam int OW = $clog2(OPEN);
 
-  logic [ENTRIES-1:0][29:0]      key;
-  logic [ENTRIES-1:0][LANES-1:0] dest;
+  logic [ENTRIES-1:0]                 busy;
+  logic [ENTRIES-1:0][LANES-1:0]      dest;
   logic [ENTRIES-1:0][LANES-1:0][4:0] slot;
-  logic [ENTRIES-1:0]            live;
-  logic [ENTRIES-1:0]            open;
-  logic [ENTRIES-1:0][1:0]       beat;
+  logic [ENTRIES-1:0][2:0]            first_row;
+  logic [ENTRIES-1:0][1:0]            beat;
 
-  logic [ENTRIES-1:0]            match;
-  logic                          chain;
+  logic [OPEN-1:0]                    open_valid;
+  logic [OPEN-1:0][29:0]              open_key;
+  logic [OPEN-1:0][6:0]               open_id;
+  logic [OPEN-1:0][LANES-1:0]         open_lanes;
+  logic [OW-1:0]                      open_next;
 
-  logic                          c_valid;
-  logic [29:0]                   c_key;
-  logic [LW-1:0]                 c_lane;
-  logic [4:0]                    c_slot;
-  logic [ENTRIES-1:0]            c_match;
-  logic                          c_chain;
+  logic [OPEN-1:0]                    same_key;
+  logic [OPEN-1:0]                    joins;
+  logic [OPEN-1:0]                    closing;
+  logic                               hit;
+  logic [6:0]                         hit_id;
+  logic                               allocate;
+  logic [LANES-1:0]                   lane_bit;
 
-  logic                          last_valid;
-  logic [6:0]                    last_id;
-  logic [LW-1:0]                 last_lane;
+  logic [GROUPS-1:0]                  spare_valid;
+  logic [GROUPS-1:0][3:0]             spare;
+  logic [GROUPS-1:0]                  spare_group;
+  logic [6:0]                         spare_id;
+  logic [GROUPS-1:0]                  spare_taken;
+  logic [ENTRIES-1:0]                 taken;
 
-  logic [ENTRIES-1:0]            candidate;
-  logic [ENTRIES-1:0]            chosen;
-  logic                          hit;
-  logic [6:0]                    hit_id;
-  logic                          allocate;
-  logic [ENTRIES-1:0]            allocate_entry;
-  logic [ENTRIES-1:0]            merge_entry;
-  logic [ENTRIES-1:0]            at_head;
+  logic [3:0]                         frame_seen;
+  logic [3:0]                         frame_flip;
 
-  logic [6:0]                    free_id;
-  logic                          free_ok;
-  logic [ENTRIES-1:0]            free_search;
-  logic [6:0]                    free_next;
-  logic                          free_found;
-  logic                          freed;
-  logic                          freed_q;
-  logic                          allocate_q;
-  logic [ENTRIES-1:0][2:0]       first_row;
-  logic [1:0]                    look_beat;
+  logic                               freed;
+  logic                               allocate_count;
+  logic                               freed_count;
+  logic [1:0]                         look_beat;
+  logic                               look_busy;
+  logic [2:0]                         look_first_row;
+  logic [LANES-1:0]                   look_lanes;
+  logic [LANES-1:0][4:0]              look_slots;
+  logic                               late_join;
+  logic [ENTRIES-1:0]                 write_select;
+  logic [ENTRIES-1:0]                 look_select;
 
-  // compare stage: open entries with the same key that this lane has not
-  // joined yet; the request just ahead is compared directly because its
-  // table write lands at the same edge
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_compare
-    assign match[e] = open[e] && (key[e] == request_key) && !dest[e][request_lane];
+  logic [LW-1:0]                      d_lane;
+  logic [4:0]                         d_slot;
+  logic [2:0]                         d_row;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane_bit
+    assign lane_bit[i] = (request_lane == LW'(i));
   end
 
-  assign chain = c_valid && (c_key == request_key);
+  // merge window: the sixteen latest allocations that have not been closed.
+  // Only these take a second lane, which covers adjacent spans on different
+  // lanes; an older entry is simply not found and the request allocates.
+  for (genvar k = 0; k < OPEN; k++) begin : g_compare
+    assign same_key[k] = open_valid[k] && (open_key[k] == request_key);
+    assign joins[k] = same_key[k] && ((open_lanes[k] & lane_bit) == '0);
+  end
+
+  assign hit = (joins != '0);
+
+  // at most one open entry holds a key, so the id is an OR of the joined ones
+  always_comb begin
+    hit_id = '0;
+    for (int k = 0; k < OPEN; k++) begin
+      hit_id = hit_id | (joins[k] ? open_id[k] : 7'd0);
+    end
+  end
+
+  assign allocate = request_valid && !hit;
+
+  // closing: a beat of the burst has reached the return path (its head or the
+  // entry behind it), or the context started a frame with the entry's frame bit
+  always_ff @(posedge clk) begin
+    frame_seen <= frame;
+  end
+
+  assign frame_flip = frame ^ frame_seen;
+
+  for (genvar k = 0; k < OPEN; k++) begin : g_closing
+    logic returned;
+    logic restarted;
+
+    assign returned = (close_valid[0] && (open_id[k] == close_id[0])) ||
+                      (close_valid[1] && (open_id[k] == close_id[1]));
+    assign restarted = frame_flip[open_key[k][29:28]] && (open_key[k][27] == frame[open_key[k][29:28]]);
+    assign closing[k] = returned || restarted;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || cancel) begin
-      c_valid <= 1'b0;
+      open_valid <= '0;
+      open_next <= '0;
     end else begin
-      c_valid <= request_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    c_key <= request_key;
-    c_lane <= request_lane;
-    c_slot <= request_slot;
-    c_match <= match;
-    c_chain <= chain;
-  end
-
-  // decide stage: merge into the lowest open match, else take the free id.
-  // An entry whose beat waits at the head of the return path no longer
-  // takes a lane, since the lane could miss that beat.
-  always_comb begin
-    at_head = '0;
-    at_head[look_id] = look_valid;
-    candidate = c_match;
-    if (last_valid) begin
-      if (last_lane == c_lane) begin
-        candidate[last_id] = 1'b0;
-      end else if (c_chain) begin
-        candidate[last_id] = 1'b1;
+      for (int k = 0; k < OPEN; k++) begin
+        if (request_valid && joins[k]) begin
+          open_lanes[k] <= open_lanes[k] | lane_bit;
+        end
+        if (closing[k] || (allocate && same_key[k])) begin
+          open_valid[k] <= 1'b0;
+        end
+      end
+      if (allocate) begin
+        open_valid[open_next] <= !(frame_flip[request_key[29:28]] && (request_key[27] == frame[request_key[29:28]]));
+        open_lanes[open_next] <= lane_bit;
+        open_next <= open_next + 1'b1;
       end
     end
-    candidate = candidate & open & ~at_head;
   end
 
-  // lowest candidate, by a prefix OR (an adder here would build a carry chain)
+  for (genvar k = 0; k < OPEN; k++) begin : g_open
+    logic        open_clk;
+    logic [29:0] key;
+    logic [6:0]  id;
+
+    dve_clock_gate u_open_gate (
+      .clk      (clk),
+      .en       (allocate && (open_next == OW'(k))),
+      .test_en  (test_mode),
+      .gated_clk(open_clk)
+    );
+
+    always_ff @(posedge open_clk) begin
+      key <= request_key;
+      id <= spare_id;
+    end
+
+    assign open_key[k] = key;
+    assign open_id[k] = id;
+  end
+
+  // free ids: each group of sixteen keeps its lowest free id ready, so an
+  // allocation only picks a group
   always_comb begin
     logic below;
     below = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      chosen[e] = candidate[e] && !below;
-      below = below || candidate[e];
+    for (int g = 0; g < GROUPS; g++) begin
+      spare_group[g] = spare_valid[g] && !below;
+      below = below || spare_valid[g];
     end
   end
-
-  assign hit = (candidate != '0);
 
   always_comb begin
-    hit_id = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (chosen[e]) begin
-        hit_id = hit_id | 7'(e);
-      end
+    spare_id = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      spare_id = spare_id | (spare_group[g] ? {3'(g), spare[g]} : 7'd0);
     end
   end
 
-  assign allocate = c_valid && !hit;
-  assign decide_valid = c_valid;
-  assign decide_new = !hit;
-  assign decide_id = hit ? hit_id : free_id;
+  assign spare_taken = allocate ? spare_group : '0;
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_write
-    assign allocate_entry[e] = allocate && (free_id == 7'(e));
-    assign merge_entry[e] = c_valid && chosen[e];
-  end
+  for (genvar g = 0; g < GROUPS; g++) begin : g_spare
+    logic [15:0] free;
+    logic [3:0]  lowest;
+    logic        found;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || cancel) begin
-      last_valid <= 1'b0;
-    end else begin
-      last_valid <= c_valid;
+    for (genvar j = 0; j < 16; j++) begin : g_free
+      assign free[j] = !busy[16 * g + j] && !(spare_valid[g] && (spare[g] == 4'(j)));
+      assign taken[16 * g + j] = spare_taken[g] && (spare[g] == 4'(j));
     end
-  end
 
-  always_ff @(posedge clk) begin
-    last_id <= decide_id;
-    last_lane <= c_lane;
-  end
-
-  // free id, searched one cycle ahead; the id in hand is left out of the
-  // search so that it is never handed out twice
-  assign free_search = ~live & ~((free_ok ? 128'd1 : 128'd0) << free_id);
-
-  always_comb begin
-    free_next = '0;
-    free_found = 1'b0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (free_search[e]) begin
-        free_next = 7'(e);
-        free_found = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || cancel) begin
-      free_ok <= 1'b0;
-      free_id <= '0;
-    end else if (allocate || !free_ok) begin
-      free_ok <= free_found;
-      free_id <= free_next;
-    end
-  end
-
-  // entry state
-  assign freed = look_take && look_last && live[look_id];
-
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic key_clk;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n || cancel) begin
-        live[e] <= 1'b0;
-        open[e] <= 1'b0;
-      end else if (allocate_entry[e]) begin
-        live[e] <= 1'b1;
-        open[e] <= 1'b1;
-        beat[e] <= 2'd0;
-      end else if (look_take && (look_id == 7'(e))) begin
-        open[e] <= 1'b0;
-        beat[e] <= beat[e] + 1'b1;
-        if (look_last) begin
-          live[e] <= 1'b0;
+    always_comb begin
+      lowest = '0;
+      found = 1'b0;
+      for (int j = 15; j >= 0; j--) begin
+        if (free[j]) begin
+          lowest = 4'(j);
+          found = 1'b1;
         end
       end
     end
 
-    dve_clock_gate u_key_gate (
-      .clk      (clk),
-      .en       (allocate_entry[e]),
-      .test_en  (test_mode),
-      .gated_clk(key_clk)
-    );
+    always_ff @(posedge clk) begin
+      if (!rst_n || cancel) begin
+        spare_valid[g] <= 1'b0;
+      end else if (!spare_valid[g] || spare_taken[g]) begin
+        spare_valid[g] <= found;
+        spare[g] <= lowest;
+      end
+    end
+  end
 
-    logic [29:0] entry_key;
+  // decision register; the entry writes follow from it
+  always_ff @(posedge clk) begin
+    if (!rst_n || cancel) begin
+      decide_valid <= 1'b0;
+    end else begin
+      decide_valid <= request_valid;
+    end
+  end
 
-    always_ff @(posedge key_clk) begin
-      entry_key <= c_key;
+  always_ff @(posedge clk) begin
+    decide_new <= !hit;
+    decide_id <= hit ? hit_id : spare_id;
+    d_lane <= request_lane;
+    d_slot <= request_slot;
+    d_row <= request_key[3:1];
+  end
+
+  // entry selects, decoded from two fields so that the decoders are shared
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      write_select[e] = (decide_id[6:3] == 4'(e / 8)) && (decide_id[2:0] == 3'(e % 8));
+      look_select[e] = (look_id[6:3] == 4'(e / 8)) && (look_id[2:0] == 3'(e % 8));
+    end
+  end
+
+  // entry state
+  assign freed = look_take && look_last;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic write;
+    logic counted;
+    logic count_clk;
+
+    assign write = decide_valid && write_select[e];
+    assign counted = look_take && look_select[e];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || cancel) begin
+        busy[e] <= 1'b0;
+      end else if (taken[e]) begin
+        busy[e] <= 1'b1;
+      end else if (freed && look_select[e]) begin
+        busy[e] <= 1'b0;
+      end
     end
 
-    assign key[e] = entry_key;
-    assign first_row[e] = entry_key[3:1];
+    dve_clock_gate u_count_gate (
+      .clk      (clk),
+      .en       ((write && decide_new) || counted),
+      .test_en  (test_mode),
+      .gated_clk(count_clk)
+    );
+
+    logic [1:0] count;
+
+    always_ff @(posedge count_clk) begin
+      count <= counted ? look_beat + 1'b1 : 2'd0;
+    end
+
+    assign beat[e] = count;
 
     // a lane's destination bit and slot form one gated group; an allocation
-    // writes every lane's group and clears the bits of the other lanes
+    // writes every lane's group and clears the bits of the other lanes. The
+    // first row rides with lane 0, since a merge carries the same row.
     for (genvar i = 0; i < LANES; i++) begin : g_lane
       logic lane_clk;
 
       dve_clock_gate u_lane_gate (
         .clk      (clk),
-        .en       (allocate_entry[e] || (merge_entry[e] && (c_lane == LW'(i)))),
+        .en       (write && (decide_new || (d_lane == LW'(i)))),
         .test_en  (test_mode),
         .gated_clk(lane_clk)
       );
@@ -233,34 +290,67 @@ module dve_outstanding_table #(
       logic [4:0] lane_slot;
 
       always_ff @(posedge lane_clk) begin
-        lane_dest <= (c_lane == LW'(i));
-        lane_slot <= c_slot;
+        lane_dest <= (d_lane == LW'(i));
+        lane_slot <= d_slot;
       end
 
       assign dest[e][i] = lane_dest;
       assign slot[e][i] = lane_slot;
+
+      if (i == 0) begin : g_row
+        logic [2:0] row;
+
+        always_ff @(posedge lane_clk) begin
+          row <= d_row;
+        end
+
+        assign first_row[e] = row;
+      end
     end
   end
 
-  // the count of used entries follows one cycle late; the arbiter's room
-  // check leaves space for that allocation too
+  // count of busy ids, one edge behind the decision register; the arbiter's
+  // room check leaves space for the requests in flight
+  assign allocate_count = decide_valid && decide_new;
+
   always_ff @(posedge clk) begin
     if (!rst_n || cancel) begin
-      allocate_q <= 1'b0;
-      freed_q <= 1'b0;
+      freed_count <= 1'b0;
       used <= '0;
     end else begin
-      allocate_q <= allocate;
-      freed_q <= freed;
-      used <= used + 8'(allocate_q) - 8'(freed_q);
+      freed_count <= freed;
+      used <= used + 8'(allocate_count) - 8'(freed_count);
     end
   end
 
-  // return lookup
-  assign look_beat = beat[look_id];
-  assign look_dest = dest[look_id] & {LANES{live[look_id]}};
-  assign look_slot = slot[look_id];
-  assign look_row = first_row[look_id] + {2'd0, look_beat[1]};
+  // return lookup as an AND-OR over the decoded id. A merge decided in the
+  // cycle before the burst closed is written one edge after the lookup reads
+  // the entry, so it is added here.
+  always_comb begin
+    look_busy = 1'b0;
+    look_beat = '0;
+    look_first_row = '0;
+    look_lanes = '0;
+    look_slots = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      look_busy = look_busy | (look_select[e] & busy[e]);
+      look_beat = look_beat | ({2{look_select[e]}} & beat[e]);
+      look_first_row = look_first_row | ({3{look_select[e]}} & first_row[e]);
+      look_lanes = look_lanes | ({LANES{look_select[e]}} & dest[e]);
+      look_slots = look_slots | ({5 * LANES{look_select[e]}} & slot[e]);
+    end
+  end
+
+  assign late_join = decide_valid && !decide_new && (decide_id == look_id);
+  assign look_row = look_first_row + {2'd0, look_beat[1]};
   assign look_half = look_beat[0];
+
+  for (genvar i = 0; i < LANES; i++) begin : g_look
+    logic joined;
+
+    assign joined = late_join && (d_lane == LW'(i));
+    assign look_dest[i] = (look_lanes[i] && look_busy) || joined;
+    assign look_slot[i] = joined ? d_slot : look_slots[i];
+  end
 
 endmodule

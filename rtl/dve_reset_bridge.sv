@@ -16,6 +16,7 @@ module dve_reset_bridge (
   } state_t;
 
   state_t state;
+  state_t state_next;
   logic   request;
   logic   request_seen;
   logic   alarm;
@@ -23,37 +24,43 @@ module dve_reset_bridge (
   logic   alarm_seen;
   logic   acknowledge_seen;
 
-  // main side
-  assign request = (state == REQUEST);
-  assign main_flush = (state != RUN);
-
-  // a fabric reset shows up as the alarm; the main side then cancels its
+  // main side. The flush is a register of its own rather than a decode of
+  // the state, because it fans out to the whole fill path.
+  // A fabric reset shows up as the alarm; the main side then cancels its
   // outstanding work and runs the same request/acknowledge round as after
-  // its own reset
+  // its own reset.
+  assign request = (state == REQUEST);
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      REQUEST: begin
+        if (acknowledge_seen) begin
+          state_next = RELEASE;
+        end
+      end
+      RELEASE: begin
+        if (!acknowledge_seen) begin
+          state_next = RUN;
+        end
+      end
+      default: begin
+        if (alarm_seen) begin
+          state_next = REQUEST;
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= REQUEST;
+      main_flush <= 1'b1;
       main_cancel <= 1'b0;
     end else begin
-      main_cancel <= 1'b0;
-      case (state)
-        REQUEST: begin
-          if (acknowledge_seen) begin
-            state <= RELEASE;
-          end
-        end
-        RELEASE: begin
-          if (!acknowledge_seen) begin
-            state <= RUN;
-          end
-        end
-        default: begin
-          if (alarm_seen) begin
-            state <= REQUEST;
-            main_cancel <= 1'b1;
-          end
-        end
-      endcase
+      state <= state_next;
+      main_flush <= (state_next != RUN);
+      main_cancel <= (state == RUN) && alarm_seen;
     end
   end
 

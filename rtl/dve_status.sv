@@ -11,9 +11,15 @@ module dve_status (
   output logic [15:0] st_late_count
 );
 
+  logic        reset_n;
   logic [1:0]  late_pixels;
   logic [16:0] count_sum;
   logic [15:0] count_base;
+
+  // local copy of the main reset
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   assign late_pixels = {1'b0, late_seen[0]} + {1'b0, late_seen[1]} + {1'b0, late_seen[2]};
 
@@ -22,7 +28,7 @@ module dve_status (
   assign count_sum = {1'b0, count_base} + {15'd0, late_pixels};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       st_late <= 1'b0;
       st_fill_error <= 1'b0;
       st_packet_error <= 1'b0;
