@@ -36,6 +36,12 @@ def picture(run, ctx, matrix, tiles=TILES_8K, levels=8, bias=0, base=None):
     return registers(matrix, tiles, model.pyramid_bases(tiles[0], tiles[1], base, levels), levels, bias)
 
 
+def steep_perspective(x0, y0, u0, v0, du, dv, slope):
+    """Map pixel (x0, y0) to texel (u0, v0) with w = 1 + slope * (x - x0), mirrored when du < 0."""
+    source_map = [[du, 0.0, u0 - du * x0], [0.0, dv, v0 - dv * y0], [slope, 0.0, 1.0 - slope * x0]]
+    return model.fixed_matrix(source_map, 7680, 4320)
+
+
 def texel_addresses(config, x, y):
     """Byte addresses of every texel that a pixel reads (none for a no-source pixel)."""
     addresses = []
@@ -147,7 +153,10 @@ def run_scale_translate(index):
               "A frame of scale 0.75 then a frame of translate on context 0, with the configuration changed "
               "in the vertical blanking between them. Every pixel of the scale frame blends levels 0 and 1, "
               "with a level-of-detail bias of -0.25 (register value -4). "
-              "The scale frame covers 16 lines of a narrow window, so consecutive lines reuse its windows.")
+              "The scale frame covers 16 lines of a narrow window, so consecutive lines reuse its windows. "
+              "A third frame magnifies 100 times and rotates by 30 degrees, at one beat a cycle so that every lane "
+              "takes spans, with the largest bias, +7.94 (register value 127). Its derivatives are 2/256 of a "
+              "texel a pixel or less, and the bias lifts lambda just into level 0 blended with level 1 (f = 15).")
     transforms = model.test_transforms()
     run.transforms = ["scale", "translate"]
     stream = run.stream
@@ -163,6 +172,13 @@ def run_scale_translate(index):
     for y in (3100, 3101, 3102):
         raster.line(0, y, 5000, 300)
     stream.word(model.frame_end(0))
+    magnify = model.fixed_matrix(model.rotation(30.0, 0.01, 3840, 2160, 2000.3, 1000.6), 7680, 4320)
+    stream.configure(0, picture(index, 0, magnify, bias=127))
+    stream.word(model.frame_start(0))
+    raster = Raster(stream)
+    for y in (2000, 2001, 2002):
+        raster.line(0, y, 3000, 48)
+    stream.word(model.frame_end(0))
     return run
 
 
@@ -171,7 +187,10 @@ def run_keystone(index):
               "A keystone frame sampled in bands of eight lines at the top, the middle and the bottom. Near "
               "the top the picture is minified by up to 1.43 and pixels blend two levels, lower down they use "
               "level 0. The top band runs across the left edge of the trapezoid, so its first pixels have no "
-              "source.")
+              "source. A second frame, after a configuration change in blanking, looks at the top left corner of "
+              "the picture mirrored and in steep perspective along x: w = 1 + 0.004 (x - 3000) before scaling, so "
+              "the reciprocal changes by about 0.4% from one pixel to the next and lambda falls by an octave in "
+              "250 pixels. The x derivative of u is negative and the y derivative of v leads.")
     transforms = model.test_transforms()
     run.transforms = ["keystone"]
     stream = run.stream
@@ -195,6 +214,13 @@ def run_keystone(index):
                 low = sum(address < WRAP_BASE * 512 for address in addresses)
                 wrapped += 0 < low == len(addresses)
                 both += 0 < low < len(addresses)
+
+    stream.configure(0, picture(index, 0, steep_perspective(3000, 1000, 100.0, 100.0, -0.4, 1.3, 0.004)))
+    stream.word(model.frame_start(0))
+    raster = Raster(stream, (4,), 8)
+    for y in range(1000, 1008):
+        raster.line(0, y, 3000, 16)
+    stream.word(model.frame_end(0))
     run.notes.append("The pyramid starts %d tile rows of level 0 below the top of the 40-bit address space "
                      "(base0 = 0x%x), so level 0 from texel row %d on and every higher level lie past 2^40 and "
                      "wrap to the bottom of the space. %d source pixels read only wrapped addresses and %d read "
@@ -404,7 +430,13 @@ def run_fabric(index):
     run = Run("fabric", "+test=fabric +errors=1 +latency_ns=280 +reorder=1",
               "Identity shifted by half a texel to the left and up, so every pixel blends four texels from two "
               "rows, at 8K on three consecutive lines at one idle cycle in nine. The fabric returns fills after "
-              "up to 280 ns, out of order and interleaved, with error responses.")
+              "up to 280 ns, out of order and interleaved, with error responses. A second frame magnifies 3.3 "
+              "times along x only, with a level-of-detail bias of +0.19 (register value 3), so every pixel blends "
+              "levels 0 and 1 with f = 3. Its lines are placed so that every footprint at level 1 has texels from a "
+              "row with an error response and from a row without, and v is offset so that fv is odd (9) at level 1. "
+              "In the test picture the Y' values of two neighbouring texels of a row differ in parity, so the Y' "
+              "sum of a footprint is even unless one of its rows reads zeros, and only then does the blend of "
+              "the two levels carry from its lowest bit.")
     run.transforms = ["half texel"]
     stream = run.stream
     matrix = (65536, 0, 65536, 0, 65536, 65536, 0, 0, 1 << 30)
@@ -414,21 +446,29 @@ def run_fabric(index):
     raster = Raster(stream, GAPS_2376)
     lines = (806, 807, 808)
     for y in lines:
-        raster.line(0, y, 300, 700)
+        raster.line(0, y, 300, 520)
     stream.word(model.frame_end(0))
     run.row_error = model.error_row
+
+    stretch = (round(0.3 * 65536), 0, round(1000.3 * 65536), 0, 65536, round(0.2 * 65536), 0, 0, 1 << 30)
+    stream.configure(0, picture(index, 0, stretch, bias=3))
+    stream.word(model.frame_start(0))
+    raster = Raster(stream, (4,), 8)
+    for y in (354, 694, 730, 1070, 1330):
+        raster.line(0, y, 400, 32)
+    stream.word(model.frame_end(0))
 
     config = model.Config(registers)
     hit = 0
     for y in lines:
-        for x in range(300, 300 + 3 * 700):
+        for x in range(300, 300 + 3 * 520):
             hit += any(model.error_row(address) for address in texel_addresses(config, x, y))
     run.notes.append(
         "Every beat of a 64-byte texel row at address A with ((A >> 6) %% 61) == 7 returns an error response, "
         "whichever burst carries it, and the lane writes zeros for it. The model therefore reads zero texels "
         "for exactly those rows, whatever the order of lookups and the grouping of rows into bursts. Line 807 "
         "straddles a tile row, so its rows 807 and 808 come in separate 64-byte bursts. %d of the %d source "
-        "pixels read at least one zero row." % (hit, 3 * 700 * len(lines)))
+        "pixels read at least one zero row." % (hit, 3 * 520 * len(lines)))
     return run
 
 
@@ -792,10 +832,14 @@ README = """\
 Bench vectors
 =============
 
-Every file in this folder is generated by ``model/gen_cases.py`` from the reference model
+The bench vectors in this folder are generated by ``model/gen_cases.py`` from the reference model
 ``model/dve_model.py``, and must not be edited by hand. Regenerate them from the repository root with::
 
     python3 model/gen_cases.py
+
+The folder ``flow/`` is not generated. It holds hand-written constraint files with deliberate faults (an
+unconstrained endpoint, a constraint that matches nothing), which the flow's own checks must reject. The
+generator neither writes nor removes them, and ``make check-cases`` leaves them out of its comparison.
 
 ``python3 model/gen_cases.py --report`` prints the run table and the fill estimate of the test transforms.
 

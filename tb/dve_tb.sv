@@ -9,6 +9,8 @@ module dve_tb;
   localparam int IDLE_EDGES = 8;
   localparam int TAIL_EDGES = 16;
   localparam int WATCHDOG_EDGES = 600;
+  localparam int STALL_EDGES = 400;
+  localparam int DRAIN_LIMIT_EDGES = 3000;
   localparam int FAILURE_LIMIT = 10;
   localparam int NONE = -1;
   localparam longint STALE_MARGIN_PS = 20000;
@@ -224,6 +226,8 @@ module dve_tb;
 
   // run state
   int          edge_index;
+  int          progress_edge;
+  int          progress_beats;
   int          failures;
   int          timing_failures;
   logic        fabric_hold;
@@ -370,6 +374,8 @@ module dve_tb;
     sustained_first = 0;
     sustained_last = 0;
     edge_index = -(RESET_EDGES + IDLE_EDGES) - 1;
+    progress_edge = edge_index;
+    progress_beats = 0;
     rst_n = 1'b0;
     aresetn = 1'b0;
     fabric_hold = 1'b1;
@@ -659,6 +665,10 @@ module dve_tb;
     int   late_now;
 
     edge_index = edge_index + 1;
+    if (fabric_beats != progress_beats) begin
+      progress_beats = fabric_beats;
+      progress_edge = edge_index;
+    end
     if (case_ready && !finished) begin
       capture_line(edge_index, clearing, disturbing, definite, possible);
       drive_line(edge_index + 1);
@@ -688,8 +698,12 @@ module dve_tb;
       if (failures + fabric_violations + late_check_errors + fill_check_errors + packet_check_errors >= FAILURE_LIMIT) begin
         stop_run();
       end
-      else if (edge_index >= line_count + WATCHDOG_EDGES) begin
-        fail($sformatf("watchdog: %0d edges after the last command line", WATCHDOG_EDGES));
+      // An overloaded engine leaves the fabric a backlog of bursts after the
+      // last pixel, so the watchdog fires only once fill beats stop arriving.
+      else if (edge_index >= line_count + WATCHDOG_EDGES
+               && (edge_index - progress_edge >= STALL_EDGES || edge_index >= line_count + DRAIN_LIMIT_EDGES)) begin
+        fail($sformatf("watchdog: %0d edges after the last command line, the last fill beat %0d edges ago",
+                       edge_index - line_count, edge_index - progress_edge));
         finish_run();
       end
       else if (edge_index >= line_count + LATENCY + TAIL_EDGES && fabric_outstanding == 0 && !m_axi_arvalid) begin
