@@ -9,7 +9,8 @@ named as in the specification's list of runs, and ``fill_messages`` and
 ``tag_pipeline`` are the protocol models described below. A serious finding
 breaks a target or the pixel stream in normal operation, and a minor one needs
 a corner case or a later size. DR-15 to DR-18 come from a second reading of the
-fixed plan, and DR-19 to DR-23 from the protocol models.
+fixed plan, DR-19 to DR-23 from the protocol models, and DR-24 from the
+trial synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +253,19 @@ fixed plan, and DR-19 to DR-23 from the protocol models.
        beats still go to the lanes that asked for them.
      - ``framestart`` with ``m_axi_arready`` held low across two frames,
        ``fill_messages``
+   * - DR-24
+     - minor
+     - The trial table compared every request with all 128 open entries, 128
+       comparators of 30 bits that made the fill path 38,700 cells and its
+       slowest logic.
+     - Requests merge only within a window of the 16 bursts allocated last
+       that are still open. Adjacent spans request a tile column within a few
+       cycles, so the workload, 4K and fabric runs issue the same bursts as
+       before. A request further away reads its rows again, which costs
+       bandwidth but never a wrong texel. ``fill_messages`` still merges with
+       every open entry and does not model the window.
+     - Bursts per run in the specification's fill bandwidth section
+       (``keystone`` 351 to 359, ``rotate_birdseye`` 276 to 292)
 
 Protocol models
 ---------------

@@ -162,6 +162,17 @@ a 256-entry seed and one Newton-Raphson step and is rounded up by one unit in
 its last place, so w = 1 gives exactly 1.0 and an affine transform passes
 texels through unchanged. U and V are projected with it.
 
+Lane input registers. Every lane input is captured by a register at the west
+edge, and no clock gate takes its enable from an input pin. Such an enable is
+checked against the clock at the gate, which leads the flip-flops by the
+tree's insertion delay, while the input budget counts from the mean clock
+arrival. The fill fields, the start vector and the span fields that the front
+reads only in the cycle after the capture are loaded in every cycle. The step
+(m00, m10, m20), the release delay, the beat count and the context valid bit
+are held until the next span by a multiplexer on each flip-flop, with
+``span_valid`` as its select. Every clock gate in the lane takes its enable
+from a register of the lane.
+
 Derivatives and level of detail. The four screen-space derivatives come from
 the same reciprocal. They give level L, level L+1 and the blend fraction,
 clamped to the context's last level, and then the 2x2 footprint of each level
@@ -195,9 +206,17 @@ window. The grant and the window update take one cycle.
 Texel banks. Four ``dve_texel_bank`` arrays of 256 words of 128 bits. The
 read (macro access and pair alignment) takes one cycle, and the alignment
 register sits in the bank pair's channel so that each bank sends on only the
-two texels that the footprint needs.
+two texels that the footprint needs. One alignment register takes level L in
+the cycle after its read and level L+1 in the next, and the filter works on
+each level in the cycle in which it is held.
 
-Filter and output queue. The trilinear filter takes five stages. The output
+Filter and output queue. The trilinear filter takes six stages, and the last
+only delays the result, which is stored 11 cycles after the lead FIFO read.
+Each blend ``a (16 - w) + b w`` with a 4-bit weight w is formed as ``a`` plus
+the sum over the bits of w of ``(w[i] ? b : a) 2^i``, since 16 - w = ~w + 1,
+so the filter has no multipliers. Level L is held while level L+1 is formed,
+and the blend between the levels takes the rounding constant 8 as one more
+term. The output
 queue holds finished beats until their release edge and launches each from
 the lane output register. A beat that is not finished at its release leaves
 as three late pixels, and its results are dropped when they arrive.
@@ -225,7 +244,7 @@ a+20+2k                   both lookups decided, row requests made
 a+21+2k at most           lead FIFO write, on the next even cycle
 write +297                lead FIFO read
 read +2                   grant register of level L, texel reads of L and L+1 follow
-read +5                   trilinear filter starts, five stages
+read +4                   trilinear filter starts, six stages (the last a delay)
 read +11                  result stored in the output queue (a+329 for pixel 0)
 a+D+j                     lane output register launches beat j
 a+D+j+1, a+D+j+2          merge stages
@@ -294,8 +313,8 @@ front, from the span input register to the footprint            16
 tag lookup of both levels and row requests                      4
 wait for an even cycle and the lead FIFO write                  at most 1
 lead FIFO delay (``LEAD_DELAY``)                                297
-lead FIFO read, grant of level L and texel reads to the filter  5
-trilinear filter                                                5
+lead FIFO read, grant of level L and texel reads to the filter  4
+trilinear filter                                                6
 store in the output queue                                       1
 capture to storage of pixel 0                                   329
 ==============================================================  ======
@@ -357,6 +376,13 @@ A lookup is made for each level that a pixel uses. For each distinct tile
 column among ``c0 >> 4`` and ``c1 >> 4`` it needs a tag with the match bit
 set, the same context, frame bit, level and column, and y0 <= r0 and
 r1 <= y0 + 7. The lowest slot index wins when several qualify.
+
+The time of the last reference is held as the cycle at which the slot ages,
+``REUSE_DELAY`` - 2 cycles after the reference and counted modulo 512, and an
+aged flag rises in that cycle and stays set until the next reference. Nine
+bits are enough because ``REUSE_DELAY`` is below 512 and the flag holds. The
+key of each slot is loaded through a clock gate enabled by its allocation, and
+the ageing cycle through one enabled by its reference.
 
 - A hit whose needed rows are valid or pending makes no request.
 - A hit with a needed row neither valid nor pending requests the missing
@@ -787,8 +813,8 @@ Each lane has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The top
 has two chains on ``clk`` and one on ``aclk``, so no chain crosses a clock
 domain, and no chain ends on the first stage of a synchronizer. The lane
 chains reach the block's pins as chains ``4*i`` to ``4*i + 3``. With the
-11,435 flip-flops of run "lane base" a lane chain holds about 2,860 and
-loads in 28.6 us at 100 MHz. The SRAM macros are not on the chains. The chains are
+11,330 flip-flops of run "lane_s2" a lane chain holds about 2,833 and
+loads in 28.3 us at 100 MHz. The SRAM macros are not on the chains. The chains are
 stitched by the flow, and ``scan_out`` is tied low in the RTL.
 
 Power, layers and threshold voltages
@@ -895,88 +921,100 @@ review.
 Cell counts and LANES
 ---------------------
 
-The counts come from the first synthesis with the flow's settings. The lane
-is run "lane base", the lane RTL of commit 1a4ba5b, synthesized
-hierarchically, and its counts are read from the design hierarchy section of
-the synthesis report. The top is run "top pre", made from an earlier top RTL
-than that commit, and its count leaves out the six lane macros. The counts
-include the clock gates, and the lane's count its 10 ``fakeram_256x64``.
+The counts come from synthesis with the flow's settings (hierarchy kept, ABC
+speed script, no adder map, LVT and SLVT), read from the design hierarchy
+section of the synthesis report. The lane is run "lane_s2", the lane RTL of
+commit b42fafa. The top is run "top_new", the top RTL of commit c0819ff, and
+its count takes each of the six lane macros as one cell. The counts include
+the clock gates, and the lane's count its 10 ``fakeram_256x64``. The first
+counts, of runs "lane base" (86,521) and "top pre" (87,947), led to the
+changes of DR-24 and to the lane's cuts described under each unit.
 
 =============================  ===============  ===============
 Level                          Estimate         Synthesized
 =============================  ===============  ===============
-lane (run "lane base")         26,000           86,521
-top (run "top pre")            15,000           87,947
-six lanes and the top          171,000          about 607,000
+lane (run "lane_s2")           26,000           73,097
+top (run "top_new")            15,000           75,862
+six lanes and the top          171,000          about 514,000
 =============================  ===============  ===============
 
 ``LANES`` is 6, the smallest value allowed. The estimate chose the value
 whose total came nearest the target of 171,000 cells, but one lane alone is
-about 86,500 cells, so six lanes and the top come to roughly 600,000, about
-3.5 times the target. More lanes would only move further from it. The planned
-sizes are corrected to the measured ones, about 86,500 cells for the lane and
-88,000 for the top. The locked ceilings of 52,000 cells for the lane and
-30,000 for the top, each twice the estimate, accept a synthesized count of
-up to 1.5 times the ceiling (78,000 and 45,000 cells). Neither level meets
-its ceiling, which is an open item.
+about 73,100 cells, so six lanes and the top come to roughly 514,000, about
+three times the target. More lanes would only move further from it. The
+planned sizes are corrected to the measured ones, about 73,100 cells for the
+lane and 76,000 for the top. The locked ceilings of 52,000 cells for the lane
+and 30,000 for the top accept a synthesized count of up to 1.5 times the
+ceiling (78,000 and 45,000 cells). The lane meets its ceiling and the top does
+not, which is an open item.
 
 =====================================  ==========  ==========
 Lane unit                              Cells       Flip-flops
 =====================================  ==========  ==========
-tags (``dve_lane_tags``)               18,454      2,681
-derivatives (``dve_derivatives``)      16,000      509
-filter (``dve_filter``)                9,552       542
-output queue (``dve_lane_output``)     6,798       2,007
-reorder window (``dve_fill_window``)   6,754       2,214
-projection (``dve_project``)           6,079       264
-texel read (``dve_texel_read``)        4,990       430
-pixel front, own logic                 3,856       840
-reciprocal (``dve_reciprocal``)        3,244       133
-request queue (``dve_lane_requests``)  3,171       452
-footprint (``dve_footprint``)          2,748       336
-stepper (``dve_stepper``)              2,418       151
-lane, own logic and the rest           2,457       876
-total                                  86,521      11,435
+derivatives (``dve_derivatives``)      15,793      507
+tags (``dve_lane_tags``)               14,800      2,649
+reorder window (``dve_fill_window``)   6,709       2,214
+filter (``dve_filter``)                6,511       456
+projection (``dve_project``)           5,722       264
+output queue (``dve_lane_output``)     4,556       2,011
+reciprocal (``dve_reciprocal``)        3,185       133
+texel read (``dve_texel_read``)        3,001       445
+request queue (``dve_lane_requests``)  2,774       452
+footprint (``dve_footprint``)          2,694       336
+pixel front, own logic                 2,531       840
+stepper (``dve_stepper``)              2,216       150
+lane, own logic and the rest           2,605       873
+total                                  73,097      11,330
 =====================================  ==========  ==========
 
-- Tags. The 32 tags are compared in parallel for both tile columns of each
-  lookup, and the eligibility, lowest-index choice and forward of DR-19 are
-  built for all 32 slots, so most of its cells are logic beside 2,681
-  flip-flops.
 - Derivatives. Eight multiply-add units take 11,644 cells. Four form the
   products of the coordinates with ``cw0`` and ``cw1``, and four scale the
   gradients by ``rcp``, each product split into a high and a low half.
-- Filter. The weights of both levels are applied to the four components of
-  eight texels in five pipeline stages of small multipliers and adders.
-- Output queue. Eight beats of three 64-bit pixels are held in gated
-  flip-flops until their release, 2,007 flip-flops in all.
+- Tags. The 32 tags are compared in parallel for both tile columns of each
+  lookup, and the eligibility, lowest-index choice and forward of DR-19 are
+  built for all 32 slots. Each slot's key and ageing cycle are loaded through
+  clock gates of their own, so they take no hold multiplexers.
 - Reorder window. Eight beats of 256 data bits with their slots, rows and age
-  matrix take 2,214 flip-flops, and the oldest-first grant for each bank adds
-  the logic.
+  matrix take 2,214 flip-flops, and the oldest-first choice for each bank
+  selects one of eight beats for each of its 128 write data bits.
+- Filter. The blends are sums of selected terms, with no multipliers.
+- Output queue. Eight beats of three 64-bit pixels are held in gated
+  flip-flops until their release, and a one-hot pointer held in flip-flops
+  selects the beat that leaves.
+
+The lane has 142 ``dve_clock_gate`` instances, each enabled from a register
+of the lane.
 
 =============================================  ==========  ==========
 Top unit                                       Cells       Flip-flops
 =============================================  ==========  ==========
-outstanding table (``dve_outstanding_table``)  34,095      9,155
-line setup (``dve_line_setup``)                15,188      1,394
-contexts (``dve_context``)                     9,417       4,556
+outstanding table (``dve_outstanding_table``)  17,502      6,157
+line setup (``dve_line_setup``)                15,104      1,395
+contexts (``dve_context``)                     11,491      5,589
 return FIFO                                    6,584       2,150
-miss buffers, six                              5,658       1,740
-fill arbiter, own logic                        4,056       180
-decoder with its queue                         3,710       1,122
+miss buffers, six                              4,974       1,524
+fill arbiter, own logic                        5,572       440
+decoder with its queue                         3,706       1,122
 span spine (``dve_span_spine``)                3,497       1,160
-the rest                                       5,742       1,734
-total                                          87,947      23,191
+request FIFO                                   2,424       710
+fill return (``dve_fill_return``)              2,211       633
+pixel merge (``dve_pixel_merge``)              1,764       784
+the rest                                       1,027       219
+total, lanes left out                          75,856      21,883
 =============================================  ==========  ==========
 
-- Outstanding table. Each of the 128 entries holds a 30-bit key and a lane
-  bit and 5-bit slot for each lane, and each is compared with every request,
-  so the flip-flops, 128 comparators of 30 bits, the lowest-match choice and
-  the read multiplexer for the return take 39% of the top.
-- Line setup. It holds the multipliers of the start vector and the line
-  terms, the span collection and the busy times of the lane choice.
-- Contexts. Four contexts, each with an active and a shadow copy of the
-  register map, hold 4,556 flip-flops.
+- Outstanding table. Each of the 128 IDs holds a destination bit and a 5-bit
+  slot for each lane, the first row and a beat count (5,376 flip-flops). The
+  merge window compares 16 keys of 30 bits, and the return reads an ID through
+  an AND-OR over the decoded ID.
+- Line setup. Each row has one multiplier tree, shared by line starts and
+  spans, and the unit holds the span collection and the busy times of the
+  lane choice.
+- Contexts. Four contexts hold a shadow copy (568 bits), an active copy (568
+  bits) and the bases and level-0 width of the frame that the last
+  FRAME_START ended (258 bits), 5,576 flip-flops in all. Every bit is needed by
+  the packet rules or by DR-22, so the unit is almost entirely storage. The
+  shadow and active copies are cleared through the data path.
 
 Departures from the architecture plan
 =====================================
@@ -984,7 +1022,8 @@ Departures from the architecture plan
 ======================  ======================================  ==========================================================
 Item                    Specification                           Reason
 ======================  ======================================  ==========================================================
-AXI4 ID                 7 bits, 128 outstanding bursts          A straddled line at 8K needs about 100 (DR-15).
+AXI4 ID                 7 bits, 127 outstanding bursts          A straddled line at 8K needs about 100 (DR-15).
+merge                   within the 16 bursts allocated last     A compare with all 128 IDs cost 39% of the top (DR-24).
 lead FIFO delay         297 cycles, not 296                     Writes on even and reads on odd cycles make it odd.
 latency split           lane at least 350, output path 3,       The lane is signed off alone against one figure, and
                         margin 3                                the output path is two merge stages and a register.
@@ -997,6 +1036,6 @@ status                  three flags and a late count, cleared   The status can b
                         by STATUS_CLEAR                         blanking.
 lane outline            269.41 x 135.00 um core (run            The plan's cell area counted all cells at 0.17 um2, and
                         "lane base")                            the synthesized lane is over three times its estimate.
-LANES                   6                                       One lane is about 86,500 cells, so the 171,000-cell
+LANES                   6                                       One lane is about 73,100 cells, so the 171,000-cell
                                                                 target cannot be met at any allowed value.
 ======================  ======================================  ==========================================================
