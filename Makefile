@@ -28,7 +28,7 @@ model:
 
 -include flow/flow.mk
 
-ci: test check-cases lane-place early check-floorplan
+ci: test check-cases ci-flow
 
 clean:
 	rm -rf build/flow build/signoff build/cases

@@ -6,14 +6,26 @@ LANE_RESULTS := build/flow/results/asap7/dve_lane/$(FLOW_VARIANT)
 TOP_RESULTS := build/flow/results/asap7/dve/$(FLOW_VARIANT)
 OPENROAD_CHECK := openroad -exit -no_init -threads $(NUM_CORES)
 
+# the lane's database that early and the checks judge: placed, or globally placed in CI
+LANE_STAGE ?= 3_place
+LANE_DB := $(LANE_RESULTS)/$(LANE_STAGE).odb
+
 platform:
 	flow/setup_platform.sh
 
 lane-synth: platform
 	$(ORFS) dve_lane synth
 
-lane-place: lane-synth
+lane-floorplan: lane-synth
+	$(ORFS) dve_lane floorplan
+
+lane-global-place: lane-floorplan
+	$(ORFS) dve_lane $(CURDIR)/$(LANE_RESULTS)/3_3_place_gp.odb
+
+lane-place: lane-floorplan
 	$(ORFS) dve_lane place
+
+lane-db: $(if $(filter 3_place,$(LANE_STAGE)),lane-place,lane-global-place)
 
 # one corner a session, or the fast view gets the slow clock-to-output
 lane-views: lane-place
@@ -21,18 +33,39 @@ lane-views: lane-place
 	$(ORFS) dve_lane run RUN_SCRIPT=$(CURDIR)/flow/dve_lane/views.tcl CORNERS=typ RUN_LOG_NAME_STEM=views_typ
 	$(ORFS) dve_lane run RUN_SCRIPT=$(CURDIR)/flow/dve_lane/views.tcl CORNERS=fast RUN_LOG_NAME_STEM=views_fast
 
+# The top's netlist needs only a timing view of the lane as a black box, and
+# the lane's floorplan gives one; the placed views serve the top's layout.
+LANE_NETLIST_VIEWS := $(LANE_RESULTS)/floorplan_views
+lane-netlist-view: lane-floorplan
+	$(ORFS) dve_lane run RUN_SCRIPT=$(CURDIR)/flow/dve_lane/views.tcl CORNERS=typ RUN_LOG_NAME_STEM=views_floorplan \
+	    DVE_VIEW_STAGE=2_floorplan DVE_VIEW_DIR=$(CURDIR)/$(LANE_NETLIST_VIEWS)
+
+top-netlist: lane-netlist-view
+	$(ORFS) dve $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v DVE_LANE_VIEWS=$(CURDIR)/$(LANE_NETLIST_VIEWS)
+
 top-synth: lane-views
 	$(ORFS) dve synth
 
 top-place: top-synth
 	$(ORFS) dve place
 
-early: lane-place top-synth
-	$(SIGNOFF) run signoff/dve_lane.toml --early $(LANE_RESULTS)/3_place.odb
-	$(SIGNOFF) run signoff/dve.toml --early $(TOP_RESULTS)/1_2_yosys.v
+# the lane's clock tree and global route
+lane-cts: lane-place
+	$(ORFS) dve_lane cts
 
-check-floorplan: lane-place
-	$(OPENROAD_CHECK) -db $(LANE_RESULTS)/3_place.odb scripts/floorplan_check.tcl
+lane-grt: lane-cts
+	$(ORFS) dve_lane $(CURDIR)/$(LANE_RESULTS)/5_1_grt.odb
+
+early: early-lane early-top
+
+early-lane: lane-db
+	$(SIGNOFF) run signoff/dve_lane.toml --early $(LANE_DB) -j $(NUM_CORES)
+
+early-top: top-netlist
+	$(SIGNOFF) run signoff/dve.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(NUM_CORES)
+
+check-floorplan: lane-db
+	$(OPENROAD_CHECK) -db $(LANE_DB) scripts/floorplan_check.tcl
 
 check-floorplan-top: top-place
 	$(OPENROAD_CHECK) -db $(TOP_RESULTS)/3_place.odb scripts/floorplan_check.tcl
@@ -46,4 +79,11 @@ check-slvt-top: top-place
 check-utilization: lane-place
 	$(OPENROAD_CHECK) -db $(LANE_RESULTS)/3_place.odb scripts/lane_utilization.tcl
 
-.PHONY: check-floorplan-top check-slvt-top check-utilization
+# CI takes the lane only through global placement, and runs the flow beside
+# the test on threads of its own (FLOW_THREADS, from .ci/run)
+FLOW_THREADS ?= 2
+ci-flow:
+	$(MAKE) THREADS=$(FLOW_THREADS) LANE_STAGE=3_3_place_gp early check-floorplan
+
+.PHONY: lane-floorplan lane-global-place lane-db lane-netlist-view top-netlist lane-cts lane-grt early-lane early-top ci-flow \
+        check-floorplan-top check-slvt-top check-utilization

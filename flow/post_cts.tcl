@@ -1,3 +1,53 @@
+# macro clock pins onto the nearest leaf of their own net's register tree
+
+# the net at the top of a chain of tree buffers; a clock gate ends the chain
+proc tree_root {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+set block [ord::get_db_block]
+foreach entry $::dve_macro_clocks {
+    lassign $entry inst_name pin net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} {
+            continue
+        }
+        set leaf_net [[$inst findITerm Y] getNet]
+        set registers [lmap load [$leaf_net getITerms] {
+            expr {[string match SDFH* [[[$load getInst] getMaster] getName]] ? 1 : [continue]}
+        }]
+        if {![llength $registers] || [[tree_root $leaf_net] getName] ne $net_name} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $inst]
+        }
+    }
+    if {$best eq ""} {
+        error "post_cts: no register leaf of $net_name for $inst_name"
+    }
+    lassign $best distance leaf
+    set leaf_net [[$leaf findITerm Y] getNet]
+    $iterm connect $leaf_net
+    puts [format "post_cts: %s/%s on %s, %.1f um away" $inst_name $pin [$leaf getName] [expr {$distance / 1000.0}]]
+}
+
 # Port budgets count from the mean clock arrival of the built tree, so the
 # SDC is read again before any repair. SDC_FILE is gone by this stage.
 set ::clock_tree_built 1
@@ -7,3 +57,9 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# tree and slack after repair, which the stage's own report does not see
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

@@ -1,1 +1,26 @@
+# The platform estimates clock wires at 51 ohm/um; the tree runs on M4 and M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# apart from the registers that launch their inputs, and hold repair would
+# then fill the channels with buffers. Their clock pins leave the net while
+# the tree is built, and post_cts.tcl hangs each on the nearest register leaf.
+set ::dve_macro_clocks {}
+if {[info exists ::env(DVE_LEAF_MACRO_PINS)]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach macro_pin $::env(DVE_LEAF_MACRO_PINS) {
+            lassign [split $macro_pin /] master pin
+            if {[[$inst getMaster] getName] ne $master} {
+                continue
+            }
+            set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                error "pre_cts: [$inst getName]/$pin has no clock net"
+            }
+            lappend ::dve_macro_clocks [list [$inst getName] $pin [$net getName]]
+            $iterm disconnect
+        }
+    }
+    puts "pre_cts: [llength $::dve_macro_clocks] macro clock pins off the tree"
+}

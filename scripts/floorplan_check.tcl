@@ -185,16 +185,47 @@ foreach inst [$block getInsts] {
     }
 }
 set halo_dbu [expr {round($halo * $micron)}]
+proc in_keep_out {box keep} {
+    expr {[$box xMin] < [$keep xMax] + $::halo_dbu && [$keep xMin] - $::halo_dbu < [$box xMax] &&
+          [$box yMin] < [$keep yMax] + $::halo_dbu && [$keep yMin] - $::halo_dbu < [$box yMax]}
+}
+
+# no row enters a keep-out, so no legal cell can
+foreach row [$block getRows] {
+    foreach macro $macros {
+        if {[in_keep_out [$row getBBox] [$macro getBBox]]} {
+            miss "row [$row getName] inside the keep-out of [$macro getName]"
+        }
+    }
+}
+
+# Cells are judged once they stand on the site grid. Global placement
+# leaves them off it and spreads some over the keep-outs, which detailed
+# placement clears.
+set rows [$block getRows]
+lassign [[lindex $rows 0] getOrigin] row_x row_y
+set site [[lindex $rows 0] getSite]
+set off_grid 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    lassign [$inst getOrigin] x y
+    if {($x - $row_x) % [$site getWidth] || ($y - $row_y) % [$site getHeight]} {
+        incr off_grid
+    }
+}
+if {$off_grid} {
+    puts "floorplan_check: $off_grid cells off the site grid, so cells are not held to the keep-outs"
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} {
+    if {$off_grid || [$master isBlock] || ![$inst isPlaced]} {
         continue
     }
     set box [$inst getBBox]
     foreach macro $macros {
-        set keep [$macro getBBox]
-        if {[$box xMin] < [$keep xMax] + $halo_dbu && [$keep xMin] - $halo_dbu < [$box xMax] &&
-            [$box yMin] < [$keep yMax] + $halo_dbu && [$keep yMin] - $halo_dbu < [$box yMax]} {
+        if {[in_keep_out $box [$macro getBBox]]} {
             miss "[$inst getName] ([$master getName]) inside the keep-out of [$macro getName]"
         }
     }

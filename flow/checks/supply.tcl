@@ -18,13 +18,11 @@ if {$open_pins} {
     error "supply: $open_pins supply pins are unconnected"
 }
 
-# grid connectivity, macros included; before placement only placed cells count
-set placing {}
-foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} {
-        set placing -floorplanning
-        break
-    }
+# grid connectivity, macros and taps included; standard cells count once
+# they stand legally on their rows, after detailed placement
+set placing -floorplanning
+if {[info exists ::dve_cells_legal] && $::dve_cells_legal} {
+    set placing {}
 }
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]

@@ -17,7 +17,8 @@ export DVE_SDC = $(SDC_FILE)
 # asynchronous at the pins: bounded by set_max_delay, with no input delay
 export DVE_ASYNC_INPUTS = rst_n aresetn
 
-# the lanes as hardened macros, from the lane's own run of the same variant
+# The lanes as hardened macros, from the lane's own run of the same variant.
+# The netlist alone needs only a timing view, which the lane's floorplan gives.
 export DVE_LANES = 6
 DVE_LANE_VIEWS ?= $(DVE_ROOT)/build/flow/results/asap7/dve_lane/$(FLOW_VARIANT)
 export ADDITIONAL_LEFS = $(DVE_LANE_VIEWS)/dve_lane.lef
@@ -68,7 +69,18 @@ export PLACE_DENSITY = 0.60
 export DVE_SCAN_CHAINS = clk 2 $(shell expr 4 \* $(DVE_LANES)) aclk 1 $(shell expr 4 \* $(DVE_LANES) + 2)
 export DVE_SYNC_FIRST = */meta*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DVE_FLOW)/scan/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DVE_FLOW)/checks/global_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(DVE_FLOW)/checks/placed.tcl
+# Repair puts buffers on the long spine nets right over the lanes; the
+# nearest free row can be a spine or channel more than 27 um away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
+
+# clock tree and repair
+# Port budgets follow the built tree, so the SDC is read again before repair.
+export PRE_CTS_TCL = $(DVE_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DVE_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
 
 # final report: the platform gives M8 and M9 no resistance (PSM-0021)
 export PRE_FINAL_REPORT_TCL = $(DVE_TOP)/final_report.tcl

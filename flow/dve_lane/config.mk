@@ -7,8 +7,8 @@ export DVE_FLOW := $(DVE_ROOT)/flow
 DVE_LANE := $(DVE_FLOW)/dve_lane
 export PLATFORM_DIR = $(DVE_ROOT)/build/platform/asap7
 
-# sources and constraints
-DVE_RTL ?= $(sort $(wildcard $(DVE_ROOT)/rtl/*.sv))
+# sources and constraints: the lane's own files, as its design description lists them
+DVE_RTL ?= $(addprefix $(DVE_ROOT)/,$(shell $(or $(PYTHON_EXE),python3) -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DVE_ROOT)/designs/dve_lane.json))
 export VERILOG_FILES = $(DVE_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(DVE_FLOW)/sdc/dve_lane.sdc
@@ -64,14 +64,19 @@ export PLACE_DENSITY = 0.55
 # clock, chains, index of its first scan_in
 export DVE_SCAN_CHAINS = clk 4 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DVE_FLOW)/scan/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DVE_FLOW)/checks/global_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(DVE_FLOW)/checks/placed.tcl
 
 # views for the top; placed for now, routed once the lane is
 export DVE_VIEW_STAGE ?= 3_place
 
 # clock tree and repair
-# The platform estimates clock wires at 51 ohm/um; the tree runs on M4 and M5 (19 ohm/um).
+# A BUFx12 tree, with gated branches held to the levels of the free ones.
+# The SRAMs' clock pins join the register tree after it is built.
 export PRE_CTS_TCL = $(DVE_FLOW)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+    -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L
+export DVE_LEAF_MACRO_PINS = fakeram_256x64/clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DVE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

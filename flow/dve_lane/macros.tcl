@@ -12,9 +12,10 @@ if {[llength $macros] != 10} {
 }
 
 # pairs by parent array: the two halves of each texel bank or of the lead ram
+# (a flat netlist separates the levels of a name with dots)
 set pairs [dict create]
 foreach name [lsort $macros] {
-    set parts [split $name /]
+    set parts [split $name /.]
     if {[llength $parts] < 3} {
         error "lane macros: $name is not inside an array wrapper"
     }

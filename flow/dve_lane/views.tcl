@@ -9,6 +9,11 @@ if {[llength $::env(CORNERS)] != 1} {
 }
 set view_corner $::env(CORNERS)
 set stage $::env(DVE_VIEW_STAGE)
+set view_dir $::env(RESULTS_DIR)
+if {[info exists ::env(DVE_VIEW_DIR)]} {
+    set view_dir $::env(DVE_VIEW_DIR)
+    file mkdir $view_dir
+}
 set ::env(DVE_SDC_VIEWS) 1
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -30,8 +35,8 @@ if {[regexp {^[4-6]_} $stage]} {
 
 # the top adds its own source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+write_timing_model $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
 if {$view_corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
 }
 puts "views: $stage at $view_corner written"

@@ -44,17 +44,21 @@ foreach {clock chains first} $::env(DVE_SCAN_CHAINS) {
     for {set k 0} {$k < $chains} {incr k} {
         set band [lrange $flops [expr {round($k * $per_chain)}] [expr {round(($k + 1) * $per_chain) - 1}]]
 
-        # strips from south to north, alternating direction
+        # Flops behind one clock gate stay together, so that a shift from
+        # one flop to the next seldom crosses between branches of the tree
+        # and needs no hold buffer. Each group is walked in strips from south
+        # to north, alternating direction.
         set keyed {}
         foreach flop $band {
             lassign $flop x y inst
             set row [expr {$y / $strip}]
             set along [expr {$row % 2 ? -$x : $x}]
-            lappend keyed [list $row $along $inst]
+            set branch [[[$inst findITerm CLK] getNet] getName]
+            lappend keyed [list $branch $row $along $inst]
         }
         set order {}
-        foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-            lappend order [lindex $flop 2]
+        foreach flop [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+            lappend order [lindex $flop 3]
         }
 
         # no chain may end on the first stage of a synchronizer

@@ -9,8 +9,12 @@ if {$mode ni {flow func shift}} {
 }
 
 # clocks
-set clk_period [expr {$mode eq "shift" ? 10000.0 : 1122.0}]
-set aclk_period [expr {$mode eq "shift" ? 10000.0 : 1000.0}]
+set clk_period 1122.0
+set aclk_period 1000.0
+if {$mode eq "shift"} {
+    set clk_period 10000.0
+    set aclk_period 10000.0
+}
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name aclk -period $aclk_period [get_ports aclk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
@@ -79,10 +83,7 @@ for {set k 0} {$k < $fabric_chain} {incr k} {
 }
 set main_half [expr {0.5 * $clk_period}]
 set fabric_half [expr {0.5 * $aclk_period}]
-# scan_en and test_mode are static in both sign-off modes; in the flow they
-# arrive at the edge, so that their trees get the whole functional period
-set test_edge [expr {$mode eq "flow" ? 0.0 : $main_half}]
-set_input_delay {*}$main -max $test_edge [get_ports {scan_en test_mode}]
+set_input_delay {*}$main -max $main_half [get_ports {scan_en test_mode}]
 set_input_delay {*}$main -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$main -max $main_half [get_ports $main_scan_in]
 set_input_delay {*}$main -min 0 [get_ports $main_scan_in]
@@ -93,16 +94,18 @@ set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$fabric_chain\]"]
 set_output_delay {*}$fabric -max $fabric_half [get_ports "scan_out\[$fabric_chain\]"]
 set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 if {$mode eq "flow"} {
-    # flow only: the test pins are static in every sign-off mode, and their
-    # clk budget means nothing at the fabric clock's registers
-    set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks aclk]
+    # flow only: scan_en and test_mode are static in both sign-off modes and
+    # change only between test phases, so the flow repairs their hold alone
+    # and spends nothing on trees that span the whole block at the
+    # functional period
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # asynchronous resets and crossings
 # The flow recreates every flop as its scan twin after the floorplan, and an
 # exception bound to a flop before that would lose its pins, so in the flow
 # the exceptions on flops are read only once the flops are scan flops.
-set plain_flops [expr {![string match SDFH* [get_property [get_cells u_main_reset/meta*] ref_name]]}]
+set plain_flops [expr {![string match SDFH* [get_property [lindex [get_cells u_main_reset/meta*] 0] ref_name]]}]
 
 # no hold check on the asynchronous resets
 set_false_path -hold -from [get_ports {rst_n aresetn}]

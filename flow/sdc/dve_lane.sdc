@@ -9,7 +9,10 @@ if {$mode ni {flow func shift}} {
 }
 
 # main clock
-set clk_period [expr {$mode eq "shift" ? 10000.0 : 1122.0}]
+set clk_period 1122.0
+if {$mode eq "shift"} {
+    set clk_period 10000.0
+}
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -80,14 +83,16 @@ set_output_delay {*}$outside -min 0 $pixel_outputs
 # scan
 # Chains run from the south pins straight to a head or from a tail, and the
 # tester's own timing is not known yet, so each side takes half the period.
-# scan_en and test_mode are static in both sign-off modes; in the flow they
-# arrive at the edge, so that their trees to every flop get the whole
-# functional period and no repair is spent on them.
 set scan_edge [expr {0.5 * $clk_period}]
-set test_edge [expr {$mode eq "flow" ? 0.0 : $scan_edge}]
-set_input_delay {*}$outside -max $test_edge [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max $scan_edge [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max $scan_edge [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_edge [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+if {$mode eq "flow"} {
+    # flow only: scan_en and test_mode are static in both sign-off modes and
+    # change only between test phases, so the flow repairs their hold alone
+    # and spends nothing on their trees at the functional period
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
