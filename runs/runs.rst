@@ -54,6 +54,39 @@ overflow figure.
      - not run
      - 19,115 um2, 53%
      - `lane_base.rst <lane_base.rst>`_
+   * - lane_s2
+     - ``dve_lane``
+     - lane RTL of commit b42fafa
+     - detailed placement
+     - -7.2
+     - -10.2
+     - not judged
+     - not run
+     - not run
+     - 18,048 um2, 53%
+     - `lane_s2.rst <lane_s2.rst>`_
+   * - cts_a
+     - ``dve_lane``
+     - lane RTL of commit 5250223 (placement of an earlier flow run)
+     - clock tree and repair
+     - +0.4
+     - not recorded
+     - +3.1 ps after 8,269 hold buffers
+     - not run
+     - not run
+     - not recorded
+     - `lane_cts_a.rst <lane_cts_a.rst>`_
+   * - cts_b
+     - ``dve_lane``
+     - lane RTL of commit 5250223, placement density 0.50
+     - clock tree and repair
+     - +0.1
+     - not recorded
+     - +9.5 ps after 7,909 hold buffers
+     - not run
+     - not run
+     - not recorded
+     - `lane_cts_b.rst <lane_cts_b.rst>`_
    * - bench
      - ``dve``
      - commits a6110fa to 1a4ba5b
