@@ -706,8 +706,11 @@ is an open item.
 
 Command, AXI4, clock and reset pins sit at the middle of the west edge (399
 pins) and the pixel and status pins at the middle of the east edge (215), so
-the farthest lane is half the stack away. The 56 test pins are on the south
-edge. The span bus and the fill bus, about 700 nets, run north and south
+the farthest lane is half the stack away. Each lane's eight chain pins sit on
+the east edge beside that lane, and ``scan_en``, ``test_mode`` and the top's
+own chain pins on the south edge, because a chain pin at the south edge is up
+to 800 um from the top lanes, more than the scan budgets of the two levels
+leave for the wire between them. The span bus and the fill bus, about 700 nets, run north and south
 from the middle on M7 over the west part of the lanes, which takes 700 x
 0.064 = 45 um of M7 at full use, and branch into each lane on M6. They have a
 register stage for each pair of lanes. The merge runs on M7 over the east
@@ -836,6 +839,42 @@ testbench's workload run for the cells. No smaller macro is used.
 LVT is the primary threshold voltage and SLVT is used only where a path needs
 it, at most 25% of the cells at each level.
 
+Implementation flow
+===================
+
+Clock tree of the lane
+----------------------
+
+The lane's clock tree is built of BUFx12f buffers from the clock pin at the
+middle of the west edge, with clock wires estimated at the resistance of M5,
+on which (with M4) the tree is routed. The clock gates get a tree of their
+own ahead of the registers, and the gated branches are built to the same
+number of levels as the free ones. The SRAMs take their clock from the
+register tree. Their clock pins are taken off the clock net while the tree is
+built, and each is then joined to the nearest leaf buffer of the ungated
+register tree, so that an SRAM is clocked with the registers that launch its
+inputs. After the tree the constraints are read again, so that the port
+budgets count from the built tree's mean arrival, and setup and hold are
+repaired at the slow and the fast corner with a hold margin of 10 ps.
+
+Continuous integration
+----------------------
+
+CI runs ``.ci/run``, which runs the test command and the flow side by side. A
+quarter of the machine's cores, and at least two, go to the flow and the rest
+to the test, and both counts are passed down, so that a rerun on the same
+machine places alike. The flow takes the lane through global placement only.
+The checks after global placement fail on an unconstrained endpoint or a
+constraint that matches nothing (the committed SDC is read again and
+``check_setup`` must be clean), on an illegal macro, and on a supply pin off
+its net or a grid in pieces. Standard cells are held to the grid and to the
+macro keep-outs only after detailed placement, since global placement leaves
+them off the rows, and at that stage the floorplan check holds the rows out
+of the keep-outs instead. ``signoff run --early`` then judges the globally
+placed lane and the top's synthesized netlist. The top's netlist keeps
+``dve_lane`` as a black box, so it is synthesized against a timing view
+written from the lane's floorplan and does not wait for the lane's placement.
+
 Verification
 ============
 
@@ -878,7 +917,11 @@ Testbench
 The top-level testbench ``tb/dve_tb.sv`` is self-checking and is written from
 this specification, independently of the RTL. Every run checks
 that each BEAT that appears does so exactly 384 cycles after its capture and
-prints ``FIGURE latency_cycles 384`` when all do.
+prints ``FIGURE latency_cycles 384`` when all do. A run ends once the fabric is
+idle after the last command line. Its watchdog fires once no fill beat has
+arrived for 400 cycles, or 3,000 cycles after the last command line, because
+an overloaded engine leaves the fabric a backlog of bursts after its last
+pixel.
 
 ====================  ==========================================================================================
 Run                   Content
@@ -886,8 +929,9 @@ Run                   Content
 workload              identity on an 8K window at one beat a cycle with mixed span lengths, including a line whose
                       rows straddle a tile row with no late pixel (DR-15). Prints ``FIGURE sustained_mpix_per_s``
                       and ``FIGURE latency_cycles`` and gives the activity for power.
-scale_translate       frames of a 0.75 scale, then a translation, on context 0
-keystone              keystone transform
+scale_translate       frames of a 0.75 scale, then a translation, on context 0, then a frame magnified 100 times and
+                      rotated by 30 degrees with a bias of +127 (level-of-detail exponents below 4/256 texel a pixel)
+keystone              keystone transform, then a mirrored frame in steep perspective along x (w changes along x)
 rotate_birdseye       a rotation of 30 degrees, then a bird's-eye view
 contexts4k            four 4K contexts in runs of four beats with one idle cycle in nine, no late pixel (DR-16)
 rate2376              identity at 8K at 2.376 Gpix/s, one idle cycle in nine (DR-8)
@@ -896,7 +940,8 @@ reset_main            ``rst_n`` alone in mid-traffic with fills outstanding and 
 reset_fabric          ``aresetn`` alone in mid-traffic with an address waiting and bursts in flight
 framestart            frame starts with fills outstanding and a changed picture every frame, so that frame n + 2
                       cannot reuse the windows of frame n (DR-17)
-fabric                out-of-order and interleaved return at up to 280 ns, with error responses
+fabric                out-of-order and interleaved return at up to 280 ns, with error responses, and a frame whose
+                      level-1 footprints blend error rows with good rows
 nosource              invalid context after reset, w below the minimum, footprint outside, minification past the
                       last level (DR-5)
 overload              strong minification and rotation at one beat a cycle, with late pixels expected

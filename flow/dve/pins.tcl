@@ -15,5 +15,23 @@ set_io_pin_constraint -pin_names {clk aclk rst_n aresetn rc_* m_axi_*} -region l
 set_io_pin_constraint -pin_names {px_*} -region right:$middle
 set_io_pin_constraint -pin_names {st_*} -region right:*
 
-# south: test
-set_io_pin_constraint -pin_names {scan_en test_mode scan_in* scan_out*} -region bottom:*
+# east, beside each lane: that lane's four chains. A lane's chain ports
+# at the south edge were up to 800 um from the top lanes, which the half
+# period of each side's scan budget cannot carry.
+set lane_height [expr {[[[ord::get_db] findMaster dve_lane] getHeight] / double($micron)}]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($micron)}]
+for {set i 0} {$i < $::env(DVE_LANES)} {incr i} {
+    set low [expr {$core_bottom + $i * ($lane_height + $::env(DVE_LANE_CHANNEL))}]
+    set chains {}
+    for {set k [expr {4 * $i}]} {$k < 4 * $i + 4} {incr k} {
+        lappend chains "scan_in\[$k\]" "scan_out\[$k\]"
+    }
+    set_io_pin_constraint -pin_names $chains -region right:[format "%.2f-%.2f" $low [expr {$low + $lane_height}]]
+}
+
+# south: test enables and the top's own chains
+set top_chains {}
+for {set k [expr {4 * $::env(DVE_LANES)}]} {$k < 4 * $::env(DVE_LANES) + 3} {incr k} {
+    lappend top_chains "scan_in\[$k\]" "scan_out\[$k\]"
+}
+set_io_pin_constraint -pin_names [concat scan_en test_mode $top_chains] -region bottom:*
