@@ -56,10 +56,10 @@ overflow figure.
      - `lane_base.rst <lane_base.rst>`_
    * - lane_s2
      - ``dve_lane``
-     - lane RTL of commit b42fafa
+     - lane RTL of commit b42fafa, flow of 95e22ca
      - detailed placement
-     - -7.2
-     - -10.2
+     - +35.1
+     - 0
      - not judged
      - not run
      - not run
