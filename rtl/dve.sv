@@ -160,6 +160,7 @@ module dve #(
   logic [1:0]              close_valid;
   logic [1:0][6:0]         close_id;
   logic [6:0]              look_id;
+  logic [127:0]            look_select;
   logic                    look_take;
   logic                    look_last;
   logic [LANES-1:0]        look_dest;
@@ -329,6 +330,7 @@ module dve #(
     .close_valid     (close_valid),
     .close_id        (close_id),
     .look_id         (look_id),
+    .look_select     (look_select),
     .look_take       (look_take),
     .look_last       (look_last),
     .look_dest       (look_dest),
@@ -353,6 +355,7 @@ module dve #(
     .close_valid      (close_valid),
     .close_id         (close_id),
     .look_id          (look_id),
+    .look_select      (look_select),
     .look_take        (look_take),
     .look_last        (look_last),
     .look_dest        (look_dest),
@@ -437,6 +440,7 @@ module dve #(
     .aclk         (aclk),
     .arst_n       (fabric_rst_n),
     .aresetn      (aresetn),
+    .test_mode    (test_mode),
     .hold         (fabric_hold),
     .drained      (fabric_drained),
     .request_valid(request_valid),

@@ -36,6 +36,8 @@ module dve_async_fifo #(
   logic [AW:0]      read_bin_next;
   logic [AW-1:0]    read_next_addr;
   logic             push_ok;
+  logic             write_open;
+  logic [DEPTH-1:0] write_place;
   logic             pop_ok;
   logic [WIDTH-1:0] storage [DEPTH];
 
@@ -50,7 +52,8 @@ module dve_async_fifo #(
 
   // write side
   assign write_count = write_bin - read_bin_seen;
-  assign push_ok = write_push && (write_count != (AW + 1)'(DEPTH));
+  assign write_open = (write_count != (AW + 1)'(DEPTH));
+  assign push_ok = write_push && write_open;
   assign write_bin_next = write_bin + (AW + 1)'(push_ok);
 
   always_ff @(posedge write_clk) begin
@@ -60,6 +63,16 @@ module dve_async_fifo #(
     end else begin
       write_bin <= write_bin_next;
       write_gray <= write_bin_next ^ (write_bin_next >> 1);
+    end
+  end
+
+  // one-hot copy of the write address, so that each entry's gate enable is
+  // the push ANDed with registers and shares no logic with the pointer sum
+  always_ff @(posedge write_clk) begin
+    if (!write_rst_n || write_clear) begin
+      write_place <= DEPTH'(1);
+    end else if (push_ok) begin
+      write_place <= {write_place[DEPTH-2:0], write_place[DEPTH-1]};
     end
   end
 
@@ -82,7 +95,7 @@ module dve_async_fifo #(
 
     dve_clock_gate u_gate (
       .clk      (write_clk),
-      .en       (push_ok && (write_bin[AW-1:0] == AW'(e))),
+      .en       (write_push && write_open && write_place[e]),
       .test_en  (test_mode),
       .gated_clk(entry_clk)
     );

@@ -2,6 +2,7 @@ module dve_axi_fabric (
   input  logic         aclk,
   input  logic         arst_n,
   input  logic         aresetn,
+  input  logic         test_mode,
   input  logic         hold,
   output logic         drained,
   input  logic         request_valid,
@@ -31,12 +32,22 @@ module dve_axi_fabric (
 
   localparam int RETURN_DEPTH = 8;
 
-  logic       address_valid;
-  logic [7:0] outstanding;
-  logic       ready;
-  logic       address_done;
-  logic       beat_done;
-  logic       load;
+  logic        address_valid;
+  logic [7:0]  outstanding;
+  logic        issued;
+  logic        finished;
+  logic        ready;
+  logic        address_done;
+  logic        beat_done;
+  logic        load;
+  logic        take;
+  logic        address_free;
+  logic        address_clk;
+  logic [41:0] address_data;
+  logic        next_valid;
+  logic [41:0] next_data;
+  logic        room_now;
+  logic        room_after;
 
   // both handshake outputs are forced low by the raw pin so that they are
   // low for the whole of aresetn, ahead of the synchronizer
@@ -48,9 +59,18 @@ module dve_axi_fabric (
   assign address_done = m_axi_arvalid && m_axi_arready;
   assign beat_done = m_axi_rvalid && m_axi_rready;
 
-  // address register; a presented request stays until it is accepted
-  assign load = request_valid && !hold && (!address_valid || address_done);
-  assign request_pop = load;
+  // Address register with a second place behind it. The second place is
+  // filled only behind a presented address, so a request can be taken from
+  // the FIFO whenever it is empty, and arready never reaches the FIFO
+  // pointers. A taken request goes straight to the address register when
+  // that is free, and otherwise waits in the second place. A presented
+  // request stays until it is accepted. While held, no new address is loaded
+  // and the waiting request is dropped with the queue.
+  assign take = request_valid && !hold && !next_valid;
+  assign request_pop = take;
+  assign address_free = !address_valid || address_done;
+  assign load = address_free && !hold && (next_valid || take);
+  assign address_data = next_valid ? next_data : request_data;
 
   always_ff @(posedge aclk) begin
     if (!arst_n) begin
@@ -63,19 +83,46 @@ module dve_axi_fabric (
   end
 
   always_ff @(posedge aclk) begin
-    if (load) begin
-      m_axi_araddr <= {request_data[41:8], 6'd0};
-      m_axi_arid <= request_data[7:1];
-      m_axi_arlen <= {6'd0, request_data[0], 1'b1};
+    if (!arst_n || hold) begin
+      next_valid <= 1'b0;
+    end else if (address_free) begin
+      next_valid <= 1'b0;
+    end else if (take) begin
+      next_valid <= 1'b1;
     end
   end
 
-  // bursts issued and not yet finished
+  always_ff @(posedge aclk) begin
+    if (take) begin
+      next_data <= request_data;
+    end
+  end
+
+  dve_clock_gate u_address_gate (
+    .clk      (aclk),
+    .en       (load),
+    .test_en  (test_mode),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    m_axi_araddr <= {address_data[41:8], 6'd0};
+    m_axi_arid <= address_data[7:1];
+    m_axi_arlen <= {6'd0, address_data[0], 1'b1};
+  end
+
+  // Bursts issued and not yet finished. The handshakes are registered
+  // before the count so that the pins see only a flip-flop, and an issue still
+  // in that register keeps the side from counting as drained.
   always_ff @(posedge aclk) begin
     if (!arst_n) begin
+      issued <= 1'b0;
+      finished <= 1'b0;
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + 8'(address_done) - 8'(beat_done && m_axi_rlast);
+      issued <= address_done;
+      finished <= beat_done && m_axi_rlast;
+      outstanding <= outstanding + 8'(issued) - 8'(finished);
     end
   end
 
@@ -83,14 +130,19 @@ module dve_axi_fabric (
   assign return_push = beat_done && !hold;
   assign return_data = {m_axi_rdata, m_axi_rresp[1], m_axi_rlast, m_axi_rid};
 
+  // rready is a register that promises room for one more beat. Both
+  // outcomes are found from the count, and rvalid only picks one.
+  assign room_now = (return_count < 4'(RETURN_DEPTH));
+  assign room_after = (return_count < 4'(RETURN_DEPTH - 1));
+
   always_ff @(posedge aclk) begin
     if (!arst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= hold || ((return_count + 4'(return_push)) < 4'(RETURN_DEPTH));
+      ready <= hold || (beat_done ? room_after : room_now);
     end
   end
 
-  assign drained = !address_valid && (outstanding == '0) && request_idle && return_idle;
+  assign drained = !address_valid && !next_valid && !issued && (outstanding == '0) && request_idle && return_idle;
 
 endmodule

@@ -27,6 +27,7 @@ module dve_fill_arbiter #(
   input  logic [1:0]             close_valid,
   input  logic [1:0][6:0]        close_id,
   input  logic [6:0]             look_id,
+  input  logic [127:0]           look_select,
   input  logic                   look_take,
   input  logic                   look_last,
   output logic [LANES-1:0]       look_dest,
@@ -50,7 +51,9 @@ module dve_fill_arbiter #(
   logic                      cancel_hold;
   logic                      drop;
 
-  logic [LW-1:0]             last_grant;
+  logic [LANES-1:0]          after;
+  logic [LANES-1:0]          head_after;
+  logic [LANES-1:0]          grant_above;
   logic [LW-1:0]             grant;
   logic [LANES-1:0]          grant_first;
   logic [LANES-1:0]          grant_any;
@@ -62,13 +65,17 @@ module dve_fill_arbiter #(
   logic                      m_valid;
   logic [LW-1:0]             m_lane;
   logic [34:0]               m_request;
+  logic [34:0]               m_pick;
   logic [1:0]                m_ctx;
   logic [2:0]                m_level;
-  logic [13:0]               m_width;
+  logic [1:0][13:0]          m_width;
+  logic [1:0][9:0]           m_frame_stride;
   logic [30:0]               m_base;
-  logic [9:0]                m_tiles_w;
+  logic [1:0][9:0]           m_tiles_w;
   logic                      m_previous;
   logic [9:0]                m_stride;
+  logic [30:0]               m_current_base;
+  logic [30:0]               m_previous_base;
 
   logic [30:0]               c_base;
   logic [9:0]                c_stride;
@@ -178,25 +185,37 @@ module dve_fill_arbiter #(
   end
 
   // round robin over the head registers, one request a cycle: the lanes
-  // after the last grant first, then from lane 0
+  // after the last grant first, then from lane 0. The pointer is kept as a
+  // mask of the lanes after the last grant.
+  assign head_after = head_valid & after;
+
   always_comb begin
     logic found;
     found = 1'b0;
     grant_first = '0;
     grant_any = '0;
     for (int i = 0; i < LANES; i++) begin
-      grant_first[i] = head_valid[i] && (i > int'(last_grant)) && !found;
-      found = found || grant_first[i];
+      grant_first[i] = head_after[i] && !found;
+      found = found || head_after[i];
     end
     found = 1'b0;
     for (int i = 0; i < LANES; i++) begin
       grant_any[i] = head_valid[i] && !found;
-      found = found || grant_any[i];
+      found = found || head_valid[i];
     end
   end
 
-  assign grant_onehot = (grant_first != '0) ? grant_first : grant_any;
+  assign grant_onehot = (head_after != '0) ? grant_first : grant_any;
   assign grant_valid = (head_valid != '0);
+
+  always_comb begin
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      grant_above[i] = below;
+      below = below || grant_onehot[i];
+    end
+  end
 
   always_comb begin
     grant = '0;
@@ -226,20 +245,27 @@ module dve_fill_arbiter #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_grant <= '0;
+      after <= {{(LANES - 1){1'b1}}, 1'b0};
       m_valid <= 1'b0;
     end else begin
       m_valid <= take;
       if (take) begin
-        last_grant <= grant;
+        after <= grant_above;
       end
+    end
+  end
+
+  always_comb begin
+    m_pick = '0;
+    for (int i = 0; i < LANES; i++) begin
+      m_pick = m_pick | (grant_onehot[i] ? head[i] : 35'd0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
       m_lane <= grant;
-      m_request <= head[grant];
+      m_request <= m_pick;
     end
   end
 
@@ -266,6 +292,7 @@ module dve_fill_arbiter #(
     .close_valid  (close_valid),
     .close_id     (close_id),
     .look_id      (look_id),
+    .look_select  (look_select),
     .look_take    (look_take),
     .look_last    (look_last),
     .look_dest    (look_dest),
@@ -276,22 +303,32 @@ module dve_fill_arbiter #(
 
   // address, first part: level width in texels and the stride in tiles.
   // A request of the frame before the current one uses that frame's bases.
-  // The base is picked by an AND-OR over the 64 candidates.
+  // Both frames' bases are picked by an AND-OR over their 32 candidates, and
+  // the frame compare only selects between the two, so that it does not fan
+  // out into the wide select.
   assign m_previous = (m_request[27] != frame[m_ctx]);
-  assign m_tiles_w = m_previous ? previous_tiles_w[m_ctx] : tiles_w[m_ctx];
-  assign m_width = {m_tiles_w, 4'd0} >> m_level;
-  assign m_stride = (m_width == '0) ? 10'd1 : 10'((m_width + 14'd15) >> 4);
+  for (genvar f = 0; f < 2; f++) begin : g_frame
+    assign m_tiles_w[f] = f ? previous_tiles_w[m_ctx] : tiles_w[m_ctx];
+    assign m_width[f] = {m_tiles_w[f], 4'd0} >> m_level;
+    assign m_frame_stride[f] = (m_width[f] == '0) ? 10'd1 : 10'((m_width[f] + 14'd15) >> 4);
+  end
+
+  assign m_stride = m_frame_stride[m_previous];
 
   always_comb begin
-    m_base = '0;
+    m_current_base = '0;
+    m_previous_base = '0;
     for (int k = 0; k < 4; k++) begin
       for (int l = 0; l < 8; l++) begin
         if ((m_ctx == 2'(k)) && (m_level == 3'(l))) begin
-          m_base = m_base | (m_previous ? previous_base[k][l] : base[k][l]);
+          m_current_base = m_current_base | base[k][l];
+          m_previous_base = m_previous_base | previous_base[k][l];
         end
       end
     end
   end
+
+  assign m_base = m_previous ? m_previous_base : m_current_base;
 
   always_ff @(posedge clk) begin
     c_base <= m_base;

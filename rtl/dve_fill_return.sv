@@ -14,6 +14,7 @@ module dve_fill_return #(
   output logic [1:0]            close_valid,
   output logic [1:0][6:0]       close_id,
   output logic [6:0]            look_id,
+  output logic [127:0]          look_select,
   output logic                  look_take,
   output logic                  look_last,
   input  logic [LANES-1:0]      look_dest,
@@ -36,6 +37,10 @@ module dve_fill_return #(
   logic                  head_valid;
   logic [6:0]            head_id;
   logic                  head_last;
+  logic [127:0]          head_select;
+  logic [7:0]            head_next;
+  logic                  head_load;
+  logic                  head_clk;
   logic                  move;
   logic                  ready_valid;
   logic [LANES-1:0]      ready_dest;
@@ -62,6 +67,7 @@ module dve_fill_return #(
   assign move = head_valid && (!ready_valid || send) && !flush;
   assign return_pop = move;
   assign look_id = head_id;
+  assign look_select = head_select;
   assign look_last = head_last;
   assign look_take = move;
 
@@ -75,11 +81,22 @@ module dve_fill_return #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move) begin
-      {head_last, head_id} <= return_next;
-    end else if (!head_valid) begin
-      {head_last, head_id} <= return_data[7:0];
+  // the id is also kept decoded, so that the table read starts from one
+  // register bit for each entry
+  assign head_load = move || !head_valid;
+  assign head_next = move ? return_next : return_data[7:0];
+
+  dve_clock_gate u_head_gate (
+    .clk      (clk),
+    .en       (head_load),
+    .test_en  (test_mode),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    {head_last, head_id} <= head_next;
+    for (int e = 0; e < 128; e++) begin
+      head_select[e] <= (head_next[6:0] == 7'(e));
     end
   end
 

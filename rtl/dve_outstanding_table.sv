@@ -18,6 +18,7 @@ module dve_outstanding_table #(
   input  logic [1:0]            close_valid,
   input  logic [1:0][6:0]       close_id,
   input  logic [6:0]            look_id,
+  input  logic [127:0]          look_select,
   input  logic                  look_take,
   input  logic                  look_last,
   output logic [LANES-1:0]      look_dest,
@@ -34,8 +35,7 @@ module dve_outstanding_table #(
   logic [ENTRIES-1:0]                 busy;
   logic [ENTRIES-1:0][LANES-1:0]      dest;
   logic [ENTRIES-1:0][LANES-1:0][4:0] slot;
-  logic [ENTRIES-1:0][2:0]            first_row;
-  logic [ENTRIES-1:0][1:0]            beat;
+  logic [ENTRIES-1:0][3:0]            position;
 
   logic [OPEN-1:0]                    open_valid;
   logic [OPEN-1:0][29:0]              open_key;
@@ -64,14 +64,17 @@ module dve_outstanding_table #(
   logic                               freed;
   logic                               allocate_count;
   logic                               freed_count;
-  logic [1:0]                         look_beat;
+  logic [3:0]                         stored_position;
+  logic [3:0]                         look_position;
+  logic                               step_valid;
+  logic [6:0]                         step_id;
+  logic [3:0]                         step_position;
+  logic [ENTRIES-1:0]                 step_select;
   logic                               look_busy;
-  logic [2:0]                         look_first_row;
   logic [LANES-1:0]                   look_lanes;
   logic [LANES-1:0][4:0]              look_slots;
   logic                               late_join;
   logic [ENTRIES-1:0]                 write_select;
-  logic [ENTRIES-1:0]                 look_select;
 
   logic [LW-1:0]                      d_lane;
   logic [4:0]                         d_slot;
@@ -233,20 +236,39 @@ module dve_outstanding_table #(
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       write_select[e] = (decide_id[6:3] == 4'(e / 8)) && (decide_id[2:0] == 3'(e % 8));
-      look_select[e] = (look_id[6:3] == 4'(e / 8)) && (look_id[2:0] == 3'(e % 8));
+      step_select[e] = (step_id[6:3] == 4'(e / 8)) && (step_id[2:0] == 3'(e % 8));
     end
   end
 
   // entry state
   assign freed = look_take && look_last;
 
+  // Each entry keeps the row and half of its next beat, set to the first row
+  // at the allocation and stepped by one half row for each beat. The step of
+  // a taken lookup is written one edge later, which keeps the table read out
+  // of these registers' input. A beat of the same id in the cycle of that
+  // write takes its position from the write register. The last beat writes
+  // nothing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+    end else begin
+      step_valid <= look_take && !look_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    step_id <= look_id;
+    step_position <= look_position + 1'b1;
+  end
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic write;
-    logic counted;
-    logic count_clk;
+    logic stepped;
+    logic position_clk;
 
     assign write = decide_valid && write_select[e];
-    assign counted = look_take && look_select[e];
+    assign stepped = step_valid && step_select[e];
 
     always_ff @(posedge clk) begin
       if (!rst_n || cancel) begin
@@ -258,24 +280,23 @@ module dve_outstanding_table #(
       end
     end
 
-    dve_clock_gate u_count_gate (
+    dve_clock_gate u_position_gate (
       .clk      (clk),
-      .en       ((write && decide_new) || counted),
+      .en       ((write && decide_new) || stepped),
       .test_en  (test_mode),
-      .gated_clk(count_clk)
+      .gated_clk(position_clk)
     );
 
-    logic [1:0] count;
+    logic [3:0] row_half;
 
-    always_ff @(posedge count_clk) begin
-      count <= counted ? look_beat + 1'b1 : 2'd0;
+    always_ff @(posedge position_clk) begin
+      row_half <= (write && decide_new) ? {d_row, 1'b0} : step_position;
     end
 
-    assign beat[e] = count;
+    assign position[e] = row_half;
 
     // a lane's destination bit and slot form one gated group; an allocation
-    // writes every lane's group and clears the bits of the other lanes. The
-    // first row rides with lane 0, since a merge carries the same row.
+    // writes every lane's group and clears the bits of the other lanes
     for (genvar i = 0; i < LANES; i++) begin : g_lane
       logic lane_clk;
 
@@ -296,16 +317,6 @@ module dve_outstanding_table #(
 
       assign dest[e][i] = lane_dest;
       assign slot[e][i] = lane_slot;
-
-      if (i == 0) begin : g_row
-        logic [2:0] row;
-
-        always_ff @(posedge lane_clk) begin
-          row <= d_row;
-        end
-
-        assign first_row[e] = row;
-      end
     end
   end
 
@@ -323,27 +334,26 @@ module dve_outstanding_table #(
     end
   end
 
-  // return lookup as an AND-OR over the decoded id. A merge decided in the
+  // return lookup as an AND-OR over the one-hot id. A merge decided in the
   // cycle before the burst closed is written one edge after the lookup reads
   // the entry, so it is added here.
   always_comb begin
     look_busy = 1'b0;
-    look_beat = '0;
-    look_first_row = '0;
+    stored_position = '0;
     look_lanes = '0;
     look_slots = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       look_busy = look_busy | (look_select[e] & busy[e]);
-      look_beat = look_beat | ({2{look_select[e]}} & beat[e]);
-      look_first_row = look_first_row | ({3{look_select[e]}} & first_row[e]);
+      stored_position = stored_position | ({4{look_select[e]}} & position[e]);
       look_lanes = look_lanes | ({LANES{look_select[e]}} & dest[e]);
       look_slots = look_slots | ({5 * LANES{look_select[e]}} & slot[e]);
     end
   end
 
+  assign look_position = (step_valid && (step_id == look_id)) ? step_position : stored_position;
+  assign look_row = look_position[3:1];
+  assign look_half = look_position[0];
   assign late_join = decide_valid && !decide_new && (decide_id == look_id);
-  assign look_row = look_first_row + {2'd0, look_beat[1]};
-  assign look_half = look_beat[0];
 
   for (genvar i = 0; i < LANES; i++) begin : g_look
     logic joined;
