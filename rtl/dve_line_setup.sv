@@ -45,6 +45,7 @@ module dve_line_setup #(
 
   localparam logic [2:0] KIND_SPAN = 3'd0;
   localparam logic [2:0] KIND_FLIP = 3'd1;
+  localparam logic [2:0] KIND_COMMIT = 3'd3;
   localparam logic [2:0] KIND_LINE = 3'd4;
   localparam int LW = $clog2(LANES);
 
@@ -66,8 +67,18 @@ module dve_line_setup #(
   logic [LANES-1:0][4:0] busy;
   logic [LANES-1:0]      lane_free;
   logic [LW-1:0]         pick;
+  logic [2:0]            head_kind;
+  logic [1:0]            head_ctx;
   logic                  head_span;
+  logic                  head_stale;
+  logic                  head_pending;
   logic                  refresh;
+  logic                  refresh_load;
+  logic [3:0]            stale;
+  logic [3:0]            stale_next;
+  logic                  hold_spans_next;
+  logic [3:0]            span_block;
+  logic                  hold_all;
   logic                  hold_spans;
   logic                  take_span;
 
@@ -81,6 +92,10 @@ module dve_line_setup #(
   logic [12:0]           a_factor;
   logic [2:0]            a_beats;
   logic [8:0]            a_stamp;
+
+  logic                  select_span;
+  logic                  forward;
+  logic [12:0]           select_y;
 
   logic [3:0][12:0]      line_y;
   logic [3:0][2:0][47:0] line_base;
@@ -100,8 +115,8 @@ module dve_line_setup #(
 
   logic [2:0][47:0]      reduced_sum;
   logic [2:0][47:0]      reduced_carry;
-  logic [8:0][31:0]      a_matrix;
-  logic [2:0][47:0]      a_line_base;
+  logic [8:0][31:0]      select_matrix;
+  logic [2:0][47:0]      select_line_base;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [8:0][31:0]      b_matrix;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -126,14 +141,60 @@ module dve_line_setup #(
     end
   end
 
-  // A frame start that applies a new matrix is followed by one cycle that
-  // recomputes the line base of its context; a span waits one cycle behind
-  // any line base computation, which lands at the end of stage b.
-  assign head_span = (queue_head[41:39] == KIND_SPAN);
-  assign refresh = a_valid && (a_kind == KIND_FLIP) && pending[a_ctx];
-  assign hold_spans = a_valid && ((a_kind == KIND_LINE) || refresh);
-  assign queue_pop = queue_valid && !refresh && (!head_span || ((lane_free != '0) && !hold_spans));
+  // The operands are selected as a word leaves the queue, one cycle before
+  // the context words ahead of it act, so no word leaves while a frame start
+  // that applies a commit is in stage a. Whether it applies one is decided at
+  // its pop, from the pending bit and the word ahead of it, to keep the pop
+  // short. A span waits while a line start is in stage a. The new line base
+  // is stored at the end of stage b, so a span of that context leaving in
+  // that cycle takes the sum of stage b instead.
+  assign head_kind = queue_head[41:39];
+  assign head_ctx = queue_head[38:37];
+  assign head_span = (head_kind == KIND_SPAN);
+  assign head_pending = (a_valid && (a_kind == KIND_COMMIT) && (a_ctx == head_ctx)) || (pending[head_ctx] && !(a_valid && (a_kind == KIND_FLIP) && (a_ctx == head_ctx)));
+  assign queue_pop = queue_valid && !hold_all && (!head_span || ((lane_free != '0) && !span_block[head_ctx]));
   assign take_span = queue_pop && head_span;
+  assign hold_spans_next = (queue_pop && (head_kind == KIND_LINE)) || refresh_load;
+
+  // span_block is hold_spans or stale, per context, kept as one register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold_all <= 1'b0;
+      hold_spans <= 1'b0;
+      span_block <= '0;
+    end else begin
+      hold_all <= queue_pop && (head_kind == KIND_FLIP) && head_pending;
+      hold_spans <= hold_spans_next;
+      span_block <= {4{hold_spans_next}} | stale_next;
+    end
+  end
+
+  // A new matrix leaves the line base of its context stale. The first span of
+  // that context that finds no line start before it waits for one cycle that
+  // recomputes the line base from the current line.
+  assign refresh = a_valid && (a_kind == KIND_FLIP) && pending[a_ctx];
+  assign head_stale = stale[head_ctx];
+  assign refresh_load = queue_valid && !hold_all && head_span && !hold_spans && head_stale;
+
+  for (genvar c = 0; c < 4; c++) begin : g_stale
+    always_comb begin
+      if (refresh && (a_ctx == 2'(c))) begin
+        stale_next[c] = 1'b1;
+      end else if (hold_spans_next && (head_ctx == 2'(c))) begin
+        stale_next[c] = 1'b0;
+      end else begin
+        stale_next[c] = stale[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stale <= '0;
+    end else begin
+      stale <= stale_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -154,14 +215,15 @@ module dve_line_setup #(
     if (!reset_n) begin
       a_valid <= 1'b0;
     end else begin
-      a_valid <= queue_pop || refresh;
+      a_valid <= queue_pop || refresh_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (refresh) begin
+    if (refresh_load) begin
       a_kind <= KIND_LINE;
-      a_payload <= {24'd0, line_y[a_ctx]};
+      a_ctx <= head_ctx;
+      a_payload <= {24'd0, line_y[head_ctx]};
     end else if (queue_pop) begin
       a_kind <= queue_head[41:39];
       a_ctx <= queue_head[38:37];
@@ -190,16 +252,22 @@ module dve_line_setup #(
     end
   end
 
-  assign a_matrix = matrix[a_ctx];
-  assign a_line_base = line_base[a_ctx];
+  // operands of the word that enters stage a
+  assign select_span = head_span && !head_stale;
+  assign select_matrix = matrix[head_ctx];
+  assign forward = b_line && (b_ctx == head_ctx);
+  assign select_line_base = forward ? line_result : line_base[head_ctx];
+  assign select_y = (head_span && head_stale) ? line_y[head_ctx] : queue_head[12:0];
 
   // Start vector, one product a row in carry-save form at the end of stage a.
   // A line start computes m1*y + m2 into the line base of its context, and a
   // span adds m0*x0 to it. The factor m is taken as unsigned, and its sign
   // is paid back by -(v << 32) in two's complement (inverted v and a one).
   for (genvar r = 0; r < 3; r++) begin : g_row
+    logic              operand_clk;
     logic [31:0]       factor_m;
     logic [47:0]       addend;
+    logic [12:0]       factor_y;
     logic [15:0]       sign_term;
     logic [15:0][47:0] level0;
     logic [10:0][47:0] level1;
@@ -208,12 +276,26 @@ module dve_line_setup #(
     logic [3:0][47:0]  level4;
     logic [2:0][47:0]  level5;
 
-    assign factor_m = a_span ? a_matrix[3*r] : a_matrix[3*r+1];
-    assign addend = a_span ? a_line_base[r] : {{16{a_matrix[3*r+2][31]}}, a_matrix[3*r+2]};
-    assign sign_term = factor_m[31] ? {3'd0, a_factor} : 16'd0;
+    // Each row keeps its own copy of the factor x0 or y, which drives 32
+    // partial product gates. The rows have separate clock gates, so synthesis
+    // does not merge the copies.
+    dve_clock_gate u_gate (
+      .clk      (clk),
+      .en       (queue_pop || refresh_load),
+      .test_en  (test_mode),
+      .gated_clk(operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      factor_m <= select_span ? select_matrix[3*r] : select_matrix[3*r+1];
+      addend <= select_span ? select_line_base[r] : {{16{select_matrix[3*r+2][31]}}, select_matrix[3*r+2]};
+      factor_y <= select_y;
+    end
+
+    assign sign_term = factor_m[31] ? {3'd0, factor_y} : 16'd0;
 
     for (genvar j = 0; j < 13; j++) begin : g_term
-      assign level0[j] = {16'd0, factor_m & {32{a_factor[j]}}} << j;
+      assign level0[j] = {16'd0, factor_m & {32{factor_y[j]}}} << j;
     end
     assign level0[13] = addend;
     assign level0[14] = {~sign_term, 32'd0};
