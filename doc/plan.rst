@@ -68,14 +68,37 @@ formed at each LINE_START, and a span adds the ``m00*x0`` terms to give its
 start vector. Each row has one multiplier, a carry-save tree of the 13
 partial products of the 13-bit factor with the 32-bit matrix term and the
 addend, shared by line starts (factor y, addend ``m02``, ``m12`` or ``m22``)
-and spans (factor x0, addend the line base). The 48-bit sum is resolved in
-the next stage by a carry-select adder of two 24-bit halves. A line start uses
-the tree for one cycle, and the next span waits one cycle for the new line
-base. The span terms cannot be spread over several cycles, because spans of
-one beat can follow each other every cycle. Line setup tracks the remaining busy time of each lane (0 when
-idle), hands the span to the lane with the smallest (the lowest index on a
-tie)
-and sets its release delay ``span_delay`` so that beat j leaves ``px_*``
+and spans (factor x0, addend the line base). The factor, the matrix term and
+the addend of each row are selected by the kind and context of the word at
+the head of the queue and registered as the word leaves the queue, so the
+tree starts from registers. The 48-bit sum is resolved in the next stage by a
+carry-select adder of two 24-bit halves. The span terms cannot be spread over
+several cycles, because spans of one beat can follow each other every cycle.
+
+The operands are read one cycle before the context words ahead of them act,
+so line setup holds the queue and forwards the line base as follows.
+
+=============================================  ==============================================================
+Case                                           Action
+=============================================  ==============================================================
+FRAME_START that applies a commit, in the      no word leaves the queue in that cycle
+tree stage
+LINE_START in the tree stage                   no span leaves the queue in that cycle
+LINE_START of the span's context in the adder  the span takes the adder's sum as its addend, because the new
+stage                                          line base is stored at the end of that stage
+span of a context whose matrix changed since   the span stays in the queue for one cycle, in which the line base
+its last LINE_START                            of its context is computed again from the new matrix
+=============================================  ==============================================================
+
+Every hold is a register, so the queue's pop depends only on registers of
+line setup and on the queue head. A span that follows a FRAME_START which
+applies a commit, with no LINE_START of its context between them, waits two
+more cycles. These waits count in the wait for a lane (W) and shorten the
+span's release delay by the same number of cycles.
+
+Line setup tracks the remaining busy time of each lane (0 when idle), hands
+the span to the lane with the smallest (the lowest index on a tie) and sets
+its release delay ``span_delay`` so that beat j leaves ``px_*``
 384 cycles after its BEAT was captured.
 
 Span bus. One set of span fields is shared by all lanes, with a
@@ -88,7 +111,10 @@ Fill arbiter. Each lane's row requests enter a miss buffer of eight places,
 seven in a FIFO and one head register, and four of them are kept for requests
 in flight. A request that finds the buffer empty goes straight to the head
 register. The arbiter takes one request a cycle from the head registers,
-round robin over the lanes.
+round robin over the lanes. The round-robin pointer is held as a mask of the lanes after
+the last grant, so the pick is a priority choice over the six registered
+head-valid bits, first among the masked lanes and then among all of them. The
+granted head is selected by the one-hot grant.
 
 Each burst holds one of 128 IDs, which is its AXI4 ID, from its allocation to
 its last beat. For each ID the outstanding table keeps only what the return
@@ -137,16 +163,44 @@ domain and a return FIFO of 8 entries carries beats back. Both are
 asynchronous FIFOs with Gray pointers passed through ``dve_sync``. The fabric side holds the AR output
 register and a count of outstanding bursts.
 
+The fabric side takes ``m_axi_arready`` and ``m_axi_rvalid`` into as little logic
+as possible ahead of the first register. The address register has a second
+place behind it, which is filled only while an address is presented. A
+request is taken from the request FIFO whenever the second place is empty,
+so the FIFO's read pointer does not depend on ``m_axi_arready``. A taken request
+goes straight into the address register when that register is free, and
+otherwise waits in the second place. While the fabric side is held for a
+reset, no new address is loaded and the waiting request is dropped with the
+rest of the queue. The address register is loaded through a clock gate.
+
+``m_axi_rready`` comes from a register that promises room for one more beat in
+the return FIFO. Its next value is found from the FIFO count both with and
+without a beat in the current cycle, and the handshake selects one. A beat is
+written when ``m_axi_rvalid`` and ``m_axi_rready`` are both high, into the entry
+marked by a one-hot copy of the write address. The count of outstanding
+bursts is updated from registered copies of the address and last-beat
+handshakes, and a registered address handshake keeps the fabric side from
+reporting itself drained.
+
 Return. Beats are routed by ID in any order and interleaved. The ID and last
-flag at the head of the return FIFO are copied into a register, and the table
-is read from that register, so no path runs from the FIFO's read pointer into
-the table. Beat b of a burst goes to row ``first_row + (b >> 1)``, half
-``b & 1``. When every lane has a credit left, the beat goes from the lookup
-straight into the fill bus register. Otherwise it waits in a ready register
-until each of its lanes has a credit, and the fill bus waits with it. A merge
-decided in the cycle before its burst left the merge window is written into the
-table one edge after the lookup reads it, so the lookup adds that lane. The ID
-is free again after the last beat.
+flag at the head of the return FIFO are copied into a head register, once as
+the 7-bit ID and once decoded to one bit for each of the 128 entries. The table
+is read as an AND-OR over the decoded bits, so no path runs from the FIFO's
+read pointer or from an ID decoder into the table read. Each entry holds the
+row and half of its next beat, set to the burst's first row at the allocation
+and advanced by one half row for each beat, which makes beat b of a burst go
+to row ``first_row + (b >> 1)``, half ``b & 1``. When every lane has a credit
+left, the beat goes from the lookup straight into the fill bus register.
+Otherwise it waits in a ready register until each of its lanes has a credit,
+and the fill bus waits with it.
+
+The advance of an entry's row and half is written one edge after the lookup
+that takes the beat, so the table read does not reach those registers. A beat
+of the same ID in that cycle takes its row and half from the write register
+instead of the table. The last beat writes nothing, and the ID is free again
+once its last beat has been taken. A merge decided in the cycle before its
+burst left the merge window is written into the table one edge after the
+lookup reads it, so the lookup adds that lane.
 
 Merge. The lanes' outputs are ORed in two register stages along the east
 spine (lane pairs, then the pairs) and registered once more at the ``px_*``
@@ -297,6 +351,12 @@ gives the same 15. Seven lanes give 8 and eight lanes 5. The budget keeps 18
 cycles. A line setup that dispatched each span as soon as it closed would see
 single waits of up to 18 cycles, but the collection and the wait together
 again stay within 18. The budget holds in either form.
+
+The holds of line setup behind a FRAME_START that applies a commit (section
+Data flow) were not part of that search. They delay the offer of the spans
+behind them by at most two cycles, while the lanes go on working down their
+busy times, so a span's wait stays within 15 + 2 = 17 cycles by this
+argument. The search has not been repeated with them.
 
 Lane share
 ----------
