@@ -26,6 +26,12 @@ The twelve runs of ``designs/dve.json`` were run in a local Verilator build
    * - 1a4ba5b
      - 12 of 12
      -
+   * - 075a73d
+     - 12 of 12
+     - (``signoff --only lock,design,bench``; overload passes only with the new watchdog)
+   * - 91ee8d6
+     - 12 of 12
+     - (``signoff --only lock,design,bench``, 71 s for all runs at -j 6)
 
 At a6110fa every beat left at exactly 384 cycles, and the workload run gave
 ``FIGURE sustained_mpix_per_s 2672``. The failures were these.
