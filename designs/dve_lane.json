@@ -76,7 +76,7 @@
       "+test=rate2376",
       "+test=reset_main",
       "+test=reset_fabric",
-      "+test=framestart",
+      "+test=framestart +hold_ar=1702:2392",
       "+test=fabric +errors=1 +latency_ns=280 +reorder=1",
       "+test=nosource",
       "+test=overload"

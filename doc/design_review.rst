@@ -251,9 +251,9 @@ trial synthesis.
      - At a frame start the arbiter closes every open entry of that context
        with the new frame bit. A closed entry takes no further request, and its
        beats still go to the lanes that asked for them.
-     - ``fill_messages``. No bench run yet holds a burst open across two
-       frame starts: the bench holds ``m_axi_arready`` low only around resets,
-       so ``framestart`` passes with the rule in the RTL without reaching it.
+     - ``framestart``, whose frames E to G hold ``m_axi_arready`` low across
+       two frame starts while G asks for E's rows from another lane, and
+       ``fill_messages``
    * - DR-24
      - minor
      - The trial table compared every request with all 128 open entries, 128

@@ -971,6 +971,13 @@ whose 64-byte row address satisfies ``((A >> 6) % 61) == 7``, whatever burst
 carries it. The lane writes zeros for an error beat, so the model reads zero
 texels for those rows.
 
+With ``+hold_ar=FIRST:LAST``, the testbench holds ``m_axi_arready`` low for
+the lines that it drives at edges FIRST to LAST, and the fabric still checks
+every AXI4 rule in that time. The run fails if no address waits at the port
+inside the window. The window belongs to the case, so ``model/gen_cases.py``
+writes it into the run's plusargs and stops when the bench lists in
+``designs/dve.json`` and ``designs/dve_lane.json`` differ from them.
+
 Testbench
 ---------
 
@@ -999,7 +1006,10 @@ reset_main            ``rst_n`` alone in mid-traffic with fills outstanding and 
                       ``m_axi_arready`` (DR-18), and a BEAT in the first cycle after
 reset_fabric          ``aresetn`` alone in mid-traffic with an address waiting and bursts in flight
 framestart            frame starts with fills outstanding and a changed picture every frame, so that frame n + 2
-                      cannot reuse the windows of frame n (DR-17)
+                      cannot reuse the windows of frame n (DR-17). Then ``m_axi_arready`` is held low
+                      (``+hold_ar``) from frame E until frame G, two frame starts later, has asked for the
+                      rows that E asked for on another lane, from a new base. G must be exact (DR-22, DR-23),
+                      and the pixels of E and F, which wait for the held bursts, may be late
 fabric                out-of-order and interleaved return at up to 280 ns, with error responses, and a frame whose
                       level-1 footprints blend error rows with good rows
 nosource              invalid context after reset, w below the minimum, footprint outside, minification past the

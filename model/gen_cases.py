@@ -2,6 +2,7 @@
 """Writes the bench vectors in tests/cases from the reference model."""
 
 import argparse
+import json
 import os
 import sys
 
@@ -10,6 +11,7 @@ import dve_model as model
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
+DESIGNS = [os.path.join(REPOSITORY, "designs", name) for name in ("dve.json", "dve_lane.json")]
 
 TILES_8K = (480, 540)
 TILES_4K = (240, 270)
@@ -20,6 +22,12 @@ PICTURE_SETTLE = 400
 MIN_FRAME = 64
 WRAP_BASE = (1 << 31) - 136 * TILES_8K[0]
 STATUS_SETTLE = 16
+FRAME_SPACING = 320
+HOLD_CLEAR = 100
+HOLD_AFTER = 40
+HELD_LINE = 2248
+HELD_X = 3700
+HELD_SPAN_BEATS = 4
 
 
 def first_base(run, ctx):
@@ -387,7 +395,11 @@ def run_framestart(index):
               "then C and D, start with the previous frame's fills outstanding. The picture changes every frame: "
               "A and C read pyramid P, B and D pyramid Q, and the picture generation goes up between B and C. "
               "Frame C has exactly the footprints of A and D those of B, so an engine that let frame n+2 hit the "
-              "windows of frame n (one frame bit) would return the old generation.")
+              "windows of frame n (one frame bit) would return the old generation. Frames E, F and G follow "
+              "with m_axi_arready held low from the start of E until G has asked for its rows, so the bursts "
+              "of E are still waiting at the port when G starts. G reads pyramid Q and asks, from another lane, "
+              "for exactly the rows that E asked for from pyramid P, so an outstanding entry of E left open "
+              "for merging would give G the texels of P.")
     transforms = model.test_transforms()
     run.transforms = ["zoom"]
     zoom = transforms["zoom"][0]
@@ -404,6 +416,15 @@ def run_framestart(index):
     def bases(pyramid):
         stream.configure(0, {i: v for i, v in pictures[pyramid].items() if i >= 0x20})
 
+    def idle_until(cycle):
+        while len(stream) < cycle:
+            stream.idle()
+
+    def span(y, x):
+        stream.word(model.line_start(0, y))
+        for j in range(HELD_SPAN_BEATS):
+            stream.word(model.beat(0, x + 3 * j))
+
     stream.configure(0, pictures[0])
     frame()
     last_a = last_beat_cycle(stream)
@@ -414,7 +435,35 @@ def run_framestart(index):
     bases(0)
     frame()
     bases(1)
+    start_d = len(stream)
     frame()
+
+    # frames E, F and G with the address channel held
+    last_d = last_beat_cycle(stream)
+    bases(0)
+    idle_until(max(start_d + FRAME_SPACING, last_d + HOLD_CLEAR))
+    start_e = len(stream)
+    stream.word(model.frame_start(0))
+    span(HELD_LINE, HELD_X)
+    stream.word(model.frame_end(0))
+    bases(1)
+    idle_until(start_e + FRAME_SPACING)
+    start_f = len(stream)
+    stream.word(model.frame_start(0))
+    span(HELD_LINE, HELD_X)
+    stream.word(model.frame_end(0))
+    bases(1)
+    idle_until(start_f + FRAME_SPACING)
+    start_g = len(stream)
+    stream.word(model.frame_start(0))
+    span(HELD_LINE + 64, HELD_X)
+    span(HELD_LINE, HELD_X)
+    last_g = last_beat_cycle(stream)
+    stream.word(model.frame_end(0))
+    hold = (start_e, last_g + HOLD_AFTER)
+    run.plusargs = "+test=framestart +hold_ar=%d:%d" % hold
+    run.late_windows.append((start_e, start_g - 1))
+
     run.notes.append("Each line of a frame is 16 lines below the previous one (two texel rows), so every line "
                      "asks for new rows. Frame B starts in cycle %d, %d cycles after the last BEAT of A. The "
                      "picture generation goes up in cycle %d, %d cycles after the last BEAT of B, when no fill "
@@ -422,6 +471,13 @@ def run_framestart(index):
     run.notes.append("The fills of frame A that are still outstanding when B starts must read pyramid P, from the "
                      "base addresses kept for A's frame bit, although B has already applied Q. The same holds for "
                      "C and D.")
+    run.notes.append("The bench holds m_axi_arready low for the lines of edges %d to %d. E starts in cycle %d, "
+                     "%d cycles after the last BEAT of D, when every burst of D has been accepted. E reads pyramid "
+                     "P and F and G pyramid Q, with frame starts %d cycles apart. G sends a span of line %d first, "
+                     "which takes lane 0, so its span of line %d goes to lane 1, while E's span of that line went "
+                     "to lane 0. The pixels of E and F wait for bursts held past their lead FIFO delay and may "
+                     "leave late. G must be exact."
+                     % (hold[0], hold[1], start_e, start_e - last_d, FRAME_SPACING, HELD_LINE + 64, HELD_LINE))
     run.outstanding_note = True
     return run
 
@@ -858,6 +914,14 @@ def main():
 
     frames = frame_table()
     runs = [build(function, index) for index, function in enumerate(RUNS)]
+
+    # the hold window lives in the plusargs, which the sign-off lists must carry
+    plusargs = [run.plusargs for run in runs]
+    for path in DESIGNS:
+        with open(path) as handle:
+            listed = json.load(handle)["bench"]["plusargs"]
+        if listed != plusargs:
+            raise SystemExit("%s: bench plusargs %s differ from the generated runs %s" % (path, listed, plusargs))
 
     os.makedirs(args.output, exist_ok=True)
     for run in runs:

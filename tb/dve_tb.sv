@@ -240,6 +240,9 @@ module dve_tb;
   longint      correct_pixels;
   longint      sustained_pixels;
   logic        finished;
+  int          hold_first;
+  int          hold_last;
+  int          held_edges;
 
   function automatic void fail(input string message);
     failures = failures + 1;
@@ -268,6 +271,22 @@ module dve_tb;
   function automatic logic known_register(input logic [7:0] index);
     return index <= 8'h08 || index == 8'h10 || index == 8'h11 || (index >= 8'h20 && index <= 8'h27);
   endfunction
+
+  // +hold_ar=FIRST:LAST keeps m_axi_arready low for the lines driven at edges FIRST to LAST
+  task automatic read_hold_window();
+    string text;
+    int    fields;
+
+    if (!$value$plusargs("hold_ar=%s", text)) begin
+      return;
+    end
+    fields = $sscanf(text, "%d:%d", hold_first, hold_last);
+    if (fields != 2 || hold_first < 0 || hold_last < hold_first) begin
+      fail($sformatf("+hold_ar=%s is not FIRST:LAST with 0 <= FIRST <= LAST", text));
+      hold_first = NONE;
+      hold_last = NONE;
+    end
+  endtask
 
   // load and check the case
   function automatic logic load_case();
@@ -409,6 +428,10 @@ module dve_tb;
     late_count = '0;
     test_name = "";
     case_folder = "tests/cases";
+    hold_first = NONE;
+    hold_last = NONE;
+    held_edges = 0;
+    read_hold_window();
 
     if (load_case()) begin
       case_ready = 1'b1;
@@ -513,7 +536,7 @@ module dve_tb;
     fabric_hold <= line[66];
 
     // an AR is kept waiting into every reset of the case, and through a main reset
-    holding = reset_next;
+    holding = reset_next || (hold_first != NONE && number >= hold_first && number <= hold_last);
     for (int k = number; k < number + HOLD_EDGES && k < line_count; k++) begin
       if (k >= 0 && (command_lines[k][65] || command_lines[k][66])) begin
         holding = 1'b1;
@@ -653,6 +676,12 @@ module dve_tb;
         fail("overload run gave no late pixel");
       end
     end
+    if (hold_first != NONE) begin
+      $display("address held from edge %0d to %0d, an AR waiting at %0d of them", hold_first, hold_last, held_edges);
+      if (held_edges == 0) begin
+        fail($sformatf("no AR waited in the +hold_ar window %0d:%0d", hold_first, hold_last));
+      end
+    end
     $display("FIGURE cycles %0d", edge_index);
     stop_run();
   endtask
@@ -672,6 +701,10 @@ module dve_tb;
     if (case_ready && !finished) begin
       capture_line(edge_index, clearing, disturbing, definite, possible);
       drive_line(edge_index + 1);
+
+      if (hold_first != NONE && edge_index > hold_first && edge_index <= hold_last && m_axi_arvalid) begin
+        held_edges = held_edges + 1;
+      end
 
       late_now = 0;
       if (edge_index >= -IDLE_EDGES) begin
