@@ -87,6 +87,28 @@ overflow figure.
      - not run
      - not recorded
      - `lane_cts_b.rst <lane_cts_b.rst>`_
+   * - top_new
+     - ``dve``
+     - top RTL of commit c0819ff, lanes from the views of an earlier lane run
+     - detailed placement
+     - -519.6
+     - -152,431
+     - not judged
+     - not run
+     - not run
+     - 238,089 um2, 91% (lanes included)
+     - `top_new.rst <top_new.rst>`_
+   * - top_s2b
+     - ``dve``
+     - top RTL of commit 91ee8d6, lanes from ``lane_s2``
+     - detailed placement
+     - -441.9
+     - -38,119
+     - not judged
+     - not run
+     - not run
+     - 224,247 um2, 90% (lanes included)
+     - `top_s2b.rst <top_s2b.rst>`_
    * - bench
      - ``dve``
      - commits a6110fa to 1a4ba5b
