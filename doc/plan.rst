@@ -1039,7 +1039,7 @@ Cell counts and LANES
 The counts come from synthesis with the flow's settings (hierarchy kept, ABC
 speed script, no adder map, LVT and SLVT), read from the design hierarchy
 section of the synthesis report. The lane is run "lane_s2", the lane RTL of
-commit b42fafa. The top is run "top_new", the top RTL of commit c0819ff, and
+commit b42fafa. The top is run "top_s2b", the top RTL of commit 91ee8d6, and
 its count takes each of the six lane macros as one cell. The counts include
 the clock gates, and the lane's count its 10 ``fakeram_256x64``. The first
 counts, of runs "lane base" (86,521) and "top pre" (87,947), led to the
@@ -1049,16 +1049,16 @@ changes of DR-24 and to the lane's cuts described under each unit.
 Level                          Estimate         Synthesized
 =============================  ===============  ===============
 lane (run "lane_s2")           26,000           73,097
-top (run "top_new")            15,000           75,862
-six lanes and the top          171,000          about 514,000
+top (run "top_s2b")            15,000           79,722
+six lanes and the top          171,000          about 518,000
 =============================  ===============  ===============
 
 ``LANES`` is 6, the smallest value allowed. The estimate chose the value
 whose total came nearest the target of 171,000 cells, but one lane alone is
-about 73,100 cells, so six lanes and the top come to roughly 514,000, about
+about 73,100 cells, so six lanes and the top come to roughly 518,000, about
 three times the target. More lanes would only move further from it. The
 planned sizes are corrected to the measured ones, about 73,100 cells for the
-lane and 76,000 for the top. The locked ceilings of 52,000 cells for the lane
+lane and 80,000 for the top. The locked ceilings of 52,000 cells for the lane
 and 30,000 for the top accept a synthesized count of up to 1.5 times the
 ceiling (78,000 and 45,000 cells). The lane meets its ceiling and the top does
 not, which is an open item.
@@ -1103,25 +1103,25 @@ of the lane.
 =============================================  ==========  ==========
 Top unit                                       Cells       Flip-flops
 =============================================  ==========  ==========
-outstanding table (``dve_outstanding_table``)  17,502      6,157
-line setup (``dve_line_setup``)                15,104      1,395
+outstanding table (``dve_outstanding_table``)  22,109      6,041
+line setup (``dve_line_setup``)                15,706      1,684
 contexts (``dve_context``)                     11,491      5,589
-return FIFO                                    6,584       2,150
+return FIFO                                    6,576       2,158
 miss buffers, six                              4,974       1,524
-fill arbiter, own logic                        5,572       440
-decoder with its queue                         3,706       1,122
+fill arbiter, own logic                        3,942       442
+decoder with its queue                         3,674       1,122
 span spine (``dve_span_spine``)                3,497       1,160
-request FIFO                                   2,424       710
-fill return (``dve_fill_return``)              2,211       633
+request FIFO                                   2,491       726
+fill return (``dve_fill_return``)              2,324       761
 pixel merge (``dve_pixel_merge``)              1,764       784
-the rest                                       1,027       219
-total, lanes left out                          75,856      21,883
+the rest                                       1,168       264
+total, lanes left out                          79,716      22,255
 =============================================  ==========  ==========
 
 - Outstanding table. Each of the 128 IDs holds a destination bit and a 5-bit
-  slot for each lane, the first row and a beat count (5,376 flip-flops). The
-  merge window compares 16 keys of 30 bits, and the return reads an ID through
-  an AND-OR over the decoded ID.
+  slot for each lane and the row and half of its next beat (5,376 flip-flops
+  for the lanes and slots). The merge window compares 16 keys of 30 bits, and
+  the return reads an ID through an AND-OR over the decoded ID.
 - Line setup. Each row has one multiplier tree, shared by line starts and
   spans, and the unit holds the span collection and the busy times of the
   lane choice.
