@@ -65,6 +65,17 @@ overflow figure.
      - not run
      - 18,048 um2, 53%
      - `lane_s2.rst <lane_s2.rst>`_
+   * - lane_s2, clock tree
+     - ``dve_lane``
+     - lane RTL of commit b42fafa, flow of 95e22ca
+     - clock tree and repair
+     - +1.8
+     - 0
+     - -36.3 ps after 530 hold buffers (TNS -6,582 ps)
+     - not run
+     - not run
+     - not recorded
+     - `lane_s2_cts.rst <lane_s2_cts.rst>`_
    * - cts_a
      - ``dve_lane``
      - lane RTL of commit 5250223 (placement of an earlier flow run)
