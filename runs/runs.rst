@@ -120,6 +120,17 @@ overflow figure.
      - not run
      - 224,247 um2, 90% (lanes included)
      - `top_s2b.rst <top_s2b.rst>`_
+   * - top_s2c
+     - ``dve``
+     - top RTL of commit 91ee8d6, lanes from ``lane_s2``, ``DVE_ASPECT`` 2.7
+     - detailed placement
+     - -86.4 (-36.4 with the scan budgets of the next commit)
+     - -86.4
+     - not judged
+     - not run
+     - not run
+     - 223,657 um2, 82% (lanes included)
+     - `top_s2c.rst <top_s2c.rst>`_
    * - bench
      - ``dve``
      - commits a6110fa to 1a4ba5b

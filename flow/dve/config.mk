@@ -42,10 +42,12 @@ export ABC_AREA = 0
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # floorplan
-# The lanes stack upright with a channel between each two; the block is
-# three times as tall as wide, and the spines west and east of the stack
-# share what the lanes leave of the width.
-export DVE_ASPECT = 3.0
+# The lanes stack upright with a channel between each two, and the spines
+# west and east of the stack share what the lanes leave of the width. At
+# 3:1 the west spine was 21 um wide, and line setup's carry-save trees and
+# the fill arbiter spread along it missed by 442 ps; at 2.7 it is about
+# 50 um and they cluster.
+export DVE_ASPECT = 2.7
 export DVE_LANE_CHANNEL = 10.8
 export DVE_MIN_SPINE = 8.1
 export PRE_FLOORPLAN_TCL = $(DVE_TOP)/floorplan.tcl
