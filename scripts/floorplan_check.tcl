@@ -50,11 +50,22 @@ if {$level eq "dve_lane"} {
 } else {
     set top_layer M7
     set supply_layer M9
-    set sides {
-        west {clk aclk rst_n aresetn rc_* m_axi_*}
-        east {px_* st_*}
-        south {scan_en test_mode scan_in* scan_out*}
+
+    # each lane's chain pins beside it on the east, the top's own on the south
+    set lane_count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "dve_lane"} {
+            incr lane_count
+        }
     }
+    set own_chains {}
+    for {set k [expr {4 * $lane_count}]} {$k < 4 * $lane_count + 3} {incr k} {
+        lappend own_chains "scan_in\\\[$k\\\]" "scan_out\\\[$k\\\]"
+    }
+    set sides [list \
+        west {clk aclk rst_n aresetn rc_* m_axi_*} \
+        east {px_* st_* scan_in* scan_out*} \
+        south [list scan_en test_mode {*}$own_chains]]
     set middle_groups {
         west {clk aclk rst_n aresetn rc_* m_axi_*}
         east {px_*}

@@ -71,8 +71,9 @@ set_output_delay {*}$fabric -max 450 $axi_outputs
 set_output_delay {*}$fabric -min 0 $axi_outputs
 
 # scan
-# Each chain runs from its south pin straight to a head, or from a tail, and
-# the tester's timing is not known yet, so each side takes half the period.
+# In shift mode the tester's timing is not known yet, so each side takes half
+# the period. In the functional modes the chains carry nothing, and their pins
+# take the block's general port budget of 450 ps, as the AXI4 pins do.
 # The last chain is the fabric clock's; every other chain runs on clk.
 set fabric_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set main_scan_in {}
@@ -81,8 +82,8 @@ for {set k 0} {$k < $fabric_chain} {incr k} {
     lappend main_scan_in "scan_in\[$k\]"
     lappend main_scan_out "scan_out\[$k\]"
 }
-set main_half [expr {0.5 * $clk_period}]
-set fabric_half [expr {0.5 * $aclk_period}]
+set main_half [expr {$mode eq "shift" ? 0.5 * $clk_period : 450.0}]
+set fabric_half [expr {$mode eq "shift" ? 0.5 * $aclk_period : 450.0}]
 set_input_delay {*}$main -max $main_half [get_ports {scan_en test_mode}]
 set_input_delay {*}$main -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$main -max $main_half [get_ports $main_scan_in]
