@@ -655,28 +655,26 @@ an 8 um channel in each pair take 5 x (2 x 16.72 + 8) = 207.2 um, and a
 227.2 um. The lane has a 1.08 um margin around the core.
 
 The table compares the pre-synthesis estimate, made from the architecture
-plan's counts, with run "lane base" (the lane RTL of commit 1a4ba5b),
-placed with its scan flip-flops and clock gates.
+plan's counts, with run "lane_s2" (the lane RTL of commit b42fafa), placed
+with its scan flip-flops and clock gates.
 
 ==============================  ======================  ======================
-Content                         Estimate                Run "lane base"
+Content                         Estimate                Run "lane_s2"
 ==============================  ======================  ======================
-flip-flops                      8,000                   11,435
-other cells                     18,000                  75,076
+flip-flops                      8,000                   11,270
+other cells                     18,000                  61,817
 ``fakeram_256x64``              10                      10
-design area                     13,103 um2              19,115 um2
-core                            227.2 x 109.1 um        269.41 x 135.00 um
-lane outline                    229.4 x 111.2 um        271.57 x 137.16 um
-utilization                     52.9%                   53%
+design area                     13,103 um2              18,048 um2
+lane outline                    229.4 x 111.2 um        263.03 x 132.84 um
+utilization                     52.9%                   52.9%
 ==============================  ======================  ======================
 
 The estimate took 0.36 um2 for each scan flip-flop, 0.17 um2 for each other
-cell and 702.2 um2 for each macro. The lane of run "lane base" is 500 rows
-tall and 2:1, since its cells need more width than the macro row. After
-detailed placement its worst setup slack is +24.5 ps at the slow corner with
-ideal clocks. Clock tree synthesis and routing are still to come, and the
-8 to 24% growth of cell area from the scan netlist to routing would raise
-the utilization to 57 to 66%.
+cell and 702.2 um2 for each macro. The lane of run "lane_s2" is 2:1, since its
+cells need more width than the macro row. After detailed placement its worst
+setup slack is +35.1 ps at the slow corner with ideal clocks. The 8 to 24%
+growth of cell area from the scan netlist to routing would raise the
+utilization to 57 to 66%.
 
 Macro row
 ---------
@@ -737,8 +735,8 @@ the south edge the ten test pins.
 Block outline
 -------------
 
-The lanes are stacked north to south with 12 um channels, and the block is
-three times as tall as it is wide. A 6 um margin at the north and south
+The lanes are stacked north to south with channels of at most 12 um, and the
+block is about three times as tall as it is wide. A 6 um margin at the north and south
 edges keeps room for the test pins. The table was derived from the planned
 lane outline (229.4 x 111.2 um) and the architecture plan's estimate of the
 top, and both have since been measured larger.
@@ -754,15 +752,18 @@ LANES   Height um     Width um     Spines um, both   Free area for the top, um2
 The height is ``LANES`` x 111.24 + (``LANES`` - 1) x 12 + 12 um and the width
 a third of it. The top's logic lies in a west spine (decoder, line setup,
 fill arbiter, outstanding table, AXI4 crossing) and an east spine (merge,
-``px`` register, status). At six lanes the planned west spine is 12 um and
-the east spine 5 um wide. The architecture plan estimated the top at 15,000
-cells with about 9,000 flip-flops, about 4,260 um2, which would fill the
-spines to a third, and the channels between the lanes, 5 x 12 x 229.4 =
-13,760 um2, were to take the spill nearest the west spine. Run "top pre"
-measured the top at about 88,000 cells with 23,191 flip-flops (section Cell
-counts and LANES), of which the outstanding table holds 9,155. The block
-outline must therefore be derived again from the measured lane and top, which
-is an open item.
+``px`` register, status). The architecture plan estimated the top at 15,000
+cells, which would have filled spines of 12 and 5 um to a third.
+
+The block is built from the measured lane (263.0 x 132.8 um, run "lane_s2")
+and top (79,722 cells, run "top_s2b"). Six lanes with channels of 10.8 um
+give a core 851.0 um tall. At three times as tall as wide the west spine was
+21.2 um, and line setup's carry-save trees and the fill arbiter spread along
+it so far that placement missed by 442 ps (run "top_s2b"). The flow therefore
+sets the width at 1/2.7 of the height, and with the east spine at its least
+width of 8.1 um the core is 321.8 x 851.0 um (2.64:1) with a west spine of
+50.7 um. The top's own cells fill 21% of the spines and channels, and the
+block places at 82% utilization with the lanes counted (run "top_s2c").
 
 Command, AXI4, clock and reset pins sit at the middle of the west edge (399
 pins) and the pixel and status pins at the middle of the east edge (215), so
@@ -1139,6 +1140,8 @@ Item                    Specification                           Reason
 ======================  ======================================  ==========================================================
 AXI4 ID                 7 bits, 127 outstanding bursts          A straddled line at 8K needs about 100 (DR-15).
 merge                   within the 16 bursts allocated last     A compare with all 128 IDs cost 39% of the top (DR-24).
+block outline           2.64:1, west spine 50.7 um              At 3:1 the 21 um spine spread the top's logic and placement
+                                                                missed by 442 ps (runs "top_s2b" and "top_s2c").
 lead FIFO delay         297 cycles, not 296                     Writes on even and reads on odd cycles make it odd.
 latency split           lane at least 350, output path 3,       The lane is signed off alone against one figure, and
                         margin 3                                the output path is two merge stages and a register.
@@ -1149,8 +1152,8 @@ fill addresses          from the pyramid of the request's       Pixels of a fram
                         frame                                   frame start has applied a new configuration.
 status                  three flags and a late count, cleared   The status can be cleared in any state, not only in
                         by STATUS_CLEAR                         blanking.
-lane outline            269.41 x 135.00 um core (run            The plan's cell area counted all cells at 0.17 um2, and
-                        "lane base")                            the synthesized lane is over three times its estimate.
+lane outline            263.03 x 132.84 um (run "lane_s2")      The plan's cell area counted all cells at 0.17 um2, and
+                                                                the synthesized lane is almost three times its estimate.
 LANES                   6                                       One lane is about 73,100 cells, so the 171,000-cell
                                                                 target cannot be met at any allowed value.
 ======================  ======================================  ==========================================================
