@@ -25,5 +25,11 @@ with 530 buffers. The 142 clock gates sit on their own early tree, about
 220 ps ahead of the registers, so registers behind a gate are clocked early
 against the free registers that they feed. The run cts_a record describes
 the same split on the earlier RTL. Balancing the gated branches against the
-register tree is the next change to the tree step; global routing of this
-database was started and had not converged when this record was written.
+register tree is the next change to the tree step.
+
+Global routing of this database (M2 to M5, the platform's 0.25 adjustment on
+every layer) ran for 110 minutes on four threads through three rounds of
+30 overflow iterations, disabling the non-default rules of clock nets to
+reduce congestion, and was stopped without converging. The routing
+adjustments and the congestion at the macro row's channels are still to be
+worked out.
