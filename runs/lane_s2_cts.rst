@@ -28,7 +28,7 @@ the same split on the earlier RTL. Balancing the gated branches against the
 register tree is the next change to the tree step.
 
 Global routing of this database (M2 to M5, the platform's 0.25 adjustment on
-every layer) ran for 110 minutes on four threads through three rounds of
+every layer) ran for about 105 minutes on four threads through three rounds of
 30 overflow iterations, disabling the non-default rules of clock nets to
 reduce congestion, and was stopped without converging. The routing
 adjustments and the congestion at the macro row's channels are still to be
