@@ -131,6 +131,17 @@ overflow figure.
      - not run
      - 223,657 um2, 82% (lanes included)
      - `top_s2c.rst <top_s2c.rst>`_
+   * - top_s2d
+     - ``dve``
+     - top RTL of commit 91ee8d6, flow of 5bd5b30 (as ``top_s2c`` with the new scan budgets)
+     - detailed placement
+     - -1,127.0
+     - -61,266
+     - not judged
+     - not run
+     - not run
+     - 224,253 um2, 82% (lanes included)
+     - `top_s2d.rst <top_s2d.rst>`_
    * - bench
      - ``dve``
      - commits a6110fa to 1a4ba5b

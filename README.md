@@ -19,7 +19,7 @@ Figures come from the commit named in each row. Runs are listed in `runs/runs.rs
 | lane cells, synthesized | 52,000 planned, 78,000 at most | 73,097 | `lane_s2` (lane RTL of b42fafa) |
 | top cells, synthesized | 30,000 planned, 45,000 at most | 79,722 (lanes as one cell each) | `top_s2b` (top RTL of 91ee8d6) |
 | lane setup slack at placement (SS, 5% OCV, 35 ps, ideal clocks) | no worse than -56 ps | +35.1 ps | `lane_s2`, lane RTL of b42fafa, flow of 95e22ca |
-| top setup slack at placement | no worse than -56 ps | -36.4 ps, one endpoint (`scan_out[26]`); the flow's own report gave -86.4 ps with the earlier scan budget | `top_s2c` (top RTL of 91ee8d6, lanes from `lane_s2`), timed with the SDC of commit 5bd5b30 |
+| top setup slack at placement | no worse than -56 ps | -86.4 ps in the flow's report, -36.4 ps with the committed SDC (one endpoint, `scan_out[26]`); the committed flow run again gave -1,127.0 ps | `top_s2c` (top RTL of 91ee8d6, lanes from `lane_s2`); `top_s2d` (flow of 5bd5b30) |
 | top outline | about three times as tall as wide, channels at most 12 um | 324.0 x 853.2 um (2.63:1), channels 10.8 um, west spine 50.7 um | `top_s2c`, floorplan check |
 | SLVT share, top | at most 25% | 9.5% (7,786 of 81,655 cells) | `top_s2c`, `scripts/slvt_share.tcl` |
 | early sign-off, top | constraints clean | PARTIAL, all five checks pass (paths through the lanes not judged: no Liberty given for `dve_lane`) | `signoff run --early` on `top_s2b` |
@@ -40,10 +40,9 @@ Closed:
 - Full-size RTL of the lane and the top, passing all twelve bench runs at exactly 384 cycles. DR-23 is in the RTL.
 - The lane: 73,097 cells synthesized (ceiling 78,000), placed on its designed floorplan at +35.1 ps, no clock-gate enable fed from an input pin.
 - Mutants: 26 of 30 caught, and 15 of 20 in control logic, at commit e92d78d (both bars met).
-- The top through placement on its floorplan (run `top_s2c`): every register-to-register path meets timing at the slow corner with ideal clocks, and the one endpoint below zero is a chain output at -36.4 ps, within the 56 ps allowed.
 
 Open:
-- The top's placed figure of -36.4 ps comes from timing the `top_s2c` database again with the committed SDC, whose chain-pin budget outside shift changed after that placement; the flow's own report for the run is -86.4 ps. The block is 2.63:1 rather than 3:1, because a 21 um west spine spread the top's logic (run `top_s2b`, -441.9 ps). The early sign-off of the placed top does not judge paths through the lanes, since `signoff/dve.toml` names no Liberty for `dve_lane` yet.
+- Top timing at placement is not settled. Run `top_s2c` met every register-to-register path and missed only on `scan_out[26]` (-86.4 ps, or -36.4 ps with the committed SDC), but the same netlist placed again with the committed flow (`top_s2d`) missed by 1,127 ps: the span spine's upper pair registers landed far from their lanes. They need a region beside their lane pair, and line setup's pop path a shorter route, before a run can be trusted to repeat. The block is 2.63:1 rather than 3:1, because a 21 um west spine spread the top's logic (run `top_s2b`, -441.9 ps). The early sign-off of the placed top does not judge paths through the lanes, since `signoff/dve.toml` names no Liberty for `dve_lane` yet.
 - Top cells. The top synthesizes to 79,722 cells against the ceiling of 45,000 (1.5 times the planned 30,000). Its largest units are the outstanding table (22,109, of which the 128 IDs' lanes and slots are 5,376 flip-flops), line setup (15,706) and the contexts (11,491, almost all storage). `LANES` stays at 6, the smallest value allowed, and the block comes to about 518,000 cells against the 171,000 target. The specification carries the measured sizes.
 - The merge window (DR-24) is not in the message model, which still merges with every open burst, and the wait-for-a-lane search has not been repeated with line setup's holds behind a committing FRAME_START.
 - Mutants that survive the bench though the bars are met: the busy bit of an ID held set after its last beat, a row-valid bit of the second texel read, a context's register-write decode, a reciprocal shift constant and five in control logic (listed in the mutant run's report). Each needs a better test. Coverage has not been measured.
