@@ -185,10 +185,23 @@ module dve_fill_window (
   end
 
   // the credit loop must keep an entry free for every beat
+`ifndef SYNTHESIS
+  // Assertions hold from the first reset on. Gate-level simulation starts
+  // from a random state, and at the top a lane runs released on that state
+  // until the top's reset synchroniser passes the reset on.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!beat_valid || !(&used));
     end
   end
+`endif
 
 endmodule

@@ -177,10 +177,23 @@ module dve_lane_output (
     end
   end
 
+`ifndef SYNTHESIS
+  // Assertions hold from the first reset on. Gate-level simulation starts
+  // from a random state, and at the top a lane runs released on that state
+  // until the top's reset synchroniser passes the reset on.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!record_valid || record_count != 5'(RECORDS) || (advance && last_beat));
     end
   end
+`endif
 
 endmodule

@@ -157,10 +157,23 @@ module dve_lead_fifo #(
     read_beats = ram_rdata[84:83];
   end
 
+`ifndef SYNTHESIS
+  // Assertions hold from the first reset on. Gate-level simulation starts
+  // from a random state, and at the top a lane runs released on that state
+  // until the top's reset synchroniser passes the reset on.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(second_valid && pixel_wait));
     end
   end
+`endif
 
 endmodule

@@ -48,12 +48,34 @@ output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# the context stores a level count of 1 to 8 (doc/interface.rst), so the
+# the context stores a level count of 1 to 8 (Guernsey-DVE interface
+# specification, section Register map), so the
 # front's clamp for 0 and for more than 8 levels cannot be reached
 [[coverage.exclude]]
 module = "dve_pixel_front"
 text = ["size_last_level <= span_levels == 4'd0"]
 reason = "span_levels comes from the context's level count, which is stored only within 1 to 8"
+
+# fixed AXI fields and unused command bits (Guernsey-DVE interface
+# specification, sections Top ports and Raster commands)
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]",
+         "m_axi_arlen[0]", "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+         "m_axi_arsize", "m_axi_arburst"]
+reason = "every burst starts on a 64-byte texel row, is two or four beats long (arlen 1 or 3), 32 bytes a beat (arsize 5) and incrementing (arburst INCR), as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]"]
+reason = "only SLVERR and DECERR (rresp[1] set) mark a failed beat; EXOKAY cannot come back, since the engine issues no exclusive read"
+
+[[allow]]
+what = "unread_input"
+names = ["rc_data[32]", "rc_data[33]", "rc_data[34]", "rc_data[35]", "rc_data[36]", "rc_data[37]", "rc_data[38]", "rc_data[39]",
+         "rc_data[40]", "rc_data[41]", "rc_data[42]", "rc_data[43]", "rc_data[44]", "rc_data[45]", "rc_data[46]", "rc_data[47]",
+         "rc_data[58]", "rc_data[59]"]
+reason = "no command uses command-word bits 47 to 32 or 59 and 58, and the interface says that bits a command does not use are ignored"
 
 # scan
 [[inserted]]
