@@ -545,7 +545,8 @@ The merge window covers adjacent spans, which request a tile column within a
 few cycles of each other. Requests further apart, for example on the next line
 of a narrow window, find their burst only while it is among the 16 latest, and
 otherwise read the rows again. The bench runs measure the bursts issued with
-the window against a table that matched every open burst:
+the window against a table that matched every open burst (measured before the
+last frames of scale_translate and fabric were added):
 
 =================  ==================  ===============
 Run                all open bursts     merge window
@@ -1049,7 +1050,9 @@ workload              identity on an 8K window at one beat a cycle with mixed sp
                       rows straddle a tile row with no late pixel (DR-15). Prints ``FIGURE sustained_mpix_per_s``
                       and ``FIGURE latency_cycles`` and gives the activity for power.
 scale_translate       frames of a 0.75 scale, then a translation, on context 0, then a frame magnified 100 times and
-                      rotated by 30 degrees with a bias of +127 (level-of-detail exponents below 4/256 texel a pixel)
+                      rotated by 30 degrees with a bias of +127 (level-of-detail exponents below 4/256 texel a pixel),
+                      then a frame magnified along x alone, in runs of four beats of two contexts that shear v in
+                      opposite directions, so that a lane steps its span while the span bus carries the other's
 keystone              keystone transform, then a mirrored frame in steep perspective along x (w changes along x)
 rotate_birdseye       a rotation of 30 degrees, then a bird's-eye view
 contexts4k            four 4K contexts in runs of four beats with one idle cycle in nine, no late pixel (DR-16)
@@ -1063,9 +1066,11 @@ framestart            frame starts with fills outstanding and a changed picture 
                       rows that E asked for on another lane, from a new base. G must be exact (DR-22, DR-23),
                       and the pixels of E and F, which wait for the held bursts, may be late
 fabric                out-of-order and interleaved return at up to 280 ns, with error responses, and a frame whose
-                      level-1 footprints blend error rows with good rows
+                      level-1 footprints blend error rows with good rows. A last frame fills windows in part and holds
+                      ``m_axi_arready`` low while pixels straddle into a window whose row has not arrived: those
+                      pixels may be late, but never show the bank's old contents
 nosource              invalid context after reset, w below the minimum, footprint outside, minification past the
-                      last level (DR-5)
+                      last level (DR-5), and the right and bottom edges of a picture of 4 x 2 tiles
 overload              strong minification and rotation at one beat a cycle, with late pixels expected
 ====================  ==========================================================================================
 

@@ -39,6 +39,18 @@ EVICT_LINE = 900
 EVICT_COLUMN = 50
 EVICT_GROUP = 9
 STEEP = (0x7FFF0000, 0, 25 << 16, 0, 0x7FFF0000, 25 << 16, 0, 0, 1 << 28)
+STRETCH_X = (600, 0, round(2000.3 * 65536), 900, 150, round(1000.6 * 65536), 0, 0, 1 << 30)
+SHEAR_BACK = (700, 0, round(2400.3 * 65536), -900, 600, round(1200.6 * 65536), 0, 0, 1 << 30)
+RUN_GROUPS = 8
+HALF_TEXEL = (65536, 0, 65536, 0, 65536, 65536, 0, 0, 1 << 30)
+EDGE_TILES = (4, 2)
+EDGE_LINES = (14, 15, 16)
+EDGE_BEATS = (51, 54, 57, 60, 63)
+SPAN_SPACING = 8
+PARTIAL_SETTLE = 400
+PARTIAL_FILL = 450
+PARTIAL_LINE = 5
+PARTIAL_COLUMNS = tuple(range(300, 328, 2))
 
 
 def first_base(run, ctx):
@@ -200,6 +212,32 @@ def run_scale_translate(index):
     for y in (2000, 2001, 2002):
         raster.line(0, y, 3000, 48)
     stream.word(model.frame_end(0))
+
+    # magnified along one axis, in runs of four beats of two contexts
+    stream.configure(0, picture(index, 0, STRETCH_X, bias=127))
+    stream.configure(1, picture(index, 1, SHEAR_BACK))
+    stream.word(model.frame_start(0))
+    stream.word(model.frame_start(1))
+    for y in (2100, 2101):
+        stream.word(model.line_start(0, y))
+        stream.word(model.line_start(1, y))
+        for group in range(RUN_GROUPS):
+            for ctx in (0, 1):
+                for j in range(4):
+                    stream.word(model.beat(ctx, 3000 + 12 * group + 3 * j))
+    stream.word(model.frame_end(0))
+    stream.word(model.frame_end(1))
+    config = model.Config(picture(index, 0, STRETCH_X, bias=127))
+    result = model.sample(config, 3000, 2100)
+    run.notes.append(
+        "The last frame alternates runs of four beats of context 0 and context 1 at one beat a cycle, so "
+        "the span bus carries a span of the other context while a lane still steps its own. Context 0 "
+        "magnifies about 100 times along x and about 400 times along y, with the bias of +7.94: its x "
+        "derivatives (du/dx, dv/dx) = (%d, %d)/256 of a texel a pixel and its y derivatives are 0, so lambda "
+        "is %d and comes from the x derivatives alone, giving level %d with f = %d. Context 1 shears v the "
+        "other way (m10 = %d against %d), so a lane that stepped with the other context's step would "
+        "sample other texels." % (result.derivative[0], result.derivative[1], result.lam, result.level,
+                                  result.fraction, SHEAR_BACK[3], STRETCH_X[3]))
     return run
 
 
@@ -520,8 +558,7 @@ def run_fabric(index):
               "the two levels carry from its lowest bit.")
     run.transforms = ["half texel"]
     stream = run.stream
-    matrix = (65536, 0, 65536, 0, 65536, 65536, 0, 0, 1 << 30)
-    registers = picture(index, 0, matrix)
+    registers = picture(index, 0, HALF_TEXEL)
     stream.configure(0, registers)
     stream.word(model.frame_start(0))
     raster = Raster(stream, GAPS_2376)
@@ -550,6 +587,46 @@ def run_fabric(index):
         "for exactly those rows, whatever the order of lookups and the grouping of rows into bursts. Line 807 "
         "straddles a tile row, so its rows 807 and 808 come in separate 64-byte bursts. %d of the %d source "
         "pixels read at least one zero row." % (hit, 3 * 520 * len(lines)))
+
+    # windows filled in part, then a row of them held at the address channel
+    while len(stream) < last_beat_cycle(stream) + PARTIAL_SETTLE:
+        stream.idle()
+    stream.configure(0, registers)
+    stream.word(model.frame_start(0))
+    stream.word(model.line_start(0, PARTIAL_LINE - 1))
+    for column in PARTIAL_COLUMNS:
+        stream.word(model.beat(0, 16 * (column + 1) + 2))
+        stream.idle(SPAN_SPACING - 1)
+    stream.word(model.line_start(0, PARTIAL_LINE))
+    for column in PARTIAL_COLUMNS:
+        stream.word(model.beat(0, 16 * column + 2))
+        stream.idle(SPAN_SPACING - 1)
+    filled = last_beat_cycle(stream)
+    while len(stream) < filled + PARTIAL_FILL:
+        stream.idle()
+    first = len(stream)
+    for column in PARTIAL_COLUMNS:
+        stream.word(model.beat(0, 16 * column + 13))
+        stream.idle(SPAN_SPACING - 1)
+    straddle = last_beat_cycle(stream)
+    stream.word(model.frame_end(0))
+    while len(stream) < straddle + model.LATENCY + HOLD_AFTER:
+        stream.idle()
+    hold = (first, len(stream) - 1)
+    run.plusargs = "%s +hold_ar=%d:%d" % (run.plusargs, hold[0], hold[1])
+    run.late_windows.append((first, straddle))
+    run.cycle_limit = 4000
+    run.notes.append(
+        "A third frame returns to the shifted identity, one BEAT a span so that lane 0 takes every span. Line "
+        "%d asks for tile columns %d to %d (odd) of texel rows %d and %d, and line %d for columns %d to %d "
+        "(even) of rows %d and %d, so that each window of an odd column holds rows %d and %d only. The bench "
+        "then holds m_axi_arready low for the lines of edges %d to %d, while line %d is read again at x = 16 "
+        "col + 13 for each even column: the last pixel of each of those BEATs straddles into the odd column and "
+        "needs its row %d, which is requested and held past the pixel's read. That pixel may be late, but it "
+        "must never show what the bank held before its row arrived."
+        % (PARTIAL_LINE - 1, PARTIAL_COLUMNS[0] + 1, PARTIAL_COLUMNS[-1] + 1, PARTIAL_LINE - 1, PARTIAL_LINE,
+           PARTIAL_LINE, PARTIAL_COLUMNS[0], PARTIAL_COLUMNS[-1], PARTIAL_LINE, PARTIAL_LINE + 1,
+           PARTIAL_LINE - 1, PARTIAL_LINE, hold[0], hold[1], PARTIAL_LINE, PARTIAL_LINE + 1))
     return run
 
 
@@ -669,6 +746,29 @@ def run_nosource(index):
         "Context 3 maps pixel (0, 0) to texel (100, 100) with w = 1/4 and m00 = m11 = 32767, so its "
         "derivatives are about 2^17 texels a pixel and saturate rho in both directions. The level clamps "
         "to the last. Pixels 1 and 2 of that BEAT have U past 26 bits and no source.")
+
+    # right and bottom edges of a small picture
+    edge = picture(index, 2, HALF_TEXEL, EDGE_TILES, levels=3)
+    stream.configure(2, edge)
+    stream.word(model.frame_start(2))
+    for y in EDGE_LINES:
+        stream.word(model.line_start(2, y))
+        for x in EDGE_BEATS:
+            stream.word(model.beat(2, x))
+            stream.idle(SPAN_SPACING - 1)
+    stream.word(model.frame_end(2))
+    config = model.Config(edge)
+    run.notes.append(
+        "Context 2 then reads a picture of %d x %d tiles (%d x %d texels) through an identity shifted by half "
+        "a texel, so that every footprint has fu = fv = 8. Its BEATs come one every %d cycles, so each forms "
+        "a span of its own and lane 0 takes them all. Lines %d to %d cross the right edge (pixel %d clamps c1, "
+        "pixels %d and up are outside) and reach the bottom: line %d clamps r1 to row %d, and line %d is "
+        "outside, so its pixels have no source. An engine that took the picture as one tile row taller "
+        "would read row %d in line %d and give line %d a source."
+        % (EDGE_TILES + (config.width, config.height, SPAN_SPACING, EDGE_LINES[0], EDGE_LINES[-1],
+                         config.width - 1, config.width, config.height - 1, config.height - 1, config.height, config.height,
+                         config.height - 1, config.height)))
+
     run.slot_limit = 32
     return run
 
