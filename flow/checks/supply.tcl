@@ -34,3 +34,5 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "supply: every supply pin connected, VDD and VSS grids whole"
+
+source $::env(DVE_FLOW)/checks/rail_vias.tcl

@@ -61,6 +61,8 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(DVE_TOP)/pdn.tcl
 export POST_PDN_TCL = $(DVE_FLOW)/checks/supply.tcl
+# two strap pitches: a rail fed less often than that hangs on its neighbours
+export DVE_RAIL_VIA_GAP = 10.8
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

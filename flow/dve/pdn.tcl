@@ -23,5 +23,13 @@ add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
 # lanes
 # Each lane's M5 straps are its supply pins; the M8 straps drop a via stack
 # onto them wherever they cross.
-define_pdn_grid -name lanes -macro -cells dve_lane -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+# Above and below a lane the halo is one row short of the rows' keep-out.
+# Equal to it, the halo ended the channel straps on the outer rails, which
+# got no via and reached the grid only through the spines (VSS, run top_s6).
+set block [ord::get_db_block]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / [$block getDbUnitsPerMicron]}]
+set lane_halo_x $::env(MACRO_ROWS_HALO_X)
+set lane_halo_y [expr {$::env(MACRO_ROWS_HALO_Y) - $row_height}]
+define_pdn_grid -name lanes -macro -cells dve_lane -voltage_domains CORE \
+    -halo [list $lane_halo_x $lane_halo_y $lane_halo_x $lane_halo_y]
 add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.08
