@@ -18,3 +18,12 @@ if {[info procs ::dve_global_route] eq ""} {
         uplevel 1 [list ::dve_global_route {*}$args]
     }
 }
+
+# Setup only at global route when DVE_GRT_SETUP_ONLY is set: hold repair
+# there reroutes after every buffer, about 4 s an endpoint (run lane_s8).
+if {[info exists ::env(DVE_GRT_SETUP_ONLY)] && $::env(DVE_GRT_SETUP_ONLY) && [info procs ::dve_repair_timing_helper] eq ""} {
+    rename ::repair_timing_helper ::dve_repair_timing_helper
+    proc ::repair_timing_helper {args} {
+        uplevel 1 [list ::dve_repair_timing_helper -setup {*}$args]
+    }
+}

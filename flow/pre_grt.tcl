@@ -11,4 +11,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "pre_grt: non-default rule removed from $released nets"
 
+# clock nets on the layers that the tree was built for
+if {[info exists ::env(DVE_CLOCK_LAYERS)]} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(DVE_CLOCK_LAYERS)
+}
+
 source $::env(DVE_FLOW)/grt_first_pass.tcl

@@ -263,6 +263,28 @@ overflow figure.
      - 92 after the detailed router; 24 shorts at sign-off
      - 17,979 um2 placed, 53%
      - `lane_s8.rst <lane_s8.rst>`_
+   * - lane_s9
+     - ``dve_lane``
+     - lane RTL of commit 917c7cf
+     - global route (from ``lane_s8``'s tree), clock nets on M4 and M5
+     - -590.4 at global route
+     - -420,462 at global route
+     - not judged
+     - 49
+     - 
+     - as ``lane_s8``
+     - `lane_s10.rst <lane_s10.rst>`_
+   * - lane_s10
+     - ``dve_lane``
+     - lane RTL of commit 917c7cf
+     - global route, placed again at a density of 0.47
+     - +50.4 at placement, +0.1 after the tree, -362.8 at global route
+     - -140,444 at global route
+     - -37.2 ps after the tree
+     - 23
+     - 
+     - 18,899 um2 at global route, 55%
+     - `lane_s10.rst <lane_s10.rst>`_
    * - top_s6
      - ``dve``
      - top RTL of commit 917c7cf, lanes from ``lane_s7``, ``lane_s7b`` and ``lane_s8``

@@ -65,7 +65,10 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M3
 
 # placement
-export PLACE_DENSITY = 0.55
+# The standard cells fill 43% of what the macros leave. At 0.55 the placer
+# left the south-east fifth of the lane empty and the rest overflowed at
+# global route (run lane_s8); at 0.47 they cover the lane (lane_s10).
+export PLACE_DENSITY = 0.47
 # clock, chains, index of its first scan_in
 export DVE_SCAN_CHAINS = clk 4 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DVE_FLOW)/scan/stitch.tcl
@@ -103,11 +106,13 @@ export DVE_SPLIT_NETS = register
 export PRE_GLOBAL_ROUTE_TCL = $(DVE_FLOW)/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 6
-# No repair at global route in the first pass. With 84 overflows left (run
-# lane_s8) its setup repair took 35 minutes to bring -610.5 ps to -236.2 ps,
-# and its hold repair then took 4 s for each of 3,928 endpoints, so it was
-# stopped. The tree step's repair is what the layout carries.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup repair at global route, on its own. Hold repair there reroutes
+# after each delay cell, about 4 s an endpoint (run lane_s8), so hold is
+# mended on the routed layout.
+export SKIP_INCREMENTAL_REPAIR = 0
+export DVE_GRT_SETUP_ONLY = 1
+export DVE_CLOCK_LAYERS = M4-M5
+export ENABLE_RESISTANCE_AWARE = 1
 # The platform has no antenna diode (GRT-0246), and the antenna step after
 # global routing left no routes for the parasitics when congestion was left
 # (EST-0005, run lane_s6). Antennas are judged at sign-off.
