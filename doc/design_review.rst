@@ -265,10 +265,10 @@ trial synthesis.
        that are still open. Adjacent spans request a tile column within a few
        cycles, so the workload, 4K and fabric runs issue the same bursts as
        before. A request further away reads its rows again, which costs
-       bandwidth but never a wrong texel. ``fill_messages`` still merges with
-       every open entry and does not model the window.
+       bandwidth but never a wrong texel.
      - Bursts per run in the specification's fill bandwidth section
-       (``keystone`` 351 to 359, ``rotate_birdseye`` 276 to 292)
+       (``keystone`` 351 to 359, ``rotate_birdseye`` 276 to 292), and
+       ``fill_messages`` with a window of one burst
 
 Protocol models
 ---------------
@@ -292,13 +292,13 @@ allows. The runs below are on two threads of a shared machine.
      - Rules fired
      - Time
    * - ``fill_messages``
-     - Two lanes of two slots, row requests merged in the fill arbiter, two
-       AXI4 IDs with out-of-order and interleaved return and error responses,
-       the fill bus with credits, frame starts, a main reset alone and a fabric
-       reset alone
-     - 2,029,340
-     - 14,983,380
-     - about 190 s
+     - Two lanes of two slots, row requests merged in the fill arbiter within
+       a merge window of one burst, two AXI4 IDs with out-of-order and
+       interleaved return and error responses, the fill bus with credits,
+       frame starts, a main reset alone and a fabric reset alone
+     - 2,395,106
+     - 17,607,268
+     - about 210 s
    * - ``tag_pipeline``
      - One lane cycle by cycle with three slots, four windows, two requests in
        flight, the compare and allocation stages with the forward of DR-19, the
@@ -338,6 +338,12 @@ following:
 - ``fill_messages`` has one context, tiles and windows of two rows, one beat a
   row, one credit a lane and a lane queue of two requests. Each reset is a
   single step, and the reuse delay is an event that ages a slot.
+- ``fill_messages`` has a merge window of one burst, so a request never
+  joins an older burst while a newer one is open, and dropping an entry of
+  the same key is the same step as pushing out the oldest. A merge and its
+  table write are one step, so the merge decided in the cycle before its
+  burst leaves the window, which reaches the table through the late join, is
+  not checked.
 - ``fill_messages`` has no lookup of a frame after the notice of the next
   frame. Such a lookup carries the old frame bit and meets the same rules as
   before the notice.

@@ -1079,16 +1079,47 @@ Murphi models
 
 The fill and tag protocol is model-checked at the smallest size at which
 requests collide: two lanes, two slots, two IDs, one context with its frame
-bit. ``murphi/fill_messages.m`` models the messages (row requests, merged
-entries, addresses, beats by ID in any order, credits, cancels and both
-resets), and a message that a state does not expect is an error.
-``murphi/tag_pipeline.m`` models one lane's pipeline cycle by cycle, with its
-tags, the lead FIFO, the reorder window and the read grant, and only the
-stalls and bypasses given here. Both check the ownership of slots and IDs,
-the texels in each valid row, the order of requests and beats, and
-deadlock. ``make model`` runs them outside CI. Their results, what each
-model leaves out and the findings DR-19 to DR-23 are given in the design
-review.
+bit and a merge window of one burst. ``murphi/fill_messages.m`` models the
+messages (row requests, the merge window, merged entries, addresses, beats by
+ID in any order, credits, cancels and both resets), and a message that a
+state does not expect is an error. ``murphi/tag_pipeline.m`` models one
+lane's pipeline cycle by cycle, with its tags, the lead FIFO, the reorder
+window and the read grant, and only the stalls and bypasses given here. Both
+check the ownership of slots and IDs, the texels in each valid row, the order
+of requests and beats, and deadlock. ``make model`` runs them outside CI.
+Their results, what each model leaves out and the findings DR-19 to DR-23 are
+given in the design review.
+
+The merge window follows the fill arbiter. A request joins only a burst in
+the window and otherwise allocates a burst of its own, which reads the rows
+again. Each allocation moves every entry of the window one place further out
+and replaces an entry with the same key, which the allocating lane has already
+joined. An entry also leaves at the first beat of its burst, at the frame
+start that closes it and at either reset. A window of one burst is the
+smallest that an open burst can leave, and with two IDs a later request for
+the same rows then reads them with the other ID while the first burst is
+still open. The model therefore reaches a join, each way out of the window
+and two bursts that read the same rows at once.
+
+For the window ``fill_messages`` also checks that the window holds only open
+bursts of the current or the previous frame, and that a fill is on its way
+only to a pending row of its own slot. A lookup asserts that no fill is on its
+way to a row that it requests, so two bursts for the same rows never fill one
+slot row twice or fill a slot that has been allocated again. A request outside
+the window gets its data, because every pending row keeps a request, entry or
+beat on its way and every fill drains once resets stop. Each of these checks
+was seen to fail on a copy of the model with the matching rule taken out.
+
+A window of one burst never holds two entries, so ``make model`` does not
+reach a join behind a younger open burst, and in it the replacement of an
+entry with the same key is the same step as the replacement of the oldest.
+With ``MERGE_WINDOW`` set to 2 the model reaches both, checks that the window
+holds one entry for a key and passes, but it runs too close to the limit of
+``make model`` to be its setting. The model takes a merge and its table write
+as one step, and it closes an entry when its first beat is delivered, since
+the crossing FIFOs are left out. A merge decided in the cycle before its
+burst leaves the window, which reaches the table one edge after the return
+lookup and is added by that lookup, is therefore not checked by either model.
 
 Cell counts and LANES
 ---------------------

@@ -1,5 +1,6 @@
 -- scaled down to tiles and windows of two texel rows, one beat a row, one
--- context with its frame bit and one credit a lane
+-- context with its frame bit, one credit a lane and a merge window of one
+-- burst
 
 -- cut to run in minutes, so frame starts and resets are checked in separate
 -- scenarios, windows across two tiles appear only in lane 1 of the reset
@@ -12,6 +13,12 @@ const
   ID_COUNT: 2;
   QUEUE_DEPTH: 2;
   CANCEL_LIMIT: 2;
+
+  -- a window of one burst is the smallest that an open burst can leave (at
+  -- the next allocation), so a later request for its rows takes the other id
+  -- while it is still open. A join behind a younger open burst and the rule
+  -- of one entry for a key need a window of two, which passes in about 240 s
+  MERGE_WINDOW: 1;
 
 type
   Lane: 0 .. LANE_COUNT - 1;
@@ -69,6 +76,10 @@ type
     lanes: array [Lane] of boolean;
     slots: array [Lane] of Slot;
     beats: 0 .. 1;
+
+    -- allocations since this one, counting itself, while the entry is in
+    -- the merge window, and 0 once it has left
+    merge_place: 0 .. MERGE_WINDOW;
   end;
 
   Address: record
@@ -135,10 +146,45 @@ begin
        & lanes[l].tags[s].top = top;
 end;
 
+function fill_on_the_way(l: Lane; s: Slot; row: Row): boolean;
+begin
+  alias q: lanes[l] do
+    for k: 0 .. QUEUE_DEPTH - 1 do
+      if k < q.queue_count then
+        if !q.queue[k].marker & q.queue[k].slot = s & q.queue[k].row <= row
+         & q.queue[k].row + (q.queue[k].two ? 1 : 0) >= row then
+          return true;
+        end;
+      end;
+    end;
+    for e: Id do
+      if entries[e].state != FREE then
+        if entries[e].lanes[l] then
+          if entries[e].slots[l] = s & entries[e].row + entries[e].beats <= row
+           & entries[e].row + (entries[e].two ? 1 : 0) >= row then
+            return true;
+          end;
+        end;
+      end;
+    end;
+    if q.window.full then
+      if q.window.slot = s & q.window.row = row then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 procedure enqueue(l: Lane; s: Slot; row: Row; two: boolean);
 begin
   alias q: lanes[l] do
     assert q.queue_count < QUEUE_DEPTH "lane request queue overflow";
+    for i: 0 .. 1 do
+      if i = 0 | two then
+        assert !fill_on_the_way(l, s, row + i) "row requested while a fill for it is on its way";
+      end;
+    end;
     q.queue[q.queue_count].marker := false;
     q.queue[q.queue_count].slot := s;
     q.queue[q.queue_count].frame := 0;
@@ -278,6 +324,37 @@ begin
   return e.frame = r.frame & e.row = r.row & e.two = r.two;
 end;
 
+function same_rows(a: Entry; b: Entry): boolean;
+begin
+  return a.frame = b.frame & a.row = b.row & a.two = b.two;
+end;
+
+function mergeable(e: Entry; l: Lane; r: Request): boolean;
+begin
+  return e.merge_place > 0 & !e.lanes[l] & same_key(e, r);
+end;
+
+-- the merge window is the MERGE_WINDOW latest allocations, less those that
+-- have left, so every allocation moves each entry one place further out
+
+procedure merge_window_allocate(r: Request);
+begin
+  for k: Id do
+    alias e: entries[k] do
+      if e.merge_place > 0 then
+        if same_key(e, r) then
+          e.merge_place := 0;
+        elsif e.merge_place = MERGE_WINDOW then
+          cover "open burst falls out of the merge window" true;
+          e.merge_place := 0;
+        else
+          e.merge_place := e.merge_place + 1;
+        end;
+      end;
+    end;
+  end;
+end;
+
 procedure free_entry(i: Id);
 begin
   entries[i].state := FREE;
@@ -286,6 +363,7 @@ begin
   undefine entries[i].two;
   undefine entries[i].slots;
   undefine entries[i].beats;
+  entries[i].merge_place := 0;
   entries[i].closed := false;
   for l: Lane do
     entries[i].lanes[l] := false;
@@ -386,6 +464,62 @@ begin
   return false;
 end;
 
+function row_pending(l: Lane; s: Slot; row: Row): boolean;
+begin
+  alias t: lanes[l].tags[s] do
+    if isundefined(t.top) then
+      return false;
+    end;
+    if row < t.top | row > t.top + 1 then
+      return false;
+    end;
+    return t.pending[row - t.top];
+  end;
+end;
+
+function rows_pending(l: Lane; s: Slot; first: Row; last: Row): boolean;
+begin
+  for r: Row do
+    if r >= first & r <= last then
+      if !row_pending(l, s, r) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function fills_pending(l: Lane): boolean;
+begin
+  alias q: lanes[l] do
+    for k: 0 .. QUEUE_DEPTH - 1 do
+      if k < q.queue_count then
+        if !q.queue[k].marker then
+          if !rows_pending(l, q.queue[k].slot, q.queue[k].row, q.queue[k].row + (q.queue[k].two ? 1 : 0)) then
+            return false;
+          end;
+        end;
+      end;
+    end;
+    for e: Id do
+      if entries[e].state != FREE then
+        if entries[e].lanes[l] then
+          if !rows_pending(l, entries[e].slots[l], entries[e].row + entries[e].beats,
+                           entries[e].row + (entries[e].two ? 1 : 0)) then
+            return false;
+          end;
+        end;
+      end;
+    end;
+    if q.window.full then
+      if !row_pending(l, q.window.slot, q.window.row) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
 function quiet(): boolean;
 begin
   for l: Lane do
@@ -466,6 +600,7 @@ begin
           cover "open entry of the frame before last closed" true;
         end;
         entries[i].closed := true;
+        entries[i].merge_place := 0;
       end;
     end;
   end;
@@ -549,8 +684,7 @@ end;
 ruleset l: Lane; i: Id do
   rule "request joins an open entry"
     lanes[l].queue_count > 0 & !lanes[l].queue[0].marker & drops[l] = 0
-    & open_entry(entries[i]) & !entries[i].closed & !entries[i].lanes[l]
-    & same_key(entries[i], lanes[l].queue[0])
+    & mergeable(entries[i], l, lanes[l].queue[0])
   ==>
   begin
     if entries[i].state = ISSUED then
@@ -566,15 +700,21 @@ ruleset l: Lane; i: Id do
   rule "request takes a free entry"
     lanes[l].queue_count > 0 & !lanes[l].queue[0].marker & drops[l] = 0
     & entries[i].state = FREE
-    & !exists k: Id do open_entry(entries[k]) & !entries[k].closed & !entries[k].lanes[l]
-                       & same_key(entries[k], lanes[l].queue[0]) end
+    & !exists k: Id do mergeable(entries[k], l, lanes[l].queue[0]) end
   ==>
   begin
     alias r: lanes[l].queue[0] do
-      if exists k: Id do open_entry(entries[k]) & !entries[k].closed & entries[k].lanes[l]
+      if exists k: Id do entries[k].merge_place > 0 & entries[k].lanes[l]
                          & same_key(entries[k], r) end then
         cover "open entry not joined by its own lane" true;
       end;
+      if exists k: Id do entries[k].merge_place = 0 & open_entry(entries[k])
+                         & !entries[k].closed & !entries[k].lanes[l]
+                         & same_key(entries[k], r) end then
+        cover "request reads again the rows of an open burst outside the merge window" true;
+      end;
+      merge_window_allocate(r);
+      entries[i].merge_place := 1;
       entries[i].state := QUEUED;
       entries[i].frame := r.frame;
       entries[i].row := r.row;
@@ -667,10 +807,14 @@ ruleset i: Id; failed: boolean do
           if count > 1 then
             cover "one beat fills two lanes" true;
           end;
+          if exists k: Id do k != i & entries[k].state != FREE & same_rows(entries[k], e) end then
+            cover "beat of one of two bursts for the same rows" true;
+          end;
           if last then
             free_entry(i);
           else
             e.beats := 1;
+            e.merge_place := 0;
           end;
         end;
       end;
@@ -790,6 +934,24 @@ invariant "no tag can match a window of the frame before last"
   forall l: Lane do forall s: Slot do
     lanes[l].tags[s].match -> !lanes[l].tags[s].outdated
   end end;
+
+invariant "the merge window holds only open bursts of the current or previous frame"
+  forall i: Id do
+    entries[i].merge_place > 0 -> (open_entry(entries[i]) & !entries[i].closed)
+  end;
+
+invariant "the merge window holds one burst for a key, in allocation order"
+  forall i: Id do forall k: Id do
+    (i != k & entries[i].merge_place > 0 & entries[k].merge_place > 0)
+    -> (entries[i].merge_place != entries[k].merge_place & !same_rows(entries[i], entries[k]))
+  end end;
+
+-- two bursts can read the same rows once the first has left the merge
+-- window. Only a lookup adds a fill, and it asserts that none is on its way
+-- to its rows, so with this check a slot row never has two fills on their
+-- way and a slot allocated again gets none of the old ones
+invariant "a fill is on its way only to a pending row of its slot"
+  forall l: Lane do fills_pending(l) end;
 
 invariant "outstanding count matches the bursts at the port"
   outstanding = active_bursts();
