@@ -138,3 +138,52 @@ enable), as in the lane's own sign-off. The worst hold path runs from the
 top's fill return (``u_fill_return/fill_data``) into a lane's fill-data
 register, across the boundary that neither level's sign-off times. The
 check also reports two input ports without an input delay.
+
+Sign-off
+========
+
+``signoff run signoff/dve.toml -D variant=top_s6 -D lane_views=build/flow/results/asap7/dve_lane/lane_s8 --record``
+on the configuration of commit 0d795f3, which lists the top's fixed AXI fields
+and unused command bits and guards the lanes' assertions until the first
+reset. It took 1 h 54 min on six threads, 52 min of it in the DRC deck::
+
+    SIGNOFF FAIL dve (not signed off): 19 passed; failed: rtl, record; open: size, routing, ir, drc, lvs, slack, clocks, electrical, levels
+
+``rtl`` and ``record`` failed only because their pending rows had nothing
+left to hold: the final netlist matches the RTL with the scan declared, and
+the run wrote its figures to ``runs/signoff.csv``. Gate-level simulation now
+passes from every start (24 of 24), and so do structure, equivalence,
+crossings, bench, coverage and mutants (29 of 30). The open checks:
+
+====================  ==========================================================================
+Check                 Worst
+====================  ==========================================================================
+slack                 setup -446.3 ps (SS, fill return to the outstanding table), hold -304.5 ps
+                      (FF, fill return into lane 0's fill data)
+ir                    VSS 27.8% (194 mV) at x 165 um, y 431 um; VDD 3.0% (20.9 mV) at lane 1
+drc                   M6.W.2 1,089 (via stacks onto the lanes' M5), M4.AUX.3 22, M4.S.1 22,
+                      M4.S.2 14, M5.S.2 4, V3.S.1 2 (west spine)
+lvs                   48 shorts, from the router's leftover violations
+routing               24 of 28 rule items, in the west spine (x 12 to 32 um, y 325 to 515 um)
+clocks                port skew 123.1 ps against 56.1 ps, clock slew 153.5 ps against 60 ps
+electrical            3,139 slew misses at SS, worst 3.128 ns on the test-mode net
+====================  ==========================================================================
+
+The VSS drop has its cause found: above and below each lane, pdngen's macro
+halo for the lanes ended the channels' M5 straps exactly on the outer row's
+rail, which then got no via and was fed only from the spines, up to 270 um
+away. A halo one row shorter gives every channel rail its vias on a
+floorplan run (seven bare VSS rails before, none after; VDD unchanged), and
+the supply check now fails on a rail without a via for two strap pitches.
+This run counts each lane with its own run's 65.0 mW, and VDD then drops
+3.0% at lane 1, so the M8 and M9 straps need a shorter pitch too. The M6.W.2
+markers are the M6 pads of the via stacks between the 1.6 um M8 straps and
+the lanes' M5 straps, 1.6 um tall against a maximum width of 0.64 um; the
+stacks need fewer rows. Neither fix has been through a routed top yet.
+
+A scan shift through the routed block (``scripts/scan_shift.py`` on this
+database with ``lane_s8``'s routed netlist in every lane) flushes all 27
+chains and 22,262 scan flip-flops::
+
+    dve: 22262 scan flops, 22262 on chains, 27 chains
+    scan shift: PASS
