@@ -60,6 +60,8 @@ export MACRO_PLACEMENT_TCL = $(DVE_TOP)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(DVE_TOP)/pdn.tcl
+# rows of cuts in a via stack from M8 down to M5
+export DVE_STACK_ROWS = 6
 export POST_PDN_TCL = $(DVE_FLOW)/checks/supply.tcl
 # two strap pitches: a rail fed less often than that hangs on its neighbours
 export DVE_RAIL_VIA_GAP = 10.8

@@ -12,12 +12,15 @@ define_pdn_grid -name block -voltage_domains CORE -pins M9
 add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4 -extend_to_boundary
+# At 21.6 um the lanes' own power (65.0 mW each) dropped VDD by 3.0% (run top_s6).
+add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4 -extend_to_boundary
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
-# pdngen's default via arrays above M6 break the deck's cut spacing
-add_pdn_connect -grid block -layers {M5 M8} -cut_pitch 0.08
+# pdngen's default via arrays above M6 break the deck's cut spacing. A stack
+# as tall as the M8 strap leaves M6 pads of 1.6 um, wider than M6 may be
+# (M6.W.2, 0.64 um, run top_s6), so it gets fewer rows.
+add_pdn_connect -grid block -layers {M5 M8} -cut_pitch 0.08 -max_rows $::env(DVE_STACK_ROWS)
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
 
 # lanes
@@ -32,4 +35,4 @@ set lane_halo_x $::env(MACRO_ROWS_HALO_X)
 set lane_halo_y [expr {$::env(MACRO_ROWS_HALO_Y) - $row_height}]
 define_pdn_grid -name lanes -macro -cells dve_lane -voltage_domains CORE \
     -halo [list $lane_halo_x $lane_halo_y $lane_halo_x $lane_halo_y]
-add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.08 -max_rows $::env(DVE_STACK_ROWS)
