@@ -133,6 +133,7 @@ signoff: lane-final top-final
 	$(PYTHON) scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb --lane $(LANE_RESULTS)/6_final.odb \
 	    --work build/scan_shift/top --threads $(NUM_CORES) || status=1; \
 	$(PYTHON) scripts/xcheck.py --work build/xcheck || status=1; \
+	$(PYTHON) scripts/module_equiv.py $(LANE_RESULTS)/1_2_yosys.v --work build/module_equiv --threads $(NUM_CORES) || status=1; \
 	exit $$status
 
 .PHONY: lane-final top-final top-views handoff lane-floorplan lane-global-place lane-db lane-netlist-view top-netlist lane-cts lane-grt early-lane early-top ci-flow \
@@ -171,4 +172,13 @@ substitution:
 	SUBSTITUTION_DB=$(SUBSTITUTION_DB) SUBSTITUTION_SPEF=$(SUBSTITUTION_SPEF) SUBSTITUTION_TABLE=build/substitution/table.rst \
 	    $(OPENROAD_CHECK) scripts/substitution.tcl
 
-.PHONY: check-flat-sta test-flat-sta substitution
+# the lane's modules against its synthesized netlist, in place of sign-off's
+# rtl check, which pairs the registers of widened arrays by name
+check-module-equiv: lane-synth
+	$(PYTHON) scripts/module_equiv.py $(LANE_RESULTS)/1_2_yosys.v --work build/module_equiv --threads $(NUM_CORES)
+
+# the same with the RTL's inverters made buffers, which must fail
+test-module-equiv: lane-synth
+	! $(PYTHON) scripts/module_equiv.py $(LANE_RESULTS)/1_2_yosys.v --work build/module_equiv_fault --threads $(NUM_CORES) --fault not
+
+.PHONY: check-flat-sta test-flat-sta substitution check-module-equiv test-module-equiv
