@@ -3,6 +3,9 @@ ORFS := flow/orfs.sh
 FLOW_VARIANT ?= base
 export FLOW_VARIANT
 LANE_RESULTS := build/flow/results/asap7/dve_lane/$(FLOW_VARIANT)
+# the routed lane after its hold ECO, which the top and sign-off take
+LANE_ECO_VARIANT := $(FLOW_VARIANT)_eco
+LANE_FINAL := build/flow/results/asap7/dve_lane/$(LANE_ECO_VARIANT)
 TOP_RESULTS := build/flow/results/asap7/dve/$(FLOW_VARIANT)
 OPENROAD_CHECK := openroad -exit -no_init -threads $(NUM_CORES)
 
@@ -31,10 +34,16 @@ lane-db: $(if $(filter 3_place,$(LANE_STAGE)),lane-place,lane-global-place)
 # or the fast view gets the slow clock-to-output
 lane-final: lane-place
 	$(ORFS) dve_lane finish
+	mkdir -p $(LANE_FINAL)
+	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc $(LANE_FINAL)/
+	$(ORFS) dve_lane run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold DVE_ECO_VARIANT=$(LANE_ECO_VARIANT)
+	cp $(LANE_FINAL)/6_1_fill.sdc $(LANE_FINAL)/6_final.sdc
+	FLOW_VARIANT=$(LANE_ECO_VARIANT) $(ORFS) dve_lane do-6_report do-gds
 
 LANE_VIEW_STAGE ?= 6_final
 lane-views: $(if $(filter 6_final,$(LANE_VIEW_STAGE)),lane-final,lane-place)
 	for corner in slow typ fast; do \
+	    FLOW_VARIANT=$(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_ECO_VARIANT),$(FLOW_VARIANT)) \
 	    $(ORFS) dve_lane run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner \
 	        DVE_VIEW_STAGE=$(LANE_VIEW_STAGE) || exit 1; \
 	done
@@ -70,7 +79,7 @@ top-views: top-final
 
 HANDOFF := build/handoff
 handoff: lane-views top-views
-	scripts/handoff.sh dve_lane $(LANE_RESULTS) $(HANDOFF)/dve_lane
+	scripts/handoff.sh dve_lane $(LANE_FINAL) $(HANDOFF)/dve_lane
 	scripts/handoff.sh dve $(TOP_RESULTS) $(HANDOFF)/dve
 
 # the lane's clock tree and global route
@@ -122,15 +131,15 @@ ci-flow:
 # project's own checks on the routed databases
 signoff: lane-final top-final
 	status=0; \
-	$(SIGNOFF) run signoff/dve_lane.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out build/signoff/dve_lane-$(FLOW_VARIANT) || status=1; \
-	$(SIGNOFF) run signoff/dve.toml -D variant=$(FLOW_VARIANT) -D lane_views=$(LANE_RESULTS) -j $(NUM_CORES) --out build/signoff/dve-$(FLOW_VARIANT) || status=1; \
-	for db in $(LANE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb; do \
+	$(SIGNOFF) run signoff/dve_lane.toml -D variant=$(LANE_ECO_VARIANT) -j $(NUM_CORES) --out build/signoff/dve_lane-$(LANE_ECO_VARIANT) || status=1; \
+	$(SIGNOFF) run signoff/dve.toml -D variant=$(FLOW_VARIANT) -D lane_views=$(LANE_FINAL) -j $(NUM_CORES) --out build/signoff/dve-$(FLOW_VARIANT) || status=1; \
+	for db in $(LANE_FINAL)/6_final.odb $(TOP_RESULTS)/6_final.odb; do \
 	    $(OPENROAD_CHECK) -db $$db scripts/floorplan_check.tcl || status=1; \
 	    $(OPENROAD_CHECK) -db $$db scripts/slvt_share.tcl || status=1; \
 	done; \
-	$(OPENROAD_CHECK) -db $(LANE_RESULTS)/6_final.odb scripts/lane_utilization.tcl || status=1; \
-	$(PYTHON) scripts/scan_shift.py $(LANE_RESULTS)/6_final.odb --work build/scan_shift/lane --threads $(NUM_CORES) || status=1; \
-	$(PYTHON) scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb --lane $(LANE_RESULTS)/6_final.odb \
+	$(OPENROAD_CHECK) -db $(LANE_FINAL)/6_final.odb scripts/lane_utilization.tcl || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(LANE_FINAL)/6_final.odb --work build/scan_shift/lane --threads $(NUM_CORES) || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb --lane $(LANE_FINAL)/6_final.odb \
 	    --work build/scan_shift/top --threads $(NUM_CORES) || status=1; \
 	$(PYTHON) scripts/xcheck.py --work build/xcheck || status=1; \
 	$(PYTHON) scripts/module_equiv.py $(LANE_RESULTS)/1_2_yosys.v --work build/module_equiv --threads $(NUM_CORES) || status=1; \
@@ -141,7 +150,7 @@ signoff: lane-final top-final
 
 # flat timing of the block: each level's extracted layout from its sign-off
 # run where one is there, else the flow's final netlist and parasitics
-FLAT_LANE_VARIANT ?= $(FLOW_VARIANT)
+FLAT_LANE_VARIANT ?= $(LANE_ECO_VARIANT)
 FLAT_TOP_VARIANT ?= $(FLOW_VARIANT)
 FLAT_LANE_RESULTS := build/flow/results/asap7/dve_lane/$(FLAT_LANE_VARIANT)
 FLAT_TOP_RESULTS := build/flow/results/asap7/dve/$(FLAT_TOP_VARIANT)
@@ -166,8 +175,8 @@ test-flat-sta:
 
 # substitution table of the lane's planned arrays, from the routed lane by default
 SUBSTITUTION_STAGE ?= 6_final
-SUBSTITUTION_DB ?= $(LANE_RESULTS)/$(SUBSTITUTION_STAGE).odb
-SUBSTITUTION_SPEF ?= $(wildcard $(LANE_RESULTS)/$(SUBSTITUTION_STAGE).spef)
+SUBSTITUTION_DB ?= $(LANE_FINAL)/$(SUBSTITUTION_STAGE).odb
+SUBSTITUTION_SPEF ?= $(wildcard $(LANE_FINAL)/$(SUBSTITUTION_STAGE).spef)
 substitution:
 	SUBSTITUTION_DB=$(SUBSTITUTION_DB) SUBSTITUTION_SPEF=$(SUBSTITUTION_SPEF) SUBSTITUTION_TABLE=build/substitution/table.rst \
 	    $(OPENROAD_CHECK) scripts/substitution.tcl

@@ -307,3 +307,14 @@ overflow figure.
      - 
      - 
      - `bench.rst <bench.rst>`_
+   * - top_s7
+     - ``dve``
+     - top RTL of commit 917c7cf, lanes from ``lane_s8``
+     - tree (stopped in its repair), new grid, density 0.40
+     - -515.6 at placement
+     - -1,865 at placement
+     - not judged
+     - 
+     - 
+     - 
+     - `top_s7.rst <top_s7.rst>`_

@@ -20,10 +20,11 @@ export DVE_ASYNC_INPUTS = rst_n aresetn
 # The lanes as hardened macros, from the lane's own run of the same variant.
 # The netlist alone needs only a timing view, which the lane's floorplan gives.
 export DVE_LANES = 6
-DVE_LANE_VIEWS ?= $(DVE_ROOT)/build/flow/results/asap7/dve_lane/$(FLOW_VARIANT)
+# The routed lane after its hold ECO.
+DVE_LANE_VIEWS ?= $(DVE_ROOT)/build/flow/results/asap7/dve_lane/$(FLOW_VARIANT)_eco
 export ADDITIONAL_LEFS = $(DVE_LANE_VIEWS)/dve_lane.lef
 export ADDITIONAL_LIBS = $(DVE_LANE_VIEWS)/dve_lane_typ.lib
-DVE_LANE_GDS ?= $(DVE_ROOT)/build/flow/results/asap7/dve_lane/$(FLOW_VARIANT)/6_final.gds
+DVE_LANE_GDS ?= $(DVE_LANE_VIEWS)/6_final.gds
 export ADDITIONAL_GDS = $(DVE_LANE_GDS)
 
 # libraries and corners

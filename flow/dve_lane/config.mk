@@ -113,6 +113,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export DVE_GRT_SETUP_ONLY = 1
 export DVE_CLOCK_LAYERS = M4-M5
 export ENABLE_RESISTANCE_AWARE = 1
+# the hold ECO on the routed lane (flow/eco_hold.tcl), in ps
+export DVE_ECO_HOLD_MARGIN = 10
 # The platform has no antenna diode (GRT-0246), and the antenna step after
 # global routing left no routes for the parasitics when congestion was left
 # (EST-0005, run lane_s6). Antennas are judged at sign-off.
