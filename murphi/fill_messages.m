@@ -433,35 +433,10 @@ end;
 
 function covered(l: Lane; s: Slot; row: Row): boolean;
 begin
-  alias q: lanes[l] do
-    if q.cancel_count > 0 then
-      return true;
-    end;
-    for k: 0 .. QUEUE_DEPTH - 1 do
-      if k < q.queue_count then
-        if !q.queue[k].marker & q.queue[k].slot = s & q.queue[k].row <= row
-         & q.queue[k].row + (q.queue[k].two ? 1 : 0) >= row then
-          return true;
-        end;
-      end;
-    end;
-    for e: Id do
-      if entries[e].state != FREE then
-        if entries[e].lanes[l] then
-          if entries[e].slots[l] = s & entries[e].row + entries[e].beats <= row
-           & entries[e].row + (entries[e].two ? 1 : 0) >= row then
-            return true;
-          end;
-        end;
-      end;
-    end;
-    if q.window.full then
-      if q.window.slot = s & q.window.row = row then
-        return true;
-      end;
-    end;
+  if lanes[l].cancel_count > 0 then
+    return true;
   end;
-  return false;
+  return fill_on_the_way(l, s, row);
 end;
 
 function row_pending(l: Lane; s: Slot; row: Row): boolean;
