@@ -86,3 +86,37 @@ hold, endpoints        1,965           8
 slew misses            384             372
 router violations      6               43
 =====================  ==============  ==============
+
+Sign-off of lane_s11e
+=====================
+
+``signoff run signoff/dve_lane.toml -D variant=lane_s11e --record`` on the
+configuration of commit eadad71 took 24 min on eight threads::
+
+    SIGNOFF FAIL dve_lane (not signed off): 20 passed; failed: drc; open: rtl, routing, lvs, slack, clocks, electrical
+
+``drc`` failed only because its pending row had nothing left to hold (the
+deck ran on 76 of the die's 378 windows, as the command chooses). IR drop
+(now 144 supply pins a net), power (65.6 mW), gate-level simulation,
+equivalence, crossings and mutants (26 of 30) pass.
+
+====================  ========================  ========================
+Check                 ``lane_s8``               ``lane_s11e``
+====================  ========================  ========================
+setup (SS)            -621.2 ps, 2,403 ends     -92.9 ps, 578 ends
+hold (FF)             -251.4 ps, 2,585 ends     -11.5 ps, 10 ends
+port skew             125 ps                    183.8 ps
+clock slew (TT)       451 ps at 134 pins        119.7 ps at 79 pins
+slew misses (SS)      2,299                     372
+routing markers       92                        45
+LVS shorts            5                         14
+====================  ========================  ========================
+
+The worst setup paths now come in from the ``fill_data`` ports: the
+fill-data registers were spread with the rest of the lane, and their input
+nets miss the slew limit (0.583 ns against 0.32 ns). The worst hold and the
+port skew are the window's entry registers, which sit behind their clock
+gates about 180 ps later than the fill-data registers that feed them. The
+ECO's reroute left its violations at the west end of the macro row, where
+the lead FIFO's and bank 0's pins meet the window's nets. A scan shift
+through the routed lane passes (4 chains, 11,270 flip-flops).

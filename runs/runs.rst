@@ -285,6 +285,28 @@ overflow figure.
      - 
      - 18,899 um2 at global route, 55%
      - `lane_s10.rst <lane_s10.rst>`_
+   * - lane_s11
+     - ``dve_lane``
+     - lane RTL of commit 917c7cf
+     - routed and final report (from ``lane_s10``'s tree), setup repair at global route
+     - -68.8 at global route, -100.9 at the final report
+     - -1,941 at global route, -15,342 at the final report
+     - -173.4 ps at the final report (1,965 endpoints)
+     - 23
+     - 6 after the detailed router
+     - 19,024 um2, 56%
+     - `lane_s11.rst <lane_s11.rst>`_
+   * - lane_s11e
+     - ``dve_lane``
+     - lane RTL of commit 917c7cf
+     - hold ECO on ``lane_s11``, GDS, views, sign-off
+     - -98.9 at the final report, -92.9 at sign-off (SS)
+     - -14,651 at the final report; 578 endpoints miss at sign-off (SS)
+     - -14.7 ps at the final report; -11.5 ps at sign-off (FF, 10 endpoints)
+     - 
+     - 43 after the ECO's detailed route; 20 shorts at sign-off
+     - 19,195 um2, 56%
+     - `lane_s11.rst <lane_s11.rst>`_
    * - top_s6
      - ``dve``
      - top RTL of commit 917c7cf, lanes from ``lane_s7``, ``lane_s7b`` and ``lane_s8``
