@@ -2,9 +2,9 @@
 
 Guernsey-DVE is the perspective digital video effects engine of one mix/effects bank of a live-production switcher, in ASAP7 at 891 MHz. It serves four 4K/60p outputs or one 8K/60p output (2.376 Gpix/s). Each output pixel is mapped back into the source through a 3x3 homogeneous matrix with a per-pixel reciprocal, its level of detail comes from screen-space derivatives, and it is filtered trilinearly from a prefiltered pyramid in a tiled frame store read over AXI4. Every pixel leaves exactly 384 main cycles after its raster command. The block `dve` holds a top level and six identical hardened lanes `dve_lane`, each with ten `fakeram_256x64` macros.
 
-![dve_lane after placement, run lane_s5](runs/lane_placed.png)
+![dve_lane after placement, run lane_s10](runs/lane_s10_place.png)
 
-The lane after placement (run `lane_s5`): the macro row of five facing pairs along the north edge with empty channels (outlined), standard-cell density in blue, commands and fills on the west edge, pixels on the east edge. The block after placement (run `top_s3b`, right) stacks six lanes between the west spine and a narrow east spine.
+The lane after placement (run `lane_s10`, the committed flow's placement): the macro row of five facing pairs along the north edge with empty channels (outlined), standard-cell density in blue over the whole lane, commands and fills on the west edge, pixels on the east edge. The block after placement (run `top_s3b`, right) stacks six lanes between the west spine and a narrow east spine.
 
 <img src="runs/top_placed.png" alt="dve after placement, run top_s3b" width="150">
 
@@ -18,23 +18,25 @@ Figures come from the run and commit named in each row. Runs are listed in `runs
 | latency, command to pixel | exactly 384 cycles | 384 in all twelve runs | bench, commit 88b4cb9 |
 | bench runs | twelve pass, under 40 s together | twelve pass, 25.8 s of simulation | `signoff --only lock,design,bench,coverage`, commit 88b4cb9 |
 | coverage | 90% of lines and branches | 100% of lines, 99.4% of branches (4 of 770 points excluded, with the reason in `signoff/dve.toml`) | same run |
-| mutants | 85% of 30, and 70% of 20 in control logic | 29 of 30, and 18 of 20 in control logic | `signoff --only lock,design,bench,mutants` on the bench of commit 88b4cb9 |
+| mutants, top | 85% of 30, and 70% of 20 in control logic | 29 of 30, and 18 of 20 in control logic | `signoff run signoff/dve.toml`, full run of `top_s6`, commit 0d795f3 |
+| mutants, lane | 85% of 30, and 70% of 20 in control logic | 26 of 30, and 18 of 20 in control logic | `signoff run signoff/dve_lane.toml --only lock,design,bench,mutants` on the bench of commit 2697584 |
 | lane cells, synthesized | 52,000 planned, 78,000 at most | 73,097 | `lane_s2` (lane RTL of b42fafa) |
 | top cells, synthesized | 30,000 planned, 45,000 at most | 76,985 (lanes as one cell each) | `top_s3` (top RTL of 917c7cf) |
 | lane setup slack at placement (SS, 5% OCV, 35 ps, ideal clocks) | no worse than -56 ps | +72.3 ps | `lane_s5`, lane RTL of b42fafa, flow of 66036a4 |
 | top setup slack at placement | no worse than -56 ps | -28.1 ps (two endpoints, TNS -51.7 ps) | `top_s3b`, top RTL of 917c7cf, flow of 65663b1, lanes from `lane_s2` |
-| lane clock tree | setup and hold met after repair | setup +0.4 ps, hold -35.8 ps (repair stopped, RSZ-0064) with 4,581 delay cells, +2.6% of area | `lane_s8` clock tree step, lane RTL of 917c7cf, flow of a05e97f |
-| lane global route after the tree | no overflow | 84 overflows after 10 iterations, handed to the detailed router | `lane_s8`, flow of a05e97f |
-| lane setup slack at global route | no worse than 0 | -610.5 ps (TNS -440.8 ns), no repair at this stage in the first pass | `lane_s8` global route report |
-| lane detailed route | no violation | 92 violations after seven iterations (39 min, 30.8 GB) | `lane_s8`, flow of 0c38314 |
+| lane clock tree | setup and hold met after repair | setup +0.1 ps, hold -37.2 ps (repair stopped, RSZ-0064) | `lane_s10` clock tree step, lane RTL of 917c7cf, flow of a9bd565 |
+| lane global route after the tree | no overflow | 23 overflows after 10 iterations (84 in `lane_s8`), handed to the detailed router | `lane_s10` and `lane_s11`, flow of a9bd565 |
+| lane setup slack at global route | no worse than 0 | -68.8 ps (TNS -1.9 ns) after setup repair there; -362.8 ps before it | `lane_s11` global route report |
+| lane detailed route | no violation | 6 violations after seven iterations (57 min, 31.0 GB); 43 after the hold ECO's reroute | `lane_s11` and `lane_s11e`, flow of cd59a8e |
 | top setup slack at placement, repeated | no worse than -56 ps | -368.1 ps (TNS -22,516 ps), fill arbiter's merge compare | `top_s6`, top RTL of 917c7cf, lanes from `lane_s7` |
 | top clock tree | setup and hold met after repair | setup -225.6 ps on the return FIFO's clock-gate enables (TNS -6,676 ps), hold +10.0 ps after 1,038 hold cells | `top_s6` clock tree step, lanes from `lane_s7b` |
 | top global route | no overflow | 15,983 overflows after 3 iterations, in the west spine beside lanes 2 and 3 | `top_s6` |
 | top detailed route | no violation | 521 violations after four iterations (2 h 13 min, 43.5 GB) | `top_s6`, flow of 0c38314 |
-| sign-off, lane | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass, 8 fail (mutants, rtl, routing, drc, lvs, slack, clocks, electrical), each listed in `signoff/pending` | `signoff run signoff/dve_lane.toml -D variant=lane_s8`, configuration of the commit that adds this row |
-| lane setup and hold at sign-off | no negative slack | setup -621.2 ps (SS), hold -251.4 ps (FF) | same run |
-| lane IR drop and power | at most 1% | 0.80%, 65.0 mW on the workload | same run |
-| top IR drop | at most 2% | VSS 27.8% (194 mV) in the channel between lanes 2 and 3; VDD within the limit | `signoff run signoff/dve.toml`, `top_s6` with the lanes of `lane_s8` |
+| sign-off, lane | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; rtl (a fault of the command), routing, lvs, slack, clocks and electrical open, each listed in `signoff/pending` | `signoff run signoff/dve_lane.toml -D variant=lane_s11e`, configuration of eadad71, recorded in `runs/signoff.csv` |
+| lane setup and hold at sign-off | no negative slack | setup -92.9 ps (SS), hold -11.5 ps (FF); -621.2 ps and -251.4 ps in `lane_s8` | same run |
+| lane IR drop and power | at most 1% | 0.75%, 65.6 mW on the workload | same run |
+| top IR drop | at most 2% | VSS 27.8% (194 mV) in the channel between lanes 2 and 3, VDD 3.0% (20.9 mV) at lane 1; the grid is fixed since (commits b3f48fa and 8e75cae) but not yet routed | `signoff run signoff/dve.toml`, `top_s6` with the lanes of `lane_s8`, commit 0d795f3 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; size, routing, ir, drc, lvs, slack, clocks, electrical and levels open, each listed in `signoff/pending` | same run, recorded in `runs/signoff.csv` |
 | flat timing of the block | no negative slack | setup -638.1 ps (slow), hold -328.4 ps (fast), functional mode | `make check-flat-sta` on the flow's final netlists and SPEF of `lane_s8` and `top_s6` |
 | top outline | about three times as tall as wide, channels at most 12 um | 323.95 x 853.20 um (2.63:1), channels 10.8 um, west spine 50.7 um | `top_s3b`, floorplan check |
 | SLVT share, top | at most 25% | 7.4% (6,058 of 81,647 cells) | `top_s3b`, `scripts/slvt_share.tcl` |
@@ -42,41 +44,41 @@ Figures come from the run and commit named in each row. Runs are listed in `runs
 | lane utilization | 53% | 52.7% (core 34,091 um2) | `lane_s5`, `scripts/lane_utilization.tcl` |
 | lane outline | about twice as wide as tall | 263.0 x 132.8 um (1.98:1) | `lane_s5`, floorplan check |
 | scan chains in the lane | every flip-flop on a chain | 4 chains of 2,817 and 2,818, all 11,270 scan flip-flops, each flushed in simulation | `scripts/scan_shift.py` on the routed `lane_s8` |
-| scan chains in the block | every flip-flop on a chain | 27 chains flushed in simulation, 22,219 top flip-flops | `scripts/scan_shift.py` on `top_s2c` |
+| scan chains in the block | every flip-flop on a chain | 27 chains flushed in simulation, 22,262 scan flip-flops | `scripts/scan_shift.py` on the routed `top_s6` with the routed `lane_s8` in every lane |
 | SLVT share, lane | at most 25% | 19.3% (14,117 of 73,235 cells) | `lane_s5`, `scripts/slvt_share.tcl` |
 | control outputs after reset | none unknown | none unknown at either level | `make check-x`, commit dca98cd |
-| protocol models | no error | no error (2.0M and 0.43M states) | `make model`, before the merge window (DR-24) |
-| CI time | about 20 minutes | 1,518 s in CI, before coverage and `check-x` joined the test command; not measured since | CI at the stop of commit 49ac717 |
+| protocol models | no error | no error (2.4M and 0.43M states) | `make model` with a merge window of one burst (DR-24), commit 9b3032a |
+| CI time | about 20 minutes | 724 s | CI at the stop of commit 5e3e53e |
 
 ## What is closed and what is open
 
-Figures in this section come from runs `lane_s8` and `top_s6` (RTL of 917c7cf, flow of 0c38314 and the commit that adds this text), unless named otherwise.
+Figures in this section come from the runs named with them, all on the RTL of 917c7cf: the full sign-off runs of `top_s6` (configuration of 0d795f3, with the lanes of `lane_s8`) and `lane_s11e` (configuration of eadad71, flow of cd59a8e), and the runs `lane_s8`, `lane_s10`, `lane_s11` and `top_s7` before them. The README is as of the commit that adds this text.
 
 Closed:
-- Specification, interface, review table (DR-1 to DR-24) and the two Murphi models.
+- Specification, interface, review table (DR-1 to DR-24) and the two Murphi models, the message model now with the fill arbiter's merge window (one burst, 2.4M states, no error).
 - Bit-exact reference model and the twelve bench cases generated from it.
-- Full-size RTL of the lane and the top, passing all twelve bench runs at exactly 384 cycles, with 100% line and 99.4% branch coverage. RTL freeze is declared at the RTL of commit 917c7cf (see the specification, section RTL freeze).
+- Full-size RTL of the lane and the top, passing all twelve bench runs at exactly 384 cycles, with 100% line and 99.4% branch coverage. RTL freeze is declared at the RTL of commit 917c7cf (see the specification, section RTL freeze). The one RTL change since, with its failing run as the reason, makes the lanes' assertions wait for the first reset; it does not reach the netlist.
 - Both levels placed on their designed floorplans within 5% of the period once: the lane at +72.3 ps (`lane_s5`, repeated exactly by `lane_s8`), the top at -28.1 ps (`top_s3b`).
-- Both levels routed and streamed to GDS by the committed flow, a first pass: the lane with 92 violations left by the detailed router, the top with 521. Hand-off views (GDS, LEF, Liberty written one corner a session from an SDC without drivers, netlist, SPEF, SDC) are gathered by `make handoff`.
-- A full `signoff run` of the lane (`lane_s8`, recorded in `runs/signoff.csv`): SIGNOFF FAIL with 19 checks passed and mutants, rtl, routing, drc, lvs, slack, clocks and electrical failed, each listed in `signoff/pending` with its figures. Gate-level simulation, equivalence with the synthesized netlist, crossings, structure, grid, IR drop (0.80%) and power (65.0 mW on the workload) pass.
-- Mutants at the top: 29 of 30 caught, and 18 of 20 in control logic.
-- Own checks, each seen to fail on a bad input: floorplan, lane utilization, SLVT share, scan shift through every chain, unknown outputs after reset, flat timing, hand-off views.
+- Both levels routed and streamed to GDS by the committed flow (`lane_s8` and `top_s6`), with hand-off views (GDS, LEF, Liberty written one corner a session from an SDC without drivers, netlist, SPEF, SDC) gathered by `make handoff`.
+- A full `signoff run` of each level, both recorded in `runs/signoff.csv`. The lane (`lane_s11e`, after its hold ECO): SIGNOFF FAIL with 20 checks passed, among them IR drop (0.75%), power (65.6 mW), gate-level simulation, equivalence and mutants. The top (`top_s6` with the routed lanes of `lane_s8`): SIGNOFF FAIL with 19 checks passed, among them gate-level simulation from every start, equivalence, rtl, crossings, structure, bench, coverage and mutants. Every miss of both is listed in `signoff/pending` with its figures.
+- Mutants: 29 of 30 at the top and 26 of 30 in the lane alone, with 18 of 20 in control logic at both, over both bars.
+- Own checks, each seen to fail on a bad input: floorplan, supply rails fed along their length, lane utilization, SLVT share, scan shift through every chain (routed lane and routed block), unknown outputs after reset, flat timing, hand-off views, and the lane's modules against its netlist (`make check-module-equiv`, standing in for sign-off's rtl check).
+- The substitution table's first version, from the routed lane after its hold ECO (the specification, section Memories), marked as an estimate.
 
 Open:
-- The top's first full `signoff run` (`top_s6` with the routed lanes of `lane_s8`) had not ended when these figures were taken: its DRC deck was still running, and levels, goals, faults and record had not been reached. Of its finished checks, lock, placement, design, bench, grid, coverage, macros, parasitics, power, corners, mutants, exceptions, constrained and sdc pass. Size, structure, gatesim, rtl, lvs, ir, slack, electrical, clocks and routing fail, each listed in `signoff/pending`. Equiv and crossings failed there too, because the configuration did not yet declare the inserted scan and the clock crossings; with both declared, a run of those two checks (`--only crossings,equiv,structure`) passes them.
-- Timing of the routed layouts. Neither level had timing repair after global routing in this pass. The lane misses setup by 621.2 ps at SS (2,403 endpoints, the worst on the reorder window's write data to bank 2) and hold by 251.4 ps at FF (the fill data registers into the window). The top's flow report gives -446.3 ps. Repair at global route was tried on the lane and stopped (its setup repair took 35 minutes to reach -236.2 ps, and hold repair took 4 s an endpoint); its new hold misses may come from clock arrivals that move once the clock nets are routed (not yet checked), and holding the clock nets to M4 and M5 is the next change to try.
-- Routing. Most of the lane's 24 shorts and spacing violations lie at the south mouth of bank 1's channel (x 136 um, y 89 um), on the banks' read data and write pins. The top's global route left 15,983 overflows in the west spine beside lanes 2 and 3, and its detailed route 521 violations. No ECO stage has been written yet.
-- Flat timing (`make check-flat-sta` on the flow's final netlists and SPEF) gives, in the functional mode, setup -638.1 ps at the slow corner (14,994 endpoints) and hold -328.4 ps at the fast corner (19,500 endpoints), and in the shift mode setup +136.6 ps and hold -328.4 ps at the fast corner (19,556 endpoints). It also reports two input ports without an input delay. Its worst hold is from the top's fill return into the lanes' fill-data registers. The top's tree was balanced against the views of `lane_s7b` after its tree, not against the routed `lane_s8`.
-- Top clock tree: setup misses by 225.6 ps on the return FIFO's clock-gate enables, since a clock gate is clocked ahead of the registers that drive its enable.
-- Top placement does not repeat: the same netlist and flow placed at -28.1 ps (`top_s3b`), -146.9 ps (`top_s5`) and -368.1 ps (`top_s6`) with the views of different lane runs, on the fill arbiter's merge compare.
+- Lane timing. The committed flow now spreads the lane's cells (density 0.47), routes its clock on M4 and M5, repairs setup at global route and mends hold by an ECO on the routed database. Its sign-off (`lane_s11e`) gives setup -92.9 ps at SS (578 endpoints, the worst on the fill-data input paths, whose nets also miss the slew limit: 372 pins, worst 0.583 ns), hold -11.5 ps at FF (10 endpoints), port skew 183.8 ps against 56.1 ps at the window's entry registers behind their clock gates, and clock slew 119.7 ps against 60 ps at 79 pins.
+- Lane routing and its layout checks. The committed flow's lane (`lane_s11`) leaves 6 violations after the detailed router, against 92 in `lane_s8`. The hold ECO reroutes its 3,941 nets with the router's full iterations and leaves 43 violations (45 markers and 20 shorted pairs at sign-off, 14 LVS shorts), nearly all at the west end of the macro row. The top has not been run against these lanes, so `top_s6`'s figures come from the lanes of `lane_s8`.
+- The lane's rtl check is listed as a fault of the command (`tool:` in `signoff/pending`): it pairs registers by name across arrays that synthesis widened and registers that it merged, and reports differences that are not there (6 registers and 1,126 without a partner in `lane_s8`, 2,489 in `lane_s11e`). `scripts/module_equiv.py` proves six of the lane's modules equal to the RTL in its place; the filter, the lead FIFO, the multipliers, the banks and 666 registers of the lane's own are not checked.
+- Top timing and routing. The top has had no repair after global routing: sign-off gives setup -446.3 ps (SS) and hold -304.5 ps (FF), and its global route left 15,983 overflows in the west spine beside lanes 2 and 3, from which come 521 router violations, 48 LVS shorts and 68 DRC markers. Its clock tree misses by 225.6 ps on the return FIFO's clock-gate enables. Spreading the spine (`top_s7`, density 0.40) made placement worse (-515.6 ps), because the span spine's pair registers left their lanes.
+- Top grid. Sign-off measured VSS 27.8% and VDD 3.0% in `top_s6`, and 1,089 M6.W.2 markers in the via stacks onto the lanes. The causes are found and fixed in `flow/dve/pdn.tcl` (channel rails without vias, M8 and M9 straps too sparse for the lanes' own 65.0 mW, via stacks too tall), and the new grid passes the floorplan checks in `top_s7`, but no top has been routed with it.
+- Top placement does not repeat: the same netlist and flow placed at -28.1 ps (`top_s3b`), -146.9 ps (`top_s5`) and -368.1 ps (`top_s6`) with the views of different lane runs.
 - Top cells. The top synthesizes to 76,985 cells (71,755 without buffers and ties, sign-off's count) against the ceiling of 45,000 (1.5 times the planned 30,000). Its largest units are the outstanding table (22,109), line setup (15,726) and the contexts (11,491, almost all storage). `LANES` stays at 6, the smallest value allowed.
-- Gate-level simulation of the top fails from a random start and from all ones: the lead FIFO's assertion fires in a lane in the first cycle, most likely because the top's reset synchronizer starts released while the lanes' state is random (not yet confirmed). The lane's own gate-level runs pass. The fill window's assertion fails the same way from all ones in RTL simulation.
-- Mutants of the lane alone: 23 of 30 caught (76.7%, bar 85%). Among the survivors are a clock gate's test enable, a size register bit of the pixel front end, the lane's context-valid condition, a bit of the level-of-detail exponent and two terms of the tags' half-row logic. At the top, an ID's busy bit or table entry stuck (one ID is always spare) and the lane's context-valid condition survive.
+- Flat timing (`make check-flat-sta`) was last run on `lane_s8` and `top_s6`: setup -638.1 ps (slow) and hold -328.4 ps (fast) in the functional mode, the worst hold from the top's fill return into the lanes, and two input ports without an input delay.
+- Surviving mutants with no test: in the lane, the context-valid register stuck at 1 (a context is invalid only while its registers are zero, so every such span has no source anyway), two terms of the tags' half-row logic (the mutant can only make a pixel exact that the RTL makes late, which the interface allows) and a clock gate's test enable (it shows only in scan shift, which the mutant check does not run). At the top, an ID's busy bit or table entry stuck (one ID is always spare) and the lane's context-valid condition.
 - Coverage misses one branch of the lane output (a beat not complete at its release), which needs a span to wait more than 21 cycles for a lane.
-- The merge window (DR-24) is not in the message model, and the wait-for-a-lane search has not been repeated with line setup's holds behind a committing FRAME_START.
+- The message model's merge window holds one burst, so a join behind a younger open burst is not reached by `make model` (a window of two passes, but too close to the five-minute limit), and a merge decided in the cycle before its burst leaves the window is not checked by either model. The wait-for-a-lane search has not been repeated with line setup's holds behind a committing FRAME_START.
 - The lane's netlist holds about 1,057 tie cells feeding gates with a constant input, left by synthesis without ABC.
 - The top's own chains are 9,977, 9,977 and 2,265 flops long, against 2,818 in the lanes, so they set the shift time.
-- CI: the last CI run passed in 1,518 s (stop of commit 49ac717), before coverage and `check-x` joined the test command; CI time has not been measured since.
 
 ## Tools
 
@@ -96,12 +98,13 @@ Required: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed
 | `make lane-cts`, `make lane-grt` | the placed lane through its clock tree, and through global routing |
 | `make top-netlist` | the top's netlist alone, against a timing view of the lane's floorplan |
 | `make top-place` | the top through detailed placement, with the lanes' placed views |
-| `make lane-final`, `make top-final` | each level through routing, the final report and GDS |
+| `make lane-final`, `make top-final` | each level through routing, the final report and GDS; the lane then gets its hold ECO (`flow/eco_hold.tcl`) as variant `FLOW_VARIANT_eco`, which the top, the views and sign-off take |
 | `make lane-views`, `make top-views` | each level's LEF and Liberty (slow, typical, fast, one session a corner) from its routed layout |
 | `make handoff` | both levels' GDS, LEF, Liberty, netlist, SPEF and SDC gathered in `build/handoff`, stopping on any that is missing |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the own checks on the routed databases |
 | `make check-flat-sta` | flat timing of the block in OpenSTA, each lane bound to the lane's netlist and SPEF, every mode and corner |
 | `make test-flat-sta` | the flat timing check on a cut SPEF, an unknown cell and a missing netlist, each of which must stop it |
+| `make check-module-equiv` | the lane's modules proved equal to the RTL against its synthesized netlist, in place of sign-off's rtl check (`make test-module-equiv` shows it failing on a faulty RTL) |
 | `make substitution` | the substitution table of the lane's planned arrays (`build/substitution/table.rst`) |
 | `make early` | `signoff run --early` on the lane (`LANE_STAGE`, placed by default) and on the top's netlist |
 | `make check-floorplan` | the floorplan check on the lane (`LANE_STAGE`) |
