@@ -67,16 +67,16 @@ cover the whole lane (``lane_s10_place.png``).
 .. image:: lane_s10_place.png
    :alt: lane_s10 placed at a density of 0.47, the cells over the whole lane
 
-=====================  ==============  ==============  ==============
-                       ``lane_s8``     ``lane_s9``     ``lane_s10``
-=====================  ==============  ==============  ==============
-slack placed           +72.3 ps        (``lane_s8``)   +50.4 ps
-slack after the tree   +0.4 ps         (``lane_s8``)   +0.1 ps
-hold after the tree    -35.8 ps        (``lane_s8``)   -37.2 ps
-overflow, global route 84              49              23
-WNS, global route      -610.5 ps       -590.4 ps       -362.8 ps
-TNS, global route      -440.8 ns       -420.5 ns       -140.4 ns
-=====================  ==============  ==============  ==============
+=======================  ==============  ==============  ==============
+                         ``lane_s8``     ``lane_s9``     ``lane_s10``
+=======================  ==============  ==============  ==============
+slack placed             +72.3 ps        (``lane_s8``)   +50.4 ps
+slack after the tree     +0.4 ps         (``lane_s8``)   +0.1 ps
+hold after the tree      -35.8 ps        (``lane_s8``)   -37.2 ps
+overflow, global route   84              49              23
+WNS, global route        -610.5 ps       -590.4 ps       -362.8 ps
+TNS, global route        -440.8 ns       -420.5 ns       -140.4 ns
+=======================  ==============  ==============  ==============
 
 The detours shrank but did not go: ``clknet_0_clk_regs`` still has 36.4 fF
 against 10.1 fF estimated, and the worst launch latency is 782.0 ps against
