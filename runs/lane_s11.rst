@@ -97,8 +97,8 @@ configuration of commit eadad71 took 24 min on eight threads::
 
 ``drc`` failed only because its pending row had nothing left to hold (the
 deck ran on 76 of the die's 378 windows, as the command chooses). IR drop
-(now 144 supply pins a net), power (65.6 mW), gate-level simulation,
-equivalence, crossings and mutants (26 of 30) pass.
+(0.75%), power (65.6 mW), gate-level simulation, equivalence, crossings and
+mutants (26 of 30) pass.
 
 ====================  ========================  ========================
 Check                 ``lane_s8``               ``lane_s11e``
