@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned 15,000 cells of its own; ceiling at twice the estimate
-cells = 30000
+# planned size of its own: 15,000 cells estimated, corrected to the 72,000
+# counted at RTL freeze (commit 917c7cf); synthesis may reach 1.5 times this
+cells = 72000
 
 [limits]
 # 3% per rail in all, shared as 1% in the lane and 2% at the top
@@ -72,3 +73,9 @@ min = 384
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 384
+
+# outline of six lanes, five channels and the spines at RTL freeze
+# (276,391 um2), with 2% for channels of up to 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 282000
