@@ -24,3 +24,10 @@ if {[info exists ::env(DVE_LEAF_MACRO_PINS)]} {
     }
     puts "pre_cts: [llength $::dve_macro_clocks] macro clock pins off the tree"
 }
+
+# clock gates at their sinks
+if {[info exists ::env(DVE_GATE_GROUP)]} {
+    source $::env(DVE_FLOW)/gate_clone.tcl
+    clone_gates $::env(DVE_GATE_GROUP) $::env(DVE_GATE_CELL)
+    detailed_placement
+}

@@ -22,13 +22,54 @@ sdc = ["flow/sdc/dve_lane.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
-# lane ports: every input is captured at the edge and every output leaves a
-# register, so the top's spine keeps 70% of the period and scan pins half
+# lane ports: test pins take half the period, and every functional input is
+# captured at the edge and every output leaves a register, so the top's spine
+# keeps 70% of the period (785 ps), as in the SDC
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.561]
 output_ns = [0.0, 0.561]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.785]
+output_ns = [0.0, 0.785]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "span_*"
+modes = ["func"]
+input_ns = [0.0, 0.785]
+output_ns = [0.0, 0.785]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.0, 0.785]
+output_ns = [0.0, 0.785]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "miss_*"
+modes = ["func"]
+input_ns = [0.0, 0.785]
+output_ns = [0.0, 0.785]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "lpx_*"
+modes = ["func"]
+input_ns = [0.0, 0.785]
+output_ns = [0.0, 0.785]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 

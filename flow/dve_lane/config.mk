@@ -49,6 +49,7 @@ export DVE_MACRO_CHANNEL = 10.8
 export DVE_MACRO_MARGIN = 10.0
 export PRE_FLOORPLAN_TCL = $(DVE_LANE)/floorplan.tcl
 export IO_CONSTRAINTS = $(DVE_LANE)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(DVE_LANE)/pins_frozen.tcl
 export POST_FLOORPLAN_TCL = $(DVE_FLOW)/scan/swap.tcl
 export MACRO_PLACEMENT_TCL = $(DVE_LANE)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -69,6 +70,11 @@ export IO_PLACER_V = M3
 # left the south-east fifth of the lane empty and the rest overflowed at
 # global route (run lane_s8); at 0.47 they cover the lane (lane_s10).
 export PLACE_DENSITY = 0.47
+# port registers and port buffers in a strip along their edge
+export PRE_GLOBAL_PLACE_TCL = $(DVE_LANE)/edge_registers.tcl
+export DVE_EDGE_SKIP = clk
+export DVE_EDGE_DENSITY = 0.5
+export DVE_EDGE_MAX_DISTANCE = 20
 # clock, chains, index of its first scan_in
 export DVE_SCAN_CHAINS = clk 4 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DVE_FLOW)/scan/stitch.tcl
@@ -82,6 +88,9 @@ export DVE_VIEW_STAGE ?= 3_place
 # A BUFx12 tree, with gated branches held to the levels of the free ones.
 # The SRAMs' clock pins join the register tree after it is built.
 export PRE_CTS_TCL = $(DVE_FLOW)/pre_cts.tcl
+# a clock gate for every 16 sinks, placed among them
+export DVE_GATE_GROUP = 16
+export DVE_GATE_CELL = ICGx3_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
     -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L
 export DVE_LEAF_MACRO_PINS = fakeram_256x64/clk
@@ -105,7 +114,7 @@ export DVE_SPLIT_NETS = register
 # dirty layout whose violations are counted at sign-off.
 export PRE_GLOBAL_ROUTE_TCL = $(DVE_FLOW)/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 6
+export DETAILED_ROUTE_END_ITERATION = 20
 # Setup repair at global route, on its own. Hold repair there reroutes
 # after each delay cell, about 4 s an endpoint (run lane_s8), so hold is
 # mended on the routed layout.
