@@ -46,8 +46,30 @@ foreach entry $::dve_macro_clocks {
 
     # The write pins need 50 ps of hold, and the leaf's own net clocks the
     # macro after the registers that launch them, so the macro takes the
-    # leaf's input net, one level earlier.
-    set leaf_net [[$leaf findITerm A] getNet]
+    # leaf's input net, one level earlier. DVE_MACRO_TAP takes a macro whose
+    # reads are short of time further up the tree.
+    set levels 1
+    if {[info exists ::env(DVE_MACRO_TAP)]} {
+        foreach {pattern count} $::env(DVE_MACRO_TAP) {
+            if {[string match $pattern $inst_name]} {
+                set levels $count
+                break
+            }
+        }
+    }
+    set leaf_net [[$leaf findITerm Y] getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver ""
+        foreach other [$leaf_net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set leaf_net [[$driver findITerm A] getNet]
+    }
     $iterm connect $leaf_net
     puts [format "post_cts: %s/%s on %s, %.1f um away" $inst_name $pin [$leaf_net getName] [expr {$distance / 1000.0}]]
 }

@@ -70,15 +70,15 @@ export IO_PLACER_V = M3
 # left the south-east fifth of the lane empty and the rest overflowed at
 # global route (run lane_s8); at 0.47 they cover the lane (lane_s10).
 export PLACE_DENSITY = 0.47
-# port registers and port buffers in a strip along their edge
+# port registers and port buffers beside their pins, at most 6 um deep
 export PRE_GLOBAL_PLACE_TCL = $(DVE_LANE)/edge_registers.tcl
 export DVE_EDGE_SKIP = clk
-export DVE_EDGE_DENSITY = 0.5
+export DVE_EDGE_DEPTH = 6
 export DVE_EDGE_MAX_DISTANCE = 20
 # clock, chains, index of its first scan_in
 export DVE_SCAN_CHAINS = clk 4 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DVE_FLOW)/scan/stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(DVE_FLOW)/checks/global_placed.tcl
+export POST_GLOBAL_PLACE_TCL = $(DVE_LANE)/global_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(DVE_FLOW)/checks/placed.tcl
 
 # views for the top; placed for now, routed once the lane is

@@ -1,10 +1,12 @@
 # The registers at the lane's ports, with the port buffers and gates between
-# them and their pins, are held in a strip along their edge. Spread over the lane at
-# a density of 0.47 the fill-data registers moved away from their pins, and
-# the input nets missed setup by 92.9 ps with 0.58 ns edges (run lane_s11e),
-# while the top gives these paths only 30% of the period. The flow buffers
-# the ports after removing synthesis buffers, so the strips are drawn right
-# after that step.
+# them and their pins, are set down beside their pins before global
+# placement. Spread over the lane at a density of 0.47 the fill-data
+# registers moved away from their pins, and the input nets missed setup by
+# 92.9 ps with 0.58 ns edges (run lane_s11e), while the top gives these paths
+# only 30% of the period. Regions are no help here: the global placer gave
+# strips along the core's edge a negative density and left their cells
+# where they started (run lane_s12). The flow buffers the ports after
+# removing synthesis buffers, so the cells are set down right after that.
 
 proc edge_cells {bterm depths} {
     set net [$bterm getNet]
@@ -51,9 +53,12 @@ proc edge_strips {} {
     set die [$block getDieArea]
     set core [$block getCoreArea]
     set skip $::env(DVE_EDGE_SKIP)
+    set row [expr {round(0.27 * $micron)}]
+    set rows [expr {[$core dy] / $row}]
+    set limit [expr {round($::env(DVE_EDGE_DEPTH) * $micron)}]
 
-    # cells by edge
-    set sides [dict create west {} east {}]
+    # chains of cells from each pin inward, by pin height
+    set chains {}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         if {[$bterm getSigType] ne "SIGNAL" || [lsearch -glob $skip $name] >= 0} {
@@ -67,46 +72,62 @@ proc edge_strips {} {
         } else {
             continue
         }
-        foreach inst [edge_cells $bterm 3] {
-            dict set sides $side [$inst getName] $inst
-        }
+        lappend chains [list $side [expr {([$box yMin] + [$box yMax]) / 2}] [edge_cells $bterm 3]]
     }
 
-    # one strip for each edge, as wide as its cells need at the strip's density
-    set height [expr {double([$core dy]) / $micron}]
-    set site 0.054
-    dict for {side cells} $sides {
-        if {![dict size $cells]} {
-            continue
-        }
-        set area 0.0
-        set registers 0
-        dict for {name inst} $cells {
-            set master [$inst getMaster]
-            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
-            if {[regexp {^(SDF|DFF)} [$master getName]]} {
-                incr registers
+    # The cells are set down in the rows nearest their pin, from the edge
+    # inward, and held there while the global placer places the rest around
+    # them; global_placed.tcl frees them for repair and legalization.
+    set placed [dict create]
+    set next [dict create]
+    set counts [dict create west 0 east 0]
+    foreach chain [lsort -integer -index 1 $chains] {
+        lassign $chain side pin_y cells
+        set target [expr {min($rows - 1, max(0, ($pin_y - [$core yMin]) / $row))}]
+        foreach inst $cells {
+            set name [$inst getName]
+            if {[dict exists $placed $name]} {
+                continue
             }
+            set width [[$inst getMaster] getWidth]
+            for {set step 0} {$step < $rows} {incr step} {
+                set index [expr {$target + (($step % 2) ? ($step + 1) / 2 : -$step / 2)}]
+                if {$index < 0 || $index >= $rows} {
+                    continue
+                }
+                set used [expr {[dict exists $next $side,$index] ? [dict get $next $side,$index] : 0}]
+                if {$used + $width <= $limit} {
+                    break
+                }
+            }
+            dict set next $side,$index [expr {$used + $width}]
+            set y [expr {[$core yMin] + $index * $row}]
+            if {$side eq "west"} {
+                set x [expr {[$core xMin] + $used}]
+            } else {
+                set x [expr {[$core xMax] - $used - $width}]
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            odb::dbBoolProperty_create $inst dve_edge 1
+            dict set placed $name $side
+            dict incr counts $side
         }
-        set width [expr {ceil($area / $::env(DVE_EDGE_DENSITY) / $height / $site) * $site}]
-        set width [expr {max($width, 2.16)}]
-        if {$side eq "west"} {
-            set x0 [$core xMin]
-            set x1 [expr {$x0 + round($width * $micron)}]
-        } else {
-            set x1 [$core xMax]
-            set x0 [expr {$x1 - round($width * $micron)}]
-        }
-        set region [odb::dbRegion_create $block edge_$side]
-        $region setRegionType EXCLUSIVE
-        odb::dbBox_create $region $x0 [$core yMin] $x1 [$core yMax]
-        set group [odb::dbGroup_create $region edge_$side]
-        dict for {name inst} $cells {
-            $group addInst $inst
-        }
-        puts [format "edge registers: %s strip %.2f um wide, %d registers and %d buffers, %.0f um2" \
-            $side $width $registers [expr {[dict size $cells] - $registers}] $area]
     }
+    dict for {side count} $counts {
+        puts "edge registers: $count cells held along the $side edge"
+    }
+}
+
+proc edge_release {} {
+    set released 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[odb::dbBoolProperty_find $inst dve_edge] ne "NULL"} {
+            $inst setPlacementStatus PLACED
+            incr released
+        }
+    }
+    puts "edge registers: $released cells released"
 }
 
 if {[info procs ::dve_buffer_ports] eq ""} {

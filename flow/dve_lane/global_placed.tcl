@@ -1,0 +1,5 @@
+# port cells free again for repair and legalization
+source $::env(DVE_FLOW)/dve_lane/edge_registers.tcl
+edge_release
+
+source $::env(DVE_FLOW)/checks/global_placed.tcl
