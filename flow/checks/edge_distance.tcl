@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set limit $::env(DVE_EDGE_MAX_DISTANCE)
-set distances {}
+set nearest [dict create]
 set unread 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -29,14 +29,20 @@ foreach bterm [$block getBTerms] {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-        lappend distances [list [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $micron}] $name [$inst getName]]
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $micron}]
+        set register [$inst getName]
+        if {![dict exists $nearest $register] || $distance < [lindex [dict get $nearest $register] 0]} {
+            dict set nearest $register [list $distance $name $register]
+        }
         incr registers
     }
     if {!$registers} {
         error "edge_distance: no register at port $name"
     }
 }
-set distances [lsort -real -decreasing -index 0 $distances]
+# each register against the nearest pin that reaches it, since one behind an
+# enable is reached from the enable's pin too
+set distances [lsort -real -decreasing -index 0 [dict values $nearest]]
 set mean [expr {[::tcl::mathop::+ {*}[lmap entry $distances {lindex $entry 0}]] / [llength $distances]}]
 set over 0
 foreach entry $distances {

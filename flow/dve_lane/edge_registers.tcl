@@ -81,7 +81,10 @@ proc edge_strips {} {
     set placed [dict create]
     set next [dict create]
     set counts [dict create west 0 east 0]
-    foreach chain [lsort -integer -index 1 $chains] {
+    # Short chains come first: a register behind an enable is reached from its
+    # own pin and from the enable's, and belongs beside its own.
+    set chains [lsort -integer -index 1 $chains]
+    foreach chain [lsort -command {apply {{a b} {expr {[llength [lindex $a 2]] - [llength [lindex $b 2]]}}}} $chains] {
         lassign $chain side pin_y cells
         set target [expr {min($rows - 1, max(0, ($pin_y - [$core yMin]) / $row))}]
         foreach inst $cells {
