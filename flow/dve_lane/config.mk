@@ -74,7 +74,7 @@ export PLACE_DENSITY = 0.47
 export PRE_GLOBAL_PLACE_TCL = $(DVE_LANE)/edge_registers.tcl
 export DVE_EDGE_SKIP = clk
 export DVE_EDGE_DEPTH = 6
-export DVE_EDGE_MAX_DISTANCE = 20
+export DVE_EDGE_MAX_DISTANCE = 10
 # clock, chains, index of its first scan_in
 export DVE_SCAN_CHAINS = clk 4 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DVE_FLOW)/scan/stitch.tcl
@@ -94,6 +94,10 @@ export DVE_GATE_CELL = ICGx3_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
     -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L
 export DVE_LEAF_MACRO_PINS = fakeram_256x64/clk
+# The lead ram's clock pin lies 28 to 39 um from the nearest register leaf,
+# and hung one level up it was clocked 50 ps after the registers that take
+# its read (run lane_s12, first tree), so it hangs one level higher.
+export DVE_MACRO_TAP = u_lead/* 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DVE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
