@@ -31,8 +31,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
 export ABC_AREA = 0
-# the arrays that synthesis infers (reciprocal seeds, window and queue
-# entries) are small and map to flops and gates
+# Unpacked arrays are read as flip-flops, not memories. As memories, words
+# were packed together (the netlist's older[1][2] held the RTL's older[4][2]),
+# and sign-off's rtl check paired the registers by name (run lane_s11e).
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+# the reciprocal's seed tables are still read as ROMs (256 x 24 bits) and map to gates
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # floorplan
