@@ -80,7 +80,7 @@
     "seconds": 40,
     "timescale": "1ps/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +latency_ns=280 +latest=1",
       "+test=scale_translate",
       "+test=keystone",
       "+test=rotate_birdseye",

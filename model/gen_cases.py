@@ -154,7 +154,7 @@ def settle_and_bump(stream):
 # runs
 
 def run_workload(index):
-    run = Run("workload", "+test=workload",
+    run = Run("workload", "+test=workload +latency_ns=280 +latest=1",
               "Sustained identity at 8K, one beat a cycle on lines 2006 to 2008. Span lengths are mixed: "
               "groups of 23 beats give spans of 4,4,4,4,4,3 and every fifth group is shorter (22 or 21 beats, "
               "ending in spans of 2 or 1). Each group starts one pixel left of where the previous one ended, "

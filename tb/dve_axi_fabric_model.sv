@@ -38,6 +38,7 @@ module dve_axi_fabric_model (
 
   // settings
   int          latency_ns;
+  int          latest;
   int          reorder;
   int          errors;
   logic [31:0] arready_pattern;
@@ -109,11 +110,13 @@ module dve_axi_fabric_model (
   initial begin
     violations = 0;
     latency_ns = 200;
+    latest = 0;
     reorder = 0;
     errors = 0;
     arready_pattern = 32'hEF7D_DFBB;
     random_state = 32'h2545_F491;
     void'($value$plusargs("latency_ns=%d", latency_ns));
+    void'($value$plusargs("latest=%d", latest));
     void'($value$plusargs("reorder=%d", reorder));
     void'($value$plusargs("errors=%d", errors));
     void'($value$plusargs("arready=%h", arready_pattern));
@@ -211,9 +214,13 @@ module dve_axi_fabric_model (
       end
     end
 
-    // return window: the last beat is due by accept + latency_ns
+    // return window: the last beat is due by accept + latency_ns, and with
+    // +latest every burst returns at the end of its window
     high_ns = latency_ns - 12 - length;
     low_ns = reorder != 0 ? latency_ns / 4 : latency_ns / 2;
+    if (latest != 0) begin
+      low_ns = high_ns;
+    end
     spread_ps = int'(next_random() % 32'((high_ns - low_ns) * 1000 + 1));
 
     active[id] = 1'b1;
