@@ -77,3 +77,24 @@ the request rate that the engine accepts, so it could not flag this case.
 At 1a4ba5b ``signoff run signoff/dve.toml --only lock,design,bench`` passes
 all sixteen bench items, and ``signoff run signoff/dve_lane.toml --only
 lock,design,bench`` tests every lane through the top's bench.
+
+Workload at the fabric's bound
+==============================
+
+The fabric model returns each burst at a random time between half its
+latency setting and 12 ns under it, so at ``+latency_ns=280`` no burst came
+later than about 268 ns and most came near 205 ns. The workload run now uses
+``+latency_ns=280 +latest=1``, with which every burst returns at the end of
+its window. It passes with no late pixel (commit 9d45383)::
+
+    beats 2397: 2397 appeared, 0 vanished; pixels 7191 correct, 0 late
+    fabric: 602 bursts, 1798 beats, 0 error beats, peak 92 outstanding, 0 out of order, 0 interleaved beats, 0 past 280 ns
+    FIGURE latency_cycles 384
+    FIGURE sustained_mpix_per_s 2672
+
+The throughput does not move, because a pixel leaves exactly 384 cycles after
+its span and only late pixels would lower it. In a scratch copy of the model
+with every burst at the end of its window, the run still passed at 290, 300
+and 310 ns and went late at 320 ns (``BENCH FAIL beat 308 (line 330) pixel 0
+late``), which fits the 21 cycles of queueing margin in the lead FIFO delay.
+That probe is not a committed run.
