@@ -73,10 +73,12 @@ export IO_PLACER_V = M3
 # left the south-east fifth of the lane empty and the rest overflowed at
 # global route (run lane_s8); at 0.47 they cover the lane (lane_s10).
 export PLACE_DENSITY = 0.47
-# port registers and port buffers beside their pins, at most 6 um deep
+# port registers and port buffers beside their pins, at most 12 um deep and
+# at half density
 export PRE_GLOBAL_PLACE_TCL = $(DVE_LANE)/edge_registers.tcl
 export DVE_EDGE_SKIP = clk
-export DVE_EDGE_DEPTH = 6
+export DVE_EDGE_DEPTH = 12
+export DVE_EDGE_FILL = 0.5
 export DVE_EDGE_MAX_DISTANCE = 10
 # clock, chains, index of its first scan_in
 export DVE_SCAN_CHAINS = clk 4 0

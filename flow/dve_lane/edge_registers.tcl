@@ -77,7 +77,10 @@ proc edge_strips {} {
 
     # The cells are set down in the rows nearest their pin, from the edge
     # inward, and held there while the global placer places the rest around
-    # them; global_placed.tcl frees them for repair and legalization.
+    # them; global_placed.tcl frees them for repair and legalization. Each
+    # takes its width over DVE_EDGE_FILL, so that repair and hold cells find
+    # room beside them: packed solid 6 um deep, the edges overflowed on M2 at
+    # global route (run lane_s12).
     set placed [dict create]
     set next [dict create]
     set counts [dict create west 0 east 0]
@@ -92,7 +95,7 @@ proc edge_strips {} {
             if {[dict exists $placed $name]} {
                 continue
             }
-            set width [[$inst getMaster] getWidth]
+            set width [expr {round([[$inst getMaster] getWidth] / $::env(DVE_EDGE_FILL))}]
             for {set step 0} {$step < $rows} {incr step} {
                 set index [expr {$target + (($step % 2) ? ($step + 1) / 2 : -$step / 2)}]
                 if {$index < 0 || $index >= $rows} {
@@ -108,7 +111,7 @@ proc edge_strips {} {
             if {$side eq "west"} {
                 set x [expr {[$core xMin] + $used}]
             } else {
-                set x [expr {[$core xMax] - $used - $width}]
+                set x [expr {[$core xMax] - $used - [[$inst getMaster] getWidth]}]
             }
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
