@@ -79,7 +79,7 @@ export PRE_GLOBAL_PLACE_TCL = $(DVE_LANE)/edge_registers.tcl
 export DVE_EDGE_SKIP = clk
 export DVE_EDGE_DEPTH = 12
 export DVE_EDGE_FILL = 0.5
-export DVE_EDGE_MAX_DISTANCE = 10
+export DVE_EDGE_MAX_DISTANCE = 15
 # clock, chains, index of its first scan_in
 export DVE_SCAN_CHAINS = clk 4 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DVE_FLOW)/scan/stitch.tcl
