@@ -34,6 +34,15 @@ global_route -start_incremental
 foreach cell $::env(DVE_HOLD_CELLS) {
     unset_dont_use [get_lib_cells */$cell]
 }
+if {[info exists ::env(DVE_SIZE_CELLS)]} {
+    foreach pattern $::env(DVE_SIZE_CELLS) {
+        unset_dont_use [get_lib_cells */$pattern]
+    }
+}
+# setup first where asked, since its resized and new cells change hold
+if {[info exists ::env(DVE_ECO_SETUP)] && $::env(DVE_ECO_SETUP)} {
+    repair_timing -setup -setup_margin 0 -verbose
+}
 repair_timing -hold -hold_margin $::env(DVE_ECO_HOLD_MARGIN) -verbose
 
 # only new and resized cells move

@@ -111,6 +111,12 @@ if {[info exists ::env(DVE_HOLD_CELLS)]} {
         unset_dont_use $lib_cells
     }
 }
+# larger scan flops, which the barred list holds back from synthesis only
+if {[info exists ::env(DVE_SIZE_CELLS)]} {
+    foreach pattern $::env(DVE_SIZE_CELLS) {
+        unset_dont_use [get_lib_cells */$pattern]
+    }
+}
 repair_timing_helper
 if {[info exists ::env(DVE_LEAF_MACRO_PINS)]} {
     channel_clear

@@ -302,8 +302,9 @@ if {$level eq "dve_lane"} {
 }
 
 # scan chains
-# Walks each chain from scan_in through buffers, flops (SI to QN) and lanes
-# (their scan_in to scan_out) to the scan_out of the same index.
+# Walks each chain from scan_in through buffers, lock-up latches (D to Q),
+# flops (SI to QN) and lanes (their scan_in to scan_out) to the scan_out of
+# the same index.
 proc loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -334,6 +335,11 @@ proc follow {net} {
             }
             if {[$master isBlock] && [string match scan_in* $pin]} {
                 set next [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
+                lappend visited $inst
+                break
+            }
+            if {[string match DLL* [$master getName]] && $pin eq "D"} {
+                set next [[$inst findITerm Q] getNet]
                 lappend visited $inst
                 break
             }
@@ -372,7 +378,7 @@ proc follow_quiet {net} {
         if {([string match SDFH* [$master getName]] && $pin eq "SI") || ([$master isBlock] && [string match scan_in* $pin])} {
             return 1
         }
-        if {[regexp {^(BUF|INV)} [$master getName]]} {
+        if {[regexp {^(BUF|INV|DLL)} [$master getName]]} {
             foreach output [[$iterm getInst] getITerms] {
                 if {[$output isOutputSignal] && [follow_quiet [$output getNet]]} {
                     return 1
@@ -398,7 +404,12 @@ for {set index 0} {$index < $chains} {incr index} {
         continue
     }
     lassign [follow [$head getNet]] end port visited
-    set flops [lsearch -all -inline -not -exact [lmap inst $visited {expr {[[$inst getMaster] isBlock] ? "" : $inst}}] ""]
+    set flops [lsearch -all -inline -not -exact [lmap inst $visited {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : ""}}] ""]
+    foreach inst $visited {
+        if {[string match DLL* [[$inst getMaster] getName]]} {
+            dict incr on_chain [$inst getName]
+        }
+    }
     if {$end ne "port" || $port ne "scan_out\[$index\]"} {
         miss "chain $index from scan_in\[$index\] ends [expr {$end eq {port} ? "at $port" : "open"}] after [llength $visited] cells"
     } elseif {![llength $visited]} {
@@ -410,13 +421,18 @@ for {set index 0} {$index < $chains} {incr index} {
     if {[llength $flops] && $sync_first ne "" && [string match $sync_first [[lindex $flops end] getName]]} {
         miss "chain $index ends on synchronizer first stage [[lindex $flops end] getName]"
     }
-    puts "floorplan_check: chain $index, [llength $flops] flops[expr {[llength $visited] > [llength $flops] ? ", through a lane" : ""}]"
+    set through [llength [lmap inst $visited {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+    puts "floorplan_check: chain $index, [llength $flops] flops[expr {$through ? ", through a lane" : ""}]"
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[regexp {^(DFF|DHL|DLL|SDFL)} $master_name]} {
+    if {[regexp {^(DFF|DHL|SDFL)} $master_name]} {
         miss "[$inst getName] is a $master_name, not a scan flop"
+    }
+    # a latch may stand on a chain only, as a lock-up latch
+    if {[string match DLL* $master_name] && ![dict exists $on_chain [$inst getName]]} {
+        miss "[$inst getName] is a $master_name off the chains"
     }
     if {[string match SDFH* $master_name]} {
         incr scan_flops

@@ -131,8 +131,15 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export DVE_GRT_SETUP_ONLY = 1
 export DVE_CLOCK_LAYERS = M4-M5
 export ENABLE_RESISTANCE_AWARE = 1
-# the hold ECO on the routed lane (flow/eco_hold.tcl), in ps
+# the ECO on the routed lane (flow/eco_hold.tcl): setup, then hold with a
+# 10 ps margin
+export DVE_ECO_SETUP = 1
 export DVE_ECO_HOLD_MARGIN = 10
+# Scan flops may be sized up in repair. Every flop is swapped to SDFHx1 after
+# the floorplan, and with the whole SDF family barred for synthesis a flop
+# drove 24.8 fF with a 322 ps edge on the worst path at global route
+# (run lane_s12).
+export DVE_SIZE_CELLS = SDFH*
 # The platform has no antenna diode (GRT-0246), and the antenna step after
 # global routing left no routes for the parasitics when congestion was left
 # (EST-0005, run lane_s6). Antennas are judged at sign-off.
