@@ -57,7 +57,7 @@ def read_chains(path):
     for line in Path(path).read_text().splitlines():
         fields = line.split()
         if fields[0] == "chain":
-            chains[int(fields[1])] = (int(fields[2]), int(fields[3]), fields[4:])
+            chains[int(fields[1])] = (int(fields[2]), int(fields[3]), int(fields[4]), fields[5:])
         elif fields[0] == "broken":
             problems.append(f"chain {fields[1]} {' '.join(fields[3:])}")
             chains[int(fields[1])] = None
@@ -231,8 +231,9 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build" / "scan_shift"))
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--extra", type=int, default=512, help="cycles checked after the longest chain fills")
-    parser.add_argument("--fault", choices=("cut", "enable"),
-                        help="check a copy of the database with one chain cut, or one flop's scan enable tied low")
+    parser.add_argument("--fault", choices=("cut", "enable", "lockup"),
+                        help="check a copy of the database with one chain cut, one flop's scan enable tied low, "
+                             "or a lane's chain entered past its lock-up latch")
     parser.add_argument("--fault-chain", type=int, default=1)
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator",
                         help="icarus is four-state but too slow for the top")
@@ -321,19 +322,19 @@ def main():
             traces.append(read_trace(trace, count, cycles))
 
         # judge every chain
-        print(f"{'chain':>5} {'flops':>6} {'inversion':>9}  result")
+        print(f"{'chain':>5} {'flops':>6} {'latches':>7} {'inversion':>9}  result")
         for c in range(count):
             entry = chains.get(c)
             if entry is None:
                 delays = [measured_delay(traces[0][0][c], traces[0][1][c], inversion) for inversion in (0, 1)]
                 seen = ", ".join(f"flushes after {d} cycles" for d in delays if d is not None) or "does not flush"
                 state = "broken" if c in chains else "missing"
-                print(f"{c:>5} {'-':>6} {'-':>9}  FAIL {state} in the database, and in simulation {seen}")
+                print(f"{c:>5} {'-':>6} {'-':>7} {'-':>9}  FAIL {state} in the database, and in simulation {seen}")
                 failures.append(f"chain {c} {state} in the database")
                 continue
-            length, inversion, lanes = entry
+            length, inversion, latches, lanes = entry
             if length == 0:
-                print(f"{c:>5} {length:>6} {'-':>9}  FAIL holds no flops")
+                print(f"{c:>5} {length:>6} {latches:>7} {'-':>9}  FAIL holds no flops")
                 failures.append(f"chain {c} holds no flops")
                 continue
             via = f" through {' '.join(lanes)}" if lanes else ""
@@ -342,7 +343,7 @@ def main():
             windows = [trace[1][c][length:] for trace in traces]
             expected = [inputs[t - length] ^ inversion for t in range(length, cycles)]
             if all(window == expected for window in windows):
-                print(f"{c:>5} {length:>6} {'odd' if inversion else 'even':>9}  pass{via}")
+                print(f"{c:>5} {length:>6} {latches:>7} {'odd' if inversion else 'even':>9}  pass{via}")
                 continue
             if any(None in window for window in windows):
                 verdict = "unknown output (X or Z)"
@@ -356,7 +357,7 @@ def main():
                                else f"flushes after {delay} cycles with the other inversion")
                 else:
                     verdict = f"flushes after {delay} cycles, not {length}"
-            print(f"{c:>5} {length:>6} {'odd' if inversion else 'even':>9}  FAIL {verdict}{via}")
+            print(f"{c:>5} {length:>6} {latches:>7} {'odd' if inversion else 'even':>9}  FAIL {verdict}{via}")
             failures.append(f"chain {c} {verdict}")
     except StepFailed as error:
         failures.append(str(error))

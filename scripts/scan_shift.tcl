@@ -16,8 +16,8 @@ proc port_net {block name} {
     return [$bterm getNet]
 }
 
-# Next hop of a chain from a net: the SI pin or lane scan_in pin that it
-# reaches through buffers and inverters, or the scan_out port.
+# Next hop of a chain from a net: the SI pin, lock-up latch or lane scan_in
+# pin that it reaches through buffers and inverters, or the scan_out port.
 proc next_hops {net} {
     set hops {}
     set pending [list [list $net 0]]
@@ -43,6 +43,8 @@ proc next_hops {net} {
             set pin [[$iterm getMTerm] getName]
             if {[string match SDFH* $master] && $pin eq "SI"} {
                 lappend hops [list flop $inst $inversions]
+            } elseif {[regexp {^D[HL]Lx} $master] && $pin eq "D"} {
+                lappend hops [list latch $inst $inversions]
             } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
                 lappend hops [list lane $inst $index $inversions]
             } elseif {[regexp {^(BUF|HB)} $master] || [regexp {^INV} $master]} {
@@ -99,6 +101,44 @@ if {[info exists ::env(SCAN_FAULT)] && $::env(SCAN_FAULT) ne ""} {
             [$victim findITerm SE] disconnect
             [$victim findITerm SE] connect $tie
         }
+        lockup {
+            # the lane's scan_in taken from ahead of its lock-up latch
+            set net [port_net $block "scan_in\[$index\]"]
+            set victim NULL
+            while {$net ne "NULL" && $victim eq "NULL"} {
+                set hops [next_hops $net]
+                if {[llength $hops] != 1} {
+                    break
+                }
+                set hop [lindex $hops 0]
+                switch [lindex $hop 0] {
+                    flop {
+                        set net [[[lindex $hop 1] findITerm QN] getNet]
+                    }
+                    latch {
+                        set latch [lindex $hop 1]
+                        set net [[$latch findITerm Q] getNet]
+                        if {[lindex [next_hops $net] 0 0] eq "lane"} {
+                            set victim $latch
+                        }
+                    }
+                    default {
+                        set net NULL
+                    }
+                }
+            }
+            if {$victim eq "NULL"} {
+                error "scan shift: chain $index enters no lane behind a lock-up latch"
+            }
+            set data [[$victim findITerm D] getNet]
+            [$victim findITerm D] disconnect
+            foreach iterm [[[$victim findITerm Q] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $data
+                }
+            }
+        }
         default {
             error "scan shift: unknown fault $::env(SCAN_FAULT)"
         }
@@ -134,6 +174,8 @@ for {set index 0} {$index < $width} {incr index} {
     set length 0
     set inversions 0
     set lanes {}
+    set latches 0
+    set last ""
     set state open
     while {$state eq "open"} {
         if {$net eq "NULL"} {
@@ -146,7 +188,34 @@ for {set index 0} {$index < $width} {incr index} {
             break
         }
         set hop [lindex $hops 0]
+
+        # a lane's chain is entered and left through lock-up latches
+        if {$last eq "lane" && [lindex $hop 0] ne "latch"} {
+            set state "leaves [lindex $lanes end] with no lock-up latch"
+            break
+        }
+        if {[lindex $hop 0] eq "lane" && $last ne "latch"} {
+            set state "enters [[lindex $hop 1] getName]/[lindex $hop 2] with no lock-up latch"
+            break
+        }
+        set last [lindex $hop 0]
+
         switch [lindex $hop 0] {
+            latch {
+                lassign $hop - inst step
+                if {![string match DLL* [[$inst getMaster] getName]]} {
+                    set state "passes [$inst getName], a latch transparent while its clock is high"
+                    break
+                }
+                if {[dict exists $taken [$inst getName]]} {
+                    set state "loops at [$inst getName]"
+                    break
+                }
+                dict set taken [$inst getName] $index
+                incr latches
+                incr inversions $step
+                set net [[$inst findITerm Q] getNet]
+            }
             port {
                 lassign $hop - name step
                 incr inversions $step
@@ -178,26 +247,31 @@ for {set index 0} {$index < $width} {incr index} {
         }
     }
     if {$state eq "closed"} {
-        puts $table "chain $index $length [expr {$inversions % 2}] $lanes"
+        puts $table "chain $index $length [expr {$inversions % 2}] $latches $lanes"
     } else {
         puts $table "broken $index $length $state"
     }
 }
 
-# every scan flop on exactly one chain, and no flop without scan
+# every scan flop on exactly one chain, and no flop or latch without scan but the lock-up latches
 set flops 0
+set on_chains 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
         incr flops
-        if {![dict exists $taken [$inst getName]]} {
+        if {[dict exists $taken [$inst getName]]} {
+            incr on_chains
+        } else {
             puts $table "loose [$inst getName]"
         }
+    } elseif {[regexp {^DLL} $master] && [dict exists $taken [$inst getName]]} {
+        continue
     } elseif {[regexp {^(DFF|DHL|DLL|SDFL|ASYNC)} $master]} {
         puts $table "plain [$inst getName] $master"
     }
 }
-puts $table "flops $flops [dict size $taken]"
+puts $table "flops $flops $on_chains"
 close $table
 
 write_verilog $work/netlist.v

@@ -78,11 +78,19 @@ names = ["rc_data[32]", "rc_data[33]", "rc_data[34]", "rc_data[35]", "rc_data[36
 reason = "no command uses command-word bits 47 to 32 or 59 and 58, and the interface says that bits a command does not use are ignored"
 
 # scan
+# The stitch also moves each lane's scan_in pins from the ports to lock-up
+# latches. They are held in both netlists, since a lane reads them only
+# while scan_en is high (the lane's own equivalence holds scan_en low).
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "dve_lane/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "every flip-flop becomes its scan twin after the floorplan, and the chains, through the lanes' own, are stitched after global placement"
+reason = "every flip-flop becomes its scan twin after the floorplan, and the chains, each lane chain between spine flops and lock-up latches, are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a chain enters and leaves a lane, transparent while clk is low, so that shift hold between the spine's clock tree and each lane's own tree does not rest on the skew between them"
 
 # clock and reset crossings
 [[crossing]]
