@@ -26,11 +26,20 @@ CHECKED = [
     ("u_read", "dve_texel_read", None),
 ]
 
-# Synthesis (opt_mem_widen) packs `factor` words of an array into one, so RTL
-# name[e][b] is held in netlist name[e / factor][width * (e % factor) + b].
+# array, first and last word, width, words packed in one by opt_mem_widen.
+# A memory that synthesis widened holds RTL name[e][b] in netlist
+# name[e / factor][width * (e % factor) + b]; with --no-implicit-memories the
+# array is one vector with its first word at the top, name[width * (last - e) + b].
 # Every such bit is compared as an extra output.
-WIDENED = {
-    "u_window": [("older", 8, 8, 4), ("written", 8, 2, 8)],
+ARRAYS = {
+    "u_front": [("entry", 1, 15, 2, 8)],
+    "u_window": [("older", 0, 7, 8, 4), ("written", 0, 7, 2, 8)],
+}
+
+# plain registers compared bit by bit under their own names, where sign-off's
+# rtl check reported a difference (run lane_s11e)
+REGISTERS = {
+    "u_tags": [("decide_same_key", 4)],
 }
 
 # inverters and the buffers that --fault not puts in their place
@@ -184,31 +193,53 @@ def add_probe(module, bits):
     module["netnames"]["probe"] = {"hide_name": 0, "bits": bits, "attributes": {}}
 
 
-def probe_widened(gold, gate, arrays, by_name):
-    def register(pattern):
-        found = [wire["bits"][0] for name, wire in gate["netnames"].items() if re.fullmatch(pattern, name)]
+def probe_registers(gold, gate, instance, by_name):
+    def register(name):
+        pattern = re.escape(name) + r"\$.*\.q"
+        found = [wire["bits"][0] for wire_name, wire in gate["netnames"].items() if re.fullmatch(pattern, wire_name)]
         return found[0] if len(found) == 1 else None
 
-    gold_bits, gate_bits, missing = [], [], 0
-    for array, words, width, factor in arrays:
-        for e in range(words):
-            word = gold["netnames"].get(f"{array}[{e}]")
-            if word is None or len(word["bits"]) != width:
-                raise RuntimeError(f"no RTL word {array}[{e}] of {width} bits")
+    def word(name, width):
+        wire = gold["netnames"].get(name)
+        if wire is None or len(wire["bits"]) != width:
+            raise RuntimeError(f"no RTL register {name} of {width} bits")
+        return wire["bits"]
+
+    pairs = []
+    for array, first, last, width, factor in ARRAYS.get(instance, []):
+        for e in range(first, last + 1):
+            bits = word(f"{array}[{e}]", width)
             for b in range(width):
-                held = register(re.escape(f"{array}[{e // factor}][{width * (e % factor) + b}]") + r"\$.*\.q")
+                candidates = [("widened", f"{array}[{e // factor}][{width * (e % factor) + b}]"),
+                              ("vector", f"{array}[{width * (last - e) + b}]")]
                 if by_name:
-                    held = register(re.escape(f"{array}[{e}][{b}]") + r"\$.*\.q") or held
-                if held is None:
-                    missing += 1
-                    continue
-                gold_bits.append(word["bits"][b])
-                gate_bits.append(held)
+                    candidates = [("by name", f"{array}[{e}][{b}]"),
+                                  ("by name", f"{array}[{width * (e - first) + b}]")]
+                pairs.append((bits[b], candidates))
+    for name, width in REGISTERS.get(instance, []):
+        bits = word(name, width)
+        pairs += [(bits[b], [("by name", f"{name}[{b}]")]) for b in range(width)]
+
+    gold_bits, gate_bits, styles, missing = [], [], set(), 0
+    for gold_bit, candidates in pairs:
+        held = None
+        for style, name in candidates:
+            held = register(name)
+            if held is not None:
+                styles.add(style)
+                break
+        if held is None:
+            missing += 1
+            continue
+        gold_bits.append(gold_bit)
+        gate_bits.append(held)
     if not gold_bits:
-        raise RuntimeError("no register of a widened array found in the netlist")
+        raise RuntimeError(f"no register of {instance} to compare found in the netlist")
+    if missing and not by_name:
+        raise RuntimeError(f"{missing} of {len(pairs)} register bits have no netlist register")
     add_probe(gold, gold_bits)
     add_probe(gate, gate_bits)
-    return len(gold_bits), missing
+    return len(gold_bits), missing, sorted(styles)
 
 
 def abc_verdict(text):
@@ -271,11 +302,10 @@ def check(instance, module_type, cut_prefix, work, fault, timeout):
         if strange:
             raise RuntimeError(f"{side} keeps cells without a function: {', '.join(strange)}")
         sides[side] = design
-    if instance in WIDENED:
-        compared, missing = probe_widened(sides["gold"]["modules"]["gold"], sides["gate"]["modules"]["gate"],
-                                          WIDENED[instance], fault == "names")
-        pairing = "the check's name pairing" if fault == "names" else "widened pairing"
-        notes.append(f"{compared} register bits compared by {pairing}, {missing} bits without a netlist register")
+    if instance in ARRAYS or instance in REGISTERS:
+        compared, missing, styles = probe_registers(sides["gold"]["modules"]["gold"], sides["gate"]["modules"]["gate"],
+                                                    instance, fault == "names")
+        notes.append(f"{compared} register bits compared ({' and '.join(styles)}), {missing} without a netlist register")
     for side, design in sides.items():
         design["modules"] = {side: design["modules"][side]}
         (folder / f"{side}_ready.json").write_text(json.dumps(design))
@@ -345,9 +375,11 @@ def main():
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each module")
     parser.add_argument("--liberty", help="ASAP7 NLDM folder (default: the flow's platform copy)")
+    parser.add_argument("--instance", action="append", choices=[instance for instance, _, _ in CHECKED],
+                        help="prove only this instance (repeatable); the rest are then listed as not checked")
     parser.add_argument("--fault", choices=["not", "names"],
                         help="to see the check fail: every inverter of the RTL made a buffer, or the "
-                             "widened registers paired by name")
+                             "array registers paired by their plain names")
     options = parser.parse_args()
 
     work = Path(options.work).resolve()
@@ -374,18 +406,20 @@ def main():
         except RuntimeError as error:
             return "ERROR", 0.0, [str(error)]
 
+    chosen = [entry for entry in CHECKED if not options.instance or entry[0] in options.instance]
+    rows += [(entry[1], entry[0]) for entry in CHECKED if entry not in chosen]
     with ThreadPoolExecutor(max_workers=max(1, options.threads)) as pool:
-        results = list(pool.map(run, CHECKED))
+        results = list(pool.map(run, chosen))
 
     failed = 0
-    for (instance, module_type, _), (verdict, seconds, notes) in zip(CHECKED, results):
+    for (instance, module_type, _), (verdict, seconds, notes) in zip(chosen, results):
         failed += verdict != "EQUIVALENT"
         print(f"{verdict:<12} {module_type:<18} {instance:<11} {seconds:6.0f} s  {'; '.join(notes)}")
     rows += [(prefix, f"in {instance}, cut (inputs compared, outputs shared)")
-             for instance, _, prefix in CHECKED if prefix]
+             for instance, _, prefix in chosen if prefix]
     for module_type, instance in rows:
         print(f"{'NOT CHECKED':<12} {module_type:<18} {instance}")
-    print(f"module_equiv: {len(CHECKED) - failed} of {len(CHECKED)} modules equivalent, "
+    print(f"module_equiv: {len(chosen) - failed} of {len(chosen)} modules equivalent, "
           f"{len(rows)} parts not checked")
     print("module_equiv: " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
