@@ -74,6 +74,40 @@ foreach entry $::dve_macro_clocks {
     puts [format "post_cts: %s/%s on %s, %.1f um away" $inst_name $pin [$leaf_net getName] [expr {$distance / 1000.0}]]
 }
 
+# The tree builder places its root buffers at the middle of their sinks, so
+# the clock port drove about 55 fF of wire with a 369 ps edge and 157 ps of
+# delay at the slow corner (run lane_s12). A strong buffer beside each clock
+# pin now drives that wire.
+if {[info exists ::env(DVE_CLOCK_PIN_BUFFER)]} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(DVE_CLOCK_PIN_BUFFER)]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set name [$bterm getName]
+        set tree_net [odb::dbNet_create $block ${name}_pin]
+        $tree_net setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $tree_net
+        }
+        set buffer [odb::dbInst_create $block $master clkbuf_pin_$name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $tree_net
+        set box [$bterm getBBox]
+        set core [$block getCoreArea]
+        set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "post_cts: $name drives [$master getName] clkbuf_pin_$name beside its pin"
+    }
+    global_connect
+    detailed_placement
+}
+
 # Port budgets count from the mean clock arrival of the built tree, so the
 # SDC is read again before any repair. SDC_FILE is gone by this stage.
 set ::clock_tree_built 1
