@@ -50,6 +50,7 @@ export DVE_ASPECT = 2.0
 # registers.
 export DVE_MACRO_CHANNEL = 10.8
 export DVE_MACRO_MARGIN = 10.0
+export DVE_MACRO_MOUTH = 5.4
 export PRE_FLOORPLAN_TCL = $(DVE_LANE)/floorplan.tcl
 export IO_CONSTRAINTS = $(DVE_LANE)/pins.tcl
 export PRE_IO_PLACEMENT_TCL = $(DVE_LANE)/pins_frozen.tcl
@@ -105,6 +106,7 @@ export DVE_LEAF_MACRO_PINS = fakeram_256x64/clk
 export DVE_MACRO_TAP = u_lead/* 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DVE_FLOW)/post_cts.tcl
+export DVE_CLOCK_PIN_BUFFER = BUFx16f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 # Hold repair may use the platform's delay cells (HB1 to HB4, barred with every
 # *xp* cell). With buffers only it took 11,623 of them, five or so at each

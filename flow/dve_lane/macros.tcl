@@ -77,8 +77,12 @@ foreach array $order {
     # nets to the other pairs then had no horizontal track over the macros
     # (run lane_s3). The blockage is soft, so that the global placer keeps
     # logic out and repair buffers for the pins can still be legalized there.
+    # The blockage reaches DVE_MACRO_MOUTH below the row: with cells right up
+    # to the row, global routing overflowed at the channels' mouths (run
+    # lane_s13), where the pins' nets turn out of the channel.
+    set mouth [expr {round($::env(DVE_MACRO_MOUTH) / $row_height) * $row_height}]
     set blockage [odb::dbBlockage_create $block \
-        [expr {round(($east_x - $channel) * $micron)}] [expr {round($y * $micron)}] \
+        [expr {round(($east_x - $channel) * $micron)}] [expr {round(($y - $mouth) * $micron)}] \
         [expr {round($east_x * $micron)}] [$core yMax]]
     $blockage setSoft
 }
