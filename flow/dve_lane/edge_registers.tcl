@@ -136,10 +136,75 @@ proc edge_release {} {
     puts "edge registers: $released cells released"
 }
 
+# The reorder window writes every bank, and with the fill-data registers held
+# at the west edge the global placer drew the window and its bank-write
+# multiplexers towards them, into the corner west of the macro row, 113 um
+# from bank 1's write pins (run lane_s14). A band under the bank pairs holds
+# the window during global placement only; global_placed.tcl removes it.
+proc window_band {} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set x0 ""
+    set x1 ""
+    set row_y ""
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match g_bank* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [expr {$x0 eq "" ? [$box xMin] : min($x0, [$box xMin])}]
+        set x1 [expr {$x1 eq "" ? [$box xMax] : max($x1, [$box xMax])}]
+        set row_y [expr {$row_y eq "" ? [$box yMin] : min($row_y, [$box yMin])}]
+    }
+    if {$x0 eq ""} {
+        error "window band: no bank macros"
+    }
+    set cells {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[string match u_window/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            lappend cells $inst
+            set master [$inst getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    if {![llength $cells]} {
+        error "window band: no cells of u_window"
+    }
+    set height [expr {round($area / $::env(DVE_WINDOW_DENSITY) / ($x1 - $x0))}]
+    set y0 [expr {$row_y - round($::env(DVE_MACRO_MOUTH) * $micron) - $height}]
+    set region [odb::dbRegion_create $block window_band]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $row_y
+    set group [odb::dbGroup_create $region window_band]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    puts [format "window band: %d cells, %.0f um2, x %.2f to %.2f, y %.2f to %.2f" [llength $cells] \
+        [expr {$area / $micron / $micron}] [expr {$x0 / double($micron)}] [expr {$x1 / double($micron)}] \
+        [expr {$y0 / double($micron)}] [expr {$row_y / double($micron)}]]
+}
+
+proc window_release {} {
+    set block [ord::get_db_block]
+    set region [$block findRegion window_band]
+    if {$region eq "NULL"} {
+        error "window band: no region to release"
+    }
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    puts "window band: released"
+}
+
 if {[info procs ::dve_buffer_ports] eq ""} {
     rename ::buffer_ports ::dve_buffer_ports
     proc ::buffer_ports {args} {
         uplevel 1 [list ::dve_buffer_ports {*}$args]
         edge_strips
+        if {[info exists ::env(DVE_WINDOW_DENSITY)]} {
+            window_band
+        }
     }
 }
