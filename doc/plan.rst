@@ -700,12 +700,19 @@ lane, 42 um tall, flush with the core and with a 1.08 um halo. From the west
 they are the lead FIFO pair and texel banks 0 to 3. A fakeram has all its pins
 on its west edge on M4, so the west macro of each pair is mirrored and both
 face the 10.8 um channel between them. The channels hold no logic. A soft
-placement blockage over each one keeps the global placer out, so that the
-channel's tracks serve the nets that leave the pins, while repair and hold
-buffers for the pins can still be legalized there. Logic runs west to east
-below the row. The span input, stepper, derivatives and tags lie at the west,
-the window and the bank arbiter under bank pairs 0 and 1, and the filter and
-output queue towards the east edge.
+placement blockage over each one, reaching 5.4 um below the row, keeps the
+global placer out of the channel and its mouth, so that their tracks serve
+the nets that leave the pins, while repair and hold buffers for the pins can
+still be legalized there. With cells up to the row, global routing
+overflowed at the mouths (55 overflows in run ``lane_s13``, 17 with the
+mouths kept clear in run ``lane_s14``). Logic runs west to east below the
+row. The span input, stepper, derivatives and tags lie at the west, the
+window in a band under the bank pairs, and the filter and output queue
+towards the east edge. The global placer is held to that band for the
+window's cells (removed after global placement), because with the fill-data
+registers at the west edge it drew the window and its bank-write
+multiplexers into the corner west of the row, 113 um from the write pins of
+bank 1 (run ``lane_s14``).
 
 The macro OBS covers M1 to M4, and the global router takes no track over a
 macro on any layer up to M5, the lane's top routing layer. The row therefore
@@ -754,7 +761,19 @@ The west edge carries the span bus (386 pins), the fill bus with its credit
 (269), the row requests (37), ``clk`` and ``rst_n``, 694 pins in all, on M4
 at 0.048 um pitch along the 137.16 um edge of run "lane base", 2,857 places
 (24%). ``clk`` sits at the middle of the west edge. The east edge carries the 196 pixel pins and
-the south edge the ten test pins.
+the south edge the ten test pins. The pins stay where the routed lane of run
+``lane_s11e`` has them (``flow/dve_lane/pin_positions.tcl``, written from
+that layout by ``scripts/pin_positions.tcl``), because the top is
+floorplanned against them.
+
+Every register at a west or east pin, with the port buffer and any gate
+between them, is set down in the rows nearest its pin, at most 6 um from the
+edge, before global placement, and held there while the other cells are
+placed. Spread over the lane with the rest, the fill-data registers ended up
+to 206 um from their pins, and the input paths, which get only 30% of the
+period inside the lane, missed setup by 92.9 ps (run ``lane_s11e``). The
+placement check fails if any port register lies more than 10 um from the
+nearest pin that reaches it.
 
 Block outline
 -------------
@@ -794,9 +813,10 @@ free, the upper pairs were placed near the dispatch register and missed by
 1,093 ps (run "top_s2d"). With the regions the top places at -28.1 ps worst
 setup slack (run "top_s3b").
 
-Command, AXI4, clock and reset pins sit at the middle of the west edge (399
-pins) and the pixel and status pins at the middle of the east edge (215), so
-the farthest lane is half the stack away. Each lane's eight chain pins sit on
+Command, AXI4, clock and reset pins sit in the middle third of the west edge
+(399 pins), the AXI4 port beside the clock crossing and the commands beside
+the decoder (section West spine), and the pixel and status pins at the
+middle of the east edge (215), so the farthest lane is half the stack away. Each lane's eight chain pins sit on
 the east edge beside that lane, and ``scan_en``, ``test_mode`` and the top's
 own chain pins on the west edge beside the first and last flops of each
 chain, because a chain pin at the south edge is up to 800 um from the top
@@ -804,9 +824,103 @@ lanes or the middle of the spine, more than the scan budgets leave for the
 wire (run "top_s3", -74.8 ps on ``scan_out[26]``). ``scan_en`` and
 ``test_mode`` stand on the south edge. The span bus and the fill bus, about 700 nets, run north and south
 from the middle on M7 over the west part of the lanes, which takes 700 x
-0.064 = 45 um of M7 at full use, and branch into each lane on M6. They have a
-register stage for each pair of lanes. The merge runs on M7 over the east
-part, with its first register stage beside each lane pair.
+0.064 = 45 um of M7 at full use, and branch into each lane on M6. The span
+bus has a register stage for each pair of lanes. The fill bus leaves one
+register in the fill return for all six lanes, so it has no stage to place
+beside a lane pair. The merge runs on M7 over the east part, with its first
+register stage beside each lane pair.
+
+West spine
+----------
+
+The spine's units stand south to north in the order of the fill and command
+flows, each in a region of the spine that its cells must keep to in global
+placement. The regions span the spine from its west edge to a corridor of
+5.4 um that is kept for the buses to the far lanes, west of the span pair
+fences. Each region is as tall as its cells' area needs at a utilization of
+50% over that width (38.8 um).
+
+==========  ==========================================================  ===============
+Region      Units                                                       Height (um)
+==========  ==========================================================  ===============
+table       outstanding table with the merge window                     193.9
+return      fill return, with the fill bus register                     21.6
+crossing    AXI4 read master, FIFOs, reset synchronizer and bridge      86.9
+arbiter     miss buffers, fill arbiter, the contexts' pyramid bases     131.0
+decoder     command input and decoder                                   32.7
+setup       line setup and the rest of the contexts                     162.8
+==========  ==========================================================  ===============
+
+The order follows the widest buses between the units, counted in the
+synthesized netlist: the contexts' pyramid bases into the arbiter (2,071
+nets), their matrices into line setup (1,339), the miss buffers to the
+arbiter (886), the return FIFO to the fill return (281) and the table to the
+fill return (198). A horizontal cut of the spine holds about 2,300 vertical
+tracks (table below), which no context bus can share with the buses to the
+lanes. The contexts are therefore split by use. Their base registers (shadow,
+active and kept copies with their clock gates) stand with the arbiter, which
+selects one base for each request, and their matrix registers stand with line
+setup. The miss buffers stand with the arbiter and not beside their lanes,
+because each exchanges 148 nets with the arbiter and 38 with its lane. The
+crossing meets the arbiter at the middle of the block, so the AXI4 pins beside
+the crossing (339.7 to 426.6 um) and the command pins beside the decoder
+(557.6 to 568.8 um) both lie in the middle third of the west edge. The main
+reset synchronizer stands in the crossing too, at the middle of the stack,
+because every unit takes its synchronous reset from it within one cycle.
+Beside the decoder it was 420 um from the table's south end, and the reset
+into the table missed by 178.3 ps at placement (run ``top_s8e``, -7.1 ps in
+run ``top_s8g``).
+
+The detailed placer keeps every cell that is not in a region's group out of
+the region, whatever the region's type. Buffers from repair, the clock tree
+and hold repair would then be legalized only outside the units, and after the
+tree 1,599 clock buffers of the table found no place within reach (run
+``top_s8``). The regions are therefore removed after global placement, and
+only the span pair fences stay. Global placement is not timing-driven, so
+that the placed top does not depend on the lanes' timing views. With it, two
+lane views with the same pins and outline placed the top 247 ps apart after
+one buffer of its repair differed (runs ``top_s8c`` and ``top_s8d``).
+Without it they give the same global placement and agree within 2 ps (runs
+``top_s8e`` and ``top_s8f``).
+
+The buses that cross the middle of the spine (y = 426.6 um) were counted
+before any run, from the netlist with each unit's cells at its region's
+centre and the lanes' pins where the outline puts them:
+
+===================================================  =======
+Bus                                                  Nets
+===================================================  =======
+span pair 1 registers to lanes 2 and 3               391
+span dispatch register to the three pair stages      387
+fill bus from the fill return to lanes 3 to 5        283
+row requests of lanes 0 to 2 to the arbiter          111
+table and arbiter (merge window, table writes)       60
+arbiter and request FIFO, resets                     48
+other control                                        13
+total                                                1,293
+===================================================  =======
+
+================================  ==========  ==========  ===============  ===================
+Layer                             Pitch (um)  Tracks      Taken by the     Left after the
+                                                          grid             router's 25%
+================================  ==========  ==========  ===============  ===================
+M3 across the spine (50.65 um)    0.036       1,407       0                1,055
+M5 across the spine               0.048       1,055       72               737
+M7 across the spine               0.064       791         54               553
+spine total                                                                2,345
+M7 over a lane's west 20 um       0.064       312         22               218
+================================  ==========  ==========  ===============  ===================
+
+On M5 the grid's nine strap pairs in the spine take eight tracks each, and on
+M7 the via stacks from M8 to the 18 straps take three tracks each. The buses
+need 1,293 of the spine's 2,345 tracks (55%), which leaves the rest to the
+units' own wiring next to the cut and to the global router's detours. M6 and
+M7 over the lanes add 218 vertical tracks in the west 20 um of each lane,
+where the lane's abstract blocks only M1 to M5. In run ``top_s6`` the table
+stood across the middle at the placer's full density, and 2,384 nets crossed
+y = 350 um, 854 of them the table's own. Global routing then left 15,983
+overflows there. On this floorplan it leaves 178, one of them in the west
+spine's units and none in the corridor (run ``top_s8b``).
 
 Clocks and constraints
 ======================
@@ -899,18 +1013,80 @@ the cancelled rows are late.
 Design for test
 ===============
 
-The design is full scan. Every flip-flop is a scan flip-flop, there are no
-latches, and the only derived clocks come from ``dve_clock_gate``, an
-``ICGx1_ASAP7_75t_L`` whose test enable is tied to ``test_mode``. In
-``shift`` mode all clock gates are therefore open.
+The design is full scan. Every flip-flop is a scan flip-flop, and the only
+derived clocks come from ``dve_clock_gate``, an ``ICGx1_ASAP7_75t_L`` whose
+test enable is tied to ``test_mode``. In ``shift`` mode all clock gates are
+therefore open. The only latches are the lock-up latches where a chain enters
+and leaves a lane. The SRAM macros are not on the chains. The chains are
+stitched by the flow after the first global placement, and ``scan_out`` is
+tied low in the RTL.
 
-Each lane has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The top
-has two chains on ``clk`` and one on ``aclk``, so no chain crosses a clock
-domain, and no chain ends on the first stage of a synchronizer. The lane
-chains reach the block's pins as chains ``4*i`` to ``4*i + 3``. With the
-11,330 flip-flops of run "lane_s2" a lane chain holds about 2,833 and
-loads in 28.3 us at 100 MHz. The SRAM macros are not on the chains. The chains are
-stitched by the flow, and ``scan_out`` is tied low in the RTL.
+Chains
+------
+
+Each lane has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, of
+2,818 and 2,817 flip-flops (11,270 in run "lane_s11e"). The RTL wires lane
+``i``'s chain ``k`` to the block's ``scan_in[4*i + k]`` and
+``scan_out[4*i + k]``, and the flow puts spine flip-flops on ``clk`` before
+and after it. Chains 24 and 25 hold only spine flip-flops on ``clk`` and
+chain 26 the flip-flops on ``aclk``, so no chain crosses a clock domain. No
+chain ends on the first stage of a synchronizer.
+
+The spine's 19,997 flip-flops on ``clk`` are shared so that the 26 chains on
+``clk`` are equally long, (19,997 + 24 x 2,818) / 26 = 3,370 flip-flops.
+The ``aclk`` chain cannot be lengthened, because it has no other flip-flops.
+Chains are cut from the flip-flops in bands along the core's longer side,
+south to north at the top, in the order of the lane pins that they serve, so
+each lane chain takes spine flip-flops level with its lane or the next.
+
+====================  ===========================================  ==========
+Chains                Content                                      Flip-flops
+====================  ===========================================  ==========
+``4*i`` to ``4*i+3``  276 or 277 spine, the lane chain, 276 spine  3,369 to 3,371
+24, 25                spine on ``clk``                             3,371, 3,370
+26                    spine on ``aclk``                            2,265
+====================  ===========================================  ==========
+
+The longest chain loads in 33.7 us at 100 MHz. With the lane chains wired
+straight to the pins, the top's own chains were 9,999, 9,998 and 2,265 long
+(run "top_s6") and took 100.0 us. The lane chain length is a setting of the
+top's flow (``DVE_SCAN_CHAINS``) and must follow the lane's flip-flop count.
+
+Lock-up latches
+---------------
+
+The spine and each lane have clock trees of their own. At SS in run
+"top_s6", a lane's ``clk`` pin is clocked 96 ps before the spine's mean
+arrival, and the lane's own tree adds 378 to 651 ps (views of run
+"lane_s11e"). A lane's flip-flops are therefore clocked 280 to 560 ps after
+the spine's, and its ``scan_out`` changes about 680 ps after the spine's
+edge (560 ps at FF, where the pin and the spine are clocked alike). Shift
+data from a port straight into a lane missed hold by 293.4 ps at SS and
+300.9 ps at FF in that run.
+
+A ``DLLx1_ASAP7_75t_L`` latch (``scan_lockup_entry_N`` and
+``scan_lockup_exit_N``), transparent while ``clk`` is low, stands at each
+lane chain pin. It is clocked from the branch of the spine flip-flop next to
+it, so it has the spine's latency. On the way in it holds the spine's bit
+through the high phase and passes it at the falling edge, half a period
+before the lane's flip-flops capture it. On the way out it closes at the
+spine's edge, before the lane's bit changes, and passes that bit to the next
+spine flip-flop at the falling edge. Neither direction depends on the skew
+between the trees or on delay cells, as long as it stays under half a
+period. A latch that leaves a lane feeds a spine flip-flop and never a port,
+because a port driven from the falling edge would use the half period that
+the shift budget gives the tester.
+
+Checks
+------
+
+``scripts/scan_shift.py`` traces every chain in the database from
+``scan_in`` to ``scan_out`` and fails when a flip-flop is on no chain, a
+latch other than a lock-up latch is found, or a chain enters or leaves a lane
+without a lock-up latch. It then shifts a random pattern through all chains
+at once in simulation of the netlist, with each lane's netlist in its place,
+and fails when any chain does not give back its input after its length
+(``make check-scan``, ``make check-scan-top``).
 
 Power, layers and threshold voltages
 ====================================
@@ -939,15 +1115,26 @@ Clock tree of the lane
 
 The lane's clock tree is built of BUFx12f buffers from the clock pin at the
 middle of the west edge, with clock wires estimated at the resistance of M5,
-on which (with M4) the tree is routed. The clock gates get a tree of their
-own ahead of the registers, and the gated branches are built to the same
-number of levels as the free ones. The SRAMs take their clock from the
-register tree. Their clock pins are taken off the clock net while the tree is
-built, and each is then joined to the nearest leaf buffer of the ungated
-register tree, so that an SRAM is clocked with the registers that launch its
-inputs. After the tree the constraints are read again, so that the port
-budgets count from the built tree's mean arrival, and setup and hold are
-repaired at the slow and the fast corner with a hold margin of 10 ps.
+on which (with M4) the tree is routed. Before the tree is built, every clock
+gate with more than 16 registers is cloned, one ICGx3 gate for each group of
+16 nearby registers, and each clone is placed at the centre of its group.
+The tree builder then treats the clones as sinks at the level of the leaf
+buffers, so that the gated registers are clocked with the free ones. A
+single gate for each window entry (265 registers) drove a tree of its own
+three levels deep, and its registers were clocked about 150 ps after the
+free ones (run ``lane_s11e``). With the clones (458 of them from 93 gates,
+run ``lane_s12``) the gated registers' mean arrival is within 8 ps of the
+free registers' at both corners.
+
+The SRAMs take their clock from the register tree. Their clock pins are
+taken off the clock net while the tree is built, and each is then joined to
+the input net of the nearest leaf buffer of the ungated register tree, so
+that an SRAM is clocked with the registers that launch its inputs. The lead
+FIFO's pair is joined one level further up, because its clock pins lie 28 to
+39 um from the nearest leaf and its read is short of time. After the tree the
+constraints are read again, so that the port budgets count from the built
+tree's mean arrival, and setup and hold are repaired at the slow and the
+fast corner with a hold margin of 10 ps.
 
 Clock tree of the top
 ---------------------
@@ -1049,8 +1236,9 @@ pixel.
 Run                   Content
 ====================  ==========================================================================================
 workload              identity on an 8K window at one beat a cycle with mixed span lengths, including a line whose
-                      rows straddle a tile row with no late pixel (DR-15). Prints ``FIGURE sustained_mpix_per_s``
-                      and ``FIGURE latency_cycles`` and gives the activity for power.
+                      rows straddle a tile row with no late pixel (DR-15), with every burst returned at the end of
+                      its 280 ns window (``+latest``). Prints ``FIGURE sustained_mpix_per_s`` and
+                      ``FIGURE latency_cycles`` and gives the activity for power.
 scale_translate       frames of a 0.75 scale, then a translation, on context 0, then a frame magnified 100 times and
                       rotated by 30 degrees with a bias of +127 (level-of-detail exponents below 4/256 texel a pixel),
                       then a frame magnified along x alone, in runs of four beats of two contexts that shear v in

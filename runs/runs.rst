@@ -340,3 +340,80 @@ overflow figure.
      - 
      - 
      - `top_s7.rst <top_s7.rst>`_
+   * - top_s8
+     - ``dve``
+     - top RTL of commit 917c7cf, lanes from ``lane_s11e``
+     - tree (stopped, DPL-0036), west spine in regions held through detailed placement
+     - -122.9 at placement
+     - -992 at placement
+     - not judged
+     - 
+     - 
+     - 223,720 um2 with the lanes, 82%
+     - `top_s8.rst <top_s8.rst>`_
+   * - top_s8b
+     - ``dve``
+     - top RTL of commit 917c7cf, lanes from ``lane_s11e``
+     - global route, regions released after global placement, hold repair skipped
+     - -67.5 at placement, -281.6 after the tree (scan lockup latches; -195.0 on functional paths), -329.9 at global route
+     - -1,417 at placement, -11,976 after the tree, -104,348 at global route
+     - not judged
+     - 178
+     - 
+     - 223,762 um2 with the lanes, 82%
+     - `top_s8.rst <top_s8.rst>`_
+   * - top_s8c
+     - ``dve``
+     - top RTL of commit 917c7cf, lanes from ``lane_s11e``
+     - detailed placement, timing-driven global placement, floorplan of ``top_s8b``
+     - -66.1 at placement (scan ports; functional paths met)
+     - -120 at placement
+     - not judged
+     - 
+     - 
+     - 223,840 um2 with the lanes, 82%
+     - `top_s8c.rst <top_s8c.rst>`_
+   * - top_s8d
+     - ``dve``
+     - top RTL of commit 917c7cf, lanes from ``lane_s11``
+     - as ``top_s8c`` with the other lane views
+     - -313.3 at placement
+     - -28,137 at placement
+     - not judged
+     - 
+     - 
+     - 223,907 um2 with the lanes, 82%
+     - `top_s8c.rst <top_s8c.rst>`_
+   * - top_s8e
+     - ``dve``
+     - top RTL of commit 917c7cf, lanes from ``lane_s11e``
+     - detailed placement, global placement not timing-driven (committed flow)
+     - -178.3 at placement
+     - -18,699 at placement
+     - not judged
+     - 
+     - 
+     - 224,532 um2 with the lanes, 82%
+     - `top_s8c.rst <top_s8c.rst>`_
+   * - top_s8f
+     - ``dve``
+     - top RTL of commit 917c7cf, lanes from ``lane_s11``
+     - as ``top_s8e`` with the other lane views
+     - -180.0 at placement
+     - -19,033 at placement
+     - not judged
+     - 
+     - 
+     - 224,532 um2 with the lanes, 82%
+     - `top_s8c.rst <top_s8c.rst>`_
+   * - top_s8g
+     - ``dve``
+     - top RTL of commit 917c7cf, lanes from ``lane_s11e``
+     - detailed placement, committed flow with the main reset synchronizer in the crossing's region
+     - -7.1 at placement (fill bus register into lane 5)
+     - -7 at placement
+     - not judged
+     - 
+     - 
+     - 224,538 um2 with the lanes, 82%
+     - `top_s8c.rst <top_s8c.rst>`_

@@ -58,6 +58,12 @@ export PRE_FLOORPLAN_TCL = $(DVE_TOP)/floorplan.tcl
 export IO_CONSTRAINTS = $(DVE_TOP)/pins.tcl
 export POST_FLOORPLAN_TCL = $(DVE_FLOW)/scan/swap.tcl
 export MACRO_PLACEMENT_TCL = $(DVE_TOP)/macros.tcl
+export DVE_SPINE_TCL = $(DVE_TOP)/spine.tcl
+# Regions of the spine's units are sized for half of their area to be cells.
+# A strip as wide as a span pair fence is left between them and the fences
+# for the buses to the far lanes.
+export DVE_SPINE_UTILIZATION = 0.50
+export DVE_SPINE_CORRIDOR = 5.4
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(DVE_TOP)/pdn.tcl
@@ -75,11 +81,19 @@ export IO_PLACER_V = M5 M7
 
 # placement
 export PLACE_DENSITY = 0.60
-# clock, chains, index of its first scan_in: the lanes' chains come first
-export DVE_SCAN_CHAINS = clk 2 $(shell expr 4 \* $(DVE_LANES)) aclk 1 $(shell expr 4 \* $(DVE_LANES) + 2)
+# Global placement is not timing-driven. Its repair keeps or removes buffers
+# by slack, and slack at the lane pins comes from the lanes' views: against
+# two lane views with the same pins and outline, one buffer differed at the
+# first timing-driven pass and the placed top then differed by 247 ps (runs
+# top_s8c and top_s8d). The spine's regions keep the units together instead.
+export GPL_TIMING_DRIVEN = 0
+# clock, chains, index of its first scan_in, and the flops of one lane chain
+# (11,270 a lane in four chains). Every lane chain gets spine flops before
+# and after it, so that all chains on clk are about 3,370 flops long.
+export DVE_SCAN_CHAINS = clk $(shell expr 4 \* $(DVE_LANES) + 2) 0 2818 aclk 1 $(shell expr 4 \* $(DVE_LANES) + 2)
 export DVE_SYNC_FIRST = */meta*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DVE_FLOW)/scan/stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(DVE_FLOW)/checks/global_placed.tcl
+export POST_GLOBAL_PLACE_TCL = $(DVE_TOP)/global_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(DVE_FLOW)/checks/placed.tcl
 # Repair puts buffers on the long spine nets right over the lanes; the
 # nearest free row can be a spine or channel more than 27 um away.

@@ -70,3 +70,6 @@ for {set p 0} {$p < $pairs} {incr p} {
     puts [format "top macros: span pair %d fence %.2f %.2f %.2f %.2f, %d cells" $p \
         [expr {$x0 / double($micron)}] [expr {$y0 / double($micron)}] [expr {$x1 / double($micron)}] [expr {$y1 / double($micron)}] $members]
 }
+
+# the spine's own units beside the fences
+source $::env(DVE_SPINE_TCL)

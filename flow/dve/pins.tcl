@@ -8,7 +8,8 @@ set third [expr {($top - $bottom) / 3.0}]
 set middle [format "%.2f-%.2f" [expr {$bottom + $third}] [expr {$top - $third}]]
 
 # west middle: clocks, resets, commands and the AXI4 port, so that the
-# farthest lane is half the stack away
+# farthest lane is half the stack away. The spine script narrows each group
+# to its own unit once the units have their regions.
 set_io_pin_constraint -pin_names {clk aclk rst_n aresetn rc_* m_axi_*} -region left:$middle
 
 # east middle: pixels; east: status
