@@ -7,6 +7,9 @@ LANE_RESULTS := build/flow/results/asap7/dve_lane/$(FLOW_VARIANT)
 LANE_ECO_VARIANT := $(FLOW_VARIANT)_eco
 LANE_FINAL := build/flow/results/asap7/dve_lane/$(LANE_ECO_VARIANT)
 TOP_RESULTS := build/flow/results/asap7/dve/$(FLOW_VARIANT)
+# the routed top after its ECO, as for the lane
+TOP_ECO_VARIANT := $(FLOW_VARIANT)_eco
+TOP_FINAL := build/flow/results/asap7/dve/$(TOP_ECO_VARIANT)
 OPENROAD_CHECK := openroad -exit -no_init -threads $(NUM_CORES)
 
 # the lane's database that early and the checks judge: placed, or globally placed in CI
@@ -68,19 +71,24 @@ top-place: top-synth
 
 top-final: top-synth
 	$(ORFS) dve finish
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_FINAL)/
+	$(ORFS) dve run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold DVE_ECO_VARIANT=$(TOP_ECO_VARIANT)
+	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
+	FLOW_VARIANT=$(TOP_ECO_VARIANT) $(ORFS) dve do-6_report do-gds
 
 # hand-off views of each level: GDS, LEF, Liberty (one session a corner),
 # netlist, SPEF and SDC of the routed layout, gathered in build/handoff
 top-views: top-final
 	for corner in slow typ fast; do \
-	    $(ORFS) dve run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner \
+	    FLOW_VARIANT=$(TOP_ECO_VARIANT) $(ORFS) dve run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner \
 	        DVE_VIEW_STAGE=6_final || exit 1; \
 	done
 
 HANDOFF := build/handoff
 handoff: lane-views top-views
 	scripts/handoff.sh dve_lane $(LANE_FINAL) $(HANDOFF)/dve_lane
-	scripts/handoff.sh dve $(TOP_RESULTS) $(HANDOFF)/dve
+	scripts/handoff.sh dve $(TOP_FINAL) $(HANDOFF)/dve
 
 # the lane's clock tree and global route
 lane-cts: lane-place
@@ -132,14 +140,14 @@ ci-flow:
 signoff: lane-final top-final
 	status=0; \
 	$(SIGNOFF) run signoff/dve_lane.toml -D variant=$(LANE_ECO_VARIANT) -j $(NUM_CORES) --out build/signoff/dve_lane-$(LANE_ECO_VARIANT) || status=1; \
-	$(SIGNOFF) run signoff/dve.toml -D variant=$(FLOW_VARIANT) -D lane_views=$(LANE_FINAL) -j $(NUM_CORES) --out build/signoff/dve-$(FLOW_VARIANT) || status=1; \
-	for db in $(LANE_FINAL)/6_final.odb $(TOP_RESULTS)/6_final.odb; do \
+	$(SIGNOFF) run signoff/dve.toml -D variant=$(TOP_ECO_VARIANT) -D lane_views=$(LANE_FINAL) -j $(NUM_CORES) --out build/signoff/dve-$(TOP_ECO_VARIANT) || status=1; \
+	for db in $(LANE_FINAL)/6_final.odb $(TOP_FINAL)/6_final.odb; do \
 	    $(OPENROAD_CHECK) -db $$db scripts/floorplan_check.tcl || status=1; \
 	    $(OPENROAD_CHECK) -db $$db scripts/slvt_share.tcl || status=1; \
 	done; \
 	$(OPENROAD_CHECK) -db $(LANE_FINAL)/6_final.odb scripts/lane_utilization.tcl || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(LANE_FINAL)/6_final.odb --work build/scan_shift/lane --threads $(NUM_CORES) || status=1; \
-	$(PYTHON) scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb --lane $(LANE_FINAL)/6_final.odb \
+	$(PYTHON) scripts/scan_shift.py $(TOP_FINAL)/6_final.odb --lane $(LANE_FINAL)/6_final.odb \
 	    --work build/scan_shift/top --threads $(NUM_CORES) || status=1; \
 	$(PYTHON) scripts/xcheck.py --work build/xcheck || status=1; \
 	$(PYTHON) scripts/module_equiv.py $(LANE_RESULTS)/1_2_yosys.v --work build/module_equiv --threads $(NUM_CORES) || status=1; \
@@ -151,7 +159,7 @@ signoff: lane-final top-final
 # flat timing of the block: each level's extracted layout from its sign-off
 # run where one is there, else the flow's final netlist and parasitics
 FLAT_LANE_VARIANT ?= $(LANE_ECO_VARIANT)
-FLAT_TOP_VARIANT ?= $(FLOW_VARIANT)
+FLAT_TOP_VARIANT ?= $(TOP_ECO_VARIANT)
 FLAT_LANE_RESULTS := build/flow/results/asap7/dve_lane/$(FLAT_LANE_VARIANT)
 FLAT_TOP_RESULTS := build/flow/results/asap7/dve/$(FLAT_TOP_VARIANT)
 LANE_SIGNOFF := build/signoff/dve_lane-$(FLAT_LANE_VARIANT)

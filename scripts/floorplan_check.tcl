@@ -51,22 +51,12 @@ if {$level eq "dve_lane"} {
     set top_layer M7
     set supply_layer M9
 
-    # each lane's chain pins beside it on the east, the top's own on the west
-    set lane_count 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "dve_lane"} {
-            incr lane_count
-        }
+    # every chain's pins on the west, beside the spine flops at its ends
+    set sides {
+        east {px_* st_*}
+        west {clk aclk rst_n aresetn rc_* m_axi_* scan_in* scan_out*}
+        south {scan_en test_mode}
     }
-    set own_chains {}
-    for {set k [expr {4 * $lane_count}]} {$k < 4 * $lane_count + 3} {incr k} {
-        lappend own_chains "scan_in\\\[$k\\\]" "scan_out\\\[$k\\\]"
-    }
-    # the last side that names a pin wins, so the own chains come after the lanes'
-    set sides [list \
-        east {px_* st_* scan_in* scan_out*} \
-        west [list clk aclk rst_n aresetn rc_* m_axi_* {*}$own_chains] \
-        south {scan_en test_mode}]
     set middle_groups {
         west {clk aclk rst_n aresetn rc_* m_axi_*}
         east {px_*}

@@ -107,8 +107,16 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
     -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(DVE_FLOW)/pre_cts.tcl
+# A gate drove its registers through a tree of its own and was clocked
+# ahead of the registers that drive its enable: the return FIFO's enables
+# missed by 225.6 ps after the tree (top_s6), the merge window's by 113.4 ps
+# (top_s8b). As in the lane, a clone for every 16 registers stands among them.
+export DVE_GATE_GROUP = 16
+export DVE_GATE_CELL = ICGx3_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DVE_FLOW)/post_cts.tcl
+export DVE_CLOCK_PIN_BUFFER = BUFx16f_ASAP7_75t_L
+export DVE_SIZE_CELLS = SDFH*
 export HOLD_SLACK_MARGIN = 10
 # delay cells for hold repair, as in the lane (17,579 buffers with buffers only, run top_s5)
 export DVE_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
@@ -117,17 +125,20 @@ export DVE_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75
 export PRE_FINAL_REPORT_TCL = $(DVE_TOP)/final_report.tcl
 
 # routing
-# A first pass: congestion is handed on to the detailed router, whose
-# iterations are bounded, and what is left is counted at sign-off.
-# no repair at global route in the first pass, as in the lane
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup repair at global route, on its own, as in the lane; hold is mended
+# by the ECO on the routed layout.
+export SKIP_INCREMENTAL_REPAIR = 0
+export DVE_GRT_SETUP_ONLY = 1
 # The platform has no antenna diode (GRT-0246), and the antenna step after
 # global routing left no routes for the parasitics when congestion was left
 # (EST-0005, run lane_s6). Antennas are judged at sign-off.
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(DVE_FLOW)/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose
-# The first pass bounds the detailed router at three iterations: global routing
-# left 15,983 overflows in the west spine beside the lanes' command and fill
-# pins (run top_s6), and each iteration over them is long.
-export DETAILED_ROUTE_END_ITERATION = 3
+# With the spine designed, global routing leaves under 200 overflows
+# (top_s8b) where top_s6 left 15,983, so the detailed router gets the
+# lane's 20 iterations.
+export DETAILED_ROUTE_END_ITERATION = 20
+# the ECO on the routed top (flow/eco_hold.tcl): setup, then hold
+export DVE_ECO_SETUP = 1
+export DVE_ECO_HOLD_MARGIN = 10

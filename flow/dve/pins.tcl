@@ -16,9 +16,10 @@ set_io_pin_constraint -pin_names {clk aclk rst_n aresetn rc_* m_axi_*} -region l
 set_io_pin_constraint -pin_names {px_*} -region right:$middle
 set_io_pin_constraint -pin_names {st_*} -region right:*
 
-# east, beside each lane: that lane's four chains. A lane's chain ports
-# at the south edge were up to 800 um from the top lanes, which the half
-# period of each side's scan budget cannot carry.
+# west, beside each lane: the four chains through that lane. Each runs
+# through spine flops level with its lane before and after the lane, and a
+# lane's chain ports at the south edge were up to 800 um from the top lanes,
+# which the half period of each side's scan budget cannot carry.
 set lane_height [expr {[[[ord::get_db] findMaster dve_lane] getHeight] / double($micron)}]
 set core_bottom [expr {[[$block getCoreArea] yMin] / double($micron)}]
 for {set i 0} {$i < $::env(DVE_LANES)} {incr i} {
@@ -27,7 +28,7 @@ for {set i 0} {$i < $::env(DVE_LANES)} {incr i} {
     for {set k [expr {4 * $i}]} {$k < 4 * $i + 4} {incr k} {
         lappend chains "scan_in\[$k\]" "scan_out\[$k\]"
     }
-    set_io_pin_constraint -pin_names $chains -region right:[format "%.2f-%.2f" $low [expr {$low + $lane_height}]]
+    set_io_pin_constraint -pin_names $chains -region left:[format "%.2f-%.2f" $low [expr {$low + $lane_height}]]
 }
 
 # west: the top's own chains, level with their first and last flops in the
