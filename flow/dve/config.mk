@@ -117,7 +117,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DVE_FLOW)/post_cts.tcl
 export DVE_CLOCK_PIN_BUFFER = BUFx16f_ASAP7_75t_L
 export DVE_SIZE_CELLS = SDFH*
-export HOLD_SLACK_MARGIN = 10
+# Hold is left to the ECO on the routed top: after the tree, hold repair
+# found 13,385 endpoints (worst -428.5 ps, from the lanes into the pixel
+# merge) and had not ended after about 180 passes (top_s8b).
+export HOLD_SLACK_MARGIN = -1000
 # delay cells for hold repair, as in the lane (17,579 buffers with buffers only, run top_s5)
 export DVE_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
