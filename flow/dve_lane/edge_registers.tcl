@@ -171,18 +171,22 @@ proc window_band {} {
     if {![llength $cells]} {
         error "window band: no cells of u_window"
     }
+    # The band stops short of the channels' mouths and the macros' halo: with
+    # its top at the row, the global placer counted 2,579 um2 of fixed cells
+    # in it and stopped (GPL-0301, run lane_s15 first try).
     set height [expr {round($area / $::env(DVE_WINDOW_DENSITY) / ($x1 - $x0))}]
-    set y0 [expr {$row_y - round($::env(DVE_MACRO_MOUTH) * $micron) - $height}]
+    set y1 [expr {$row_y - round(($::env(DVE_MACRO_MOUTH) + 1.08) * $micron)}]
+    set y0 [expr {$y1 - $height}]
     set region [odb::dbRegion_create $block window_band]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x0 $y0 $x1 $row_y
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
     set group [odb::dbGroup_create $region window_band]
     foreach inst $cells {
         $group addInst $inst
     }
     puts [format "window band: %d cells, %.0f um2, x %.2f to %.2f, y %.2f to %.2f" [llength $cells] \
         [expr {$area / $micron / $micron}] [expr {$x0 / double($micron)}] [expr {$x1 / double($micron)}] \
-        [expr {$y0 / double($micron)}] [expr {$row_y / double($micron)}]]
+        [expr {$y0 / double($micron)}] [expr {$y1 / double($micron)}]]
 }
 
 proc window_release {} {
