@@ -8,7 +8,7 @@ set nearest [dict create]
 set unread 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[$bterm getSigType] ne "SIGNAL" || [lsearch -glob $::env(DVE_EDGE_SKIP) $name] >= 0} {
+    if {[$bterm getSigType] ne "SIGNAL" || [edge_match $name $::env(DVE_EDGE_SKIP)]} {
         continue
     }
     set pin [$bterm getBBox]

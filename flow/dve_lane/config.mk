@@ -80,8 +80,8 @@ export PRE_GLOBAL_PLACE_TCL = $(DVE_LANE)/edge_registers.tcl
 export DVE_EDGE_SKIP = clk
 export DVE_EDGE_DEPTH = 12
 export DVE_EDGE_FILL = 0.5
-# the reorder window under the banks during global placement
-export DVE_WINDOW_DENSITY = 0.5
+# the fill bus's port cells are set down after global placement
+export DVE_EDGE_LATE = fill_*
 export DVE_EDGE_MAX_DISTANCE = 15
 # clock, chains, index of its first scan_in
 export DVE_SCAN_CHAINS = clk 4 0

@@ -47,7 +47,16 @@ proc edge_cells {bterm depths} {
     return [dict values $cells]
 }
 
-proc edge_strips {} {
+proc edge_match {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc edge_strips {late} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
@@ -61,7 +70,10 @@ proc edge_strips {} {
     set chains {}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
-        if {[$bterm getSigType] ne "SIGNAL" || [lsearch -glob $skip $name] >= 0} {
+        if {[$bterm getSigType] ne "SIGNAL" || [edge_match $name $skip]} {
+            continue
+        }
+        if {$late != [edge_match $name $::env(DVE_EDGE_LATE)]} {
             continue
         }
         set box [$bterm getBBox]
@@ -84,6 +96,26 @@ proc edge_strips {} {
     set placed [dict create]
     set next [dict create]
     set counts [dict create west 0 east 0]
+
+    # rows already taken by the cells set down before global placement
+    if {$late} {
+        foreach inst [$block getInsts] {
+            if {[odb::dbBoolProperty_find $inst dve_edge] eq "NULL"} {
+                continue
+            }
+            set box [$inst getBBox]
+            set index [expr {([$box yMin] - [$core yMin]) / $row}]
+            if {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax]} {
+                set side west
+                set reach [expr {[$box xMin] - [$core xMin] + round([$box getDX] / $::env(DVE_EDGE_FILL))}]
+            } else {
+                set side east
+                set reach [expr {[$core xMax] - [$box xMax] + round([$box getDX] / $::env(DVE_EDGE_FILL))}]
+            }
+            set used [expr {[dict exists $next $side,$index] ? [dict get $next $side,$index] : 0}]
+            dict set next $side,$index [expr {max($used, $reach)}]
+        }
+    }
     # Short chains come first: a register behind an enable is reached from its
     # own pin and from the enable's, and belongs beside its own.
     set chains [lsort -integer -index 1 $chains]
@@ -114,14 +146,18 @@ proc edge_strips {} {
                 set x [expr {[$core xMax] - $used - [[$inst getMaster] getWidth]}]
             }
             $inst setLocation $x $y
-            $inst setPlacementStatus FIRM
-            odb::dbBoolProperty_create $inst dve_edge 1
+            if {$late} {
+                $inst setPlacementStatus PLACED
+            } else {
+                $inst setPlacementStatus FIRM
+                odb::dbBoolProperty_create $inst dve_edge 1
+            }
             dict set placed $name $side
             dict incr counts $side
         }
     }
     dict for {side count} $counts {
-        puts "edge registers: $count cells held along the $side edge"
+        puts "edge registers: $count cells [expr {$late ? {set down after global placement} : {held}}] along the $side edge"
     }
 }
 
@@ -136,79 +172,10 @@ proc edge_release {} {
     puts "edge registers: $released cells released"
 }
 
-# The reorder window writes every bank, and with the fill-data registers held
-# at the west edge the global placer drew the window and its bank-write
-# multiplexers towards them, into the corner west of the macro row, 113 um
-# from bank 1's write pins (run lane_s14). A band under the bank pairs holds
-# the window during global placement only; global_placed.tcl removes it.
-proc window_band {} {
-    set block [ord::get_db_block]
-    set micron [$block getDbUnitsPerMicron]
-    set x0 ""
-    set x1 ""
-    set row_y ""
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock] || ![string match g_bank* [$inst getName]]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x0 [expr {$x0 eq "" ? [$box xMin] : min($x0, [$box xMin])}]
-        set x1 [expr {$x1 eq "" ? [$box xMax] : max($x1, [$box xMax])}]
-        set row_y [expr {$row_y eq "" ? [$box yMin] : min($row_y, [$box yMin])}]
-    }
-    if {$x0 eq ""} {
-        error "window band: no bank macros"
-    }
-    set cells {}
-    set area 0.0
-    foreach inst [$block getInsts] {
-        if {[string match u_window/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
-            lappend cells $inst
-            set master [$inst getMaster]
-            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-        }
-    }
-    if {![llength $cells]} {
-        error "window band: no cells of u_window"
-    }
-    # The band stops short of the channels' mouths and the macros' halo: with
-    # its top at the row, the global placer counted 2,579 um2 of fixed cells
-    # in it and stopped (GPL-0301, run lane_s15 first try).
-    set height [expr {round($area / $::env(DVE_WINDOW_DENSITY) / ($x1 - $x0))}]
-    set y1 [expr {$row_y - round(($::env(DVE_MACRO_MOUTH) + 1.08) * $micron)}]
-    set y0 [expr {$y1 - $height}]
-    set region [odb::dbRegion_create $block window_band]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
-    set group [odb::dbGroup_create $region window_band]
-    foreach inst $cells {
-        $group addInst $inst
-    }
-    puts [format "window band: %d cells, %.0f um2, x %.2f to %.2f, y %.2f to %.2f" [llength $cells] \
-        [expr {$area / $micron / $micron}] [expr {$x0 / double($micron)}] [expr {$x1 / double($micron)}] \
-        [expr {$y0 / double($micron)}] [expr {$y1 / double($micron)}]]
-}
-
-proc window_release {} {
-    set block [ord::get_db_block]
-    set region [$block findRegion window_band]
-    if {$region eq "NULL"} {
-        error "window band: no region to release"
-    }
-    foreach group [$region getGroups] {
-        odb::dbGroup_destroy $group
-    }
-    odb::dbRegion_destroy $region
-    puts "window band: released"
-}
-
 if {[info procs ::dve_buffer_ports] eq ""} {
     rename ::buffer_ports ::dve_buffer_ports
     proc ::buffer_ports {args} {
         uplevel 1 [list ::dve_buffer_ports {*}$args]
-        edge_strips
-        if {[info exists ::env(DVE_WINDOW_DENSITY)]} {
-            window_band
-        }
+        edge_strips 0
     }
 }
