@@ -39,9 +39,11 @@ if {[info exists ::env(DVE_SIZE_CELLS)]} {
         unset_dont_use [get_lib_cells */$pattern]
     }
 }
-# setup first where asked, since its resized and new cells change hold
+# Setup first where asked, since its resized cells change hold. It sizes
+# cells only: a new buffer's net has no global route to estimate it from,
+# and setup repair with buffering stopped with RSZ-0074 (run lane_s13_eco).
 if {[info exists ::env(DVE_ECO_SETUP)] && $::env(DVE_ECO_SETUP)} {
-    repair_timing -setup -setup_margin 0 -verbose
+    repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
 }
 repair_timing -hold -hold_margin $::env(DVE_ECO_HOLD_MARGIN) -verbose
 
