@@ -417,3 +417,69 @@ overflow figure.
      - 
      - 224,538 um2 with the lanes, 82%
      - `top_s8c.rst <top_s8c.rst>`_
+   * - lane_s12
+     - ``dve_lane``
+     - lane RTL of commit 917c7cf (memories inferred)
+     - global route; port cells held beside their pins
+     - +55.6 at placement, +0.1 after the tree
+     - not recorded
+     - -11.1 ps after the tree
+     - 509
+     - 
+     - not recorded
+     - `lane_s12.rst <lane_s12.rst>`_
+   * - lane_s13
+     - ``dve_lane``
+     - lane RTL of commit 917c7cf, synthesized with ``--no-implicit-memories``
+     - routed (20 iterations), final report; ECO setup and hold (``lane_s13_eco``) not finished
+     - +53.0 at placement, +0.8 after the tree, -90.4 at global route, -111.2 at the final report, -64.5 after the ECO's sizing
+     - -12,400 at global route, -21,200 at the final report
+     - -29.0 ps after the tree; -10.2 ps after the ECO's hold repair (4,323 endpoints)
+     - 55
+     - 1 after the detailed router; the ECO's reroute of 11,725 nets did not finish
+     - not recorded
+     - `lane_s13.rst <lane_s13.rst>`_
+   * - lane_s14
+     - ``dve_lane``
+     - as ``lane_s13``
+     - global route; channel mouths kept clear, buffer at the clock pin
+     - +68.7 at placement, +0.3 after the tree, -156.3 at global route
+     - -1,800 at global route
+     - -22.5 ps after the tree
+     - 17
+     - 
+     - as ``lane_s13``
+     - `lane_s14.rst <lane_s14.rst>`_
+   * - lane_s15
+     - ``dve_lane``
+     - as ``lane_s13``
+     - global route repair (not finished); fill port cells set down after global placement
+     - +47.1 at placement, +0.5 after the tree, -254.7 at global route before repair, -102 during it
+     - not recorded
+     - -46.9 ps after the tree
+     - 102
+     - 
+     - as ``lane_s13``
+     - `lane_s15.rst <lane_s15.rst>`_
+   * - lane_s16
+     - ``dve_lane``
+     - as ``lane_s13``
+     - repeat of ``lane_s15`` from an empty build on a new machine, 8 threads; global route repair (not finished)
+     - +47.14 at placement, +0.5 after the tree, -102.2 during repair at global route
+     - -70,077 during repair
+     - -46.9 ps after the tree
+     - 102
+     - 
+     - as ``lane_s13``
+     - `lane_s15.rst <lane_s15.rst>`_
+   * - top_s9
+     - ``dve``
+     - top RTL of commit 917c7cf, lanes from ``lane_s11e``
+     - global route repair (not finished); spine regions, balanced chains with lock-up latches, gate clones
+     - -2.84 at placement, -493.8 after the tree (lock-up latch into a lane's ``scan_in``, functional mode)
+     - not recorded
+     - not judged
+     - 30 (27 on M6)
+     - 
+     - as ``top_s8g``
+     - `top_s9.rst <top_s9.rst>`_

@@ -52,6 +52,18 @@ Figures come from the run and commit named in each row. Runs are listed in `runs
 
 ## What is closed and what is open
 
+**The block is not signed off.** Neither level has reached SIGNOFF PASS; the last full sign-off runs are `lane_s11e` and `top_s6` (below), and every miss is listed in `signoff/pending`. Release 1.0 has not been made.
+
+Since those runs (flow of commit 4d7c137):
+- The lane's netlist is synthesized with `SYNTH_SLANG_ARGS = --no-implicit-memories`; on it sign-off's rtl check passes all seven items on the synthesized and the placed database (`lane_s13`, `runs/lane_s13.rst`). No routed lane has been checked yet, so the `tool:` row stays in `signoff/pending`.
+- The lane's port registers stand at most 12.0 um from their pins (mean 5.6 um, `lane_s16`, placement check with a 15 um limit). Global routing leaves 17 to 102 overflows (`lane_s14` to `lane_s16`) and setup at global route is -90.4 ps (`lane_s13`) and -156.3 ps (`lane_s14`) after repair, and about -102 ps in `lane_s15` and `lane_s16` when their repair was cut off, outside the 5% of the period at which a detailed route is started. `lane_s13`, routed against that rule, gave 1 router violation and -111.2 ps at its final report, and -64.5 ps after the ECO's sizing; its ECO route did not finish.
+- The top's west spine, designed from the data flow, takes global-route overflow from 15,983 (`top_s6`) to 30 (`top_s9`); placement without timing gives the same database against two lane views (`top_s8e`, `top_s8f`); the top's chains are balanced to 3,369 to 3,371 flops with a lock-up latch at every lane entry and exit. `top_s9`'s worst path after the tree is a lock-up latch into a lane's `scan_in` in the functional mode (-493.8 ps), which has no exception until a structural proof exists.
+- `lane_s16` repeated `lane_s15` from an empty build on another machine at 8 threads, with equal figures through global routing.
+- The sustained workload runs with the fabric model at the specification's bound of 280 ns: 2,672 Mpix/s, 384 cycles, no pixel late (`runs/bench.rst`).
+- CI (`bash .ci/run`) passed on a clean clone of commit 4d7c137 with an empty HOME, on 7 cores, in 29 minutes.
+
+The sections below still carry the figures of the last full sign-off runs.
+
 Figures in this section come from the runs named with them, all on the RTL of 917c7cf: the full sign-off runs of `top_s6` (configuration of 0d795f3, with the lanes of `lane_s8`) and `lane_s11e` (configuration of eadad71, flow of cd59a8e), and the runs `lane_s8`, `lane_s10`, `lane_s11` and `top_s7` before them. The README is as of the commit that adds this text.
 
 Closed:
@@ -78,7 +90,6 @@ Open:
 - Coverage misses one branch of the lane output (a beat not complete at its release), which needs a span to wait more than 21 cycles for a lane.
 - The message model's merge window holds one burst, so a join behind a younger open burst is not reached by `make model` (a window of two passes, but too close to the five-minute limit), and a merge decided in the cycle before its burst leaves the window is not checked by either model. The wait-for-a-lane search has not been repeated with line setup's holds behind a committing FRAME_START.
 - The lane's netlist holds about 1,057 tie cells feeding gates with a constant input, left by synthesis without ABC.
-- The top's own chains are 9,977, 9,977 and 2,265 flops long, against 2,818 in the lanes, so they set the shift time.
 
 ## Tools
 
