@@ -115,7 +115,7 @@ read_sdc $::env(DVE_SDC)
 estimate_parasitics -placement
 
 # slow clock edges
-if {[info exists ::env(DVE_SPLIT_SLEW)]} {
+if {[env_var_exists_and_non_empty DVE_SPLIT_SLEW]} {
     source $::env(DVE_FLOW)/clock_split.tcl
     split_slow_nets
     estimate_parasitics -placement

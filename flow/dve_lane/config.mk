@@ -100,7 +100,16 @@ export PRE_CTS_TCL = $(DVE_FLOW)/pre_cts.tcl
 export DVE_GATE_GROUP = 16
 export DVE_GATE_CELL = ICGx3_ASAP7_75t_L
 export DVE_GATE_SPAN = 20
+# Leaf clusters and the groups of clock gates under one buffer are held to
+# DVE_CTS_DIAMETER um. The builder's own choice put registers in clusters of
+# 10 over up to 50 um and gates in groups of 4 over up to 84 um (run
+# lane_s18); one leaf buffer stood 50 um from a register that then took a
+# 168 ps edge once routed (run lane_s17_eco).
+DVE_CTS_SIZE ?= 12
+DVE_CTS_DIAMETER ?= 20
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+    -sink_clustering_size $(DVE_CTS_SIZE) -sink_clustering_max_diameter $(DVE_CTS_DIAMETER) \
+    -macro_clustering_max_diameter $(DVE_CTS_DIAMETER) \
     -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L
 export DVE_LEAF_MACRO_PINS = fakeram_256x64/clk
 # The lead ram's clock pin lies 28 to 39 um from the nearest register leaf,
@@ -116,8 +125,13 @@ export HOLD_SLACK_MARGIN = 10
 # macro write pin (50 ps of hold) and at the input registers, and they crowded
 # the band below the macro row (run lane_s6).
 export DVE_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-# register-tree nets whose loads see edges over 60 ps, split into groups of four
-export DVE_SPLIT_SLEW = 60
+# Register-tree nets whose loads see edges over DVE_SPLIT_SLEW ps can be split
+# into groups of four, each under a buffer of its own. Off: the split ran
+# twice and cascaded, so the fill-data registers had two or three split
+# buffers over them and the rest of the free registers none or one, and they
+# were clocked 116 ps after the port registers' mean at SS (run
+# lane_s17_eco). Compact leaf clusters mend the edges at their cause.
+export DVE_SPLIT_SLEW ?=
 export DVE_SPLIT_GROUP = 4
 export DVE_SPLIT_NETS = register
 
