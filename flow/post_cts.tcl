@@ -17,6 +17,7 @@ proc tree_root {net} {
 }
 
 set block [ord::get_db_block]
+set ::dve_macro_buffers 0
 foreach entry $::dve_macro_clocks {
     lassign $entry inst_name pin net_name
     set iterm [[$block findInst $inst_name] findITerm $pin]
@@ -46,7 +47,8 @@ foreach entry $::dve_macro_clocks {
 
     # The write pins need 50 ps of hold, and the leaf's own net clocks the
     # macro after the registers that launch them, so the macro takes the
-    # leaf's input net, one level earlier. DVE_MACRO_TAP takes a macro whose
+    # leaf's input net, one level earlier (with DVE_MACRO_BUFFER, through a
+    # buffer of its own, which brings it back to the leaves' level). DVE_MACRO_TAP takes a macro whose
     # reads are short of time further up the tree.
     set levels 1
     if {[info exists ::env(DVE_MACRO_TAP)]} {
@@ -70,8 +72,33 @@ foreach entry $::dve_macro_clocks {
         }
         set leaf_net [[$driver findITerm A] getNet]
     }
-    $iterm connect $leaf_net
-    puts [format "post_cts: %s/%s on %s, %.1f um away" $inst_name $pin [$leaf_net getName] [expr {$distance / 1000.0}]]
+    if {[env_var_exists_and_non_empty DVE_MACRO_BUFFER]} {
+        # A buffer of its own beside the clock pin, at a leaf's level, so
+        # that the pin sees a short net. Hung straight on the tap net, 50 to
+        # 60 um away, two banks shared one net and took 290 ps edges, and
+        # the banks were clocked 40 ps after the registers (run lane_s19a).
+        set master [[ord::get_db] findMaster $::env(DVE_MACRO_BUFFER)]
+        set macro [$block findInst $inst_name]
+        set box [$macro getBBox]
+        set buffer [odb::dbInst_create $block $master clkbuf_macro_[incr ::dve_macro_buffers]]
+        set buffer_net [odb::dbNet_create $block clknet_macro_$::dve_macro_buffers]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm A] connect $leaf_net
+        [$buffer findITerm Y] connect $buffer_net
+        $iterm connect $buffer_net
+        set gap 270
+        if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+            set x [expr {[$box xMin] - $gap - [$master getWidth]}]
+        } else {
+            set x [expr {[$box xMax] + $gap}]
+        }
+        $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        puts [format "post_cts: %s/%s on %s through %s, %.1f um away" $inst_name $pin [$leaf_net getName] [$buffer getName] [expr {$distance / 1000.0}]]
+    } else {
+        $iterm connect $leaf_net
+        puts [format "post_cts: %s/%s on %s, %.1f um away" $inst_name $pin [$leaf_net getName] [expr {$distance / 1000.0}]]
+    }
 }
 
 # The tree builder places its root buffers at the middle of their sinks, so

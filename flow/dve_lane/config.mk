@@ -116,6 +116,8 @@ export DVE_LEAF_MACRO_PINS = fakeram_256x64/clk
 # and hung one level up it was clocked 50 ps after the registers that take
 # its read (run lane_s12, first tree), so it hangs one level higher.
 export DVE_MACRO_TAP = u_lead/* 2
+# each SRAM's clock pin under a buffer of its own, beside the pin
+export DVE_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DVE_FLOW)/post_cts.tcl
 export DVE_CLOCK_PIN_BUFFER = BUFx16f_ASAP7_75t_L
