@@ -39,6 +39,14 @@ if {[info exists ::env(DVE_SIZE_CELLS)]} {
         unset_dont_use [get_lib_cells */$pattern]
     }
 }
+# Slew and capacitance first where asked. The routed nets are longer than
+# global route estimated, and 448 pins missed the slew limit at SS after a
+# hold-only ECO, 288 of them in the tag unit (run
+# lane_s17_eco). New nets have no parasitics and are estimated (EST-0027).
+if {[env_var_exists_and_non_empty DVE_ECO_DESIGN] && $::env(DVE_ECO_DESIGN)} {
+    repair_design -verbose
+}
+
 # Setup first where asked, since its resized cells change hold. It sizes
 # cells only: a new buffer's net has no global route to estimate it from,
 # and setup repair with buffering stopped with RSZ-0074 (run lane_s13_eco).
