@@ -148,6 +148,10 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # Setup repair at global route, on its own. Hold repair there reroutes
 # after each delay cell, about 4 s an endpoint (run lane_s8), so hold is
 # mended on the routed layout.
+# Slew is repaired with 20% to spare ahead of detailed routing: the routed
+# lane kept 448 slew misses at SS, up to 0.53 ns against 0.32 ns (run
+# lane_s17_eco), on nets that met the limit at global route.
+export SLEW_MARGIN = 20
 export SKIP_INCREMENTAL_REPAIR = 0
 export DVE_GRT_SETUP_ONLY = 1
 # Branches of the register tree brought to the gated registers' mean arrival
