@@ -1135,6 +1135,20 @@ extracted layout, which gave most of the lane's hold endpoints (run
 ``lane_s17``). A gate is therefore also cloned while its registers spread
 over more than 20 um (width plus height), since one slot's ten key
 registers lay over 69 x 41 um and took two buffer levels under their gate.
+
+The builder's clusters are held to 20 um across, at most 12 registers under
+a leaf buffer and at most 4 clock gates under a buffer of the gates' tree.
+Left to itself it chose clusters of 10 registers over up to 50 um and
+groups of 4 gates over up to 84 um (run ``lane_s18``), so that one leaf
+buffer stood 50 um from a register that then had a 168 ps clock edge once
+routed (run ``lane_s17_eco``). No net of the tree is split after it is
+built. An earlier split of slow nets into groups under buffers of their
+own stacked two or three such buffers over the fill-data registers and
+none or one over the other free registers, and the fill-data registers were
+clocked 116 ps after the port registers' mean at SS. With the compact
+clusters and no split the port registers lie within 44 ps of their mean at
+global route (run ``lane_s19a``).
+
 After global routing, and before setup repair, each branch of the register
 tree with at most 300 registers gets BUFx12f buffers in series at its root
 until its mean arrival lies 24 ps ahead of the gated registers' mean, the
@@ -1142,11 +1156,13 @@ amount by which global route reads the gated tree late. A branch that is
 already late, such as the fill-data inputs', gets none.
 
 The SRAMs take their clock from the register tree. Their clock pins are
-taken off the clock net while the tree is built, and each is then joined to
-the input net of the nearest leaf buffer of the ungated register tree, so
-that an SRAM is clocked with the registers that launch its inputs. The lead
-FIFO's pair is joined one level further up, because its clock pins lie 28 to
-39 um from the nearest leaf and its read is short of time. After the tree the
+taken off the clock net while the tree is built. Each then gets a BUFx12f
+of its own beside its clock pin, driven from the input net of the nearest
+leaf buffer of the ungated register tree, so that an SRAM is clocked at the
+leaves' level with the registers that launch its inputs. Joined to that net
+directly, 50 to 60 um away, two banks shared one net and were clocked 40 ps
+after the registers with 290 ps edges (run ``lane_s19a``). The lead FIFO's
+pair is joined one level further up, because its read is short of time. After the tree the
 constraints are read again, so that the port budgets count from the built
 tree's mean arrival, and setup and hold are repaired at the slow and the
 fast corner with a hold margin of 10 ps.

@@ -40,8 +40,10 @@ stays ahead of the west half (347 to 370 ps), and one split branch of 138
 registers arrives at 420 ps.
 
 Setup repair at global route started from -241.2 ps (1,459 endpoints,
-the worst at bank 1's write data; -254.7 ps in ``lane_s17``) and had not
-ended when this record was written.
+the worst at bank 1's write data; -254.7 ps in ``lane_s17``). It had
+reached -74.4 ps after 790 iterations, with bank 1's write data still the
+worst, when the session that ran it ended, and it was not run again. The
+run has no global-route database.
 
 Branch balance, tried on lane_s17
 =================================

@@ -519,7 +519,7 @@ overflow figure.
    * - lane_s18
      - ``dve_lane``
      - as ``lane_s13``
-     - ``lane_s17``'s placement; tree with the gates split by spread (commit 00fc67d), global route with the branch balance off; setup repair at global route not finished when recorded
+     - ``lane_s17``'s placement; tree with the gates split by spread (commit 00fc67d), global route with the branch balance off; setup repair at global route stopped at -74.4 ps when its session ended
      - +0.8 after the tree, -241.2 at global route before repair
      - 
      - -40.1 ps after the tree
