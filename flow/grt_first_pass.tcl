@@ -28,6 +28,11 @@ if {[info exists ::env(DVE_GRT_SETUP_ONLY)] && $::env(DVE_GRT_SETUP_ONLY) && [in
             source $::env(DVE_FLOW)/tree_balance.tcl
             tree_balance
         }
+
+        # Setup repair here takes an hour or more, and a failure in it lost
+        # the route and slew repair before it (EST-0104 after the branch
+        # balance, run lane_s19c), so the state before it is kept.
+        write_db $::env(RESULTS_DIR)/5_1_grt_repair_start.odb
         if {[info exists ::env(DVE_SIZE_CELLS)]} {
             foreach pattern $::env(DVE_SIZE_CELLS) {
                 unset_dont_use [get_lib_cells */$pattern]

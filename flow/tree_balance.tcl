@@ -154,6 +154,9 @@ proc tree_balance {} {
     # corner (109 of them moved 32 branches by 30.6 ps, lane_s17's global route)
     set step 9.0
     set grt_args [expr {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS) ? "-allow_congestion" : ""}]
+    if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
+        lappend grt_args -resistance_aware
+    }
 
     set roots [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^clkbuf_regs_0_}]
     if {[llength $roots] != 1} {
@@ -185,6 +188,11 @@ proc tree_balance {} {
         if {$count} {
             lappend plan $net $count
         }
+    }
+
+    if {![llength $plan]} {
+        puts "tree_balance: no branch ahead of its goal, nothing inserted"
+        return
     }
 
     # The buffers are made in the database: insert_buffer took 15 minutes

@@ -56,6 +56,17 @@ set core_height [expr {double([$core dy]) / $micron}]
 set channel [expr {round($channel / $site_width) * $site_width}]
 set row_width [expr {5 * (2 * $ram_width + $channel)}]
 set x [expr {$core_x + round(($core_width - $row_width) / 2.0 / $site_width) * $site_width}]
+
+# The row stands DVE_MACRO_SHIFT um east of the middle. West of the lead ram
+# the fill and span inputs' registers and their buffers sit in a pocket
+# 21 um wide, and its 721 nets to the rest of the lane leave through the
+# pocket's south side, which has about 700 vertical tracks after the
+# router's derate: the pocket's mouth is where the lane's overflow and its
+# router violations lie (runs lane_s17 to lane_s19). The east pocket has no
+# pins and 396 such nets.
+if {[info exists ::env(DVE_MACRO_SHIFT)] && $::env(DVE_MACRO_SHIFT) ne ""} {
+    set x [expr {$x + round($::env(DVE_MACRO_SHIFT) / $site_width) * $site_width}]
+}
 set y [expr {$core_y + floor(($core_height - $ram_height) / $row_height) * $row_height}]
 
 # The macros have every pin on their left edge. The west macro of a pair
