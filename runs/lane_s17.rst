@@ -171,6 +171,30 @@ still running; no verdict of the whole run is recorded)::
                       over, fill_data_q[53] at 624 ps against a mean of
                       508 ps), clock slew 167.6 ps at 40 pins (TT)
 
+The checks that had not finished then ran on their own afterwards
+(``--only routing,drc,ir,gatesim,mutants,lvs``, 7 threads, 45 minutes),
+so this variant's verdicts are complete, though from two runs, and no
+verdict of a whole run is recorded::
+
+    PASS  gatesim     24 items
+    PASS  ir          static, ideal supplies on the 144 M5 pin shapes of each rail
+    PASS  drc         76 of the die's 378 windows, by the deck's own draw
+    PASS  mutants     2 items; survivors 4, 16, 21, 23 (all) and 104, 106
+                      (control), the last two in the tags' slot choice
+    OPEN  routing     66 rule markers (57 M4 shorts, 2 on M2, 1 on M3,
+                      5 spacing, 1 cut spacing) and 11 shorted pairs
+    OPEN  lvs         2 shorts
+
+Every routing marker lies at x 20.9 to 36.5 um and y 89.3 to 125.1 um,
+over the lead FIFO's west macro (x 20.95 to 37.67 um) and at its
+south-west corner. The shorted nets are driven from cells west of that
+macro, bank 0's write buffers and the tie cells of the lead FIFO's east
+macro, and end at pins east of it (``g_bank[0].u_bank/u_low/place8603`` at
+x 10.8 um drives ``wd_in[54]`` at x 81.9 um, a TIELO at x 5.5 um ties the
+east macro's ``wd_in[38]`` at x 48.5 um). They cross the macro, whose
+obstruction covers M1 to M4, and break against its M4 supply bars.
+``lane_s20`` takes this up.
+
 Before the ECO sign-off counted 2,741 hold endpoints (-97.3 ps at FF); all
 that remain are on the fill-data inputs, where the ECO's repair stopped
 (RSZ-0064).
