@@ -51,6 +51,9 @@ export DVE_ASPECT = 2.0
 export DVE_MACRO_CHANNEL = 10.8
 export DVE_MACRO_MARGIN = 10.0
 export DVE_MACRO_MOUTH = 5.4
+# The row stands one strap pitch east of the middle, which widens the west
+# pocket's south side from 21 to 26 um (flow/dve_lane/macros.tcl).
+export DVE_MACRO_SHIFT = 5.4
 export PRE_FLOORPLAN_TCL = $(DVE_LANE)/floorplan.tcl
 export IO_CONSTRAINTS = $(DVE_LANE)/pins.tcl
 export PRE_IO_PLACEMENT_TCL = $(DVE_LANE)/pins_frozen.tcl
