@@ -88,3 +88,21 @@ port registers stay within the port skew limit. The tree is 48 ps deeper
 for the free registers, and the overflow of the fresh global route is
 higher than ``lane_s17``'s trial of the same kind (47, no pin access pass),
 which the global route below has to show.
+
+Global route of lane_s19c
+=========================
+
+The first route left 137 overflows (M2 109, M3 14, M4 10, M5 4), all but
+one at x 10 to 40 um and y 80 to 135 um, in and over the pocket west of
+the lead FIFO (``lane_s20``). Slew repair with 20% of the limit in hand
+(``SLEW_MARGIN``) put 1,706 buffers on 888 nets. The branch balance found
+no branch of the free tree ahead of its goal (gated registers 329.6 ps,
+free ones 348.7 ps, early at the fast corner) and inserted nothing, and
+setup repair then stopped at its start with ``EST-0104`` (inconsistent
+parasitics state), after an hour of the stage. The balance now leaves the
+database alone when it has nothing to insert, routes incrementally with
+the flow's resistance-aware setting, and the stage writes its state before
+setup repair. The stage was started again and stopped after its first
+minutes, since ``lane_s20`` and ``lane_s21`` carry the same tree on the new
+floorplan. Not run: setup repair, detailed routing and sign-off of
+``lane_s19c``.

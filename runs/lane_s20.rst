@@ -1,0 +1,48 @@
+========
+lane_s20
+========
+
+``lane_s17``'s synthesis, with the macro row 5.4 um east of the middle
+(``DVE_MACRO_SHIFT``, commit 23b720e, given on the command line) and the
+tree of ``lane_s19c`` (20 um clusters, no split, SRAM clock buffers). 4
+threads.
+
+Cause
+=====
+
+The macro row lies along the north edge, with the lead FIFO's pair at its
+west end. West of the lead FIFO's west macro the fill and span inputs'
+registers, their buffers and 43 tie cells fill a pocket 21 um wide and
+44 um tall, bounded by the lane's edge, the top of the core and the macro,
+whose obstruction covers M1 to M4. Every net that leaves the pocket for
+the rest of the lane has to cross its south side, where M3 and M5 give
+about 700 vertical tracks after the router's derate. On ``lane_s17``'s
+placement 569 nets cross it, 721 on the routed layout after the ECO. All
+66 router markers of ``lane_s17_eco`` and most of the overflow of
+``lane_s17`` to ``lane_s19c`` lie there or over the west macro, where the
+global router took nets through the macro on capacity it does not have.
+
+Shifting the row east by one strap pitch widens the pocket to 26.35 um and
+narrows the east pocket, which has no pins and 396 crossing nets on
+``lane_s17_eco``'s layout, to 15.6 um. The tie cells stay in the pocket in
+this run (their move to the pins came later, ``lane_s21``).
+
+Results
+=======
+
+=====================================  ==============  ==============
+                                       lane_s19c       lane_s20
+                                       (lane_s17's
+                                       placement)
+=====================================  ==============  ==============
+west pocket width                      20.95 um        26.35 um
+nets leaving the pocket (placed)       569             554
+worst setup at placement               +47.14 ps       +45.11 ps
+setup, hold after the tree repair      0.0, -29.3 ps   +1.1, +5.9 ps
+global route overflow (first route)    137             26
+=====================================  ==============  ==============
+
+The hold left after the tree's repair, at bank 1's write data in
+``lane_s19c``, is gone. The 26 overflows (M4 22, M2 2, M3 2, at most 2 in
+one cell) lie at bank 0's channel mouth and at the east end of the row,
+none in the west pocket.
