@@ -51,6 +51,10 @@ PARTIAL_SETTLE = 400
 PARTIAL_FILL = 450
 PARTIAL_LINE = 5
 PARTIAL_COLUMNS = tuple(range(300, 328, 2))
+STEP_LINE = 1000
+STEP_X = 2950
+ROW_MATCH_LINE = 2001
+ROW_MATCH_X = 3199
 
 
 def first_base(run, ctx):
@@ -280,10 +284,39 @@ def run_keystone(index):
     for y in range(1000, 1008):
         raster.line(0, y, 3000, 16)
     stream.word(model.frame_end(0))
+
+    # a level step between neighbouring pixels, in windows that the lane does not hold yet
+    while len(stream) < last_beat_cycle(stream) + FRAME_SPACING:
+        stream.idle()
+    step = picture(index, 0, steep_perspective(3000, STEP_LINE, 1001.5, 1000.0, -0.8, 2.1, -0.001))
+    stream.configure(0, step)
+    stream.word(model.frame_start(0))
+    stream.word(model.line_start(0, STEP_LINE))
+    stream.word(model.beat(0, STEP_X))
+    stream.word(model.frame_end(0))
+    config = model.Config(step)
+    first, second = (model.sample(config, STEP_X + i, STEP_LINE) for i in range(2))
+    upper = first.levels[-1]
+    lower = second.levels[0]
+    if not (first.fraction and upper[0] == second.level and upper[1:5] == lower[1:5] and upper[1] >> 4 != upper[2] >> 4):
+        raise SystemExit("keystone: pixels %d and %d of line %d do not read one straddled pair of windows at one level"
+                         % (STEP_X, STEP_X + 1, STEP_LINE))
+
     run.notes.append("The pyramid starts %d tile rows of level 0 below the top of the 40-bit address space "
                      "(base0 = 0x%x), so level 0 from texel row %d on and every higher level lie past 2^40 and "
                      "wrap to the bottom of the space. %d source pixels read only wrapped addresses and %d read "
                      "addresses on both sides of 2^40." % (136, WRAP_BASE, 8 * 136, wrapped, both))
+    run.notes.append(
+        "A third frame steps up one level between two neighbouring pixels. It is mirrored with w = 1 - 0.001 "
+        "(x - 3000) before scaling, so lambda rises along x, and dv/dy leads while u moves by %.2f texel a pixel "
+        "at level %d. Pixel %d of line %d blends levels %d and %d (f = %d), and pixel %d lies in level %d alone. "
+        "At level %d both read texel columns %d and %d, which lie in tile columns %d and %d, and rows %d and %d. "
+        "Its one BEAT is the lane's first use of those windows, so the level %d lookup of pixel %d allocates both "
+        "of them, and the lookup of pixel %d in the next cycle, at the same level, must find each column in the "
+        "window just allocated for it, which the tags do not show yet (DR-19)."
+        % (abs(second.derivative[0]) / 256.0 / 2 ** upper[0], upper[0], STEP_X, STEP_LINE, first.level,
+           upper[0], first.fraction, STEP_X + 1, second.level, upper[0], upper[1], upper[2], upper[1] >> 4,
+           upper[2] >> 4, upper[3], upper[4], upper[0], STEP_X, STEP_X + 1))
     return run
 
 
@@ -310,6 +343,41 @@ def run_rotate_birdseye(index):
     stream.word(model.frame_end(0))
     run.notes.append("The rotate frame uses a level-of-detail bias of +0.5 (register value 8), which turns its "
                      "lambda of about -0.3 into +0.2, so every rotated pixel blends levels 0 and 1.")
+
+    # one BEAT whose last pixel asks for rows of one index at both levels
+    while len(stream) < last_beat_cycle(stream) + FRAME_SPACING:
+        stream.idle()
+    steep = picture(index, 0, model.fixed_matrix(model.rotation(70.0, 0.8, 3840, 2160, 3000.3, 1500.6), 7680, 4320),
+                    bias=12)
+    stream.configure(0, steep)
+    stream.word(model.frame_start(0))
+    stream.word(model.line_start(0, ROW_MATCH_LINE))
+    stream.word(model.beat(0, ROW_MATCH_X))
+    stream.word(model.frame_end(0))
+    config = model.Config(steep)
+    pixels = [model.sample(config, ROW_MATCH_X + i, ROW_MATCH_LINE) for i in range(3)]
+    lower = [result.levels[0] for result in pixels]
+    upper = [result.levels[1] for result in pixels]
+    rows_before = {row for level in lower[:2] + upper[:2] for row in level[3:5]}
+    lower_new = lower[2][4]
+    upper_new = upper[2][4]
+    if not (lower[2][1] >> 4 == lower[2][2] >> 4 and upper[2][1] >> 4 != upper[2][2] >> 4
+            and lower_new not in rows_before and upper_new not in rows_before
+            and lower[2][3] in rows_before and upper[2][3] in rows_before and lower_new % 8 == upper_new % 8
+            and {column >> 4 for level in upper[:2] for column in level[1:3]} == {upper[2][1] >> 4, upper[2][2] >> 4}):
+        raise SystemExit("rotate_birdseye: the last pixel of the BEAT at x = %d of line %d does not ask for new rows "
+                         "of one index at both levels" % (ROW_MATCH_X, ROW_MATCH_LINE))
+    run.notes.append(
+        "A last frame rotates by 70 degrees and minifies by 1.25 with a bias of +0.75 (register value 12), so v "
+        "moves by %.2f texel a pixel and every pixel blends levels 0 and 1 (f = %d). It has one BEAT, at x = %d "
+        "of line %d, and no other lookup of the lane touches its windows. Its first pixel allocates the windows "
+        "of level 0 and of level 1, where the footprint straddles tile columns %d and %d. Its last pixel needs row "
+        "%d of level 0 in tile column %d and row %d of level 1 in both tile columns, and every other row that it "
+        "reads has been asked for. Both new rows have index %d in their windows. The level 1 lookup comes one "
+        "cycle after the level 0 lookup, whose request is for another window, and must still ask for row %d in "
+        "tile column %d, because no later lookup of the lane does and the pixel would otherwise leave late."
+        % (pixels[0].derivative[1] / 256.0, pixels[0].fraction, ROW_MATCH_X, ROW_MATCH_LINE, upper[2][1] >> 4,
+           upper[2][2] >> 4, lower_new, lower[2][1] >> 4, upper_new, lower_new % 8, upper_new, upper[2][2] >> 4))
     return run
 
 
