@@ -209,7 +209,10 @@ trial synthesis.
        the same window becomes a hit on it, and its request counts against the
        room. Fills and ageing are not forwarded, because a view of them one
        cycle old can only make a pixel late.
-     - ``overload`` with consecutive misses and few eligible slots,
+     - ``overload`` with consecutive misses and few eligible slots, the last
+       BEAT of ``keystone`` (a lookup at the level of the lookup before it,
+       which has just allocated its windows), the last BEAT of
+       ``rotate_birdseye`` (a row just asked for in another window), and
        ``tag_pipeline``
    * - DR-20
      - serious

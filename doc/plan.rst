@@ -546,7 +546,8 @@ few cycles of each other. Requests further apart, for example on the next line
 of a narrow window, find their burst only while it is among the 16 latest, and
 otherwise read the rows again. The bench runs measure the bursts issued with
 the window against a table that matched every open burst (measured before the
-last frames of scale_translate and fabric were added):
+last frames of scale_translate, keystone, rotate_birdseye and fabric were
+added):
 
 =================  ==================  ===============
 Run                all open bursts     merge window
@@ -1274,8 +1275,13 @@ scale_translate       frames of a 0.75 scale, then a translation, on context 0, 
                       rotated by 30 degrees with a bias of +127 (level-of-detail exponents below 4/256 texel a pixel),
                       then a frame magnified along x alone, in runs of four beats of two contexts that shear v in
                       opposite directions, so that a lane steps its span while the span bus carries the other's
-keystone              keystone transform, then a mirrored frame in steep perspective along x (w changes along x)
-rotate_birdseye       a rotation of 30 degrees, then a bird's-eye view
+keystone              keystone transform, then a mirrored frame in steep perspective along x (w changes along x),
+                      then one BEAT whose first two pixels step from level 0 to level 1 while both straddle the
+                      same two tile columns of level 1, so that a lookup at one level follows the allocation of
+                      its own windows by the lookup before it (DR-19)
+rotate_birdseye       a rotation of 30 degrees, then a bird's-eye view, then one BEAT rotated by 70 degrees whose
+                      last pixel needs rows with the same index in a window of level 0 and in a window of level 1,
+                      which no later lookup asks for
 contexts4k            four 4K contexts in runs of four beats with one idle cycle in nine, no late pixel (DR-16)
 rate2376              identity at 8K at 2.376 Gpix/s, one idle cycle in nine (DR-8)
 reset_main            ``rst_n`` alone in mid-traffic with fills outstanding and an address waiting for

@@ -98,3 +98,136 @@ with every burst at the end of its window, the run still passed at 290, 300
 and 310 ns and went late at 320 ns (``BENCH FAIL beat 308 (line 330) pixel 0
 late``), which fits the 21 cycles of queueing margin in the lead FIFO delay.
 That probe is not a committed run.
+
+Lane mutants in the tags' forward
+=================================
+
+The lane's mutant check on ``lane_s17_eco`` (``signoff run
+signoff/dve_lane.toml -D variant=lane_s17_eco``, sources of commit 1c3dc56)
+passed its bars and left six survivors, two of them in control logic::
+
+    survivor 104 (control): rtl/dve_lane_tags.sv:422: u_tags.new_from[2] inverted as the condition of 'new_from[2 * j] ? prior_onehot[0] : prior_onehot[1]', in the logic of u_tags.new_onehot
+    survivor 106 (control): rtl/dve_lane_tags.sv:412: '(prior_onehot[u] & decide_hit_onehot[j]) != '0' stuck at 1 in 'prior_valid[u] && (prior_onehot[u] & decide_hit_onehot[j]) != '0', in the logic of u_tags.killed
+
+Both sit in the forward of DR-19, by which a lookup corrects its hits for the
+lookup decided one cycle before it. Mutant 104 gives the second tile column
+of a lookup the wrong slot when that column is a window that the previous
+lookup has just allocated, which can only happen when both lookups are at
+one level. Mutant 106 drops the slot compare between the second column and
+the previous lookup's first column. A hit there is then dropped whenever the
+previous lookup allocated, and a row counts as pending whenever the previous
+lookup asked for a row of the same index in any window.
+
+A probe build (not committed) that watched the forward in every lane showed
+that no run had two consecutive lookups at one level, so the forward between
+lookups of one level never acted and mutant 104 could change no output. With
+mutant 106 on, each wrongly dropped hit read its window again
+(``scale_translate`` issued 412 bursts instead of 397 and passed), and each
+row that it left out was asked for by the next pixel's lookup two cycles
+later, in time for the read.
+
+Two BEATs were added to the generated cases, each in a frame of its own after
+a gap of the reuse delay. In ``keystone`` the level steps from 0 to 1
+between pixels 2950 and 2951 of line 1000, and both pixels read texel
+columns 495 and 496 of level 1, so the lookup of pixel 2951 must find both
+tile columns in the windows that the level 1 lookup of pixel 2950 allocated
+in the cycle before. In ``rotate_birdseye`` the last pixel of one BEAT needs
+row 977 of level 0 and row 489 of level 1 in both tile columns 91 and 92,
+rows of the same index, and no later lookup of the lane asks for row 489 of
+column 92. The runs were repeated from the check's own commands, with the
+bench model that it built and the new cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Without the mutant
+     - With the mutant
+   * - 104
+     - ``keystone``
+     - BENCH PASS
+     - ``BENCH FAIL beat 896 (line 2328) pixel 1 is b6fe732060f08ed0, expected c6be4d7036304910``
+   * - 106
+     - ``rotate_birdseye``
+     - BENCH PASS
+     - ``BENCH FAIL beat 1184 (line 2455) pixel 1 late``, and pixel 2 late
+
+The lane's check, run again on these cases (``signoff run
+signoff/dve_lane.toml -D variant=lane_s17_eco --only lock,design,bench,mutants``
+at commit e27d723), catches both::
+
+    PASS  mutants      2 of 2 items passed, 700 s
+    104,control,caught,test=keystone,"rtl/dve_lane_tags.sv:422: u_tags.new_from[2] inverted ..."
+    106,control,caught,test=rotate_birdseye,"rtl/dve_lane_tags.sv:412: '(prior_onehot[u] & decide_hit_onehot[j]) != '0' stuck at 1 ..."
+
+The bench times below are the sums of Verilator's wall times for the twelve
+runs, one after another on one core of a loaded machine, with the bench model
+of that check, repeated three times for the old cases and three times for the
+new ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cases of 1c3dc56
+     - Cases of e27d723
+   * - lane mutants caught, all
+     - 26 of 30 (check on ``lane_s17_eco``)
+     - 26 of 30
+   * - lane mutants caught, control logic
+     - 18 of 20
+     - 20 of 20
+   * - bench cycles, twelve runs
+     - 54,015
+     - 54,690
+   * - bench time, twelve runs
+     - 22.3 s, 25.1 s, 24.2 s
+     - 24.4 s, 24.6 s, 24.7 s
+
+The two frames add 334 and 341 cycles to ``keystone`` and
+``rotate_birdseye``, and the difference in time is within the spread of the
+repeats. The probe build, run on the new cases, sees the forward between
+lookups of one level act once in the whole bench, in lane 0 of ``keystone``.
+
+The four survivors that remain change no output that a bench run can check.
+
+- 4 ties the test enable of ``u_tags.g_slot[31].u_key_gate`` to 0. That pin
+  is ``test_mode``, which the testbench holds at 0 in every run, as the
+  functional mode requires. The RTL has no scan chains (``scan_out`` is tied
+  to 0), so the pin shows only in the scan shift simulation of the netlist,
+  which the check does not run. Sign-off sets such a mutant aside only for an
+  input that its configuration holds at 0 as inserted, and ``test_mode`` is a
+  port of the RTL.
+- 16 holds the lane's context-valid register at 1. A context's active copy
+  is loaded only by the FRAME_START that makes it valid and is cleared with
+  the valid bit by a main reset, and the line bases of an invalid context
+  come from its zero matrix. Every span of an invalid context therefore has
+  hw = 0 and a w step of 0, so each of its pixels fails the reciprocal's range
+  check and leaves as a no-source pixel through ``w_ok``. The register feeds
+  nothing else. In the lane alone, with free inputs, the check's proof finds
+  a difference, which the top cannot produce.
+- 21 and 23 hold a row's first-half flag at 1, for row 0 of slot 15 and for
+  every row. The two beats of a row arrive in order and each bank writes its
+  oldest waiting word first, so the second half is never written before the
+  first, although the window may report it first. The mutants therefore make
+  a row valid, and clear its pending bit, at most a few cycles early with both
+  halves in the banks. A slot can become eligible early only when its fill
+  ends more than the reuse delay after the slot's last reference, which takes
+  a held address channel or an overload, where the cases allow late pixels.
+  None of this can put a wrong texel in a pixel, and no run requires a given
+  pixel to be late.
+
+Weaknesses that remain:
+
+- The forward between lookups of one level is exercised only with each tile
+  column of the second lookup in the window of the same column of the first.
+  A lookup whose first column is the previous lookup's second column, or the
+  other way round, occurs in no run.
+- A hit dropped without cause only reads its window again. Outside frames A
+  to D of ``framestart``, where the bench rejects a burst that repeats an
+  open one, no run checks for it, and mutant 106 fails on the rows that it
+  leaves out, not on the drop.
+- The note of ``overload`` says that every pixel blends levels 2 and 3. In the
+  model its derivatives are about 4.24 texels a pixel, so lambda is 2.0 with
+  f = 0 and its pixels read level 2 alone.

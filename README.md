@@ -19,7 +19,7 @@ Figures come from the run and commit named in each row. Runs are listed in `runs
 | bench runs | twelve pass, under 40 s together | twelve pass, 25.8 s of simulation | `signoff --only lock,design,bench,coverage`, commit 88b4cb9 |
 | coverage | 90% of lines and branches | 100% of lines, 99.4% of branches (4 of 770 points excluded, with the reason in `signoff/dve.toml`) | same run |
 | mutants, top | 85% of 30, and 70% of 20 in control logic | 29 of 30, and 18 of 20 in control logic | `signoff run signoff/dve.toml`, full run of `top_s6`, commit 0d795f3 |
-| mutants, lane | 85% of 30, and 70% of 20 in control logic | 26 of 30, and 18 of 20 in control logic | `signoff run signoff/dve_lane.toml --only lock,design,bench,mutants` on the bench of commit 2697584 |
+| mutants, lane | 85% of 30, and 70% of 20 in control logic | 26 of 30, and 20 of 20 in control logic | `signoff run signoff/dve_lane.toml -D variant=lane_s17_eco --only lock,design,bench,mutants`, cases of commit e27d723 |
 | lane cells, synthesized | 52,000 planned, 78,000 at most | 73,097 | `lane_s2` (lane RTL of b42fafa) |
 | top cells, synthesized | 30,000 planned, 45,000 at most | 76,985 (lanes as one cell each) | `top_s3` (top RTL of 917c7cf) |
 | lane setup slack at placement (SS, 5% OCV, 35 ps, ideal clocks) | no worse than -56 ps | +72.3 ps | `lane_s5`, lane RTL of b42fafa, flow of 66036a4 |
@@ -76,7 +76,7 @@ Closed:
 - Both levels placed on their designed floorplans within 5% of the period once: the lane at +72.3 ps (`lane_s5`, repeated exactly by `lane_s8`), the top at -28.1 ps (`top_s3b`).
 - Both levels routed and streamed to GDS by the committed flow (`lane_s8` and `top_s6`), with hand-off views (GDS, LEF, Liberty written one corner a session from an SDC without drivers, netlist, SPEF, SDC) gathered by `make handoff`.
 - A full `signoff run` of each level, both recorded in `runs/signoff.csv`. The lane (`lane_s11e`, after its hold ECO): SIGNOFF FAIL with 20 checks passed, among them IR drop (0.75%), power (65.6 mW), gate-level simulation, equivalence and mutants. The top (`top_s6` with the routed lanes of `lane_s8`): SIGNOFF FAIL with 19 checks passed, among them gate-level simulation from every start, equivalence, rtl, crossings, structure, bench, coverage and mutants. Every miss of both is listed in `signoff/pending` with its figures.
-- Mutants: 29 of 30 at the top and 26 of 30 in the lane alone, with 18 of 20 in control logic at both, over both bars.
+- Mutants: 29 of 30 at the top with 18 of 20 in control logic (`top_s6`), and 26 of 30 in the lane alone with 20 of 20 in control logic (`lane_s17_eco`, cases of e27d723), over both bars.
 - Own checks, each seen to fail on a bad input: floorplan, supply rails fed along their length, lane utilization, SLVT share, scan shift through every chain (routed lane and routed block), unknown outputs after reset, flat timing, hand-off views, and the lane's modules against its netlist (`make check-module-equiv`, standing in for sign-off's rtl check).
 - The substitution table's first version, from the routed lane after its hold ECO (the specification, section Memories), marked as an estimate.
 
@@ -89,7 +89,8 @@ Open:
 - Top placement does not repeat: the same netlist and flow placed at -28.1 ps (`top_s3b`), -146.9 ps (`top_s5`) and -368.1 ps (`top_s6`) with the views of different lane runs.
 - Top cells. The top synthesizes to 76,985 cells (71,755 without buffers and ties, sign-off's count) against the ceiling of 45,000 (1.5 times the planned 30,000). Its largest units are the outstanding table (22,109), line setup (15,726) and the contexts (11,491, almost all storage). `LANES` stays at 6, the smallest value allowed.
 - Flat timing (`make check-flat-sta`) was last run on `lane_s8` and `top_s6`: setup -638.1 ps (slow) and hold -328.4 ps (fast) in the functional mode, the worst hold from the top's fill return into the lanes, and two input ports without an input delay.
-- Surviving mutants with no test: in the lane, the context-valid register stuck at 1 (a context is invalid only while its registers are zero, so every such span has no source anyway), two terms of the tags' half-row logic (the mutant can only make a pixel exact that the RTL makes late, which the interface allows) and a clock gate's test enable (it shows only in scan shift, which the mutant check does not run). At the top, an ID's busy bit or table entry stuck (one ID is always spare) and the lane's context-valid condition.
+- Surviving mutants with no test: in the lane, the context-valid register stuck at 1 (a context's active copy stays zero until the packet that makes it valid, so every span of an invalid context has w = 0 and no source anyway), two terms of the tags' half-row logic (the second half of a row is written to the banks after its first half, so the mutant only makes a row valid a few cycles early with both halves in place, which can make a pixel exact that the RTL makes late, as the interface allows) and a clock gate's test enable (it differs only while `test_mode` is high, which the bench never drives and for which the RTL has no scan chains). The tags' two survivors in the forward of DR-19 (104 and 106 of `lane_s17_eco`'s check) now fail the last BEATs of `keystone` and `rotate_birdseye` (commit e27d723, `runs/bench.rst`). At the top, an ID's busy bit or table entry stuck (one ID is always spare) and the lane's context-valid condition.
+- The tags' forward between two lookups of one level is exercised by one lookup in the bench (`keystone`), with each tile column in the window of its own column, and a hit that the forward drops without cause only reads its window again, which no run checks outside frames A to D of `framestart` (`runs/bench.rst`).
 - Coverage misses one branch of the lane output (a beat not complete at its release), which needs a span to wait more than 21 cycles for a lane.
 - The message model's merge window holds one burst, so a join behind a younger open burst is not reached by `make model` (a window of two passes, but too close to the five-minute limit), and a merge decided in the cycle before its burst leaves the window is not checked by either model. The wait-for-a-lane search has not been repeated with line setup's holds behind a committing FRAME_START.
 - The lane's netlist holds about 1,057 tie cells feeding gates with a constant input, left by synthesis without ABC.
