@@ -368,7 +368,7 @@ def run_rotate_birdseye(index):
         raise SystemExit("rotate_birdseye: the last pixel of the BEAT at x = %d of line %d does not ask for new rows "
                          "of one index at both levels" % (ROW_MATCH_X, ROW_MATCH_LINE))
     run.notes.append(
-        "A last frame rotates by 70 degrees and minifies by 1.25 with a bias of +0.75 (register value 12), so v "
+        "A last frame rotates by 70 degrees and magnifies by 1.25 with a bias of +0.75 (register value 12), so v "
         "moves by %.2f texel a pixel and every pixel blends levels 0 and 1 (f = %d). It has one BEAT, at x = %d "
         "of line %d, and no other lookup of the lane touches its windows. Its first pixel allocates the windows "
         "of level 0 and of level 1, where the footprint straddles tile columns %d and %d. Its last pixel needs row "

@@ -122,12 +122,12 @@ A probe build (not committed) that watched the forward in every lane showed
 that no run had two consecutive lookups at one level, so the forward between
 lookups of one level never acted and mutant 104 could change no output. With
 mutant 106 on, each wrongly dropped hit read its window again
-(``scale_translate`` issued 412 bursts instead of 397 and passed), and each
-row that it left out was asked for by the next pixel's lookup two cycles
-later, in time for the read.
+(``scale_translate`` issued 412 bursts instead of 397 and passed), and the
+rows that it left out were asked for by the lookups of the next pixels in
+time, so no pixel went late.
 
-Two BEATs were added to the generated cases, each in a frame of its own after
-a gap of the reuse delay. In ``keystone`` the level steps from 0 to 1
+Two BEATs were added to the generated cases, each in a frame of its own 320
+cycles after the last BEAT before it. In ``keystone`` the level steps from 0 to 1
 between pixels 2950 and 2951 of line 1000, and both pixels read texel
 columns 495 and 496 of level 1, so the lookup of pixel 2951 must find both
 tile columns in the windows that the level 1 lookup of pixel 2950 allocated
