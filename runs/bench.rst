@@ -161,10 +161,10 @@ at commit e27d723), catches both::
     104,control,caught,test=keystone,"rtl/dve_lane_tags.sv:422: u_tags.new_from[2] inverted ..."
     106,control,caught,test=rotate_birdseye,"rtl/dve_lane_tags.sv:412: '(prior_onehot[u] & decide_hit_onehot[j]) != '0' stuck at 1 ..."
 
-The bench times below are the sums of Verilator's wall times for the twelve
-runs, one after another on one core of a loaded machine, with the bench model
-of that check, repeated three times for the old cases and three times for the
-new ones.
+Bench time is sign-off's ``rtl_simulation_s``, from ``signoff run
+signoff/dve_lane.toml --only design,bench -j 3`` on exports of commits
+1c3dc56 and bd05c5f (whose cases differ from those of e27d723 only in a
+note), twice each on a loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -182,13 +182,17 @@ new ones.
      - 54,015
      - 54,690
    * - bench time, twelve runs
-     - 22.3 s, 25.1 s, 24.2 s
-     - 24.4 s, 24.6 s, 24.7 s
+     - 22.3 s, 22.8 s
+     - 22.6 s, 24.1 s
 
 The two frames add 334 and 341 cycles to ``keystone`` and
 ``rotate_birdseye``, and the difference in time is within the spread of the
-repeats. The probe build, run on the new cases, sees the forward between
-lookups of one level act once in the whole bench, in lane 0 of ``keystone``.
+repeats. The checks of ``make test`` on the new cases (``signoff run
+signoff/dve.toml --only lock,design,bench,coverage,mutants``) pass: 26.5 s of
+simulation, 100% of lines and 477 of 478 branches, and 29 of 30 top mutants
+with 18 of 20 in control logic, as before. The probe build, run on the new
+cases, sees the forward between lookups of one level act once in the whole
+bench, in lane 0 of ``keystone``.
 
 The four survivors that remain change no output that a bench run can check.
 

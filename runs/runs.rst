@@ -320,7 +320,7 @@ overflow figure.
      - `top_s6.rst <top_s6.rst>`_
    * - bench
      - ``dve``
-     - commits a6110fa to 1a4ba5b
+     - commits a6110fa to 1a4ba5b, and the cases of e27d723 for lane mutants 104 and 106
      - RTL simulation, twelve runs
      - 
      - 

@@ -14,11 +14,11 @@ Figures come from the run and commit named in each row. Runs are listed in `runs
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| sustained throughput | at least 2,670 Mpix/s | 2,672 Mpix/s | bench `workload`, `signoff --only bench`, commit 88b4cb9 |
-| latency, command to pixel | exactly 384 cycles | 384 in all twelve runs | bench, commit 88b4cb9 |
-| bench runs | twelve pass, under 40 s together | twelve pass, 25.8 s of simulation | `signoff --only lock,design,bench,coverage`, commit 88b4cb9 |
-| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches (4 of 770 points excluded, with the reason in `signoff/dve.toml`) | same run |
-| mutants, top | 85% of 30, and 70% of 20 in control logic | 29 of 30, and 18 of 20 in control logic | `signoff run signoff/dve.toml`, full run of `top_s6`, commit 0d795f3 |
+| sustained throughput | at least 2,670 Mpix/s | 2,672 Mpix/s | bench `workload`, `signoff run signoff/dve.toml --only lock,design,bench,coverage,mutants` (the checks of `make test`), cases of commit e27d723 |
+| latency, command to pixel | exactly 384 cycles | 384 in all twelve runs | same run |
+| bench runs | twelve pass, under 40 s together | twelve pass, 26.5 s of simulation | same run |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (477 of 478, and 4 of 786 points excluded with the reason in `signoff/dve.toml`) | same run |
+| mutants, top | 85% of 30, and 70% of 20 in control logic | 29 of 30, and 18 of 20 in control logic | same run |
 | mutants, lane | 85% of 30, and 70% of 20 in control logic | 26 of 30, and 20 of 20 in control logic | `signoff run signoff/dve_lane.toml -D variant=lane_s17_eco --only lock,design,bench,mutants`, cases of commit e27d723 |
 | lane cells, synthesized | 52,000 planned, 78,000 at most | 73,097 | `lane_s2` (lane RTL of b42fafa) |
 | top cells, synthesized | 30,000 planned, 45,000 at most | 76,985 (lanes as one cell each) | `top_s3` (top RTL of 917c7cf) |
@@ -72,11 +72,11 @@ Figures in this section come from the runs named with them, all on the RTL of 91
 Closed:
 - Specification, interface, review table (DR-1 to DR-24) and the two Murphi models, the message model now with the fill arbiter's merge window (one burst, 2.4M states, no error).
 - Bit-exact reference model and the twelve bench cases generated from it.
-- Full-size RTL of the lane and the top, passing all twelve bench runs at exactly 384 cycles, with 100% line and 99.4% branch coverage. RTL freeze is declared at the RTL of commit 917c7cf (see the specification, section RTL freeze). The one RTL change since, with its failing run as the reason, makes the lanes' assertions wait for the first reset; it does not reach the netlist.
+- Full-size RTL of the lane and the top, passing all twelve bench runs at exactly 384 cycles, with 100% line and 99.8% branch coverage (cases of e27d723). RTL freeze is declared at the RTL of commit 917c7cf (see the specification, section RTL freeze). The one RTL change since, with its failing run as the reason, makes the lanes' assertions wait for the first reset; it does not reach the netlist.
 - Both levels placed on their designed floorplans within 5% of the period once: the lane at +72.3 ps (`lane_s5`, repeated exactly by `lane_s8`), the top at -28.1 ps (`top_s3b`).
 - Both levels routed and streamed to GDS by the committed flow (`lane_s8` and `top_s6`), with hand-off views (GDS, LEF, Liberty written one corner a session from an SDC without drivers, netlist, SPEF, SDC) gathered by `make handoff`.
 - A full `signoff run` of each level, both recorded in `runs/signoff.csv`. The lane (`lane_s11e`, after its hold ECO): SIGNOFF FAIL with 20 checks passed, among them IR drop (0.75%), power (65.6 mW), gate-level simulation, equivalence and mutants. The top (`top_s6` with the routed lanes of `lane_s8`): SIGNOFF FAIL with 19 checks passed, among them gate-level simulation from every start, equivalence, rtl, crossings, structure, bench, coverage and mutants. Every miss of both is listed in `signoff/pending` with its figures.
-- Mutants: 29 of 30 at the top with 18 of 20 in control logic (`top_s6`), and 26 of 30 in the lane alone with 20 of 20 in control logic (`lane_s17_eco`, cases of e27d723), over both bars.
+- Mutants: 29 of 30 at the top with 18 of 20 in control logic, and 26 of 30 in the lane alone with 20 of 20 in control logic (`lane_s17_eco`), both on the cases of e27d723 and over both bars.
 - Own checks, each seen to fail on a bad input: floorplan, supply rails fed along their length, lane utilization, SLVT share, scan shift through every chain (routed lane and routed block), unknown outputs after reset, flat timing, hand-off views, and the lane's modules against its netlist (`make check-module-equiv`, standing in for sign-off's rtl check).
 - The substitution table's first version, from the routed lane after its hold ECO (the specification, section Memories), marked as an estimate.
 
