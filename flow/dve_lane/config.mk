@@ -160,7 +160,11 @@ export DVE_GRT_SETUP_ONLY = 1
 # Branches of the register tree brought to the gated registers' mean arrival
 # at global route, less the 24 ps by which global route reads the gates'
 # tree later than the extracted layout (72 against 48 ps, run lane_s17).
-export DVE_TREE_BALANCE_CELL = BUFx12f_ASAP7_75t_L
+# Off: with 20 um clusters the gated registers are clocked ahead of the free
+# ones at global route (309.4 against 321.5 ps early, run lane_s20), and
+# setup repair after the balance's incremental route stopped with EST-0104
+# in lane_s19c and lane_s20.
+export DVE_TREE_BALANCE_CELL =
 export DVE_TREE_BALANCE_TARGET = 24
 export DVE_TREE_BALANCE_BRANCH = 300
 export DVE_CLOCK_LAYERS = M4-M5
