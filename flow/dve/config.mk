@@ -87,6 +87,13 @@ export PLACE_DENSITY = 0.60
 # first timing-driven pass and the placed top then differed by 247 ps (runs
 # top_s8c and top_s8d). The spine's regions keep the units together instead.
 export GPL_TIMING_DRIVEN = 0
+# Nor is it routability-driven. With the outstanding table in lane bands
+# the placer's congestion estimate kept falling (2.10 to 1.20), so its
+# inflation loop ran seven rounds where top_s10's (2.24) stopped after one.
+# The cells outside the regions then restarted from the loop's snapshot at
+# an overflow of 0.79 and had not converged after 2,700 iterations, at 3.5
+# times top_s10's wirelength (first attempt of top_s11).
+export GPL_ROUTABILITY_DRIVEN = 0
 # clock, chains, index of its first scan_in, and the flops of one lane chain
 # (11,270 a lane in four chains). Every lane chain gets spine flops before
 # and after it, so that all chains on clk are about 3,370 flops long.

@@ -74,6 +74,127 @@ foreach inst $loose {
     set unit_area($unit) [expr {$unit_area($unit) + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
 }
 
+# table bands by lane
+# The table reads each lane's destination bit and slot out of all 128 entries
+# through OR trees that synthesis pairs across entries in no order, so
+# grouping entries would spread every tree. The table stands instead in bands
+# of one lane each, which keeps a lane gate with its six registers and its
+# trees, and the entry nets that remain cross the bands once. A gate joins a
+# band when the registers of its fan-in and fan-out cones inside the table
+# belong to that lane alone. The rest (busy and position bits, merge window,
+# decoders) stand in a shared band, which talks to all of them.
+
+# table buffers off
+# Synthesis split each entry's lookup select into buffers of ten loads
+# taken from every lane, which would tie the bands together. The table's
+# buffers are removed here, and repair after placement buffers the nets
+# again by location.
+set table_buffers {}
+foreach inst $unit_cells(table) {
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    if {$cell ne "" && [get_property $cell is_buffer]} {
+        lappend table_buffers [$inst getName]
+        set removed([$inst getName]) 1
+    }
+}
+set buffer_cells [get_cells -quiet $table_buffers]
+if {![llength $table_buffers] || [llength $buffer_cells] != [llength $table_buffers]} {
+    error "top spine: [llength $buffer_cells] of [llength $table_buffers] table buffers found for removal"
+}
+set kept {}
+foreach inst $unit_cells(table) {
+    if {![info exists removed([$inst getName])]} {
+        lappend kept $inst
+    }
+}
+set unit_cells(table) $kept
+remove_buffers {*}$buffer_cells
+puts "top spine: [llength $table_buffers] buffers of the outstanding table removed"
+
+# lanes whose registers a table cell reaches through gates
+proc lane_cone {inst direction} {
+    set name [$inst getName]
+    if {[info exists ::lane_cone($direction,$name)]} {
+        return $::lane_cone($direction,$name)
+    }
+    set ::lane_cone($direction,$name) 0
+    set mask 0
+    foreach iterm [$inst getITerms] {
+        if {$direction eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {$direction eq "in" ? ![$other isOutputSignal] : ![$other isInputSignal]} {
+                continue
+            }
+            set next [$other getInst]
+            set next_name [$next getName]
+            if {[info exists ::table_lane($next_name)]} {
+                set mask [expr {$mask | (1 << $::table_lane($next_name))}]
+            } elseif {[info exists ::table_gate($next_name)]} {
+                set mask [expr {$mask | [lane_cone $next $direction]}]
+            }
+        }
+    }
+    set ::lane_cone($direction,$name) $mask
+    return $mask
+}
+
+# band of each cell
+set lanes {}
+foreach inst $unit_cells(table) {
+    set name [$inst getName]
+    if {[regexp {g_entry\[\d+\]\.g_lane\[(\d+)\]\.} [string map {\\ {}} $name] -> lane]} {
+        set ::table_lane($name) $lane
+        if {$lane ni $lanes} {
+            lappend lanes $lane
+        }
+    } elseif {[$inst findITerm CLK] eq "NULL"} {
+        set ::table_gate($name) 1
+    }
+}
+if {![llength $lanes]} {
+    error "top spine: no lane registers in the outstanding table"
+}
+set lanes [lsort -integer $lanes]
+foreach inst $unit_cells(table) {
+    set name [$inst getName]
+    if {[info exists ::table_lane($name)]} {
+        set band($name) table_lane$::table_lane($name)
+    } elseif {[info exists ::table_gate($name)]} {
+        set mask [expr {[lane_cone $inst in] | [lane_cone $inst out]}]
+        if {$mask && !($mask & ($mask - 1))} {
+            set band($name) table_lane[expr {round(log($mask) / log(2))}]
+        }
+    }
+}
+array unset ::lane_cone
+
+# The shared band stands at the north end, beside the fill return and the
+# arbiter, whose request key it compares with the merge window in one cycle.
+# Between lanes 2 and 3 it lay 250 um from the request register, and that
+# path missed by 118.3 ps at placement (second attempt of top_s11).
+set bands {}
+foreach lane $lanes {
+    lappend bands table_lane$lane
+}
+lappend bands table_shared
+foreach name $bands {
+    set unit_cells($name) {}
+    set unit_area($name) 0.0
+}
+foreach inst $unit_cells(table) {
+    set name [expr {[info exists band([$inst getName])] ? $band([$inst getName]) : "table_shared"}]
+    set master [$inst getMaster]
+    lappend unit_cells($name) $inst
+    set unit_area($name) [expr {$unit_area($name) + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+}
+set names [concat $bands [lsearch -all -inline -exact -not $names table]]
+
 # columns
 # The units stop short of the span pair fences by the corridor, which
 # keeps the vertical buses to the far lanes clear of the units' own wiring.
@@ -97,6 +218,10 @@ set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) 
 set utilization $::env(DVE_SPINE_UTILIZATION)
 foreach name $names {
     set unit_height($name) [expr {ceil($unit_area($name) / $width / $utilization / $row_height) * $row_height}]
+}
+set unit_height(table) 0.0
+foreach name $bands {
+    set unit_height(table) [expr {$unit_height(table) + $unit_height($name)}]
 }
 
 # The crossing meets the arbiter at the middle of the block, so the AXI4
