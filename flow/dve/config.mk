@@ -120,6 +120,12 @@ export PRE_CTS_TCL = $(DVE_FLOW)/pre_cts.tcl
 # (top_s8b). As in the lane, a clone for every 16 registers stands among them.
 export DVE_GATE_GROUP = 16
 export DVE_GATE_CELL = ICGx3_ASAP7_75t_L
+# A gate is also cloned while its registers spread over more than 20 um
+# (width plus height), as in the lane: the tree builder put three buffers
+# under each six-register lane gate of the outstanding table, whose
+# registers lay over 130 um, and those trees gave 352 of the 394 clock nets
+# across the congested band at y = 180 um (top_s10).
+export DVE_GATE_SPAN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DVE_FLOW)/post_cts.tcl
 export DVE_CLOCK_PIN_BUFFER = BUFx16f_ASAP7_75t_L
