@@ -527,3 +527,14 @@ overflow figure.
      - 
      - as ``lane_s13``
      - `lane_s18.rst <lane_s18.rst>`_
+   * - top_s11
+     - ``dve``
+     - as ``top_s10`` (its synthesis), lanes from ``lane_s17`` (tree views)
+     - global route after repair; outstanding table in bands by lane, gate clones by spread, placement without the routability loop
+     - -51.2 at placement (lock-up latch, false in function), -64.9 after the tree, +0.26 at global route
+     - -71.7 after the tree, 0 at global route
+     - -149.3 ps at global route, left to the ECO
+     - 33 at the first route (27 on M6), none in the west spine's band
+     - 
+     - 228,252 um2 of cells, 83%
+     - `top_s11.rst <top_s11.rst>`_
