@@ -86,7 +86,7 @@ foreach entry $::dve_macro_clocks {
         [$buffer findITerm A] connect $leaf_net
         [$buffer findITerm Y] connect $buffer_net
         $iterm connect $buffer_net
-        set gap [expr {round(($::env(MACRO_ROWS_HALO_X) + 0.108) * [$block getDbUnitsPerMicron])}]
+        set gap [expr {round(($::env(DVE_MACRO_HALO) + 0.108) * [$block getDbUnitsPerMicron])}]
         if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
             set x [expr {[$box xMin] - $gap - [$master getWidth]}]
         } else {

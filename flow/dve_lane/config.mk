@@ -61,6 +61,8 @@ export POST_FLOORPLAN_TCL = $(DVE_FLOW)/scan/swap.tcl
 export MACRO_PLACEMENT_TCL = $(DVE_LANE)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+# the halo again for the lane's own scripts, which the flow does not pass it to
+export DVE_MACRO_HALO = $(MACRO_ROWS_HALO_X)
 export PDN_TCL = $(DVE_LANE)/pdn.tcl
 export POST_PDN_TCL = $(DVE_FLOW)/checks/supply.tcl
 # two strap pitches: a rail fed less often than that hangs on its neighbours

@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
         }
         set pin [lindex $loads 0]
         set box [[$pin getInst] getBBox]
-        set gap [expr {round(($::env(MACRO_ROWS_HALO_X) + 0.108) * [$block getDbUnitsPerMicron])}]
+        set gap [expr {round(($::env(DVE_MACRO_HALO) + 0.108) * [$block getDbUnitsPerMicron])}]
         lassign [$pin getAvgXY] found pin_x pin_y
         if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
             set x [expr {[$box xMin] - [$master getWidth] - $gap}]
