@@ -46,3 +46,14 @@ The hold left after the tree's repair, at bank 1's write data in
 ``lane_s19c``, is gone. The 26 overflows (M4 22, M2 2, M3 2, at most 2 in
 one cell) lie at bank 0's channel mouth and at the east end of the row,
 none in the west pocket.
+
+The first global route stage stopped at the start of setup repair with
+``EST-0104`` (inconsistent parasitics state), after the branch balance had
+put 3 buffers on the free tree, as in ``lane_s19c``. The balance is now off
+(the gated registers were clocked at 309.4 ps against the free ones'
+321.5 ps, early, at the fast corner), and the stage ran again from the tree
+(``do-5_1_grt``, 5 threads) with the same first route, 26 overflows. Setup
+repair at global route started at -210.3 ps and stood at -17.6 ps after
+2,050 iterations (1,056 endpoints still listed, end TNS -0.15 ns) when this
+record was written; the run had not ended. Not run: detailed routing, the
+ECO and sign-off.

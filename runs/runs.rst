@@ -538,3 +538,36 @@ overflow figure.
      - 
      - 228,252 um2 of cells, 83%
      - `top_s11.rst <top_s11.rst>`_
+   * - lane_s19
+     - ``dve_lane``
+     - as ``lane_s13``
+     - ``lane_s17``'s placement; three trial trees (clusters of 20 or 30 um, no split, SRAM clock buffers in ``lane_s19c``); ``lane_s19c``'s global route stopped with EST-0104 at the start of setup repair
+     - 0.0 after the tree (``lane_s19c``)
+     - 
+     - -29.3 ps after the tree (``lane_s19c``), -72.6 and -79.1 ps without the SRAM buffers
+     - 137 (``lane_s19c``, first route)
+     - 
+     - as ``lane_s13``
+     - `lane_s19.rst <lane_s19.rst>`_
+   * - lane_s20
+     - ``dve_lane``
+     - as ``lane_s13``
+     - macro row 5.4 um east, tree as ``lane_s19c``; first global route stage stopped with EST-0104, second running when recorded
+     - +45.11 at placement, +1.1 after the tree, -210.3 at global route before repair, -17.6 during it
+     - 
+     - +5.9 ps after the tree
+     - 26
+     - 
+     - as ``lane_s13``
+     - `lane_s20.rst <lane_s20.rst>`_
+   * - lane_s21
+     - ``dve_lane``
+     - as ``lane_s13``
+     - as ``lane_s20`` with the tie cells set beside their macro pins (flow of dff3c07); global route running when recorded
+     - 0.0 after the tree, -271.5 at global route before repair, -32.1 during it
+     - 
+     - -0.3 ps after the tree
+     - 42
+     - 
+     - as ``lane_s13``
+     - `lane_s21.rst <lane_s21.rst>`_
