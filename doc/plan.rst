@@ -884,6 +884,19 @@ one buffer of its repair differed (runs ``top_s8c`` and ``top_s8d``).
 Without it they give the same global placement and agree within 2 ps (runs
 ``top_s8e`` and ``top_s8f``).
 
+Within its region the outstanding table stands in seven bands. Six hold
+one lane's destination and slot registers with their clock gates and read
+trees, and a seventh at the north end, beside the fill return and the
+arbiter, holds the busy and position bits, the merge window and the
+decoders. The bands steer global placement only. The entries are not
+grouped, because synthesis pairs the entries differently in the read tree
+of every bit, so that a group of entries would pull every bit's tree apart.
+The table's synthesis buffers are removed before placement, and global
+placement runs without its routability loop, which with the bands inflated
+the cells for seven rounds and did not converge. With the bands the first
+global route leaves 33 overflows, none in the spine, against 773 (runs
+``top_s11`` and ``top_s10``).
+
 The buses that cross the middle of the spine (y = 426.6 um) were counted
 before any run, from the netlist with each unit's cells at its region's
 centre and the lanes' pins where the outline puts them:

@@ -55,6 +55,12 @@ Figures come from the run and commit named in each row. Runs are listed in `runs
 **The block is not signed off.** Neither level has reached SIGNOFF PASS; the last full sign-off runs are `lane_s11e` and `top_s6` (below), and every miss is listed in `signoff/pending`. Release 1.0 has not been made.
 
 Since those runs:
+- Lane clock tree (`runs/lane_s19.rst`): the split of slow clock nets had stacked two or three buffers over the fill-data registers alone, which were clocked 116 ps after the port registers' mean at SS in `lane_s17_eco`. The tree builder's clusters are now held to 20 um, with no split after the tree, and each SRAM's clock pin has a buffer of its own. At global route the gated registers are clocked ahead of the free ones (-13 ps, against +84 ps in `lane_s17` at the slow corner) and the port registers lie within 43.8 ps of their mean (limit 56.1 ps), with no clock edge over 52.2 ps (`lane_s19a`). The hold left after the tree's repair goes from -72.6 ps to -29.3 ps with the SRAM buffers (`lane_s19c`).
+- Lane pocket (`runs/lane_s20.rst`): every router marker of `lane_s17_eco` lies over the lead FIFO's west macro or at its corner, on nets that leave the 21 um pocket west of it, whose south side has about 700 usable vertical tracks for 569 crossing nets. With the macro row 5.4 um east the first global route leaves 26 overflows (137 on the old floorplan with the same tree, `lane_s19c`), none in the pocket, and the hold after the tree is +5.9 ps. `lane_s21` also sets the lead FIFO's 43 tie cells beside their pins (the placer had pushed them 47 um west): 42 overflows. Both were in setup repair at global route when this was written (-17.6 ps and -32.1 ps); neither is routed.
+- The branch balance at global route is off: after its incremental route setup repair stopped with EST-0104 (`lane_s19c`, `lane_s20`), a cause not found, and the new tree does not need it. The global route stage now writes its state before setup repair. Slew repair keeps 20% of the limit in hand (`SLEW_MARGIN`), and the lane ECO repairs slew first, for `lane_s17_eco`'s 448 slew misses.
+- `lane_s17_eco`'s remaining checks ran on their own: gatesim, ir, drc and mutants pass, routing is open with 66 markers, lvs with 2 shorts.
+- Top (`runs/top_s11.rst`): the outstanding table in bands by lane, its synthesis buffers removed and gate clones by spread take the first global route from 773 overflows (`top_s10`) to 33, none in the west spine, with setup +0.26 ps at global route after repair and hold -149.3 ps left to the ECO. Not routed in detail.
+- Lane mutants 104 and 106 (the tags' forward between lookups) now fail new beats of `keystone` and `rotate_birdseye` (`runs/bench.rst`).
 - The functional mode's paths from and into the top's scan lock-up latches are false paths (setup only in the flow), with a structural proof, `scripts/scan_paths.tcl` (`make check-scan-paths`, `check-scan-paths-top`, `test-scan-paths`): every scan flop's SE follows `scan_en` through buffers, and every `scan_in` and lock-up latch reaches only scan inputs. It passes on `lane_s17`'s placed lane and on `top_s10`'s global route, and fails on both seeded faults. `top_s9`'s worst path (-493.8 ps, a latch into a lane's `scan_in`) is gone (`runs/top_s10.rst`).
 - `lane_s17` (the committed lane flow from an empty build, 8 threads) is the first lane on the current flow routed in detail: setup -44.8 ps at global route after repair (4.0% of the period), 102 overflows, and 63 violations after the detailed router's 20 iterations (2 h 31 min, 32.0 GB). It was routed against the rule of zero overflow. Its overflow lies west of the lead FIFO's low macro (x 20 to 35 um, y 85 to 125 um), where the 221 fill-data pins enter: 3,502 cells fill 56% of the 21 um strip, 570 of them HB4 hold cells on the fill-data inputs, whose registers the tree clocks 25 ps (mean) to 60 ps after the mean arrival at the fast corner (`runs/lane_s17.rst`). Sign-off on it before the ECO (not finished when this was written) gave setup -78.6 ps at SS, hold -97.3 ps at FF, 472 slew misses and 2 LVS shorts, with 13 checks passed and sign-off's rtl check passing all its items on the routed netlist (its pending row is removed). Its ECO (`lane_s17_eco`) sized setup to -14.8 ps, mended 3,213 hold endpoints with 831 delay cells, legalized with the resized cells' neighbours free to move, and routed 7,680 nets again in 2 h 56 min, leaving 53 router violations; its final report gives setup -26.0 ps and hold -25.3 ps (fill-data inputs). Sign-off on it, partly run when this was written: setup -19.5 ps at SS (106 endpoints), hold -48.9 ps at FF at 270 endpoints, all fill-data inputs (2,741 endpoints before the ECO), 448 slew misses and 2 LVS shorts open; lock, placement, size, structure, design, grid, crossings, macros, bench, parasitics, corners, equiv, coverage, rtl and power pass (`runs/lane_s17.rst`).
 - The lane's hold endpoints come from its clock tree: the tree builder balances the clock gates' tree against the free registers' with placement parasitics, and routing leaves the gated registers 72 ps (global route) and 48 ps (extracted layout) after the free ones at the fast corner, against 4 ps before routing, because both trunks run round the congested middle of M4 (240 um of wire for a 70 um span) and small gates carry buffer levels under them (`runs/lane_s17.rst`). Gates are now also cloned by the spread of their registers, which brings the offset to 18 ps at global route and the overflow from 102 to 74 (`lane_s18`, setup repair at global route not finished when this was written). A branch balance at global route (`flow/tree_balance.tcl`) is written and was tried on `lane_s17`'s global route (offset 75 to 45 ps, worst hold before repair -153.5 to -116.8 ps) but is off in the flow's lane runs so far.
