@@ -148,6 +148,16 @@ def last_beat_cycle(stream):
     return -PICTURE_SETTLE
 
 
+def single_beat_frame(stream, picture_registers, line, x):
+    while len(stream) < last_beat_cycle(stream) + FRAME_SPACING:
+        stream.idle()
+    stream.configure(0, picture_registers)
+    stream.word(model.frame_start(0))
+    stream.word(model.line_start(0, line))
+    stream.word(model.beat(0, x))
+    stream.word(model.frame_end(0))
+
+
 def settle_and_bump(stream):
     """Idle until every fill of the last beat is back, then change the picture."""
     while len(stream) < last_beat_cycle(stream) + PICTURE_SETTLE:
@@ -286,14 +296,8 @@ def run_keystone(index):
     stream.word(model.frame_end(0))
 
     # a level step between neighbouring pixels, in windows that the lane does not hold yet
-    while len(stream) < last_beat_cycle(stream) + FRAME_SPACING:
-        stream.idle()
     step = picture(index, 0, steep_perspective(3000, STEP_LINE, 1001.5, 1000.0, -0.8, 2.1, -0.001))
-    stream.configure(0, step)
-    stream.word(model.frame_start(0))
-    stream.word(model.line_start(0, STEP_LINE))
-    stream.word(model.beat(0, STEP_X))
-    stream.word(model.frame_end(0))
+    single_beat_frame(stream, step, STEP_LINE, STEP_X)
     config = model.Config(step)
     first, second = (model.sample(config, STEP_X + i, STEP_LINE) for i in range(2))
     upper = first.levels[-1]
@@ -345,15 +349,9 @@ def run_rotate_birdseye(index):
                      "lambda of about -0.3 into +0.2, so every rotated pixel blends levels 0 and 1.")
 
     # one BEAT whose last pixel asks for rows of one index at both levels
-    while len(stream) < last_beat_cycle(stream) + FRAME_SPACING:
-        stream.idle()
     steep = picture(index, 0, model.fixed_matrix(model.rotation(70.0, 0.8, 3840, 2160, 3000.3, 1500.6), 7680, 4320),
                     bias=12)
-    stream.configure(0, steep)
-    stream.word(model.frame_start(0))
-    stream.word(model.line_start(0, ROW_MATCH_LINE))
-    stream.word(model.beat(0, ROW_MATCH_X))
-    stream.word(model.frame_end(0))
+    single_beat_frame(stream, steep, ROW_MATCH_LINE, ROW_MATCH_X)
     config = model.Config(steep)
     pixels = [model.sample(config, ROW_MATCH_X + i, ROW_MATCH_LINE) for i in range(3)]
     lower = [result.levels[0] for result in pixels]
