@@ -53,7 +53,8 @@ put 3 buffers on the free tree, as in ``lane_s19c``. The balance is now off
 (the gated registers were clocked at 309.4 ps against the free ones'
 321.5 ps, early, at the fast corner), and the stage ran again from the tree
 (``do-5_1_grt``, 5 threads) with the same first route, 26 overflows. Setup
-repair at global route started at -210.3 ps and stood at -17.6 ps after
-2,050 iterations (1,056 endpoints still listed, end TNS -0.15 ns) when this
-record was written; the run had not ended. Not run: detailed routing, the
+repair at global route started at -210.3 ps and ended at +0.1 ps after
+40 minutes; the stage's report, after legalization and the incremental
+route, reads -22.6 ps (TNS -2.46 ns), against -44.8 ps in ``lane_s17``.
+The stage ended at 10:21 with its database. Not run: detailed routing, the
 ECO and sign-off.

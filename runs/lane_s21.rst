@@ -15,12 +15,13 @@ tie cells set beside their pins       none            43 of 43
 setup, hold after the tree repair      +1.1, +5.9 ps   0.0, -0.3 ps
 global route overflow (first route)    26              42
 setup at global route, start of repair -210.3 ps       -271.5 ps
+setup at the global route report       -22.6 ps        -41.8 ps
 =====================================  ==============  ==============
 
 The overflow (M4 33, M2 5, M5 4) lies at bank 0's channel mouth
 (x 70 to 90 um, y 60 to 90 um) and at the east end of the row, as in
 ``lane_s20``, with none in the west pocket. Setup repair at global route
-stood at -32.1 ps after 2,480 iterations (bank 3's write data) when this
-record was written; the run had not ended. The tie cells' distance after
+ended at +0.2 ps after 69 minutes; the stage's report, after legalization
+and the incremental route, reads -41.8 ps (TNS -2.95 ns). The tie cells' distance after
 legalization was not measured. Not run: detailed routing, the ECO and
 sign-off.

@@ -552,8 +552,8 @@ overflow figure.
    * - lane_s20
      - ``dve_lane``
      - as ``lane_s13``
-     - macro row 5.4 um east, tree as ``lane_s19c``; first global route stage stopped with EST-0104, second running when recorded
-     - +45.11 at placement, +1.1 after the tree, -210.3 at global route before repair, -17.6 during it
+     - macro row 5.4 um east, tree as ``lane_s19c``; first global route stage stopped with EST-0104, the second ran through
+     - +45.11 at placement, +1.1 after the tree, -210.3 at global route before repair, -22.6 at its report after repair
      - 
      - +5.9 ps after the tree
      - 26
@@ -563,8 +563,8 @@ overflow figure.
    * - lane_s21
      - ``dve_lane``
      - as ``lane_s13``
-     - as ``lane_s20`` with the tie cells set beside their macro pins (flow of dff3c07); global route running when recorded
-     - 0.0 after the tree, -271.5 at global route before repair, -32.1 during it
+     - as ``lane_s20`` with the tie cells set beside their macro pins (flow of dff3c07); global route after repair
+     - 0.0 after the tree, -271.5 at global route before repair, -41.8 at its report after repair
      - 
      - -0.3 ps after the tree
      - 42

@@ -56,7 +56,7 @@ Figures come from the run and commit named in each row. Runs are listed in `runs
 
 Since those runs:
 - Lane clock tree (`runs/lane_s19.rst`): the split of slow clock nets had stacked two or three buffers over the fill-data registers alone, which were clocked 116 ps after the port registers' mean at SS in `lane_s17_eco`. The tree builder's clusters are now held to 20 um, with no split after the tree, and each SRAM's clock pin has a buffer of its own. At global route the gated registers are clocked ahead of the free ones (-13 ps, against +84 ps in `lane_s17` at the slow corner) and the port registers lie within 43.8 ps of their mean (limit 56.1 ps), with no clock edge over 52.2 ps (`lane_s19a`). The hold left after the tree's repair goes from -72.6 ps to -29.3 ps with the SRAM buffers (`lane_s19c`).
-- Lane pocket (`runs/lane_s20.rst`): every router marker of `lane_s17_eco` lies over the lead FIFO's west macro or at its corner, on nets that leave the 21 um pocket west of it, whose south side has about 700 usable vertical tracks for 569 crossing nets. With the macro row 5.4 um east the first global route leaves 26 overflows (137 on the old floorplan with the same tree, `lane_s19c`), none in the pocket, and the hold after the tree is +5.9 ps. `lane_s21` also sets the lead FIFO's 43 tie cells beside their pins (the placer had pushed them 47 um west): 42 overflows. Both were in setup repair at global route when this was written (-17.6 ps and -32.1 ps); neither is routed.
+- Lane pocket (`runs/lane_s20.rst`): every router marker of `lane_s17_eco` lies over the lead FIFO's west macro or at its corner, on nets that leave the 21 um pocket west of it, whose south side has about 700 usable vertical tracks for 569 crossing nets. With the macro row 5.4 um east the first global route leaves 26 overflows (137 on the old floorplan with the same tree, `lane_s19c`), none in the pocket, and the hold after the tree is +5.9 ps. `lane_s21` also sets the lead FIFO's 43 tie cells beside their pins (the placer had pushed them 47 um west): 42 overflows. After setup repair at global route their reports read -22.6 ps and -41.8 ps (`lane_s17`: -44.8 ps); neither is routed in detail.
 - The branch balance at global route is off: after its incremental route setup repair stopped with EST-0104 (`lane_s19c`, `lane_s20`), a cause not found, and the new tree does not need it. The global route stage now writes its state before setup repair. Slew repair keeps 20% of the limit in hand (`SLEW_MARGIN`), and the lane ECO repairs slew first, for `lane_s17_eco`'s 448 slew misses.
 - `lane_s17_eco`'s remaining checks ran on their own: gatesim, ir, drc and mutants pass, routing is open with 66 markers, lvs with 2 shorts.
 - Top (`runs/top_s11.rst`): the outstanding table in bands by lane, its synthesis buffers removed and gate clones by spread take the first global route from 773 overflows (`top_s10`) to 33, none in the west spine, with setup +0.26 ps at global route after repair and hold -149.3 ps left to the ECO. Not routed in detail.
