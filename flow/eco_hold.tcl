@@ -166,6 +166,29 @@ proc eco_destroy_wires {insts} {
 
 set count [eco_destroy_wires [lmap {name inst} [array get rerouted] {set inst}]]
 puts "eco_hold: [llength $changed] cells changed, [array size rerouted] with their neighbours, $count nets to route again"
+
+# The nets that the flow's detailed router left in violation are routed
+# again too (lane_s20: one M2 spacing marker beside the lead FIFO's west
+# macro). A net named there that the database lacks stops the ECO.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+    error "eco_hold: no detailed route report $drc_report"
+}
+set fh [open $drc_report]
+set drc_nets [lsort -unique [regexp -all -inline {net:(\S+)} [read $fh]]]
+close $fh
+set drc_count 0
+foreach {match name} $drc_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco_hold: $drc_report names net $name, which the database lacks"
+    }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr drc_count
+    }
+}
+puts "eco_hold: $drc_count nets from the detailed router's violations to route again"
 set grt_args [expr {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS) ? "-allow_congestion" : ""}]
 global_route -end_incremental {*}$grt_args
 
