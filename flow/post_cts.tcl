@@ -130,6 +130,60 @@ if {[info exists ::env(DVE_CLOCK_PIN_BUFFER)]} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         puts "post_cts: $name drives [$master getName] clkbuf_pin_$name beside its pin"
+
+        # That wire still ran about 130 um from the lane's west edge to the
+        # root buffer, with 80 ps of wire delay and a 265 ps edge at the
+        # root at FF (run lane_s20) and 340.6 ps at SS against the 320 ps
+        # limit (lane_s17_eco). Repeaters of the same cell cut it into
+        # pieces of at most DVE_CLOCK_TRUNK_STEP um, set on the line from
+        # the pin's buffer to the middle of the net's loads.
+        if {[env_var_exists_and_non_empty DVE_CLOCK_TRUNK_STEP]} {
+            set loads [$tree_net getITerms]
+            set load_x 0.0
+            set load_y 0.0
+            foreach iterm $loads {
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                if {!$found} {
+                    error "post_cts: no location for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                }
+                set load_x [expr {$load_x + $pin_x}]
+                set load_y [expr {$load_y + $pin_y}]
+            }
+            set load_x [expr {$load_x / [llength $loads]}]
+            set load_y [expr {$load_y / [llength $loads]}]
+            set step [expr {$::env(DVE_CLOCK_TRUNK_STEP) * [$block getDbUnitsPerMicron]}]
+            set length [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            set pieces [expr {int(ceil($length / $step))}]
+            set driven $tree_net
+            for {set i 1} {$i < $pieces} {incr i} {
+                set repeater [odb::dbInst_create $block $master clkbuf_trunk${i}_$name]
+                set next_net [odb::dbNet_create $block ${name}_trunk$i]
+                $next_net setSigType CLOCK
+                foreach iterm [$driven getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        continue
+                    }
+                    $iterm disconnect
+                    $iterm connect $next_net
+                }
+                [$repeater findITerm A] connect $driven
+                [$repeater findITerm Y] connect $next_net
+                set rx [expr {round($x + ($load_x - $x) * $i / $pieces)}]
+                set ry [expr {round($y + ($load_y - $y) * $i / $pieces)}]
+                foreach other [$block getInsts] {
+                    set obox [$other getBBox]
+                    if {[[$other getMaster] isBlock]
+                        && $rx >= [$obox xMin] && $rx <= [$obox xMax]
+                        && $ry >= [$obox yMin] && $ry <= [$obox yMax]} {
+                        error "post_cts: trunk repeater $i of $name would stand on [$other getName]"
+                    }
+                }
+                $repeater setLocation $rx $ry
+                $repeater setPlacementStatus PLACED
+                set driven $next_net
+            }
+            puts [format "post_cts: %s trunk of %.1f um to its loads' middle in %d pieces" $name [expr {$length / [$block getDbUnitsPerMicron]}] $pieces]
+        }
     }
     global_connect
     detailed_placement

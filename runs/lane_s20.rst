@@ -56,5 +56,52 @@ put 3 buffers on the free tree, as in ``lane_s19c``. The balance is now off
 repair at global route started at -210.3 ps and ended at +0.1 ps after
 40 minutes; the stage's report, after legalization and the incremental
 route, reads -22.6 ps (TNS -2.46 ns), against -44.8 ps in ``lane_s17``.
-The stage ended at 10:21 with its database. Not run: detailed routing, the
-ECO and sign-off.
+The stage ended at 10:21 with its database.
+
+Detailed route and finish
+=========================
+
+A later session routed the stage's database in detail (``do-5_2_route``,
+12 threads, at commit f1b64c7, whose flow does not change the stage) and
+finished it (fill, ``6_final``). GDS, the ECO and sign-off were not run
+before that session's machine was shut down, and its databases, logs and
+reports went with it; the figures below were read from them before then.
+
+======================================  =========================================
+Figure                                  ``lane_s20``
+======================================  =========================================
+router violations by iteration          36,480, 8,094, 7,144, 304, 36, 9, 9, then
+                                        1 from the eighth to the twentieth
+time, peak memory                       1 h 38 min, 32.8 GB
+violation left                          one M2 metal spacing marker at x 26.34,
+                                        y 102.87 um on ``net1014``, beside the
+                                        lead FIFO's west macro (``u_lead/u_ram/
+                                        u_low/u_macro``)
+wire by layer                           M1 261,103, M2 590,042, M3 217,290,
+                                        M4 77,646 um
+setup, final report (SS)                -72.70 ps, TNS -12,193.6 ps, 443
+                                        endpoints; worst
+                                        ``u_tags/decide_same_key[0]`` to
+                                        ``u_tags/row_pending[87]``
+hold, final report (FF)                 -49.75 ps, 1,203 endpoints; worst
+                                        ``u_tags/pixel_b_c0[12]`` (gated clone
+                                        branch, clock at 307 ps) to
+                                        ``u_tags/look_c0[12]`` (free register
+                                        tree, clock at 392 ps)
+setup skew in the report                251 ps
+slew misses                             81 (worst 709 ps at a ``u_read`` cell's
+                                        input; window buffers near 420 ps;
+                                        ``fill_data_q[*]/SE`` 418 ps)
+capacitance misses                      0
+fmax (final report)                     837 MHz
+======================================  =========================================
+
+``lane_s17`` had 63 violations after its twenty iterations; the wider west
+pocket lets the router converge to one. The hold misses of the final report
+come from the free register tree, whose trunk is long: the clock pin's net
+(the pin buffer to the root buffer and a delay buffer) carries 80 ps of wire
+and reaches the root with a 265 ps edge at FF, and the next trunk net 62 ps
+and 185 ps. Both were routed mostly on M4 with short M2 and M3 pieces,
+where the tree layers at global route are M4 and M5. The ECO (slew, setup,
+hold, with the router's violation net routed again since commit 6820a71)
+was to follow. Not run: GDS, the ECO and sign-off.

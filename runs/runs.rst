@@ -552,12 +552,12 @@ overflow figure.
    * - lane_s20
      - ``dve_lane``
      - as ``lane_s13``
-     - macro row 5.4 um east, tree as ``lane_s19c``; first global route stage stopped with EST-0104, the second ran through
-     - +45.11 at placement, +1.1 after the tree, -210.3 at global route before repair, -22.6 at its report after repair
-     - 
-     - +5.9 ps after the tree
+     - macro row 5.4 um east, tree as ``lane_s19c``; first global route stage stopped with EST-0104, the second ran through; detailed route and finish in a later session, whose databases were lost with its machine
+     - +45.11 at placement, +1.1 after the tree, -210.3 at global route before repair, -22.6 at its report after repair, -72.70 at the final report
+     - -12,193.6 at the final report
+     - +5.9 ps after the tree, -49.75 ps at FF at the final report (1,203 endpoints)
      - 26
-     - 
+     - 1 router violation after 20 iterations
      - as ``lane_s13``
      - `lane_s20.rst <lane_s20.rst>`_
    * - lane_s21

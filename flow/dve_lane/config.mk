@@ -126,6 +126,9 @@ export DVE_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DVE_FLOW)/post_cts.tcl
 export DVE_CLOCK_PIN_BUFFER = BUFx16f_ASAP7_75t_L
+# repeaters on the wire from that buffer to the root, every 45 um at most
+# (flow/post_cts.tcl)
+export DVE_CLOCK_TRUNK_STEP = 45
 export HOLD_SLACK_MARGIN = 10
 # Hold repair may use the platform's delay cells (HB1 to HB4, barred with every
 # *xp* cell). With buffers only it took 11,623 of them, five or so at each
