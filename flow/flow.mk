@@ -165,7 +165,17 @@ signoff: lane-final top-final
 	$(PYTHON) scripts/module_equiv.py $(LANE_RESULTS)/1_2_yosys.v --work build/module_equiv --threads $(NUM_CORES) || status=1; \
 	exit $$status
 
-.PHONY: lane-final top-final top-views handoff lane-floorplan lane-global-place lane-db lane-netlist-view top-netlist lane-cts lane-grt early-lane early-top ci-flow \
+# the lane's own checks on its routed database after the ECO, alone
+check-lane-final:
+	test -f $(LANE_FINAL)/6_final.odb
+	status=0; \
+	for script in floorplan_check slvt_share scan_paths lane_utilization; do \
+	    $(OPENROAD_CHECK) -db $(LANE_FINAL)/6_final.odb scripts/$$script.tcl || status=1; \
+	done; \
+	$(PYTHON) scripts/scan_shift.py $(LANE_FINAL)/6_final.odb --work build/scan_shift/lane_final --threads $(NUM_CORES) || status=1; \
+	exit $$status
+
+.PHONY: check-lane-final lane-final top-final top-views handoff lane-floorplan lane-global-place lane-db lane-netlist-view top-netlist lane-cts lane-grt early-lane early-top ci-flow \
         check-floorplan-top check-slvt-top check-utilization check-scan check-scan-top \
         check-scan-paths check-scan-paths-top test-scan-paths
 
