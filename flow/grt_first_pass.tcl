@@ -29,6 +29,11 @@ if {[info exists ::env(DVE_GRT_SETUP_ONLY)] && $::env(DVE_GRT_SETUP_ONLY) && [in
             tree_balance
         }
 
+        if {[env_var_exists_and_non_empty DVE_HOLD_TRIM]} {
+            source $::env(DVE_FLOW)/hold_trim.tcl
+            hold_trim
+        }
+
         # Setup repair here takes an hour or more, and a failure in it lost
         # the route and slew repair before it (EST-0104 after the branch
         # balance, run lane_s19c), so the state before it is kept.

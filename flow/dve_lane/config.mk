@@ -162,6 +162,12 @@ export DETAILED_ROUTE_END_ITERATION = 20
 export SLEW_MARGIN = 20
 export SKIP_INCREMENTAL_REPAIR = 0
 export DVE_GRT_SETUP_ONLY = 1
+# Delay cells of the tree step whose output keeps more than 45 ps of hold at
+# global route go before setup repair there (flow/hold_trim.tcl): in
+# lane_s22's first global route stage 3,631 were in the lane, two of them
+# held bank 3's write data 69.4 ps above its hold and 140.7 ps short of its
+# setup, and setup repair stalled at -74.6 ps on that path.
+export DVE_HOLD_TRIM = 45
 # Branches of the register tree brought to the gated registers' mean arrival
 # at global route, less the 24 ps by which global route reads the gates'
 # tree later than the extracted layout (72 against 48 ps, run lane_s17).
