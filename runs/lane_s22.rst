@@ -49,11 +49,47 @@ the west pocket's mouth (x 26.2 um, y 89.5 um) and three at the east end of
 the row (x 246.8 um).
 
 Setup repair at global route went from -283.4 ps to -74.6 ps in its first
-380 passes (35 minutes) and then held at -74.58 ps on
-``g_bank[3].u_bank/u_low/u_macro/wd_in[60]`` while its total went on
-falling slowly. On the database written before repair, with placement
-parasitics, that path misses by 8.2 ps: it runs from a window entry
-register through ten gates and buffers, three of which are HB4 delay cells
-(80 to 83 ps each at SS) that the tree step's hold repair set there for the
-SRAM's 50 ps hold time on ``wd_in``, and two BUFx2 buffers drive 14 and
-18 fF of wire with 92 and 122 ps edges.
+280 passes (about 30 minutes) and then held there on
+``g_bank[3].u_bank/u_low/u_macro/wd_in[60]``; after 1,160 passes (75
+minutes) it read -73.9 ps with TNS -36.4 ns over 1,053 endpoints, and the
+stage was stopped as not converging. On the database written before
+repair, with global route's parasitics (``5_1_grt_repair_start.odb``, routed
+again in a probe), that path misses by 140.7 ps::
+
+    u_window/used[4]  clock 476.2 ps (free register tree)
+    ... OR3, OAI22, OR3, BUFx6f, BUFx16f, BUFx2 (140.7 ps, 19.3 fF),
+        BUFx2 (105.2 ps), OAI22
+    u_window/hold15702          HB4xp67   83.0 ps
+    u_window/_09465_            OR4x1     37.1 ps
+    g_bank[3]...u_low/hold15703 HB4xp67   81.9 ps
+    g_bank[3]...u_low/hold13250 HB4xp67   84.8 ps
+    g_bank[3]...u_low/place8247 BUFx2     52.1 ps, 25.2 fF, 59.8 ps of wire
+    wd_in[60] at 1637.2 ps, required 1496.5 ps (SRAM clock at 430.9 ps)
+
+while its hold at FF, from a window entry register on a gated branch
+clocked at 267.1 ps against the SRAM's 330.9 ps, holds +69.4 ps above the
+SRAM's 50 ps hold time behind the last two HB4 cells. The tree step's hold
+repair (10 ps margin, placement parasitics) had put 3,631 delay cells into
+the lane.
+
+Fix
+===
+
+Before setup repair at global route, every delay cell whose output keeps
+more than 45 ps of hold slack (``DVE_HOLD_TRIM``; an HB4 gives about 32 ps
+at FF, and the ECO's margin is 6 ps) is removed, from the largest slack
+down with timing updated after each (``flow/hold_trim.tcl``, commit
+c06bf4f). On the same database in a probe it removed 1,206 of the 3,631
+cells in 185 s; the path above went to +8.9 ps of setup with +36.0 ps of
+hold, the TNS from -57.1 ns to -48.7 ns, and the worst setup and hold
+(-187.4 ps and -49.5 ps, other paths) stayed where they were. The global
+route stage ran again from the tree with the trim.
+
+Second global route stage
+=========================
+
+The same first route (34 overflows). In the flow the trim removed 819 of
+the 3,631 cells (the flow's parasitics after its own slew repair and
+incremental route differ from the probe's); setup repair started at
+-283.4 ps with TNS -79.1 ns over 1,032 endpoints (-81.9 ns over 1,053
+before).
