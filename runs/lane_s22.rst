@@ -93,3 +93,40 @@ the 3,631 cells (the flow's parasitics after its own slew repair and
 incremental route differ from the probe's); setup repair started at
 -283.4 ps with TNS -79.1 ns over 1,032 endpoints (-81.9 ns over 1,053
 before).
+It reached -106.4 ps after 180 passes on bank 3's ``wd_in[52]`` and held
+there (first stage: -92.3 ps after 190 passes, -74.6 ps after 280); after
+360 passes (about 45 minutes) it read -106.4 ps with TNS -42.2 ns, and the
+stage was stopped as not converging. The trim removes only the cells with
+45 ps to spare; bank write data still needs most of its delay cells, because
+the window's entry registers on gated branches are clocked 64 ps before the
+SRAMs at FF, and the SRAM's 50 ps hold time is the same at every corner
+while the cells are about 2.6 times slower at SS. Neither global route stage
+reached its database, so detailed routing, the ECO and sign-off were not
+run.
+
+On the database before repair (the probe, with the trim) the worst
+endpoints are the tag unit's clock-gate enables (``u_tags/g_slot[*]
+.u_key_gate`` clones, -197.9 ps), then bank write data (-142.4 ps at
+``wd_in[63]``) and the output's ``lpx_data`` registers (-122.9 ps); the
+repair mends the first class within its first 100 passes.
+
+Trial lane_s23
+==============
+
+``lane_s22``'s placement with each bank's SRAM clock buffer hung two tree
+levels higher (``DVE_MACRO_TAP = u_lead/* 2 g_bank* 3`` on the command
+line; the lead FIFO unchanged), to clock the SRAMs earlier and so take away
+part of the hold that the delay cells give. After the tree's repair: setup
+0.0 ps, hold -6.6 ps, and 2,881 delay cells in the lane against 3,635 in
+``lane_s22``.
+
+Its global route left 43 overflows (34 in ``lane_s22``). The trim removed
+545 of its 2,877 delay cells, and setup repair started at -270.9 ps with TNS
+-67.2 ns over 1,431 endpoints (``lane_s22``: -283.4 ps, -79.1 ns, 1,032). At
+180 passes it read -162.3 ps on bank write data (``lane_s22``: -106.4 ps).
+The earlier SRAM clock takes from the write paths' setup more than the
+fewer delay cells give back, and more endpoints miss. The trial was stopped
+there. The bank taps stay as committed, and the hold trim is off in the
+lane configuration (``DVE_HOLD_TRIM`` empty) because the stage with it
+stalled lower than the one without.
+

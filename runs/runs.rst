@@ -571,3 +571,36 @@ overflow figure.
      - 
      - as ``lane_s13``
      - `lane_s21.rst <lane_s21.rst>`_
+   * - lane_s22
+     - ``dve_lane``
+     - current lane RTL, synthesized afresh
+     - the committed flow from an empty build with clock trunk repeaters; global route twice (without and with the hold trim), setup repair stalled both times and was stopped
+     - +44.42 at placement, 0.0 after the tree, -283.4 at global route before repair, stalled at -74.6 (first stage) and -106.4 (second)
+     - -36.4 ns and -42.2 ns when stopped
+     - -1.2 ps after the tree; 3,631 delay cells from the tree step
+     - 34
+     - 
+     - 34,955.8 um2 die, 53.0%
+     - `lane_s22.rst <lane_s22.rst>`_
+   * - top_s13
+     - ``dve``
+     - current top RTL, synthesized afresh; lanes from ``lane_s22`` (placed views for placement, tree views after)
+     - global route after repair; the first tree, against placed views, stopped
+     - +30.53 at placement, +0.1 after the tree, -17.6 at the end of repair, -129.0 at the stage's report (fill data into lane 5)
+     - -329.7 at global route
+     - -138.8 ps after the tree, -137.2 ps at global route (scan lock-up latch), left to the ECO
+     - 34 at the first route (27 on M6)
+     - 
+     - 276,436.8 um2 die
+     - `top_s13.rst <top_s13.rst>`_
+   * - lane_s23
+     - ``dve_lane``
+     - as ``lane_s22``
+     - trial from ``lane_s22``'s placement: banks' SRAM clocks hung two tree levels higher; tree and global route, stopped in setup repair
+     - 0.0 after the tree, -270.9 at global route before repair, -162.3 after 180 passes
+     - -67.2 ns before repair (1,431 endpoints)
+     - -6.6 ps after the tree; 2,881 delay cells
+     - 43
+     - 
+     - as ``lane_s22``
+     - `lane_s22.rst <lane_s22.rst>`_

@@ -66,3 +66,32 @@ setup skew in the tree's report        ``clk`` 435.1 ps (a scan lock-up
 overflow, first global route           34 (M2 4, M3 1, M4 2, M6 27);
                                        ``top_s11``: 33
 =====================================  ==============================
+
+Global route
+============
+
+The stage took 76 minutes on four threads and 5.4 GB at its peak.
+
+=====================================  ==============================
+Figure                                 ``top_s13``
+=====================================  ==============================
+setup repair's own last figure         -17.6 ps, one endpoint
+                                       (``u_lane5/fill_data[1]``)
+setup in the stage's report            -129.0 ps (TNS -329.7 ps),
+                                       ``u_fill_return/fill_data[138]``
+                                       into ``u_lane5``'s fill pin
+hold in the stage's report             -137.2 ps, ``u_lane2`` into the
+                                       scan lock-up latch
+                                       ``scan_lockup_exit_10``, left to the
+                                       ECO
+standard cells                         110,953 (``top_s11``: 110,892)
+global route wirelength                1,792,578 um (``top_s11``:
+                                       1,787,744 um)
+=====================================  ==============================
+
+``top_s11`` read +0.26 ps at the same point against ``lane_s17``'s tree
+views. The fill bus into the farthest lane is the path that ``top_s10``
+and ``top_s11`` also had at their limit; its 111 ps lost between repair
+and the stage's report (legalization and the incremental route after
+repair) was not analysed. The top was not routed in detail: no lane of
+the current flow has a routed database to take its views from.

@@ -166,8 +166,11 @@ export DVE_GRT_SETUP_ONLY = 1
 # global route go before setup repair there (flow/hold_trim.tcl): in
 # lane_s22's first global route stage 3,631 were in the lane, two of them
 # held bank 3's write data 69.4 ps above its hold and 140.7 ps short of its
-# setup, and setup repair stalled at -74.6 ps on that path.
-export DVE_HOLD_TRIM = 45
+# setup, and setup repair stalled at -74.6 ps on that path. Off: in the
+# flow it removed 819 cells, and setup repair then stalled at -106.4 ps on
+# the same banks' write data (lane_s22's second global route stage). Set it
+# to 45 to try it again.
+export DVE_HOLD_TRIM =
 # Branches of the register tree brought to the gated registers' mean arrival
 # at global route, less the 24 ps by which global route reads the gates'
 # tree later than the extracted layout (72 against 48 ps, run lane_s17).

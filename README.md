@@ -40,7 +40,7 @@ Each row names the run that gave its figure and, where it matters, the commit. R
 | scan chains | every flip-flop on a chain | lane 4 chains of 2,817 and 2,818 (11,270 flops); block 27 chains, the top's balanced to 3,369 to 3,371 | floorplan check on `lane_s22`; `scripts/scan_shift.py` on the routed `top_s6` |
 | control outputs after reset | none unknown | none unknown at either level | `make check-x`, commit dca98cd |
 | protocol models | no error | no error (2.4M and 0.43M states) | `make model`, commit 9b3032a |
-| CI time | about 20 minutes | 1,633 s | CI at the stop of commit f1b64c7 |
+| CI time | about 20 minutes | 1,633 s; 1,510 s locally on 7 cores | CI at the stop of commit f1b64c7; `bash .ci/run` on a clean clone of f5d9faa with an empty HOME |
 
 ## What is closed and what is open
 
@@ -53,8 +53,8 @@ Closed:
 - Own checks, each seen to fail on a bad input: floorplan, supply rails, lane utilization, SLVT share, scan shift, scan-path proof, unknown outputs after reset, flat timing, hand-off views and the lane's modules against its netlist.
 
 Open (each in `signoff/pending`):
-- Lane closure. The last lane through sign-off is `lane_s17_eco` (setup -19.5 ps, hold -48.9 ps, 448 slew misses, 66 routing markers, 2 LVS shorts, clock skew and slew). With the macro row 5.4 um east the detailed router converged to one violation (`lane_s20`, not taken further: its machine was shut down). `lane_s22` rebuilds that lane from the committed flow with repeaters on the clock trunk; its global route leaves 34 overflows and its setup repair there stalled at -74.6 ps on bank write-data paths that carry the tree step's hold cells (`runs/lane_s22.rst`).
-- Top closure. The top has not been routed in detail since `top_s6`; `top_s11` reaches setup +0.26 ps and 33 overflows at global route with hold -149.3 ps left to the ECO. `top_s13` repeats that flow on the current top RTL against `lane_s22`'s placed views. Its grid fixes (channel rails, M8 and M9 at 10.8 um) have not been through routing or IR analysis.
+- Lane closure. The last lane through sign-off is `lane_s17_eco` (setup -19.5 ps, hold -48.9 ps, 448 slew misses, 66 routing markers, 2 LVS shorts, clock skew and slew). With the macro row 5.4 um east the detailed router converged to one violation (`lane_s20`, not taken further: its machine was shut down). `lane_s22` rebuilt that lane from the committed flow with repeaters on the clock trunk. Its global route leaves 34 overflows, and its setup repair there stalled twice and was stopped: at -74.6 ps, then at -106.4 ps after the delay cells that the route no longer needs were removed (`flow/hold_trim.tcl`). Both times it stalled on bank write data. The tree step's 3,631 delay cells meet the SRAMs' 50 ps hold time (the same at every corner), and they are needed because the window's gated branches are clocked 64 ps before the SRAMs at FF (`runs/lane_s22.rst`). That is finding R-2, still open in the tree. `lane_s23` clocked the SRAMs two tree levels earlier and came out worse (-162.3 ps after 180 passes, 1,431 endpoints), so that change was not kept.
+- Top closure. The top has not been routed in detail since `top_s6`; `top_s11` reaches setup +0.26 ps and 33 overflows at global route with hold -149.3 ps left to the ECO. `top_s13` repeats that flow on the current top RTL against `lane_s22`'s views: 34 overflows, and at global route setup -129.0 ps (fill data into lane 5, -17.6 ps at the end of repair) and hold -137.2 ps (`runs/top_s13.rst`). Its grid fixes (channel rails, M8 and M9 at 10.8 um) have not been through routing or IR analysis.
 - Flat timing, the block's clock tree, IR drop and layout checks, which follow from the two above.
 - Top cells and placed cells against the estimate (see the table).
 - Release 1.0: `make signoff` from an empty build rebuilds both levels and signs them off, but no session has run it through; it is not timed.
