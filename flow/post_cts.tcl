@@ -195,6 +195,15 @@ set ::clock_tree_built 1
 read_sdc $::env(DVE_SDC)
 estimate_parasitics -placement
 
+# gated branches that launch into SRAM write pins clocked later
+if {[env_var_exists_and_non_empty DVE_BRANCH_DELAY]} {
+    source $::env(DVE_FLOW)/branch_delay.tcl
+    branch_delay
+    # the mean arrival that the port budgets count from moved
+    read_sdc $::env(DVE_SDC)
+    estimate_parasitics -placement
+}
+
 # slow clock edges
 if {[env_var_exists_and_non_empty DVE_SPLIT_SLEW]} {
     source $::env(DVE_FLOW)/clock_split.tcl

@@ -123,6 +123,18 @@ export DVE_LEAF_MACRO_PINS = fakeram_256x64/clk
 export DVE_MACRO_TAP = u_lead/* 2
 # each SRAM's clock pin under a buffer of its own, beside the pin
 export DVE_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+# The window's entry registers, on gated branches, launch the banks' write
+# data through a short select, and the SRAMs need 50 ps of hold there: with
+# the SRAMs clocked 53 ps after the entries at FF, the tree step's hold repair
+# put about 800 delay cells on the write data, on the path that the select
+# shares, and setup repair at global route stalled behind them (lane_s22).
+# The entries' clock gates are clocked later instead, by buffers ahead of
+# them, until that hold slack reaches 20 ps at FF (flow/branch_delay.tcl).
+export DVE_BRANCH_DELAY = u_window/g_entry*
+export DVE_BRANCH_DELAY_PINS = g_bank*/wd_in*
+export DVE_BRANCH_DELAY_SLACK = 20
+export DVE_BRANCH_DELAY_CELL = BUFx4f_ASAP7_75t_L
+export DVE_BRANCH_DELAY_STAGES = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DVE_FLOW)/post_cts.tcl
 export DVE_CLOCK_PIN_BUFFER = BUFx16f_ASAP7_75t_L
