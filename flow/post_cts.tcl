@@ -241,7 +241,23 @@ if {[info exists ::env(DVE_SIZE_CELLS)]} {
         unset_dont_use [get_lib_cells */$pattern]
     }
 }
+# Pins whose hold the tree step leaves to the routed layout: the placement
+# estimate gives their wires a fraction of their routed delay (see the
+# configuration), so delay cells put there now are not needed later and
+# stand on the path that setup repair must shorten.
+set hold_skip {}
+if {[env_var_exists_and_non_empty DVE_HOLD_SKIP_PINS]} {
+    set hold_skip [get_pins $::env(DVE_HOLD_SKIP_PINS)]
+    if {![llength $hold_skip]} {
+        error "post_cts: no pin matches $::env(DVE_HOLD_SKIP_PINS)"
+    }
+    set_false_path -hold -to $hold_skip
+    puts "post_cts: hold at [llength $hold_skip] pins left to the routed layout"
+}
 repair_timing_helper
+if {[llength $hold_skip]} {
+    unset_path_exceptions -hold -to $hold_skip
+}
 if {[info exists ::env(DVE_LEAF_MACRO_PINS)]} {
     channel_clear
 }
