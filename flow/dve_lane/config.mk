@@ -124,13 +124,23 @@ export DVE_MACRO_TAP = u_lead/* 2
 # each SRAM's clock pin under a buffer of its own, beside the pin
 export DVE_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 # The window's entry registers, on gated branches, launch the banks' write
-# data through a short select, and the SRAMs need 50 ps of hold there: with
-# the SRAMs clocked 53 ps after the entries at FF, the tree step's hold repair
+# data through a short select, and the SRAMs need 50 ps of hold there. With
+# placement parasitics the SRAMs are clocked 53 ps after the entries at FF
+# and the wires into the channels look short, so the tree step's hold repair
 # put about 800 delay cells on the write data, on the path that the select
-# shares, and setup repair at global route stalled behind them (lane_s22).
-# The entries' clock gates are clocked later instead, by buffers ahead of
-# them, until that hold slack reaches 20 ps at FF (flow/branch_delay.tcl).
-export DVE_BRANCH_DELAY = u_window/g_entry*
+# shares, and setup repair at global route stalled behind them (lane_s22,
+# -74.6 ps). Routed globally, the same pins keep +239 ps of hold with no
+# delay cell at all: their wires run 40 um up the channels behind wire
+# repeaters (lane_s24's probe). The tree step leaves their hold to the
+# routed layout and the ECO (DVE_HOLD_SKIP_PINS): setup at global route then
+# reached -31.9 ps (lane_s25).
+export DVE_HOLD_SKIP_PINS = g_bank*/u_macro/wd_in*
+# Buffers ahead of the entries' clock gates until that hold slack reaches
+# DVE_BRANCH_DELAY_SLACK ps at FF (flow/branch_delay.tcl). Off: the select
+# starts at the entries' row registers too, so the later clock cost it
+# 108 ps at SS, and setup repair at global route ended at -81.3 ps
+# (lane_s24). Set it to u_window/g_entry* to try it again.
+export DVE_BRANCH_DELAY =
 export DVE_BRANCH_DELAY_PINS = g_bank*/wd_in*
 export DVE_BRANCH_DELAY_SLACK = 20
 export DVE_BRANCH_DELAY_CELL = BUFx4f_ASAP7_75t_L
