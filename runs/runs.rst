@@ -604,3 +604,25 @@ overflow figure.
      - 
      - as ``lane_s22``
      - `lane_s22.rst <lane_s22.rst>`_
+   * - lane_s24
+     - ``dve_lane``
+     - as ``lane_s22``
+     - the committed flow from an empty build to placement, then a tree with the window's entry clock gates clocked later (six buffer stages) and global route
+     - +44.42 at placement, -253.9 at global route before repair, -81.3 after it, -75.28 in the stage's report
+     - -1.75 ns in the stage's report
+     - 3,331 delay cells from the tree step (none on the banks' write data); -77.3 ps at global route
+     - 37
+     - 
+     - as ``lane_s22``
+     - `lane_s24.rst <lane_s24.rst>`_
+   * - lane_s25
+     - ``dve_lane``
+     - as ``lane_s22``
+     - ``lane_s24``'s placement; the banks' write pins left out of the tree step's hold repair; global route, then detailed route
+     - -186.9 at global route before repair, -20.2 after it, -31.9 in the stage's report
+     - -3.90 ns in the stage's report
+     - 2,818 delay cells from the tree step; -31.5 ps after it at the write pins, left to the ECO; -45.0 ps at global route
+     - 25
+     - 
+     - as ``lane_s22``
+     - `lane_s24.rst <lane_s24.rst>`_

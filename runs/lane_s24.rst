@@ -1,0 +1,131 @@
+========
+lane_s24
+========
+
+The committed lane flow from an empty build on a new machine
+(``make lane-place FLOW_VARIANT=lane_s24 THREADS=10``, ten cores, commit
+f6e4a07), then two tree and global route stages: the first with the flow
+as committed (6 threads), the second with the window's entry clock gates
+clocked later (``flow/branch_delay.tcl``, commit b0eb5a1, 10 threads).
+``lane_s25`` is the same placement with the banks' write pins left out of
+the tree step's hold repair instead; its record follows below.
+
+Placement
+=========
+
+Synthesis and placement repeat ``lane_s22``'s exactly: 78,653 standard
+cells placed, setup +44.42 ps and hold -6.6 ps at placement.
+
+First tree: the committed flow
+==============================
+
+The tree step's hold repair found 2,486 endpoints and put 3,635 delay cells
+into the lane (``lane_s22``: 3,631). A probe classed each cell by the first
+load that is not itself a delay cell:
+
+=========================================  =====
+Where the delay cells lead                 Cells
+=========================================  =====
+the lane's input buffers (ports)           661
+fill-data registers' D                     219
+span registers' D                          about 210
+scan inputs (SI) of the output's pixels    348
+scan inputs of the window's entries        227
+other scan inputs                          about 250
+the banks' write data (``wd_in``): the     about 800
+window's select gates, the banks' buffers
+and the pins
+=========================================  =====
+
+With placement parasitics, before repair, the worst hold at a bank write
+pin is -25.0 ps at FF (``g_bank[3]...u_low/u_macro/wd_in[60]``): the window
+entry that launches it is clocked at 198.6 ps and the SRAM at 251.8 ps
+(derated late), behind a level-5 tree net of 69.3 fF and 14 loads and the
+SRAM's own buffer (46.1 ps). The select path into the same pin, from the
+window's free registers (``u_window/written[15]``), has +221.8 ps of setup
+at SS there.
+
+The worst input hold is -89.2 ps at ``fill_data_q[50]`` (SS): the input
+arrives at the mean clock arrival (310.1 ps on its reference pin), and the
+register is clocked at 406.6 ps, under a level-5 net of 16 loads (54.1 fF)
+and a leaf of 12.
+
+Second tree: entries clocked later
+==================================
+
+Buffers (BUFx4f) ahead of the window's 335 entry clock gates, on their 104
+nets, a stage at a time, until the worst hold slack at the banks' write
+pins reached 20 ps at FF: six stages, 624 buffers; -31.3, -22.1, -13.4,
+-4.7, +4.1, +12.8 and +21.5 ps. The entries went from 200.6 to 257.8 ps
+mean arrival at FF (placement parasitics). The tree step's hold repair then
+found 3,722 endpoints and inserted 3,331 cells: none on the write data,
+681 on the entries' scan inputs (their chain neighbours on other branches),
+and about 200 between the fill-data registers and the entries.
+
+Global route: 37 overflows (M4 30), in the same two columns as
+``lane_s22``'s (x 79 and 84 um, y 74 to 90 um, under bank 0's west
+SRAM). Setup repair started at -253.9 ps over 1,701 endpoints, on bank
+write data, ended at -81.3 ps after 3,504 passes, and the stage's report
+read -75.28 ps (TNS -1.75 ns) and hold -77.3 ps (55 minutes).
+
+A probe on the database before repair, with global route's parasitics,
+showed why. The entries came out at 327.9 ps at FF against the SRAMs'
+243.6 ps, 84 ps apart where placement had estimated 57, and the write data
+reach their pins through the channel with 76 to 86 ps of wire at FF behind
+two wire repeaters (BUFx24) that repair added. Hold at ``wd_in[2]`` of
+bank 2 is +239.0 ps there. The delay that placement's parasitics asked for
+was not needed once the channel's wires were routed. The select itself
+starts at the entries' row registers (``entry_row`` feeds the bank match
+of each waiting entry), so the later entry clock cost the select 108 ps at
+SS: -104.4 ps at ``wd_in[2]`` before repair.
+
+Verdict: not kept. The select shares the entries' clock, so their clock
+cannot move. Hold at the write pins is a matter for the routed layout.
+
+lane_s25
+========
+
+``lane_s24``'s placement (its files copied to the new variant) with the
+tree and global route of commit 3d51330: no branch delay, and the banks'
+512 write pins left out of the tree step's hold repair
+(``DVE_HOLD_SKIP_PINS``, a hold-only false path that is lifted again before
+the stage writes its SDC), so that their hold is judged on the routed
+layout, by the ECO (``do-cts do-5_1_grt``, 5 threads, then the route on 13).
+
+=====================================  ==============================
+Figure                                 ``lane_s25``
+=====================================  ==============================
+hold endpoints in the tree step        2,175 (``lane_s24`` first tree:
+                                       2,486)
+delay cells from the tree step         2,818 (3,635): 661 at the input
+                                       buffers, 219 at the fill-data
+                                       registers, 144 at span registers,
+                                       about 700 on scan inputs, none on
+                                       the banks' write data
+setup, hold after the tree's repair    +0.2 ps, -31.5 ps (the write pins,
+                                       left to the ECO)
+global route overflow                  25 (M2 2, M3 1, M4 20, M5 2)
+setup repair at global route           -186.9 ps over 878 endpoints to
+                                       -20.2 ps (1,489 passes)
+setup in the stage's report            -31.9 ps (TNS -3.90 ns)
+hold in the stage's report             -45.0 ps (TNS -7.61 ns; setup only
+                                       is repaired here)
+stage time                             50 minutes, 3.5 GB
+=====================================  ==============================
+
+Before repair (probe on ``5_1_grt_repair_start.odb`` with global route's
+parasitics) the worst endpoints are the tag unit's clock-gate enables
+(-171.1 ps, ``u_tags/decide_hit_onehot`` through about 900 ps of logic into
+``g_slot[12].u_key_gate``, whose gate is clocked about 100 ps before the
+registers that drive its enable), then the output's ``lpx_data`` registers
+(192 of the 300 worst), bank write data (26) and the filter's products
+(``u_read/stage3_weights`` into ``u_filter/top_1``, -79.5 ps, behind a
+weight net of 43 and 21 loads); repair held at -78.2 ps on that filter path
+for about 1,000 passes before it moved on.
+
+The clock's mean arrival at the registers is 298.5 ps at FF and 505.8 ps
+at SS with global route's parasitics, against 197.4 ps and 367.3 ps with
+placement's: the tree's first levels drive long wires
+(``clkbuf_1_0_0_clk_regs``, 107.9 ps at SS), and the register tree and the
+gates' tree part at the root, so that only a short common path is credited
+against the 5% derates.
