@@ -175,10 +175,13 @@ if {![file exists $drc_report]} {
     error "eco_hold: no detailed route report $drc_report"
 }
 set fh [open $drc_report]
-set drc_nets [lsort -unique [regexp -all -inline {net:(\S+)} [read $fh]]]
+set drc_names [dict create]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $fh]] {
+    dict set drc_names $name 1
+}
 close $fh
 set drc_count 0
-foreach {match name} $drc_nets {
+foreach name [dict keys $drc_names] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "eco_hold: $drc_report names net $name, which the database lacks"
