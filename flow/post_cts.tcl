@@ -189,6 +189,12 @@ if {[info exists ::env(DVE_CLOCK_PIN_BUFFER)]} {
     detailed_placement
 }
 
+# input registers' leaves higher in the tree
+if {[env_var_exists_and_non_empty DVE_PORT_TAP]} {
+    source $::env(DVE_FLOW)/port_tap.tcl
+    port_tap
+}
+
 # Port budgets count from the mean clock arrival of the built tree, so the
 # SDC is read again before any repair. SDC_FILE is gone by this stage.
 set ::clock_tree_built 1

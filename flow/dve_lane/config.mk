@@ -145,6 +145,10 @@ export DVE_BRANCH_DELAY_PINS = g_bank*/wd_in*
 export DVE_BRANCH_DELAY_SLACK = 20
 export DVE_BRANCH_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export DVE_BRANCH_DELAY_STAGES = 8
+# Leaves whose registers are mostly input registers of these ports hang
+# DVE_PORT_TAP_LEVELS buffers higher (flow/port_tap.tcl). Off until judged.
+export DVE_PORT_TAP ?=
+export DVE_PORT_TAP_LEVELS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DVE_FLOW)/post_cts.tcl
 export DVE_CLOCK_PIN_BUFFER = BUFx16f_ASAP7_75t_L
