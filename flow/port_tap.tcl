@@ -18,14 +18,52 @@ proc port_tap {} {
     set block [ord::get_db_block]
     set levels $::env(DVE_PORT_TAP_LEVELS)
 
-    # the input registers, by instance name
+    # the input registers, by instance name: the first flops behind each
+    # port, through at most three cells (the input buffer, an enable's mux)
     set inputs [dict create]
-    set ports [get_ports $::env(DVE_PORT_TAP)]
-    if {![llength $ports]} {
-        error "port_tap: no port matches $::env(DVE_PORT_TAP)"
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach pattern $::env(DVE_PORT_TAP) {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend nets [$bterm getNet]
+                break
+            }
+        }
     }
-    foreach pin [all_fanout -from $ports -endpoints_only -flat] {
-        dict set inputs [get_full_name [get_cells -of_objects $pin]] 1
+    if {![llength $nets]} {
+        error "port_tap: no input port matches $::env(DVE_PORT_TAP)"
+    }
+    set seen [dict create]
+    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                set master [$load getMaster]
+                if {[string match SDFH* [$master getName]]} {
+                    if {[[$iterm getMTerm] getName] eq "D"} {
+                        dict set inputs [$load getName] 1
+                    }
+                    continue
+                }
+                if {[$master isBlock] || [string match ICG* [$master getName]] || [dict exists $seen [$load getName]]} {
+                    continue
+                }
+                dict set seen [$load getName] 1
+                foreach out [$load getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
     }
     if {![dict size $inputs]} {
         error "port_tap: no register behind $::env(DVE_PORT_TAP)"
