@@ -129,3 +129,59 @@ placement's: the tree's first levels drive long wires
 (``clkbuf_1_0_0_clk_regs``, 107.9 ps at SS), and the register tree and the
 gates' tree part at the root, so that only a short common path is credited
 against the 5% derates.
+
+lane_s25: detailed route and final report
+=========================================
+
+Detailed routing (13 threads) took 46 minutes and 33.7 GB: 25,864
+violations after the first iteration, 7,512 after the second, 6 after
+the twentieth (four on the lead FIFO's west SRAM's west edge, x 26.3 um,
+between bank nets and the macro; two at bank 0's west SRAM's east edge,
+x 87.2 um, y 118.9 um, a short with VSS). Antenna check: 0 pin violations.
+Fill and the final report followed (``do-finish``).
+
+=====================================  ==============================
+Figure (final report, before the ECO)  ``lane_s25``
+=====================================  ==============================
+standard cells                         87,474
+setup                                  -103.0 ps (TNS -16.75 ns), bank
+                                       3's ``wd_in[57]`` from a window
+                                       entry's ``entry_row``
+hold                                   -47.5 ps (TNS -11.30 ns), the span
+                                       inputs
+slew misses                            77
+=====================================  ==============================
+
+The setup path runs 1,571.6 ps at SS: the select's buffer tree in the
+window drives 67.4 fF (32 loads) with a 131 ps edge, and its branch to the
+OAI22 arrives with a 335 ps edge after 107 ps of wire; the OR4 that makes
+``bank_write_data[505]`` drives 21.2 fF with a 237 ps edge, and the last
+wire into the pin adds 79 ps (181 ps edge). The window's select gates sit
+among its entry registers in the middle of the lane, and bank 3's pins are
+at its east end. The tree's first nets are long too: the trunk reaches
+the gates' root buffer after 67 ps of wire with a 202 ps edge.
+
+Hold of the routed layout (probe, extracted parasitics, both corners) with
+less than 6 ps to spare at 806 endpoints: 127 fill-data registers and about
+320 span registers (the input registers, about 450), 126 bank write pins,
+33 window entries' scan inputs, and small groups. The fill-data registers
+are clocked 26.7 ps after the registers' mean at FF (325.3 against
+298.6 ps) and 40.9 ps after it at SS (547.3 against 506.4 ps); the inputs'
+budgets count from that mean.
+
+Trial lane_s26: input registers' leaves one level up
+====================================================
+
+``lane_s24``'s placement with ``DVE_PORT_TAP = fill_* span_* miss_ready``
+(``flow/port_tap.tcl``, commit after 3d51330): each leaf buffer whose
+registers are mostly input registers (631 found, through at most three
+cells from the ports) takes its input from the net one tree buffer up.
+56 leaves with 659 registers moved; 24 of them went onto one level-3 net
+(``clknet_3_2_0_clk_regs``) and 9 onto another. With placement parasitics
+the tree step's hold repair then found 2,835 endpoints (``lane_s25``:
+2,175) and the worst input hold was -136.8 ps (``span_hw_q[40]``, against
+-89.2 ps): the level-3 nets that took the leaves slowed under their load,
+so the moved leaves came out later, not earlier. The run was stopped in
+its global route, and ``DVE_PORT_TAP`` stays off. An earlier clock for the
+input registers needs a branch of its own, with its own buffers along the
+west edge, not more load on the tree's upper nets.

@@ -618,11 +618,22 @@ overflow figure.
    * - lane_s25
      - ``dve_lane``
      - as ``lane_s22``
-     - ``lane_s24``'s placement; the banks' write pins left out of the tree step's hold repair; global route, then detailed route
-     - -186.9 at global route before repair, -20.2 after it, -31.9 in the stage's report
-     - -3.90 ns in the stage's report
-     - 2,818 delay cells from the tree step; -31.5 ps after it at the write pins, left to the ECO; -45.0 ps at global route
+     - ``lane_s24``'s placement; the banks' write pins left out of the tree step's hold repair; global route, detailed route, final report
+     - -186.9 at global route before repair, -20.2 after it, -31.9 in the stage's report; -103.0 in the final report
+     - -3.90 ns at global route; -16.75 ns in the final report
+     - 2,818 delay cells from the tree step; -45.0 ps at global route; -47.5 ps in the final report (806 endpoints under 6 ps, about 450 of them input registers)
      - 25
+     - 6 after 20 iterations
+     - as ``lane_s22``
+     - `lane_s24.rst <lane_s24.rst>`_
+   * - lane_s26
+     - ``dve_lane``
+     - as ``lane_s22``
+     - trial from ``lane_s24``'s placement: the input registers' leaves hung one tree level higher; tree, stopped in global route
+     - 0.0 after the tree
+     - 
+     - -136.8 ps after the tree's repair at placement (2,835 endpoints), against -89.2 ps in ``lane_s25``
+     - 
      - 
      - as ``lane_s22``
      - `lane_s24.rst <lane_s24.rst>`_

@@ -209,11 +209,16 @@ export DVE_TREE_BALANCE_TARGET = 24
 export DVE_TREE_BALANCE_BRANCH = 300
 export DVE_CLOCK_LAYERS = M4-M5
 export ENABLE_RESISTANCE_AWARE = 1
-# the ECO on the routed lane (flow/eco_hold.tcl): slew, setup, then hold. Its
-# margin is the 4 to 6 ps by which hold inside a block reads worse in flat
-# timing across the hierarchy; at 10 ps the ECO found 4,323 endpoints and
-# routed 11,725 nets again (run lane_s13_eco).
-export DVE_ECO_DESIGN = 1
+# the ECO on the routed lane (flow/eco_hold.tcl): setup by sizing, then hold.
+# Its margin is the 4 to 6 ps by which hold inside a block reads worse in
+# flat timing across the hierarchy; at 10 ps the ECO found 4,323 endpoints
+# and routed 11,725 nets again (run lane_s13_eco).
+# Slew repair in the ECO is off: its buffers' nets have no route to be
+# estimated from. In lane_s25_eco the estimate put setup at -37.4 ps after
+# the slew repair (-103.0 ps before it), and routed, one of its buffers
+# (u_window/load_slew16315, on the select's fanout to bank 3) took a
+# 1,119 ps edge after 372 ps of wire: setup -565.4 ps in the final report.
+export DVE_ECO_DESIGN = 0
 export DVE_ECO_SETUP = 1
 export DVE_ECO_HOLD_MARGIN = 6
 # Scan flops may be sized up in repair. Every flop is swapped to SDFHx1 after
