@@ -107,17 +107,52 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# Routed nets' layers, read from a DEF of the block: the database's Tcl
+# interface has no shape iterator for a wire (dbWire getShapes does not
+# exist, and getShape on an arbitrary index aborts).
+set routed 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        incr routed
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach {layer_name} [lsort -unique [lmap shape [$wire getShapes] {[[$shape getTechLayer] getName]}]] {
-            if {[[$tech findLayer $layer_name] getRoutingLevel] > $top_level} {
-                miss "net [$net getName] routed on $layer_name"
+}
+if {$routed} {
+    set def_file [file join [expr {[info exists ::env(TMPDIR)] && $::env(TMPDIR) ne "" ? $::env(TMPDIR) : "/tmp"}] floorplan_check_[pid].def]
+    write_def $def_file
+    set fh [open $def_file]
+    set in_nets 0
+    set net_name ""
+    set seen_nets 0
+    while {[gets $fh line] >= 0} {
+        if {!$in_nets} {
+            if {[regexp {^NETS } $line]} {
+                set in_nets 1
+            }
+            continue
+        }
+        if {[regexp {^END NETS} $line]} {
+            break
+        }
+        if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+            set net_name $name
+            incr seen_nets
+        }
+        foreach {match layer_name} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+            set layer [$tech findLayer $layer_name]
+            if {$layer eq "NULL"} {
+                close $fh
+                file delete $def_file
+                error "floorplan_check: unknown layer $layer_name on net $net_name in the DEF"
+            }
+            if {[$layer getRoutingLevel] > $top_level} {
+                miss "net $net_name routed on $layer_name"
             }
         }
+    }
+    close $fh
+    file delete $def_file
+    if {!$in_nets || !$seen_nets} {
+        error "floorplan_check: no NETS section in the DEF of a routed block"
     }
 }
 
@@ -292,7 +327,7 @@ if {$level eq "dve_lane"} {
 }
 
 # scan chains
-# Walks each chain from scan_in through buffers, lock-up latches (D to Q),
+# Walks each chain from scan_in through buffers and delay cells, lock-up latches (D to Q),
 # flops (SI to QN) and lanes (their scan_in to scan_out) to the scan_out of
 # the same index.
 proc loads {net} {
@@ -333,7 +368,7 @@ proc follow {net} {
                 lappend visited $inst
                 break
             }
-            if {[regexp {^(BUF|INV)} [$master getName]]} {
+            if {[regexp {^(BUF|INV|HB[0-9])} [$master getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal]} {
                         set through [$output getNet]
@@ -368,7 +403,7 @@ proc follow_quiet {net} {
         if {([string match SDFH* [$master getName]] && $pin eq "SI") || ([$master isBlock] && [string match scan_in* $pin])} {
             return 1
         }
-        if {[regexp {^(BUF|INV|DLL)} [$master getName]]} {
+        if {[regexp {^(BUF|INV|HB[0-9]|DLL)} [$master getName]]} {
             foreach output [[$iterm getInst] getITerms] {
                 if {[$output isOutputSignal] && [follow_quiet [$output getNet]]} {
                     return 1
