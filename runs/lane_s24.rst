@@ -185,3 +185,70 @@ so the moved leaves came out later, not earlier. The run was stopped in
 its global route, and ``DVE_PORT_TAP`` stays off. An earlier clock for the
 input registers needs a branch of its own, with its own buffers along the
 west edge, not more load on the tree's upper nets.
+
+lane_s25_eco: ECO and sign-off
+==============================
+
+The ECO as committed then (``flow/eco_hold.tcl`` with slew repair, setup
+sizing and hold at a 6 ps margin, 12 threads). Its first attempt stopped
+before routing: the router's violation report was read as a sorted list of
+regexp matches, which mixed whole matches with names, and the ECO looked
+up ``net:g_bank\[0\]...`` (fixed in the next commit; the attempt had done
+its repairs and was run again from the start).
+
+* slew repair: 57 nets, 18 buffers;
+* setup sizing: from -103.0 ps to -37.9 ps by the ECO's own count (271
+  cells resized);
+* hold: 1,170 endpoints at the 6 ps margin, -50.7 ps to -45.4 ps
+  (RSZ-0064: the span inputs' registers were left short);
+* 1,208 cells changed, 5,149 nets routed again; the detailed router ended
+  with 1 violation after 20 iterations (36 minutes for the ECO in all).
+
+Its final report read setup -565.4 ps (TNS -59.75 ns), hold -33.0 ps and
+190 slew misses. The worst path passes the slew repair's buffer
+``u_window/load_slew16315`` on the select's fanout to bank 3: the wire from
+``place8803`` to it took 372 ps with a 1,119 ps edge once routed, which the
+ECO's estimate could not see (that net had no route when it was
+estimated). Slew repair is off in the ECO since (``DVE_ECO_DESIGN = 0``).
+
+``signoff run signoff/dve_lane.toml -D variant=lane_s25_eco -j 12`` took
+17 minutes: SIGNOFF FAIL, 23 checks pass (lock, placement, size,
+structure, grid, design, crossings, bench, equiv, coverage, parasitics,
+macros, corners, rtl, gatesim, power, drc, mutants, constrained, sdc, ir,
+goals and one more); excerpts::
+
+    FAIL  lvs        nothing fails under the pending row dve_lane:lvs: remove the row
+    OPEN  routing    rules/Metal_Spacing/M2: 1, g_bank[2].u_bank/u_high/net8403 and
+                     inst:u_lead/u_ram/u_low/u_macro at 26.346 96.075 um
+    OPEN  slack      setup/func/SS -0.56542 ns, u_window/used[2] to
+                     g_bank[3]...u_high/u_macro/wd_in[57]; 449 of 24177 endpoints
+                     hold/func/FF -0.035624 ns, span_valid to span_du_q[16]; 467 endpoints
+                     hold/func/SS -0.001962 ns (1 endpoint)
+    OPEN  clocks     port_skew/func/SS 0.063521 ns (at most 0.0561),
+                     span_eu_q[16] at 0.5353, mean 0.4718; 118 of 873 port registers over
+                     (TT 0.058358, FF 0.057577); clock slew passes
+    OPEN  electrical slew/func/SS: 190 pins over, worst u_window/_09706_/A2 1.15 ns;
+                     capacitance: hold17205/Y 24.08 fF (at most 23.04)
+    PASS  ir         static, ideal supplies on the 144 M5 pin shapes of each rail
+    PASS  drc        76 of the die's 378 windows
+    PASS  mutants    survivors 4, 16, 21, 23 (all)
+    FAIL  record     the figures moved from runs/signoff.csv (lane_s11e)
+    figures: power_mw=70.625 cell_area_um2=12801 wire_length_um=8.4445e+05
+             timed_endpoints=48828 synth_cells=73222
+
+The project's own checks on its routed database (``make check-lane-final
+FLOW_VARIANT=lane_s25``, with the floorplan check as fixed after this run,
+since the committed one stopped on the routed database: ``dbWire`` has no
+``getShapes`` in the Tcl interface, and its chain walk did not pass the
+ECO's delay cells on scan inputs): floorplan PASS (4 chains of 2,817 and
+2,818 flops), SLVT 17.9% (15,039 of 83,920 cells) PASS, scan paths PASS,
+utilization 58.5% of the core (at most 65.4%) PASS, scan shift PASS.
+The routed-layer part of the floorplan check was not seen to fail on a
+bad input: no database routed above M5 was at hand.
+
+.. image:: lane_s25_routed.png
+   :width: 600
+
+The routed and filled lane (``scripts/layout_picture.py`` on
+``lane_s25_eco/6_final.odb``): standard-cell and fill density in blue,
+the ten SRAMs in grey along the north edge.

@@ -637,3 +637,14 @@ overflow figure.
      - 
      - as ``lane_s22``
      - `lane_s24.rst <lane_s24.rst>`_
+   * - lane_s25_eco
+     - ``dve_lane``
+     - as ``lane_s22``
+     - ECO on ``lane_s25`` (slew repair, setup sizing, hold) and sign-off: 23 checks pass, LVS clean, DRC, IR and clock slew pass
+     - -565.4 at sign-off (the ECO's slew buffer on the window's select)
+     - -59.65 ns at sign-off
+     - -35.6 ps at FF (467 endpoints, span and fill inputs)
+     - 
+     - 1 routing marker at sign-off
+     - 12,801 um2 of cells, 70.6 mW
+     - `lane_s24.rst <lane_s24.rst>`_
