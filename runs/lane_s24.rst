@@ -214,8 +214,8 @@ estimated). Slew repair is off in the ECO since (``DVE_ECO_DESIGN = 0``).
 ``signoff run signoff/dve_lane.toml -D variant=lane_s25_eco -j 12`` took
 17 minutes: SIGNOFF FAIL, 23 checks pass (lock, placement, size,
 structure, grid, design, crossings, bench, equiv, coverage, parasitics,
-macros, corners, rtl, gatesim, power, drc, mutants, constrained, sdc, ir,
-goals and one more); excerpts::
+macros, corners, rtl, gatesim, power, drc, mutants, exceptions, constrained, sdc, ir
+and goals); excerpts::
 
     FAIL  lvs        nothing fails under the pending row dve_lane:lvs: remove the row
     OPEN  routing    rules/Metal_Spacing/M2: 1, g_bank[2].u_bank/u_high/net8403 and
