@@ -86,7 +86,10 @@ lane_s25
 ========
 
 ``lane_s24``'s placement (its files copied to the new variant) with the
-tree and global route of commit 3d51330: no branch delay, and the banks'
+tree and global route run at commit 6761191 with ``DVE_BRANCH_DELAY`` empty
+and ``DVE_HOLD_SKIP_PINS`` set on the command line, the settings that
+commit 3d51330 then made the configuration's; the detailed route ran at
+3d51330 and the ECO at fedd5f3. No branch delay, and the banks'
 512 write pins left out of the tree step's hold repair
 (``DVE_HOLD_SKIP_PINS``, a hold-only false path that is lifted again before
 the stage writes its SDC), so that their hold is judged on the routed

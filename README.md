@@ -4,13 +4,13 @@ Guernsey-DVE is the perspective digital video effects engine of one mix/effects 
 
 <img src="runs/top_s6_final.png" alt="dve routed and filled, run top_s6" width="150">
 
-The block routed and filled (run `top_s6`, the last top routed in detail; its routing is not clean): the west spine (blue, standard cells) beside six lanes (grey, hard macros) with the channels between them. The routed lane alone is in `runs/lane_s17_routed.png`.
+The block routed and filled (run `top_s6`, the last top routed in detail; its routing is not clean): the west spine (blue, standard cells) beside six lanes (grey, hard macros) with the channels between them. The current routed lane alone is in `runs/lane_s25_routed.png` (run `lane_s25_eco`).
 
 **The block is not signed off.** Neither level has reached SIGNOFF PASS, and release 1.0 has not been made. Every open item is listed in `signoff/pending` with its best figure and cause. `signoff` is a required tool (see Tools); only its SIGNOFF PASS counts as signed off.
 
 ## Targets and results
 
-Each row names the run that gave its figure and, where it matters, the commit. Runs are listed in `runs/runs.rst`, each with a short record; the full sign-off runs are recorded in `runs/signoff.csv`. This table is as of the commit that last changed it.
+Each row names the run that gave its figure and, where it matters, the commit. Runs are listed in `runs/runs.rst`, each with a short record; the full sign-off runs are recorded in `runs/signoff.csv`. This table is as of the commit that last changed it. The lane's routed figures come from `lane_s25`: its tree and global route ran at commit 6761191 with the settings that 3d51330 commits, its detailed route at 3d51330 and its ECO (`lane_s25_eco`) at fedd5f3.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -18,29 +18,29 @@ Each row names the run that gave its figure and, where it matters, the commit. R
 | latency, command to pixel | exactly 384 cycles | 384 in all twelve bench runs | same |
 | bench runs | twelve pass, under 40 s together | twelve pass, 26.5 s of simulation | same |
 | coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (477 of 478; 4 of 786 points excluded with their reason in `signoff/dve.toml`) | same |
-| mutants | 85% of 30, and 70% of 20 in control logic | top 29 of 30 and 18 of 20; lane 26 of 30 and 20 of 20 | `make test`; lane: `lane_s17_eco` |
-| lane setup and hold, both modes, SS and FF | no negative slack | setup -19.5 ps at SS (106 endpoints), hold -48.9 ps at FF (270 fill-data input endpoints): open | `signoff run` on `lane_s17_eco` |
+| mutants | 85% of 30, and 70% of 20 in control logic | top 29 of 30 and 18 of 20; lane 26 of 30 and 20 of 20 | `make test`; lane: `signoff run` on `lane_s25_eco` |
+| lane setup and hold, both modes, SS and FF | no negative slack | setup -565.4 ps at SS (449 endpoints; the ECO's slew buffer on the window's select, -103.0 ps before the ECO), hold -35.6 ps at FF (467 span and fill input endpoints): open | `signoff run` on `lane_s25_eco`; final report of `lane_s25` |
 | top setup and hold, both modes, SS and FF | no negative slack | setup -446.3 ps at SS, hold -304.5 ps at FF: open | `signoff run` on `top_s6` (no repair after global routing); since then `top_s11`: setup +0.26 ps and hold -149.3 ps at global route, not routed |
 | flat timing across the hierarchy | no negative slack | setup -638.1 ps (slow), hold -328.4 ps (fast), functional mode: open | `make check-flat-sta` on `lane_s8` and `top_s6` |
 | port budgets | 70% of the period on each side of a lane and the block | 785 ps of the 1,122 ps period in both levels' SDC (R-6 closed) | `flow/sdc/` |
-| lane clock tree | port-register skew within 56.1 ps, clock pins' edges within 60 ps (TT) | 116.1 ps and 167.6 ps: open; 43.8 ps and 52.2 ps at global route on the new tree | `lane_s17_eco` sign-off; `lane_s19a` |
-| IR drop, lane | at most 1% on each rail | 0.75% | `signoff run` on `lane_s11e` (`lane_s17_eco`'s ir check passes) |
+| lane clock tree | port-register skew within 56.1 ps, clock pins' edges within 60 ps (TT) | port skew 63.5 ps at SS (118 of 873 port registers over): open; clock slew passes | `signoff run` on `lane_s25_eco` |
+| IR drop, lane | at most 1% on each rail | 0.75% (`lane_s11e`); the ir check passes on `lane_s25_eco` | `signoff run` on `lane_s11e` and `lane_s25_eco` |
 | IR drop, block | at most 2% on each rail, 3% with the lane | VSS 27.8%, VDD 3.0%: open; the grid is fixed since and not yet routed | `signoff run` on `top_s6` |
-| power on the workload | reported | 65.6 mW a lane | `signoff run` on `lane_s11e` |
-| SLVT share | at most 25% at each level | lane 19.6% (14,524 of 74,135 cells); top 9.7% (7,919 of 81,609) | `scripts/slvt_share.tcl` on the placements of `lane_s22` and `top_s13` |
-| lane utilization | 53% | 53.0% (core 34,105 um2) | `scripts/lane_utilization.tcl` on `lane_s22`'s placement |
+| power on the workload | reported | 70.6 mW a lane | `signoff run` on `lane_s25_eco` |
+| SLVT share | at most 25% at each level | lane 17.9% (15,039 of 83,920 cells, routed); top 9.7% (7,919 of 81,609, placed) | `scripts/slvt_share.tcl` on `lane_s25_eco` and on `top_s13`'s placement |
+| lane utilization | 53% | 53.0% placed (core 34,105 um2), 58.5% routed (at most 65.4%) | `scripts/lane_utilization.tcl` on `lane_s22`'s placement and on `lane_s25_eco` |
 | lane outline | about twice as wide as tall, at most 35,300 um2 | 263.14 x 132.84 um (1.98:1), 34,955.8 um2 | `lane_s22` |
 | block outline | about three times as tall as wide, channels at most 12 um, at most 282,000 um2 | 324.00 x 853.20 um (2.63:1), channels 10.8 um, 276,436.8 um2 | `top_s13`'s floorplan |
 | routing layers | lane below the top's layers | lane M2 to M5; top M2 to M7, with the grid's straps on M8 and M9 | `flow/dve_lane/config.mk`, `flow/dve/config.mk` |
 | cells at RTL freeze | lane 73,000, top 72,000 (sign-off's count) | lane 73,087; top 71,755 | `signoff run` on `lane_s11e`; `top_s3` |
 | placed cells | about 171,000 for the block | lane 78,653 standard cells placed; top 96,405 placed; block 568,323 placed (six lanes and the top): a miss, since the lane's datapath and the top's outstanding table and contexts synthesize to about three times the plan | placements of `lane_s22` and `top_s13` |
 | macros | 60 `fakeram_256x64` | 60 (10 a lane) | `lane_s22` |
-| lane routing | no violation | 1 violation after the detailed router's 20 iterations (`lane_s20`); 66 markers at sign-off of `lane_s17_eco`: open | `runs/lane_s20.rst` |
+| lane routing | no violation | 1 rule marker at sign-off (M2 spacing beside the lead FIFO's west SRAM), LVS clean: open | `signoff run` on `lane_s25_eco`, `runs/lane_s24.rst` |
 | block routing | no violation | 521 violations (`top_s6`): open; global route leaves 33 overflows in `top_s11` | `runs/top_s11.rst` |
-| scan chains | every flip-flop on a chain | lane 4 chains of 2,817 and 2,818 (11,270 flops); block 27 chains, the top's balanced to 3,369 to 3,371 | floorplan check on `lane_s22`; `scripts/scan_shift.py` on the routed `top_s6` |
+| scan chains | every flip-flop on a chain | lane 4 chains of 2,817 and 2,818 (11,270 flops), shifting in the routed lane; block 27 chains, the top's balanced to 3,369 to 3,371 | floorplan check and `scripts/scan_shift.py` on `lane_s25_eco`; `scripts/scan_shift.py` on the routed `top_s6` |
 | control outputs after reset | none unknown | none unknown at either level | `make check-x`, commit dca98cd |
 | protocol models | no error | no error (2.4M and 0.43M states) | `make model`, commit 9b3032a |
-| CI time | about 20 minutes | 1,633 s; 1,510 s locally on 7 cores | CI at the stop of commit f1b64c7; `bash .ci/run` on a clean clone of f5d9faa with an empty HOME |
+| CI time | about 20 minutes | 1,645 s; 3,216 s locally on 2 cores | CI at the stop of commit f6e4a07; `bash .ci/run` on a clean clone of 3d51330 with an empty HOME |
 
 ## What is closed and what is open
 
@@ -48,12 +48,13 @@ Closed:
 - Specification, interface, design review (DR-1 to DR-24) and the two Murphi models.
 - Bit-exact reference model and the twelve bench cases generated from it; full-size RTL of both levels passing all twelve at exactly 384 cycles, frozen at commit 917c7cf (the specification's RTL freeze section lists the changes since, each with its reason).
 - The sustained workload at the fabric's 280 ns bound: 2,672 Mpix/s, no pixel late.
-- Sign-off's rtl check passes all its items on the lane synthesized without implicit memories (`lane_s13`, `lane_s17`).
+- Sign-off's rtl check passes all its items on the lane synthesized without implicit memories (`lane_s13`, `lane_s17`, `lane_s25_eco`).
+- The lane routes LVS-clean, and its DRC, IR, clock-slew, gate-level simulation and mutant checks pass (`lane_s25_eco`).
 - Floorplans of both levels by script: the lane's edge registers held beside their pins (mean 5.6 um, at most 11.6 um, `lane_s22`), its macro row 5.4 um east of the middle, the top's west spine designed from the data flow (global-route overflow from 15,983 in `top_s6` to 33 in `top_s11`), top placement that repeats against two lane views (`top_s8e`, `top_s8f`), and the top's chains balanced with lock-up latches at every lane entry and exit.
 - Own checks, each seen to fail on a bad input: floorplan, supply rails, lane utilization, SLVT share, scan shift, scan-path proof, unknown outputs after reset, flat timing, hand-off views and the lane's modules against its netlist.
 
 Open (each in `signoff/pending`):
-- Lane closure. The last lane through sign-off is `lane_s17_eco` (setup -19.5 ps, hold -48.9 ps, 448 slew misses, 66 routing markers, 2 LVS shorts, clock skew and slew). With the macro row 5.4 um east the detailed router converged to one violation (`lane_s20`, not taken further: its machine was shut down). `lane_s22` rebuilt that lane from the committed flow with repeaters on the clock trunk. Its global route leaves 34 overflows, and its setup repair there stalled twice and was stopped: at -74.6 ps, then at -106.4 ps after the delay cells that the route no longer needs were removed (`flow/hold_trim.tcl`). Both times it stalled on bank write data. The tree step's 3,631 delay cells meet the SRAMs' 50 ps hold time (the same at every corner), and they are needed because the window's gated branches are clocked 64 ps before the SRAMs at FF (`runs/lane_s22.rst`). That is finding R-2, still open in the tree. `lane_s23` clocked the SRAMs two tree levels earlier and came out worse (-162.3 ps after 180 passes, 1,431 endpoints), so that change was not kept.
+- Lane closure. `lane_s25_eco` is the lane of the current flow through detailed routing, ECO and sign-off (`runs/lane_s24.rst`): 23 of sign-off's checks pass, among them LVS, DRC, IR, clock slew, gate-level simulation, equivalence and mutants. Open: one routing marker beside the lead FIFO's west SRAM; setup -565.4 ps at SS, all of it from one buffer that the ECO's slew repair put on the window's select fanout and that routed with a 1,119 ps edge (the ECO's slew repair is off since; the final report before the ECO read -103.0 ps, on the same select's wires into bank 3); hold -35.6 ps at FF on the span and fill inputs, and port skew 63.5 ps against 56.1 ps, because the input registers along the west edge are clocked after the mean arrival that their budgets count from; 190 slew misses and one capacitance miss. The tree step no longer puts delay cells on the banks' write data, which stalled setup repair at global route before (`lane_s22`): with global route's parasitics those pins keep over 200 ps of hold, so their hold is left to the ECO, and setup at global route reached -31.9 ps. Finding R-2 is thereby fixed for the write data; the input registers' clock (R-1, R-2) is still open, and hanging their leaves higher on the existing tree made them later (`lane_s26`).
 - Top closure. The top has not been routed in detail since `top_s6`; `top_s11` reaches setup +0.26 ps and 33 overflows at global route with hold -149.3 ps left to the ECO. `top_s13` repeats that flow on the current top RTL against `lane_s22`'s views: 34 overflows, and at global route setup -129.0 ps (fill data into lane 5, -17.6 ps at the end of repair) and hold -137.2 ps (`runs/top_s13.rst`). Its grid fixes (channel rails, M8 and M9 at 10.8 um) have not been through routing or IR analysis.
 - Flat timing, the block's clock tree, IR drop and layout checks, which follow from the two above.
 - Top cells and placed cells against the estimate (see the table).
