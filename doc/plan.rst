@@ -628,20 +628,24 @@ for bit and cycle for cycle.
      - two ``fakeram_256x64``, texels 0 and 1 in the low macro, texels 2 and 3 in the high one
      - ``dve_texel_bank``
      - 32,768 / 32,768 each
-     - +247.5 ps (bank 0) to +479.8 ps (bank 2), estimate
+     - +200.5 ps (bank 0) to +493.0 ps (bank 2), estimate
    * - lead FIFO, 256 x 128
      - 1
      - two ``fakeram_256x64``, bits 0 to 63 and 64 to 127
      - ``dve_lead_ram``
      - 21,760 / 32,768 (85 of 128 bits a word)
-     - -39.4 ps, estimate
+     - +57.3 ps, estimate
 
-The slacks are those of the routed lane after its hold ECO, run
-``lane_s11e`` (``6_final``), at the slow corner with propagated clocks and
-the flow's extracted parasitics (``make substitution``), from the macros'
-outputs to the registers that take the read. Into the macros the worst
-slack is -81.1 ps (bank 2) to +348.3 ps (lead FIFO), on the write data
-from the reorder window. In the first routed lane, ``lane_s8``, which had
+The slacks are those of the routed lane after its ECO, run
+``lane_s25_eco`` (``6_final``, not signed off), at the slow corner with
+propagated clocks and the flow's extracted parasitics (``make
+substitution``), from the macros' outputs to the registers that take the
+read. Into the macros the worst slack is -565.4 ps (bank 3) to +401.0 ps
+(lead FIFO), on the write data from the reorder window; bank 3's figure
+comes from a buffer of the ECO's slew repair on the window's select, and
+before the ECO the worst was -103.0 ps (``lane_s25``'s final report). In
+``lane_s11e`` the read slacks were +247.5 to +479.8 ps for the banks and
+-39.4 ps for the lead FIFO. In the first routed lane, ``lane_s8``, which had
 no repair after global routing, the read slacks were +169.0 to +496.2 ps
 for the banks and -81.5 ps for the lead FIFO, and the write data missed by
 up to 621.2 ps. They are estimates, since the macros have a typical view
