@@ -12,58 +12,62 @@
 # Each leaf buffer whose registers are mostly input registers (reached from
 # the ports named in DVE_PORT_TAP with no register between) takes its input
 # from the net DVE_PORT_TAP_LEVELS buffers further up, and so drops those
-# buffers from its path.
+# buffers from its path. tree_net_up comes from post_cts.tcl, which sources
+# this file.
 
 proc port_tap {} {
     set block [ord::get_db_block]
     set levels $::env(DVE_PORT_TAP_LEVELS)
 
     # the input registers, by instance name: the first flops behind each
-    # port, through at most three cells (the input buffer, an enable's mux)
+    # port, through buffers and delay cells and at most two other cells
+    # (an enable's mux)
     set inputs [dict create]
-    set nets {}
+    set work {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
             continue
         }
         foreach pattern $::env(DVE_PORT_TAP) {
             if {[string match $pattern [$bterm getName]]} {
-                lappend nets [$bterm getNet]
+                lappend work [list [$bterm getNet] 0]
                 break
             }
         }
     }
-    if {![llength $nets]} {
+    if {![llength $work]} {
         error "port_tap: no input port matches $::env(DVE_PORT_TAP)"
     }
     set seen [dict create]
-    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    continue
+    while {[llength $work]} {
+        lassign [lindex $work 0] net logic
+        set work [lrange $work 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match SDFH* $master]} {
+                if {[[$iterm getMTerm] getName] eq "D"} {
+                    dict set inputs [$load getName] 1
                 }
-                set load [$iterm getInst]
-                set master [$load getMaster]
-                if {[string match SDFH* [$master getName]]} {
-                    if {[[$iterm getMTerm] getName] eq "D"} {
-                        dict set inputs [$load getName] 1
-                    }
-                    continue
-                }
-                if {[$master isBlock] || [string match ICG* [$master getName]] || [dict exists $seen [$load getName]]} {
-                    continue
-                }
-                dict set seen [$load getName] 1
-                foreach out [$load getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend next [$out getNet]
-                    }
+                continue
+            }
+            if {[[$load getMaster] isBlock] || [string match ICG* $master] || [dict exists $seen [$load getName]]} {
+                continue
+            }
+            set through [expr {[regexp {^(BUF|HB[0-9])} $master] ? $logic : $logic + 1}]
+            if {$through > 2} {
+                continue
+            }
+            dict set seen [$load getName] 1
+            foreach out [$load getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend work [list [$out getNet] $through]
                 }
             }
         }
-        set nets $next
     }
     if {![dict size $inputs]} {
         error "port_tap: no register behind $::env(DVE_PORT_TAP)"
@@ -96,19 +100,7 @@ proc port_tap {} {
         }
         # up the chain of tree buffers
         set input [$inst findITerm A]
-        set up [$input getNet]
-        for {set level 0} {$level < $levels} {incr level} {
-            set driver ""
-            foreach other [$up getITerms] {
-                if {[$other isOutputSignal]} {
-                    set driver [$other getInst]
-                }
-            }
-            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-                break
-            }
-            set up [[$driver findITerm A] getNet]
-        }
+        set up [tree_net_up [$input getNet] $levels]
         if {$up eq [$input getNet]} {
             continue
         }

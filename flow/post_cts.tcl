@@ -1,8 +1,9 @@
 # macro clock pins onto the nearest leaf of their own net's register tree
 
-# the net at the top of a chain of tree buffers; a clock gate ends the chain
-proc tree_root {net} {
-    while 1 {
+# the net up to levels tree buffers above net (all of them when levels is
+# -1); a clock gate or the clock pin ends the chain
+proc tree_net_up {net {levels -1}} {
+    for {set level 0} {$levels < 0 || $level < $levels} {incr level} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -10,10 +11,11 @@ proc tree_root {net} {
             }
         }
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return $net
+            break
         }
         set net [[$driver findITerm A] getNet]
     }
+    return $net
 }
 
 set block [ord::get_db_block]
@@ -31,7 +33,7 @@ foreach entry $::dve_macro_clocks {
         set registers [lmap load [$leaf_net getITerms] {
             expr {[string match SDFH* [[[$load getInst] getMaster] getName]] ? 1 : [continue]}
         }]
-        if {![llength $registers] || [[tree_root $leaf_net] getName] ne $net_name} {
+        if {![llength $registers] || [[tree_net_up $leaf_net] getName] ne $net_name} {
             continue
         }
         lassign [$inst getLocation] x y
@@ -59,19 +61,7 @@ foreach entry $::dve_macro_clocks {
             }
         }
     }
-    set leaf_net [[$leaf findITerm Y] getNet]
-    for {set level 0} {$level < $levels} {incr level} {
-        set driver ""
-        foreach other [$leaf_net getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver [$other getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            break
-        }
-        set leaf_net [[$driver findITerm A] getNet]
-    }
+    set leaf_net [tree_net_up [[$leaf findITerm Y] getNet] $levels]
     if {[env_var_exists_and_non_empty DVE_MACRO_BUFFER]} {
         # A buffer of its own beside the clock pin, at a leaf's level, so
         # that the pin sees a short net. Hung straight on the tap net, 50 to
