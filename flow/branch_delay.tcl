@@ -23,6 +23,8 @@
 # DVE_BRANCH_DELAY_SLACK   the hold slack to reach there, in ps
 # DVE_BRANCH_DELAY_CELL    the buffer
 # DVE_BRANCH_DELAY_STAGES  the most buffers in series
+#
+# pins_middle comes from post_cts.tcl, which sources this file.
 
 proc branch_delay_slack {pins} {
     set worst ""
@@ -97,22 +99,15 @@ proc branch_delay {} {
             set buffer_net [odb::dbNet_create $block clknet_branch_${stage}_$index]
             incr index
             $buffer_net setSigType CLOCK
-            set x 0.0
-            set y 0.0
+            lassign [pins_middle $iterms branch_delay] x y
             foreach iterm $iterms {
-                lassign [$iterm getAvgXY] found pin_x pin_y
-                if {!$found} {
-                    error "branch_delay: no location for [[$iterm getInst] getName]/CLK"
-                }
-                set x [expr {$x + $pin_x}]
-                set y [expr {$y + $pin_y}]
                 $iterm disconnect
                 $iterm connect $buffer_net
             }
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $buffer_net
-            set x [expr {round($x / [llength $iterms] - [$master getWidth] / 2)}]
-            set y [expr {round($y / [llength $iterms] - [$master getHeight] / 2)}]
+            set x [expr {round($x - [$master getWidth] / 2)}]
+            set y [expr {round($y - [$master getHeight] / 2)}]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             dict set next [$buffer_net getName] $iterms

@@ -18,6 +18,21 @@ proc tree_net_up {net {levels -1}} {
     return $net
 }
 
+# the mean location of pins, in database units; who names the caller in an error
+proc pins_middle {iterms who} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {!$found} {
+            error "$who: no location for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 set block [ord::get_db_block]
 set ::dve_macro_buffers 0
 foreach entry $::dve_macro_clocks {
@@ -128,19 +143,7 @@ if {[info exists ::env(DVE_CLOCK_PIN_BUFFER)]} {
         # pieces of at most DVE_CLOCK_TRUNK_STEP um, set on the line from
         # the pin's buffer to the middle of the net's loads.
         if {[env_var_exists_and_non_empty DVE_CLOCK_TRUNK_STEP]} {
-            set loads [$tree_net getITerms]
-            set load_x 0.0
-            set load_y 0.0
-            foreach iterm $loads {
-                lassign [$iterm getAvgXY] found pin_x pin_y
-                if {!$found} {
-                    error "post_cts: no location for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-                }
-                set load_x [expr {$load_x + $pin_x}]
-                set load_y [expr {$load_y + $pin_y}]
-            }
-            set load_x [expr {$load_x / [llength $loads]}]
-            set load_y [expr {$load_y / [llength $loads]}]
+            lassign [pins_middle [$tree_net getITerms] post_cts] load_x load_y
             set step [expr {$::env(DVE_CLOCK_TRUNK_STEP) * [$block getDbUnitsPerMicron]}]
             set length [expr {abs($load_x - $x) + abs($load_y - $y)}]
             set pieces [expr {int(ceil($length / $step))}]
