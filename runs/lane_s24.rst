@@ -255,3 +255,30 @@ bad input: no database routed above M5 was at hand.
 The routed and filled lane (``scripts/layout_picture.py`` on
 ``lane_s25_eco/6_final.odb``): standard-cell and fill density in blue,
 the ten SRAMs in grey along the north edge.
+
+lane_s25_eco2: ECO without slew repair and sign-off
+===================================================
+
+The same ECO from ``lane_s25``'s routed database with ``DVE_ECO_DESIGN = 0``
+(12 threads, 42 minutes): setup sizing from -103.0 ps to -37.9 ps by its
+own count (281 cells), hold repair of 1,163 endpoints to -43.0 ps
+(RSZ-0064 on the span inputs), 1,142 cells changed, 4,963 nets routed
+again, 1 router violation after 20 iterations. Final report: setup
+-94.1 ps (TNS -2.45 ns), hold -39.6 ps, 61 slew misses.
+
+``signoff run signoff/dve_lane.toml -D variant=lane_s25_eco2 --record -j 12``
+(17 minutes): SIGNOFF OPEN, 24 checks pass (LVS among them; record not
+compared, since this run wrote ``runs/signoff.csv``)::
+
+    OPEN  slack      setup/func/SS -0.093165 ns, span_tiles_h[9] to span_tiles_h_q[9];
+                     132 of 24177 endpoints; hold/func/FF -0.042801 ns, span_valid to
+                     span_dv_q[29], 484 endpoints; hold/func/SS -0.012371 ns (14)
+    OPEN  clocks     port_skew/func/SS 0.064937 ns (at most 0.0561), span_dv_q[28] at
+                     0.5372, mean 0.4723; 132 of 873 port registers over
+    OPEN  electrical slew/func/SS: 61 pins over, worst wire11417/A 0.436 ns
+    OPEN  routing    rules/Metal_Spacing/M2: 1, u_lead/u_ram/u_low/u_macro and
+                     u_window/net9005 at 26.346 90.405 um
+    figures: setup_slack_ns=-0.093165 hold_slack_ns=-0.042801 power_mw=70.595
+             cell_area_um2=12795 wire_length_um=8.3406e+05 timed_endpoints=48828
+
+This is the lane of record; its figures are in ``runs/signoff.csv``.

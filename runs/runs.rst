@@ -648,3 +648,14 @@ overflow figure.
      - 1 routing marker at sign-off
      - 12,801 um2 of cells, 70.6 mW
      - `lane_s24.rst <lane_s24.rst>`_
+   * - lane_s25_eco2
+     - ``dve_lane``
+     - as ``lane_s22``
+     - ECO on ``lane_s25`` without slew repair (setup sizing, hold) and sign-off with ``--record``: 24 checks pass, LVS clean
+     - -93.2 at sign-off (span_tiles_h input)
+     - -2.36 ns at sign-off
+     - -42.8 ps at FF (484 endpoints, span and fill inputs)
+     - 
+     - 1 routing marker at sign-off
+     - 12,795 um2 of cells, 70.6 mW
+     - `lane_s24.rst <lane_s24.rst>`_
