@@ -33,6 +33,95 @@ proc pins_middle {iterms who} {
     return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
+# The input registers of the ports that match patterns, by instance name:
+# the first flops behind each port, through buffers and delay cells and at
+# most two other cells (an enable's mux). who names the caller in an error.
+proc port_input_registers {patterns who} {
+    set block [ord::get_db_block]
+    set inputs [dict create]
+    set work {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend work [list [$bterm getNet] 0]
+                break
+            }
+        }
+    }
+    if {![llength $work]} {
+        error "$who: no input port matches $patterns"
+    }
+    set seen [dict create]
+    while {[llength $work]} {
+        lassign [lindex $work 0] net logic
+        set work [lrange $work 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match SDFH* $master]} {
+                if {[[$iterm getMTerm] getName] eq "D"} {
+                    dict set inputs [$load getName] 1
+                }
+                continue
+            }
+            if {[[$load getMaster] isBlock] || [string match ICG* $master] || [dict exists $seen [$load getName]]} {
+                continue
+            }
+            set through [expr {[regexp {^(BUF|HB[0-9])} $master] ? $logic : $logic + 1}]
+            if {$through > 2} {
+                continue
+            }
+            dict set seen [$load getName] 1
+            foreach out [$load getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend work [list [$out getNet] $through]
+                }
+            }
+        }
+    }
+    if {![dict size $inputs]} {
+        error "$who: no register behind $patterns"
+    }
+    return $inputs
+}
+
+# the tree's leaf buffers of which at least half the registers are in
+# inputs (a dict by instance name), as {leaf count total}
+proc port_leaves {inputs} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        set total 0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {![string match SDFH* [[$load getMaster] getName]]} {
+                continue
+            }
+            incr total
+            if {[dict exists $inputs [$load getName]]} {
+                incr count
+            }
+        }
+        if {$total && 2 * $count >= $total} {
+            lappend leaves [list $inst $count $total]
+        }
+    }
+    return $leaves
+}
+
 set block [ord::get_db_block]
 set ::dve_macro_buffers 0
 foreach entry $::dve_macro_clocks {
@@ -193,6 +282,15 @@ if {[env_var_exists_and_non_empty DVE_PORT_TAP]} {
 set ::clock_tree_built 1
 read_sdc $::env(DVE_SDC)
 estimate_parasitics -placement
+
+# input registers on a clock branch of their own, ahead of the mean
+if {[env_var_exists_and_non_empty DVE_PORT_TREE]} {
+    source $::env(DVE_FLOW)/port_tree.tcl
+    port_tree
+    # the mean arrival that the port budgets count from moved
+    read_sdc $::env(DVE_SDC)
+    estimate_parasitics -placement
+}
 
 # gated branches that launch into SRAM write pins clocked later
 if {[env_var_exists_and_non_empty DVE_BRANCH_DELAY]} {

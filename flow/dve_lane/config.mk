@@ -149,6 +149,14 @@ export DVE_BRANCH_DELAY_STAGES = 8
 # DVE_PORT_TAP_LEVELS buffers higher (flow/port_tap.tcl). Off until judged.
 export DVE_PORT_TAP ?=
 export DVE_PORT_TAP_LEVELS = 1
+# The leaves of the input registers on a branch of their own from the
+# trunk's end, led DVE_PORT_TREE_LEAD ps ahead of the mean arrival at
+# DVE_PORT_TREE_CORNER with placement parasitics (flow/port_tree.tcl).
+export DVE_PORT_TREE ?= span_* fill_* miss_*
+export DVE_PORT_TREE_GROUP = 6
+export DVE_PORT_TREE_CELL = BUFx12f_ASAP7_75t_L
+export DVE_PORT_TREE_LEAD ?= 20
+export DVE_PORT_TREE_CORNER = fast
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DVE_FLOW)/post_cts.tcl
 export DVE_CLOCK_PIN_BUFFER = BUFx16f_ASAP7_75t_L
