@@ -112,10 +112,13 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# wires of every net on a new, moved or resized cell go, and those of the
-# cells that abut one: the detailed router stopped with DRT-1231 on an
-# untouched register whose pin a new neighbour had cut off (run lane_s17's
-# ECO), as it does on other blocks
+# wires of every net on a new, moved or resized cell go, and with
+# DVE_ECO_ABUT (the default) those of the cells that abut one: the detailed
+# router stopped with DRT-1231 on an untouched register whose pin a new
+# neighbour had cut off (run lane_s17's ECO), as it does on other blocks.
+# Without it, only the changed cells' nets go, and a pin that the router
+# then names in DRT-1231 has its cell's nets routed again (below).
+set eco_abut [expr {![info exists ::env(DVE_ECO_ABUT)] || $::env(DVE_ECO_ABUT)}]
 set changed {}
 array unset by_row
 foreach inst [$block getInsts] {
@@ -132,6 +135,9 @@ set abut_dbu [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 array unset rerouted
 foreach inst $changed {
     set rerouted([$inst getName]) $inst
+    if {!$eco_abut} {
+        continue
+    }
     set box [$inst getBBox]
     set row [expr {[$box yMin] / $row_height}]
     if {![info exists by_row($row)]} {

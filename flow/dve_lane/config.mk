@@ -229,6 +229,12 @@ export ENABLE_RESISTANCE_AWARE = 1
 export DVE_ECO_DESIGN = 0
 export DVE_ECO_SETUP = 1
 export DVE_ECO_HOLD_MARGIN = 6
+# The ECO routes again the nets of its own new, moved and resized cells
+# only, not those of every cell that abuts one: with them it routed about
+# 5,000 nets again for 1,170 hold endpoints (lane_s25_eco). A pin that a new
+# neighbour cuts off stops the router with DRT-1231, and its cell's nets
+# are then routed again (flow/eco_hold.tcl).
+export DVE_ECO_ABUT = 0
 # Scan flops may be sized up in repair. Every flop is swapped to SDFHx1 after
 # the floorplan, and with the whole SDF family barred for synthesis a flop
 # drove 24.8 fF with a 322 ps edge on the worst path at global route
