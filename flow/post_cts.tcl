@@ -283,6 +283,15 @@ set ::clock_tree_built 1
 read_sdc $::env(DVE_SDC)
 estimate_parasitics -placement
 
+# the input registers' leaves under lighter nets
+if {[env_var_exists_and_non_empty DVE_PORT_CLONE]} {
+    source $::env(DVE_FLOW)/port_clone.tcl
+    port_clone
+    # the mean arrival that the port budgets count from moved
+    read_sdc $::env(DVE_SDC)
+    estimate_parasitics -placement
+}
+
 # input registers on a clock branch of their own, ahead of the mean
 if {[env_var_exists_and_non_empty DVE_PORT_TREE]} {
     source $::env(DVE_FLOW)/port_tree.tcl

@@ -151,12 +151,22 @@ export DVE_PORT_TAP ?=
 export DVE_PORT_TAP_LEVELS = 1
 # The leaves of the input registers on a branch of their own from the
 # trunk's end, led DVE_PORT_TREE_LEAD ps ahead of the mean arrival at
-# DVE_PORT_TREE_CORNER with placement parasitics (flow/port_tree.tcl).
-export DVE_PORT_TREE ?= span_* fill_* miss_*
+# DVE_PORT_TREE_CORNER with placement parasitics (flow/port_tree.tcl). Off:
+# its nine stacked buffers do not track the tree between corners. In
+# lane_s27 the branch led the mean by 15.9 ps at FF and 15.4 ps at SS with
+# placement parasitics; at global route it led by 30 ps at FF and 134 ps at
+# SS, and setup repair there stood at -181.9 ps on the span inputs. Set it
+# to span_* fill_* miss_* to try it again.
+export DVE_PORT_TREE ?=
 export DVE_PORT_TREE_GROUP = 6
 export DVE_PORT_TREE_CELL = BUFx12f_ASAP7_75t_L
 export DVE_PORT_TREE_LEAD ?= 20
 export DVE_PORT_TREE_CORNER = fast
+# Tree nets above the input registers' leaves with more than
+# DVE_PORT_CLONE_GROUP loads are split, each further group under a copy of
+# the net's buffer (flow/port_clone.tcl).
+export DVE_PORT_CLONE ?= span_* fill_* miss_*
+export DVE_PORT_CLONE_GROUP = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DVE_FLOW)/post_cts.tcl
 export DVE_CLOCK_PIN_BUFFER = BUFx16f_ASAP7_75t_L
