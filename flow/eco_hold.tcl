@@ -55,6 +55,77 @@ if {[info exists ::env(DVE_ECO_SETUP)] && $::env(DVE_ECO_SETUP)} {
 }
 repair_timing -hold -hold_margin $::env(DVE_ECO_HOLD_MARGIN) -verbose
 
+# Hold repair leaves endpoints whose fix it would place on a net that other
+# endpoints share, short of setup there (RSZ-0064): in lane_s25_eco2 the
+# span inputs' enable fans out from one port to about 600 registers, and
+# repair stopped at -43.0 ps on them. With DVE_ECO_PIN_DELAY, each endpoint
+# still short of hold gets delay cells of its own, at its D pin, from the
+# list in DVE_ECO_PIN_DELAY (cell and its delay at FF in ps, shortest
+# first), as long as its setup slack keeps DVE_ECO_PIN_DELAY_SETUP times
+# their delay at FF.
+proc eco_pin_delay {} {
+    set table $::env(DVE_ECO_PIN_DELAY)
+    set ratio $::env(DVE_ECO_PIN_DELAY_SETUP)
+    set margin $::env(DVE_ECO_HOLD_MARGIN)
+    set longest [lindex $table end-1]
+    set longest_ps [lindex $table end]
+    set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+    # The paths are read first, and only then the pins' setup slack and the
+    # insertions, since either of those frees the paths.
+    set found {}
+    foreach path $paths {
+        # the SDC's time unit is the ps
+        lappend found [get_full_name [get_property $path endpoint]] [expr {$margin - [get_property $path slack]}]
+    }
+    set ends {}
+    foreach {name need} $found {
+        set pin [get_pins $name]
+        lappend ends [list $name [get_property $pin lib_pin_name] $need [get_property $pin slack_max]]
+    }
+    set inserted 0
+    set skipped 0
+    foreach end $ends {
+        lassign $end name port need setup
+        if {$port ni {D SI} || ![string is double -strict $setup]} {
+            incr skipped
+            continue
+        }
+        set pin [get_pins $name]
+        if {$need > 4 * $longest_ps} {
+            error "eco_hold: $name is $need ps short of hold, more than four delay cells"
+        }
+        # cells: the longest as often as needed, then the shortest that covers the rest
+        set cells {}
+        set covered 0.0
+        while {$need - $covered > $longest_ps} {
+            lappend cells $longest
+            set covered [expr {$covered + $longest_ps}]
+        }
+        foreach {cell delay} $table {
+            if {$delay >= $need - $covered} {
+                lappend cells $cell
+                set covered [expr {$covered + $delay}]
+                break
+            }
+        }
+        if {$setup < $ratio * $covered} {
+            incr skipped
+            continue
+        }
+        foreach cell $cells {
+            incr inserted
+            insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+                -buffer_name eco_hold_pin$inserted -net_name eco_hold_net$inserted
+        }
+    }
+    puts "eco_hold: [llength $ends] endpoints under the hold margin after repair, $inserted delay cells at their pins, $skipped left (no D or SI pin, or short of setup)"
+}
+if {[env_var_exists_and_non_empty DVE_ECO_PIN_DELAY]} {
+    eco_pin_delay
+    report_worst_slack -min -digits 1
+    report_worst_slack -max -digits 1
+}
+
 # Only new and resized cells move, and the unchanged cells beside a resized
 # one: an upsized cell grows in place over its neighbours, and with those
 # locked the legalizer left 19 overlaps (DPL-0033, run lane_s17's ECO).

@@ -83,12 +83,18 @@ proc port_tree_offsets {regs} {
     if {![dict size $means]} {
         error "port_tree: the clock has no measured arrival"
     }
+    set names [dict create]
+    dict for {name value} $regs {
+        dict set names [string map {\\ {}} $name] 1
+    }
+    set regs $names
     set offsets {}
     dict for {corner mean} $means {
         set sum 0.0
         set count 0
         dict for {pin corners} $pins {
-            set inst [sta::get_full_name [$pin instance]]
+            # the database escapes brackets in names, the timer does not
+            set inst [string map {\\ {}} [sta::get_full_name [$pin instance]]]
             if {[dict exists $regs $inst] && [dict exists $corners $corner]} {
                 set sum [expr {$sum + [dict get $corners $corner]}]
                 incr count

@@ -659,3 +659,25 @@ overflow figure.
      - 1 routing marker at sign-off
      - 12,795 um2 of cells, 70.6 mW
      - `lane_s24.rst <lane_s24.rst>`_
+   * - lane_s27
+     - ``dve_lane``
+     - as ``lane_s22``
+     - trial from ``lane_s25``'s placement: the input registers' leaves on a branch of stacked buffers from the trunk (``flow/port_tree.tcl``); tree, global route stopped in setup repair
+     - -181.9 in setup repair at global route (span inputs, 1,657 endpoints)
+     - 
+     - 2,349 delay cells from the tree step; the inputs' registers 134.5 ps ahead of the mean at SS and 30.6 ps at FF with global-route parasitics
+     - 45
+     - 
+     - as ``lane_s22``
+     - `lane_s27.rst <lane_s27.rst>`_
+   * - top_s14
+     - ``dve``
+     - as ``top_s13``
+     - global route, against ``lane_s25_eco2``'s routed views
+     - -31.1 in the stage's report (TNS -33.8); -91.9 after the tree
+     - -0.03 ns at global route
+     - -20.9 ps at global route (``aclk`` input into the return FIFO); -248.2 ps after the tree
+     - 32 (M6 26)
+     - 
+     - 
+     - `top_s14.rst <top_s14.rst>`_

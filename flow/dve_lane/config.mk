@@ -239,6 +239,12 @@ export ENABLE_RESISTANCE_AWARE = 1
 export DVE_ECO_DESIGN = 0
 export DVE_ECO_SETUP = 1
 export DVE_ECO_HOLD_MARGIN = 6
+# Endpoints that hold repair leaves get delay cells at their own D or SI
+# pin (flow/eco_hold.tcl): cell and its delay at FF in ps (the Liberty's
+# smallest loads), and the setup slack in multiples of that delay that must
+# stay, since these cells are about 1.8 times slower at SS.
+export DVE_ECO_PIN_DELAY = HB1xp67_ASAP7_75t_L 10 HB2xp67_ASAP7_75t_L 15 HB3xp67_ASAP7_75t_L 21 HB4xp67_ASAP7_75t_L 28
+export DVE_ECO_PIN_DELAY_SETUP = 2.0
 # The ECO routes again the nets of its own new, moved and resized cells
 # only, not those of every cell that abuts one: with them it routed about
 # 5,000 nets again for 1,170 hold endpoints (lane_s25_eco). A pin that a new

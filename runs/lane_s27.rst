@@ -1,0 +1,84 @@
+========
+lane_s27
+========
+
+Two trials on the input registers' clock, both from ``lane_s25``'s
+placement (``lane_s24``'s synthesis and placement, 78,653 cells), and the
+route of the second (``lane_s28``). The aim: clock the input registers at
+the mean arrival that their budgets count from, so that their hold needs
+no delay cells that then cost their setup. Routed, they were clocked up to
+64.9 ps after the mean at SS and 59.6 ps after it at FF
+(``lane_s25_eco2``), hold was -42.8 ps at FF and setup -93.2 ps at SS on
+the same inputs.
+
+A probe of the routed ``lane_s25_eco2`` (flow's SPEF) placed the 631 input
+registers on 60 leaf buffers under four level-5 nets of the register tree,
+along the west edge: ``clknet_5_1_0`` (23 loads, the south-west, inputs up
+to 46.8 ps after the mean at FF), ``5_0_0`` (19), ``5_11_0`` (16) and
+``5_10_0`` (16). With placement parasitics the same registers read 4.6 to
+31.4 ps after the mean at FF (``lane_s25``'s tree database), so routing
+added 20 to 30 ps to the west edge's lateness. The east edge's output
+registers were 25 to 29 ps ahead of the mean at FF.
+
+lane_s27: a branch of stacked buffers
+=====================================
+
+Commit 1571b5c, ``flow/port_tree.tcl``. The 56 leaf buffers whose
+registers are mostly input registers (661 registers, 631 on inputs) left
+the register tree for a tree of their own (16, 4 and 1 buffers), fed from
+the trunk's end through buffers stacked in front until, with placement
+parasitics, the branch led the mean by 20 ps at FF. Nine buffers went in
+front. The tree step took 7 min 12 s on 8 threads and its hold repair put
+2,349 delay cells into the lane (``lane_s25``: 2,818); 623 of them still
+at the input buffers.
+
+The lead that the step printed (15.9 ps at FF, 15.4 ps at SS) was measured
+over the few moved registers whose names have no brackets: the timer's
+names and the database's differ in their escapes. That was found after the
+run and is fixed in the script, which is switched off.
+
+Global route (10 threads) left 45 overflows (M4 43, M2 2), at the edges of
+bank 0's west SRAM (x 79.2 and 84.4 um, y 72 to 90 um), where ``lane_s25``
+had 25. Setup repair there stood at -181.9 ps on ``span_dv_q[11]`` with
+1,657 endpoints after 2,480 moves, and the run was stopped.
+
+A probe of the stage's database before repair, with global-route
+parasitics, timed ``span_valid`` into ``span_dv_q[11]``: the register is
+clocked at 304.2 ps at SS against the reference pin's 438.7 ps, 134.5 ps
+ahead of it, and at 216.5 against 247.1 ps at FF, 30.6 ps ahead. Each
+stacked buffer adds 15 ps at SS and 10.5 ps at FF; the register tree's
+wire-loaded levels scale 1.78 times from FF to SS. A branch of stacked
+buffers cannot follow the tree at both corners, and setup on the span
+inputs failed by 76.2 ps on that path alone, with +80.0 ps of hold left.
+
+lane_s28: lighter nets over the input leaves
+============================================
+
+Commit 55f32be, ``flow/port_clone.tcl``. The four level-5 nets were split
+into groups of at most six loads, each further group under a copy of the
+net's buffer fed from the same level-3 net: 12 copies. The tree keeps its
+depth and the kind of its nets. Tree step: 6 min 7 s on 8 threads, 2,805
+delay cells (624 at the input buffers).
+
+The measure that the SDC takes (mean of every register's clock arrival,
+midway between early and late), with placement parasitics, over the 631
+input registers:
+
+==============  ===============================  ===============================
+Corner          ``lane_s25`` tree                ``lane_s28`` tree
+==============  ===============================  ===============================
+SS              +22.7 ps (+13.1 to +37.4)        +17.4 ps (+9.2 to +31.2)
+FF              +15.0 ps (+4.6 to +31.4)         +17.0 ps (+6.8 to +27.6)
+==============  ===============================  ===============================
+
+The copies cut the latest registers by 6 ps at SS and 4 ps at FF, and the
+level-3 nets that now feed them made the mean later at FF. With
+placement parasitics the gain is small; the loads of those nets weigh
+more once routed, which the route below shows.
+
+Global route (8 threads, 47 min 25 s, 3.4 GB): 34 overflows, at the same
+SRAM edges. Setup repair started at -189.0 ps with 1,488 endpoints and
+ended at -6.5 ps (14 endpoints); the stage's report reads -36.4 ps, TNS
+-1.24 ns (``lane_s25``: -31.9 ps, TNS -3.90 ns), on ``u_tags/prior_valid``
+into ``row_pending``, not on an input. Hold there is -72.9 ps
+(``u_tags/request_frame`` into a slot's ``key_frame``), left to the ECO.
