@@ -17,9 +17,10 @@
 # of the tree and the kind of its nets stay as they were, so the branch
 # keeps the tree's ratio between corners. port_input_registers and
 # port_leaves come from post_cts.tcl, which sources this file; split_groups
-# from clock_split.tcl.
+# from clock_split.tcl, clock_buffer from clock_cells.tcl.
 
 source $::env(DVE_FLOW)/clock_split.tcl
+source $::env(DVE_FLOW)/clock_cells.tcl
 
 proc port_clone {} {
     set block [ord::get_db_block]
@@ -86,13 +87,8 @@ proc port_clone {} {
             set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group])}]
             set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group])}]
             incr index
-            set clone [odb::dbInst_create $block $master clkbuf_port_$index]
-            set clone_net [odb::dbNet_create $block clknet_port_$index]
-            $clone_net setSigType CLOCK
-            [$clone findITerm A] connect $source
-            [$clone findITerm Y] connect $clone_net
-            $clone setLocation $x $y
-            $clone setPlacementStatus PLACED
+            set clone [clock_buffer $master clkbuf_port_$index $source $x $y]
+            set clone_net [[$clone findITerm Y] getNet]
             foreach load $group {
                 set iterm [lindex $load 0]
                 $iterm disconnect

@@ -283,32 +283,25 @@ set ::clock_tree_built 1
 read_sdc $::env(DVE_SDC)
 estimate_parasitics -placement
 
+# A tree step of its own file, run where its variable is set; the mean
+# arrival that the port budgets count from moves with it, so the SDC is
+# read again after it.
+proc post_cts_step {variable name} {
+    if {![env_var_exists_and_non_empty $variable]} {
+        return
+    }
+    source $::env(DVE_FLOW)/$name.tcl
+    $name
+    read_sdc $::env(DVE_SDC)
+    estimate_parasitics -placement
+}
+
 # the input registers' leaves under lighter nets
-if {[env_var_exists_and_non_empty DVE_PORT_CLONE]} {
-    source $::env(DVE_FLOW)/port_clone.tcl
-    port_clone
-    # the mean arrival that the port budgets count from moved
-    read_sdc $::env(DVE_SDC)
-    estimate_parasitics -placement
-}
-
+post_cts_step DVE_PORT_CLONE port_clone
 # input registers on a clock branch of their own, ahead of the mean
-if {[env_var_exists_and_non_empty DVE_PORT_TREE]} {
-    source $::env(DVE_FLOW)/port_tree.tcl
-    port_tree
-    # the mean arrival that the port budgets count from moved
-    read_sdc $::env(DVE_SDC)
-    estimate_parasitics -placement
-}
-
+post_cts_step DVE_PORT_TREE port_tree
 # gated branches that launch into SRAM write pins clocked later
-if {[env_var_exists_and_non_empty DVE_BRANCH_DELAY]} {
-    source $::env(DVE_FLOW)/branch_delay.tcl
-    branch_delay
-    # the mean arrival that the port budgets count from moved
-    read_sdc $::env(DVE_SDC)
-    estimate_parasitics -placement
-}
+post_cts_step DVE_BRANCH_DELAY branch_delay
 
 # slow clock edges
 if {[env_var_exists_and_non_empty DVE_SPLIT_SLEW]} {

@@ -11,6 +11,8 @@
 # branch that is already late, such as the fill-data inputs' (50 ps after
 # the free mean), gets none, so the inputs' hold does not grow.
 
+source $::env(DVE_FLOW)/clock_cells.tcl
+
 proc balance_class {net} {
     global balance_cache
     set seen {}
@@ -217,14 +219,8 @@ proc tree_balance {} {
         set input $net
         for {set number 0} {$number < $count} {incr number} {
             incr index
-            set buffer [odb::dbInst_create $block $master clkbuf_balance_$index]
-            set output [odb::dbNet_create $block clknet_balance_$index]
-            $output setSigType CLOCK
-            [$buffer findITerm A] connect $input
-            [$buffer findITerm Y] connect $output
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set input $output
+            set buffer [clock_buffer $master clkbuf_balance_$index $input $x $y]
+            set input [[$buffer findITerm Y] getNet]
         }
         foreach iterm $loads {
             $iterm disconnect

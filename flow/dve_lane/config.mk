@@ -245,12 +245,12 @@ export DVE_ECO_HOLD_MARGIN = 6
 # stay, since these cells are about 1.8 times slower at SS.
 export DVE_ECO_PIN_DELAY = HB1xp67_ASAP7_75t_L 10 HB2xp67_ASAP7_75t_L 15 HB3xp67_ASAP7_75t_L 21 HB4xp67_ASAP7_75t_L 28
 export DVE_ECO_PIN_DELAY_SETUP = 2.0
-# The ECO routes again the nets of its own new, moved and resized cells
-# only, not those of every cell that abuts one: with them it routed about
-# 5,000 nets again for 1,170 hold endpoints (lane_s25_eco). A pin that a new
-# neighbour cuts off stops the router with DRT-1231, and its cell's nets
-# are then routed again (flow/eco_hold.tcl).
-export DVE_ECO_ABUT = 0
+# The ECO routes again the nets of its own new, moved and resized cells and
+# those of the cells that abut them (DVE_ECO_ABUT). With its own cells' nets
+# alone (DVE_ECO_ABUT = 0, lane_s28_eco: 2,391 cells changed, 4,740 nets)
+# the router stopped on pins without access (DRT-1231), started again, and
+# ended at 2,453 violations after 20 iterations, 895 of them shorts.
+export DVE_ECO_ABUT = 1
 # Scan flops may be sized up in repair. Every flop is swapped to SDFHx1 after
 # the floorplan, and with the whole SDF family barred for synthesis a flop
 # drove 24.8 fF with a 322 ps edge on the worst path at global route
