@@ -82,3 +82,42 @@ ended at -6.5 ps (14 endpoints); the stage's report reads -36.4 ps, TNS
 -1.24 ns (``lane_s25``: -31.9 ps, TNS -3.90 ns), on ``u_tags/prior_valid``
 into ``row_pending``, not on an input. Hold there is -72.9 ps
 (``u_tags/request_frame`` into a slot's ``key_frame``), left to the ECO.
+
+Detailed route (12 threads, 45 min 38 s, 32.3 GB at its peak): 1
+violation after 20 iterations, no antenna violation. The flow's final
+report reads setup -128.1 ps at SS (TNS -19.06 ns) and hold -79.7 ps
+(``lane_s25``: -103.0 ps). The worst path runs from ``u_tags/prior_valid``
+to ``row_pending[125]``: its launch register is clocked at 547.9 ps, under
+``clkbuf_1_0_0_clk_regs``, whose input net from the register tree's root
+routed with a 214.7 ps edge and 71.8 ps of wire (the other half's: 142.4
+ps and 39.4 ps), and its capture register at 381.5 ps in the east half.
+The input registers are no longer on the worst paths. 32 pins miss the
+slew limit (bank 2's wire repeaters up to 487.5 ps, and the scan enable
+at the fill-data registers up to 421.9 ps).
+
+lane_s28_eco
+============
+
+The ECO at commit 30c0518, with two changes: delay cells at the D or SI
+pin of each endpoint that hold repair leaves (``DVE_ECO_PIN_DELAY``), and
+only the nets of the ECO's own new, moved and resized cells routed again
+(``DVE_ECO_ABUT = 0``). A dry run of the same ECO on ``lane_s25``'s routed
+lane (stopped before detailed routing) had put 270 delay cells at 625
+endpoints' pins and named 2,952 nets to route again, against 4,963 with
+the abutting cells.
+
+On ``lane_s28``: setup sizing found 591 endpoints, hold repair 2,447 and
+put in 587 cells; 23 endpoints were still under the margin, and each got
+a delay cell at its pin. Before routing, the ECO's estimate read hold
++3.0 ps and setup -87.4 ps. 2,391 cells changed and 4,740 nets went. The
+detailed router stopped on pins without an access point (DRT-1231), the
+ECO routed those cells' nets again and started it over, and it ended with
+2,453 violations after 20 iterations: 941 end-of-line keep-out, 895
+shorts, 278 spacing, 202 end-of-line spacing, 102 cut spacing. Routing the
+abutting cells' nets again is therefore the default once more (commit
+5b52e19). This layout is not the lane of record.
+
+The flow's final report on that layout, whose shorted nets make its
+parasitics unreliable: setup -80.6 ps at SS (TNS -13.12 ns, ``u_output``'s
+``record_head`` into a pixel output register), hold -2.0 ps
+(``u_requests``, register to register), 28 slew misses.

@@ -681,3 +681,25 @@ overflow figure.
      - 
      - 
      - `top_s14.rst <top_s14.rst>`_
+   * - lane_s28
+     - ``dve_lane``
+     - as ``lane_s22``
+     - from ``lane_s25``'s placement: the nets over the input registers' leaves split under copies of their buffers (``flow/port_clone.tcl``); tree, global route, detailed route
+     - -36.4 in the global route stage's report; -128.1 in the final report (``u_tags``, launched under the west half's slow root net)
+     - -1.24 ns at global route; -19.06 ns in the final report
+     - 2,805 delay cells from the tree step; -79.7 ps in the final report
+     - 34
+     - 1 after 20 iterations
+     - as ``lane_s22``
+     - `lane_s27.rst <lane_s27.rst>`_
+   * - lane_s28_eco
+     - ``dve_lane``
+     - as ``lane_s22``
+     - ECO on ``lane_s28`` with delay cells at the pins that hold repair leaves, routing only its own cells' nets again
+     - -80.6 in the final report (``u_output`` into a pixel output register)
+     - -13.12 ns in the final report
+     - -2.0 ps in the final report (+3.0 ps in the ECO's estimate)
+     - 
+     - 2,453 after the ECO's route (895 shorts): not usable
+     - 
+     - `lane_s27.rst <lane_s27.rst>`_

@@ -10,7 +10,7 @@ The block routed and filled (run `top_s6`, the last top routed in detail; its ro
 
 ## Targets and results
 
-Each row names the run that gave its figure and, where it matters, the commit. Runs are listed in `runs/runs.rst`, each with a short record; the full sign-off runs are recorded in `runs/signoff.csv`. This table is as of the commit that last changed it. The lane's routed figures come from `lane_s25`: its tree and global route ran at commit 6761191 with the settings that 3d51330 commits, its detailed route at 3d51330 and its ECOs at fedd5f3 (`lane_s25_eco`) and 40a088a (`lane_s25_eco2`, without slew repair, the lane of record in `runs/signoff.csv`).
+Each row names the run that gave its figure and, where it matters, the commit. Runs are listed in `runs/runs.rst`, each with a short record; the full sign-off runs are recorded in `runs/signoff.csv`. This table is as of the commit that last changed it. The top's latest figures come from `top_s14` (commit 1571b5c, global route only). The lane's routed figures come from `lane_s25`: its tree and global route ran at commit 6761191 with the settings that 3d51330 commits, its detailed route at 3d51330 and its ECOs at fedd5f3 (`lane_s25_eco`) and 40a088a (`lane_s25_eco2`, without slew repair, the lane of record in `runs/signoff.csv`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -20,7 +20,7 @@ Each row names the run that gave its figure and, where it matters, the commit. R
 | coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (477 of 478; 4 of 786 points excluded with their reason in `signoff/dve.toml`) | same |
 | mutants | 85% of 30, and 70% of 20 in control logic | top 29 of 30 and 18 of 20; lane 26 of 30 and 20 of 20 | `make test`; lane: `signoff run` on `lane_s25_eco` |
 | lane setup and hold, both modes, SS and FF | no negative slack | setup -93.2 ps at SS (132 endpoints, span inputs and the window's select into bank 3), hold -42.8 ps at FF (484 span and fill input endpoints): open | `signoff run` on `lane_s25_eco2` |
-| top setup and hold, both modes, SS and FF | no negative slack | setup -446.3 ps at SS, hold -304.5 ps at FF: open | `signoff run` on `top_s6` (no repair after global routing); since then `top_s11`: setup +0.26 ps and hold -149.3 ps at global route, not routed |
+| top setup and hold, both modes, SS and FF | no negative slack | setup -446.3 ps at SS, hold -304.5 ps at FF: open | `signoff run` on `top_s6` (no repair after global routing); since then `top_s14` (commit 1571b5c), against `lane_s25_eco2`'s routed views: setup -31.1 ps and hold -20.9 ps at global route, not routed |
 | flat timing across the hierarchy | no negative slack | setup -638.1 ps (slow), hold -328.4 ps (fast), functional mode: open | `make check-flat-sta` on `lane_s8` and `top_s6` |
 | port budgets | 70% of the period on each side of a lane and the block | 785 ps of the 1,122 ps period in both levels' SDC (R-6 closed) | `flow/sdc/` |
 | lane clock tree | port-register skew within 56.1 ps, clock pins' edges within 60 ps (TT) | port skew 64.9 ps at SS (132 of 873 port registers over): open; clock slew passes | `signoff run` on `lane_s25_eco2` |
@@ -36,11 +36,11 @@ Each row names the run that gave its figure and, where it matters, the commit. R
 | placed cells | about 171,000 for the block | lane 78,653 standard cells placed; top 96,405 placed; block 568,323 placed (six lanes and the top): a miss, since the lane's datapath and the top's outstanding table and contexts synthesize to about three times the plan | placements of `lane_s22` and `top_s13` |
 | macros | 60 `fakeram_256x64` | 60 (10 a lane) | `lane_s22` |
 | lane routing | no violation | 1 rule marker at sign-off (M2 spacing beside the lead FIFO's west SRAM), LVS clean: open | `signoff run` on `lane_s25_eco2`, `runs/lane_s24.rst` |
-| block routing | no violation | 521 violations (`top_s6`): open; global route leaves 33 overflows in `top_s11` | `runs/top_s11.rst` |
+| block routing | no violation | 521 violations (`top_s6`): open; global route leaves 32 overflows in `top_s14` (26 on M6) | `runs/top_s14.rst` |
 | scan chains | every flip-flop on a chain | lane 4 chains of 2,817 and 2,818 (11,270 flops), shifting in the routed lane; block 27 chains, the top's balanced to 3,369 to 3,371 | floorplan check and `scripts/scan_shift.py` on `lane_s25_eco`; `scripts/scan_shift.py` on the routed `top_s6` |
 | control outputs after reset | none unknown | none unknown at either level | `make check-x`, commit dca98cd |
 | protocol models | no error | no error (2.4M and 0.43M states) | `make model`, commit 9b3032a |
-| CI time | about 20 minutes | 1,645 s; 3,216 s locally on 2 cores | CI at the stop of commit f6e4a07; `bash .ci/run` on a clean clone of 3d51330 with an empty HOME |
+| CI time | about 20 minutes | 875 s at the stop of commit a1800b4; 2,698 s locally on 3 cores | CI at the stop of a1800b4; `bash .ci/run` on a clean clone of 30c0518 with an empty HOME |
 
 ## What is closed and what is open
 
@@ -54,8 +54,8 @@ Closed:
 - Own checks, each seen to fail on a bad input: floorplan, supply rails, lane utilization, SLVT share, scan shift, scan-path proof, unknown outputs after reset, flat timing, hand-off views and the lane's modules against its netlist.
 
 Open (each in `signoff/pending`):
-- Lane closure. `lane_s25_eco2` is the lane of the current flow through detailed routing, ECO and sign-off (`runs/lane_s24.rst`): 24 of sign-off's checks pass, among them LVS, DRC, IR, clock slew, gate-level simulation, equivalence and mutants. Open: one routing marker beside the lead FIFO's west SRAM; setup -93.2 ps at SS (132 endpoints: the span inputs, and the window's select into bank 3, whose wires run from the middle of the lane to its east end); hold -42.8 ps at FF on the span and fill inputs, and port skew 64.9 ps against 56.1 ps, because the input registers along the west edge are clocked after the mean arrival that their budgets count from; 61 slew misses. The same ECO with slew repair (`lane_s25_eco`) read setup -565.4 ps from one buffer that routed with a 1,119 ps edge, so slew repair is off in the ECO. The tree step no longer puts delay cells on the banks' write data, which stalled setup repair at global route before (`lane_s22`): with global route's parasitics those pins keep over 200 ps of hold, so their hold is left to the ECO, and setup at global route reached -31.9 ps. Finding R-2 is thereby fixed for the write data; the input registers' clock (R-1, R-2) is still open, and hanging their leaves higher on the existing tree made them later (`lane_s26`).
-- Top closure. The top has not been routed in detail since `top_s6`; `top_s11` reaches setup +0.26 ps and 33 overflows at global route with hold -149.3 ps left to the ECO. `top_s13` repeats that flow on the current top RTL against `lane_s22`'s views: 34 overflows, and at global route setup -129.0 ps (fill data into lane 5, -17.6 ps at the end of repair) and hold -137.2 ps (`runs/top_s13.rst`). Its grid fixes (channel rails, M8 and M9 at 10.8 um) have not been through routing or IR analysis.
+- Lane closure. `lane_s25_eco2` is the lane of the current flow through detailed routing, ECO and sign-off (`runs/lane_s24.rst`): 24 of sign-off's checks pass, among them LVS, DRC, IR, clock slew, gate-level simulation, equivalence and mutants. Open: one routing marker beside the lead FIFO's west SRAM; setup -93.2 ps at SS (132 endpoints: the span inputs, and the window's select into bank 3, whose wires run from the middle of the lane to its east end); hold -42.8 ps at FF on the span and fill inputs, and port skew 64.9 ps against 56.1 ps, because the input registers along the west edge are clocked after the mean arrival that their budgets count from; 61 slew misses. The same ECO with slew repair (`lane_s25_eco`) read setup -565.4 ps from one buffer that routed with a 1,119 ps edge, so slew repair is off in the ECO. The tree step no longer puts delay cells on the banks' write data, which stalled setup repair at global route before (`lane_s22`): with global route's parasitics those pins keep over 200 ps of hold, so their hold is left to the ECO, and setup at global route reached -31.9 ps. Finding R-2 is thereby fixed for the write data; the input registers' clock (R-1, R-2) is still open, and hanging their leaves higher on the existing tree made them later (`lane_s26`). Two later trials on that clock (`runs/lane_s27.rst`): a branch of stacked buffers for the input leaves did not follow the tree between corners (134.5 ps ahead of the mean at SS at global route, `lane_s27`, stopped); split nets over the input leaves (`lane_s28`) routed to 1 violation, but its final report read -128.1 ps on the tag unit under the tree's west half, and its ECO, which routed only its own cells' nets, left 2,453 violations (`lane_s28_eco`), so it is not the lane of record. That ECO's new step, delay cells at the pins that hold repair leaves, brought hold to -2.0 ps in the final report and stays in the flow.
+- Top closure. The top has not been routed in detail since `top_s6`; `top_s11` reaches setup +0.26 ps and 33 overflows at global route with hold -149.3 ps left to the ECO. `top_s13` repeats that flow on the current top RTL against `lane_s22`'s views: 34 overflows, and at global route setup -129.0 ps (fill data into lane 5, -17.6 ps at the end of repair) and hold -137.2 ps (`runs/top_s13.rst`). `top_s14` is the first top against a routed lane's views (`lane_s25_eco2`): 32 overflows, setup -31.1 ps and hold -20.9 ps at global route (`runs/top_s14.rst`); it was not routed in detail, since the lane's and the top's detailed routes do not fit in memory together. Its grid fixes (channel rails, M8 and M9 at 10.8 um) have not been through routing or IR analysis.
 - Flat timing, the block's clock tree, IR drop and layout checks, which follow from the two above.
 - Top cells and placed cells against the estimate (see the table).
 - Release 1.0: `make signoff` from an empty build rebuilds both levels and signs them off, but no session has run it through; it is not timed.
