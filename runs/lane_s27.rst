@@ -121,3 +121,31 @@ The flow's final report on that layout, whose shorted nets make its
 parasitics unreliable: setup -80.6 ps at SS (TNS -13.12 ns, ``u_output``'s
 ``record_head`` into a pixel output register), hold -2.0 ps
 (``u_requests``, register to register), 28 slew misses.
+
+Sign-off of ``lane_s28_eco`` (``signoff run``, 12 threads, without
+``--record`` into this repository; the lane of record stays
+``lane_s25_eco2``): FAIL. Sign-off's own reading of the layout finds far
+fewer markers than the router reported: 1 M4 spacing marker beside the
+lead FIFO's west SRAM and 4 M4 shorts, two of them signal nets of banks 0
+and 2 shorted to VDD and VSS on V4, which LVS reports as 2 shorts.
+
+=====================================  ==============================
+Figure (sign-off)                      ``lane_s28_eco`` (``lane_s25_eco2``)
+=====================================  ==============================
+setup at SS                            -80.6 ps, 248 endpoints
+                                       (-93.2 ps, 132)
+output setup at SS                     -24.6 ps, 15 of 237 pixel outputs
+hold at FF                             -33.7 ps, 585 endpoints, fill and
+                                       span inputs (-42.8 ps, 484)
+port skew at SS                        63.7 ps, 2 of 873 port registers
+                                       over 56.1 ps, the worst a window
+                                       entry (64.9 ps, 132 over, all
+                                       input registers)
+port skew at TT, FF                    56.9 ps (1 over), within at FF
+                                       (60.1 ps, 59.6 ps)
+=====================================  ==============================
+
+Split nets over the input leaves took the input registers off the port
+skew list: 2 registers over the limit against 132. Input hold is still
+-33.7 ps at FF in sign-off's timing, although the ECO's own estimate read
++3.0 ps after its pin delay cells. That gap was not analysed.

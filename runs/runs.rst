@@ -696,10 +696,10 @@ overflow figure.
      - ``dve_lane``
      - as ``lane_s22``
      - ECO on ``lane_s28`` with delay cells at the pins that hold repair leaves, routing only its own cells' nets again
-     - -80.6 in the final report (``u_output`` into a pixel output register)
+     - -80.6 in the final report and at sign-off (``u_output`` into a pixel output register); port skew 63.7 ps at SS with 2 of 873 registers over (``lane_s25_eco2``: 132)
      - -13.12 ns in the final report
-     - -2.0 ps in the final report (+3.0 ps in the ECO's estimate)
+     - -2.0 ps in the final report (+3.0 ps in the ECO's estimate); -33.7 ps at FF at sign-off (585 endpoints, inputs)
      - 
-     - 2,453 after the ECO's route (895 shorts): not usable
+     - 2,453 after the ECO's route (895 shorts); sign-off: 1 spacing marker, 4 shorts, LVS 2 shorts to the supplies: not usable
      - 
      - `lane_s27.rst <lane_s27.rst>`_

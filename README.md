@@ -54,7 +54,7 @@ Closed:
 - Own checks, each seen to fail on a bad input: floorplan, supply rails, lane utilization, SLVT share, scan shift, scan-path proof, unknown outputs after reset, flat timing, hand-off views and the lane's modules against its netlist.
 
 Open (each in `signoff/pending`):
-- Lane closure. `lane_s25_eco2` is the lane of the current flow through detailed routing, ECO and sign-off (`runs/lane_s24.rst`): 24 of sign-off's checks pass, among them LVS, DRC, IR, clock slew, gate-level simulation, equivalence and mutants. Open: one routing marker beside the lead FIFO's west SRAM; setup -93.2 ps at SS (132 endpoints: the span inputs, and the window's select into bank 3, whose wires run from the middle of the lane to its east end); hold -42.8 ps at FF on the span and fill inputs, and port skew 64.9 ps against 56.1 ps, because the input registers along the west edge are clocked after the mean arrival that their budgets count from; 61 slew misses. The same ECO with slew repair (`lane_s25_eco`) read setup -565.4 ps from one buffer that routed with a 1,119 ps edge, so slew repair is off in the ECO. The tree step no longer puts delay cells on the banks' write data, which stalled setup repair at global route before (`lane_s22`): with global route's parasitics those pins keep over 200 ps of hold, so their hold is left to the ECO, and setup at global route reached -31.9 ps. Finding R-2 is thereby fixed for the write data; the input registers' clock (R-1, R-2) is still open, and hanging their leaves higher on the existing tree made them later (`lane_s26`). Two later trials on that clock (`runs/lane_s27.rst`): a branch of stacked buffers for the input leaves did not follow the tree between corners (134.5 ps ahead of the mean at SS at global route, `lane_s27`, stopped); split nets over the input leaves (`lane_s28`) routed to 1 violation, but its final report read -128.1 ps on the tag unit under the tree's west half, and its ECO, which routed only its own cells' nets, left 2,453 violations (`lane_s28_eco`), so it is not the lane of record. That ECO's new step, delay cells at the pins that hold repair leaves, brought hold to -2.0 ps in the final report and stays in the flow.
+- Lane closure. `lane_s25_eco2` is the lane of the current flow through detailed routing, ECO and sign-off (`runs/lane_s24.rst`): 24 of sign-off's checks pass, among them LVS, DRC, IR, clock slew, gate-level simulation, equivalence and mutants. Open: one routing marker beside the lead FIFO's west SRAM; setup -93.2 ps at SS (132 endpoints: the span inputs, and the window's select into bank 3, whose wires run from the middle of the lane to its east end); hold -42.8 ps at FF on the span and fill inputs, and port skew 64.9 ps against 56.1 ps, because the input registers along the west edge are clocked after the mean arrival that their budgets count from; 61 slew misses. The same ECO with slew repair (`lane_s25_eco`) read setup -565.4 ps from one buffer that routed with a 1,119 ps edge, so slew repair is off in the ECO. The tree step no longer puts delay cells on the banks' write data, which stalled setup repair at global route before (`lane_s22`): with global route's parasitics those pins keep over 200 ps of hold, so their hold is left to the ECO, and setup at global route reached -31.9 ps. Finding R-2 is thereby fixed for the write data; the input registers' clock (R-1, R-2) is still open, and hanging their leaves higher on the existing tree made them later (`lane_s26`). Two later trials on that clock (`runs/lane_s27.rst`): a branch of stacked buffers for the input leaves did not follow the tree between corners (134.5 ps ahead of the mean at SS at global route, `lane_s27`, stopped); split nets over the input leaves (`lane_s28`) routed to 1 violation, but its final report read -128.1 ps on the tag unit under the tree's west half, and its ECO, which routed only its own cells' nets, left 2,453 violations (`lane_s28_eco`), so it is not the lane of record. That ECO's new step, delay cells at the pins that hold repair leaves, brought hold to -2.0 ps in the flow's final report and stays in the flow; sign-off of that layout, not recorded, read hold -33.7 ps at FF, setup -80.6 ps, LVS 2 shorts, and port skew 63.7 ps with 2 of 873 registers over (132 in `lane_s25_eco2`).
 - Top closure. The top has not been routed in detail since `top_s6`; `top_s11` reaches setup +0.26 ps and 33 overflows at global route with hold -149.3 ps left to the ECO. `top_s13` repeats that flow on the current top RTL against `lane_s22`'s views: 34 overflows, and at global route setup -129.0 ps (fill data into lane 5, -17.6 ps at the end of repair) and hold -137.2 ps (`runs/top_s13.rst`). `top_s14` is the first top against a routed lane's views (`lane_s25_eco2`): 32 overflows, setup -31.1 ps and hold -20.9 ps at global route (`runs/top_s14.rst`); it was not routed in detail, since the lane's and the top's detailed routes do not fit in memory together. Its grid fixes (channel rails, M8 and M9 at 10.8 um) have not been through routing or IR analysis.
 - Flat timing, the block's clock tree, IR drop and layout checks, which follow from the two above.
 - Top cells and placed cells against the estimate (see the table).
