@@ -32,7 +32,7 @@ check-x:
 
 -include flow/flow.mk
 
-ci: test check-cases check-x ci-flow
+ci: test check-cases check-x ci-flow test-signoff-recipe
 
 clean:
 	rm -rf build/flow build/signoff build/cases

@@ -163,6 +163,7 @@ signoff: lane-final top-final
 	    --work build/scan_shift/top --threads $(NUM_CORES) || status=1; \
 	$(PYTHON) scripts/xcheck.py --work build/xcheck || status=1; \
 	$(PYTHON) scripts/module_equiv.py $(LANE_RESULTS)/1_2_yosys.v --work build/module_equiv --threads $(NUM_CORES) || status=1; \
+	$(MAKE) check-flat-sta || status=1; \
 	exit $$status
 
 # the lane's own checks on its routed database after the ECO, alone
@@ -200,6 +201,10 @@ check-flat-sta:
 	$(PYTHON) scripts/flat_sta.py $(FLAT_STA_INPUTS) --jobs $(FLAT_STA_JOBS) --work build/flat_sta \
 	    --run "lane $(FLAT_LANE_VARIANT), top $(FLAT_TOP_VARIANT)"
 
+# make signoff fails with the flat timing check alone
+test-signoff-recipe:
+	tests/flat_sta/signoff_recipe.sh
+
 # the check stops on a cut SPEF, an unknown cell and a missing file
 test-flat-sta:
 	tests/flat_sta/bad_inputs.sh $(FLAT_TOP_NETLIST) '$(FLAT_TOP_SPEF)' $(FLAT_LANE_NETLIST) '$(FLAT_LANE_SPEF)' $(FLAT_STA_ALLOWANCE)
@@ -221,4 +226,4 @@ check-module-equiv: lane-synth
 test-module-equiv: lane-synth
 	! $(PYTHON) scripts/module_equiv.py $(LANE_RESULTS)/1_2_yosys.v --work build/module_equiv_fault --threads $(NUM_CORES) --fault not
 
-.PHONY: check-flat-sta test-flat-sta substitution check-module-equiv test-module-equiv
+.PHONY: check-flat-sta test-flat-sta test-signoff-recipe substitution check-module-equiv test-module-equiv

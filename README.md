@@ -84,7 +84,8 @@ Required: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed
 | `make lane-final`, `make top-final` | each level through routing, the final report and GDS; the lane then gets its hold ECO (`flow/eco_hold.tcl`) as variant `FLOW_VARIANT_eco`, which the top, the views and sign-off take |
 | `make lane-views`, `make top-views` | each level's LEF and Liberty (slow, typical, fast, one session a corner) from its routed layout |
 | `make handoff` | both levels' GDS, LEF, Liberty, netlist, SPEF and SDC gathered in `build/handoff`, stopping on any that is missing |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the own checks on the routed databases |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the own checks on the routed databases, flat timing among them; it fails if any of them fails |
+| `make test-signoff-recipe` | `make signoff` with stand-in tools, which must fail when the flat timing check alone fails and pass when nothing fails |
 | `make check-flat-sta` | flat timing of the block in OpenSTA, each lane bound to the lane's netlist and SPEF, every mode and corner |
 | `make test-flat-sta` | the flat timing check on a cut SPEF, an unknown cell and a missing netlist, each of which must stop it |
 | `make check-module-equiv` | the lane's modules proved equal to the RTL against its synthesized netlist, in place of sign-off's rtl check (`make test-module-equiv` shows it failing on a faulty RTL) |
