@@ -385,7 +385,7 @@ Requests that meet
      - The read wins and the write waits in the lane's reorder window. A pixel whose rows are not complete when it is read is late.
    * - A lookup needs a row that is already being filled.
      - No new request. The pixel is exact if the row is complete when it is read, and late otherwise.
-   * - A lane has no free tile window, or no room for the requests of a lookup.
+   * - A lane has no free tile window, or no free place in its request queue for a lookup.
      - No allocation and no request. The pixel is late.
    * - A merged beat goes to lanes of which one has no credit.
      - The beat waits until every lane that it goes to has a credit, and the fill bus waits with it.

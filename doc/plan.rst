@@ -245,7 +245,7 @@ tag state is written one cycle after the compare. The allocation stage
 therefore forwards the allocation, window and requests of the previous lookup
 to the next one, which is the lane's one bypass (DR-19). A slot just
 allocated is not eligible, a miss on the window just allocated becomes a hit
-on it, and the requests just made count against the room in the request
+on it, and the lookup just made counts against the places in the request
 queue. Fills and ageing are not forwarded, because a view of them one cycle
 old can only make a pixel late.
 
@@ -455,10 +455,12 @@ the ageing cycle through one enabled by its reference.
 
 A slot may be allocated only when none of its rows is pending and its last
 reference is at least ``REUSE_DELAY`` old, the lowest eligible index first.
-When no slot is eligible, or the lane's request queue has no room for the
-requests of the lookup, nothing is allocated or requested and the pixel is
-late. Rows r and r+1 of one tile (r mod 8 not 7) go as one two-row request,
-a 128-byte burst. Rows of two tiles go as two one-row requests of 64 bytes.
+When no slot is eligible, or the lane's request queue has no free place,
+nothing is allocated or requested and the pixel is late. The queue holds
+eight lookups of up to four requests each and sends one request a cycle, so
+the six lookups of one BEAT find places behind an idle miss port. Rows r
+and r+1 of one tile (r mod 8 not 7) go as one two-row request, a 128-byte
+burst. Rows of two tiles go as two one-row requests of 64 bytes.
 
 At the frame start notice of context c, each tag of context c whose frame
 bit equals the new bit loses its match bit. Pending bits and reference times

@@ -458,7 +458,7 @@ module dve_lane_tags #(
     end else begin
       slots_ok = 1'b1;
     end
-    room_ok = {2'b00, count[0]} + {2'b00, count[1]} <= queue_free;
+    room_ok = count[0] == 2'd0 && count[1] == 2'd0 || queue_free != 4'd0;
     ok = decide_valid & slots_ok & room_ok;
     for (int j = 0; j < 2; j++) begin
       if (miss[j]) begin
