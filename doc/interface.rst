@@ -110,7 +110,8 @@ The rules for packets and frames are these:
   accepted only while their context is in blanking.
 - FRAME_START of a context with the pending bit set copies the shadow to the
   active copy, sets valid and clears pending. In all cases it then inverts
-  the frame bit and takes the context out of blanking. The new configuration
+  the frame bit and takes the context out of blanking. It keeps the current
+  line. The new configuration
   therefore applies from the first BEAT of the frame, and a frame cannot see
   a mixture of two configurations.
 - A COMMIT with no CONFIG before it commits the shadow as it stands.
@@ -131,7 +132,7 @@ Register map
 ============
 
 The registers are written by CONFIG and cannot be read. Each context has its
-own copy of each register.
+own copy of each register. Bits outside the listed fields are ignored.
 
 ============  =================  ====================================================================================
 Index         Name               Format
@@ -431,7 +432,8 @@ Let R be the first edge at which ``rst_n`` is sampled low.
 - All contexts are back in their reset state, and BEATs are no-source pixels
   until a FRAME_START applies a committed configuration.
 - An address presented on the AR channel when the reset starts stays there
-  until it is accepted. Bursts issued before the reset are received in full
+  until it is accepted. A new address presented up to the second ``aclk``
+  edge after edge R + 2 counts as issued before the reset. Bursts issued before the reset are received in full
   with ``m_axi_rready`` high and discarded. No new address is issued until
   such bursts have returned their last beats.
 - Source pixels of BEATs after the reset may be late until that drain has
