@@ -16,6 +16,9 @@ module dve_tb;
   localparam longint STALE_MARGIN_PS = 20000;
   localparam int SUSTAINED_GAP = 64;
   localparam int HOLD_EDGES = 16;
+  localparam int HOLD_WINDOWS = 4;
+  localparam int LEVELS = 8;
+  localparam longint ADDRESS_MASK = (64'd1 << 40) - 1;
 
   localparam logic [3:0] OP_FRAME_START = 4'h1;
   localparam logic [3:0] OP_LINE_START = 4'h2;
@@ -242,11 +245,21 @@ module dve_tb;
   longint      correct_pixels;
   longint      sustained_pixels;
   logic        finished;
-  int          hold_first;
-  int          hold_last;
+  int          hold_windows;
+  int          hold_first [HOLD_WINDOWS];
+  int          hold_last [HOLD_WINDOWS];
+  int          held_edges [HOLD_WINDOWS];
   int          merge_first;
   int          merge_last;
-  int          held_edges;
+
+  // shadow registers that place each context's pyramid, and the level ranges of every applied one
+  logic [31:0] shadow_size [4];
+  logic [31:0] shadow_lod [4];
+  logic [30:0] shadow_base [4][LEVELS];
+  logic        commit_pending [4];
+  longint      level_start [$];
+  longint      level_bytes [$];
+  int          stray_bursts;
 
   function automatic void fail(input string message);
     failures = failures + 1;
@@ -276,21 +289,98 @@ module dve_tb;
     return index <= 8'h08 || index == 8'h10 || index == 8'h11 || (index >= 8'h20 && index <= 8'h27);
   endfunction
 
-  // +hold_ar=FIRST:LAST keeps m_axi_arready low for the lines driven at edges FIRST to LAST
-  task automatic read_hold_window();
+  // +hold_ar=FIRST:LAST[,FIRST:LAST...] keeps m_axi_arready low for the lines driven at edges FIRST to LAST
+  task automatic read_hold_windows();
     string text;
     int    fields;
+    int    start;
+    int    first;
+    int    last;
 
     if (!$value$plusargs("hold_ar=%s", text)) begin
       return;
     end
-    fields = $sscanf(text, "%d:%d", hold_first, hold_last);
-    if (fields != 2 || hold_first < 0 || hold_last < hold_first) begin
-      fail($sformatf("+hold_ar=%s is not FIRST:LAST with 0 <= FIRST <= LAST", text));
-      hold_first = NONE;
-      hold_last = NONE;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == 8'h2C) begin
+        fields = $sscanf(text.substr(start, i - 1), "%d:%d", first, last);
+        if (fields != 2 || first < 0 || last < first || hold_windows == HOLD_WINDOWS
+            || (hold_windows > 0 && first <= hold_last[hold_windows - 1] + 1)) begin
+          fail($sformatf("+hold_ar=%s is not up to %0d windows FIRST:LAST, in order and apart, with 0 <= FIRST <= LAST",
+                         text, HOLD_WINDOWS));
+          hold_windows = 0;
+          return;
+        end
+        hold_first[hold_windows] = first;
+        hold_last[hold_windows] = last;
+        hold_windows = hold_windows + 1;
+        start = i + 1;
+      end
     end
   endtask
+
+  function automatic logic address_held(input int number);
+    for (int w = 0; w < hold_windows; w++) begin
+      if (number >= hold_first[w] && number <= hold_last[w]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // level k is Wk x Hk texels in tiles of 16 x 8, from byte address base_k * 512
+  task automatic apply_pyramid(input logic [1:0] context_index);
+    int     tiles_w;
+    int     tiles_h;
+    int     levels;
+    int     width;
+    int     height;
+    longint start;
+
+    tiles_w = int'(shadow_size[context_index][9:0]);
+    tiles_h = int'(shadow_size[context_index][25:16]);
+    levels = int'(shadow_lod[context_index][3:0]);
+    tiles_w = tiles_w == 0 ? 1 : tiles_w;
+    tiles_h = tiles_h == 0 ? 1 : tiles_h;
+    levels = levels == 0 ? 1 : (levels > LEVELS ? LEVELS : levels);
+    for (int k = 0; k < levels; k++) begin
+      width = (16 * tiles_w) >> k;
+      height = (8 * tiles_h) >> k;
+      width = width == 0 ? 1 : width;
+      height = height == 0 ? 1 : height;
+      start = longint'(shadow_base[context_index][k]) << 9;
+      level_start.push_back(start);
+      level_bytes.push_back(longint'((width + 15) >> 4) * longint'((height + 7) >> 3) * 512);
+    end
+  endtask
+
+  function automatic void clear_shadows();
+    for (int c = 0; c < 4; c++) begin
+      shadow_size[c] = '0;
+      shadow_lod[c] = '0;
+      commit_pending[c] = 1'b0;
+      for (int k = 0; k < LEVELS; k++) begin
+        shadow_base[c][k] = '0;
+      end
+    end
+  endfunction
+
+  // every burst reads rows of a level of some pyramid that a FRAME_START has applied
+  function automatic void check_burst_address(input logic [39:0] address, input logic [6:0] id, input logic [7:0] length);
+    longint offset;
+    longint bytes;
+
+    bytes = 32 * (longint'(length) + 1);
+    for (int i = 0; i < level_start.size(); i++) begin
+      offset = (longint'(address) - level_start[i]) & ADDRESS_MASK;
+      if (offset + bytes <= level_bytes[i]) begin
+        return;
+      end
+    end
+    stray_bursts = stray_bursts + 1;
+    fail($sformatf("burst at %h (arid %0d, arlen %0d) lies in no pyramid level that a FRAME_START has applied",
+                   address, id, length));
+  endfunction
 
   // +merged=FIRST:LAST: the lines driven at edges FIRST to LAST ask for rows that lanes share
   task automatic read_merge_window();
@@ -449,12 +539,15 @@ module dve_tb;
     late_count = '0;
     test_name = "";
     case_folder = "tests/cases";
-    hold_first = NONE;
-    hold_last = NONE;
-    held_edges = 0;
+    hold_windows = 0;
+    for (int w = 0; w < HOLD_WINDOWS; w++) begin
+      held_edges[w] = 0;
+    end
     merge_first = NONE;
     merge_last = NONE;
-    read_hold_window();
+    stray_bursts = 0;
+    clear_shadows();
+    read_hold_windows();
     read_merge_window();
 
     if (load_case()) begin
@@ -507,6 +600,7 @@ module dve_tb;
       for (int c = 0; c < 4; c++) begin
         blanking[c] = 1'b1;
       end
+      clear_shadows();
       return;
     end
     if (!line[64]) begin
@@ -518,11 +612,30 @@ module dve_tb;
     context_index = line[57:56];
     refused = 1'b0;
     case (op)
-      OP_FRAME_START: blanking[context_index] = 1'b0;
+      OP_FRAME_START: begin
+        blanking[context_index] = 1'b0;
+        if (commit_pending[context_index]) begin
+          apply_pyramid(context_index);
+          commit_pending[context_index] = 1'b0;
+        end
+      end
       OP_LINE_START, OP_BEAT: ;
       OP_FRAME_END: blanking[context_index] = 1'b1;
-      OP_CONFIG: refused = !blanking[context_index] || !known_register(line[55:48]);
-      OP_COMMIT: refused = !blanking[context_index];
+      OP_CONFIG: begin
+        refused = !blanking[context_index] || !known_register(line[55:48]);
+        if (!refused) begin
+          case (line[55:48]) inside
+            8'h10: shadow_size[context_index] = line[31:0];
+            8'h11: shadow_lod[context_index] = line[31:0];
+            [8'h20:8'h27]: shadow_base[context_index][line[50:48]] = line[30:0];
+            default: ;
+          endcase
+        end
+      end
+      OP_COMMIT: begin
+        refused = !blanking[context_index];
+        commit_pending[context_index] = commit_pending[context_index] || !refused;
+      end
       OP_STATUS_CLEAR: clearing = 1'b1;
       default: refused = 1'b1;
     endcase
@@ -560,7 +673,7 @@ module dve_tb;
     fabric_hold <= line[66];
 
     // an AR is kept waiting into every reset of the case, and through a main reset
-    holding = reset_next || (hold_first != NONE && number >= hold_first && number <= hold_last);
+    holding = reset_next || address_held(number);
     for (int k = number; k < number + HOLD_EDGES && k < line_count; k++) begin
       if (k >= 0 && (command_lines[k][65] || command_lines[k][66])) begin
         holding = 1'b1;
@@ -701,12 +814,13 @@ module dve_tb;
         fail("overload run gave no late pixel");
       end
     end
-    if (hold_first != NONE) begin
-      $display("address held from edge %0d to %0d, an AR waiting at %0d of them", hold_first, hold_last, held_edges);
-      if (held_edges == 0) begin
-        fail($sformatf("no AR waited in the +hold_ar window %0d:%0d", hold_first, hold_last));
+    for (int w = 0; w < hold_windows; w++) begin
+      $display("address held from edge %0d to %0d, an AR waiting at %0d of them", hold_first[w], hold_last[w], held_edges[w]);
+      if (held_edges[w] == 0) begin
+        fail($sformatf("no AR waited in the +hold_ar window %0d:%0d", hold_first[w], hold_last[w]));
       end
     end
+    $display("bursts outside every applied pyramid: %0d", stray_bursts);
     $display("FIGURE cycles %0d", edge_index);
     stop_run();
   endtask
@@ -727,8 +841,10 @@ module dve_tb;
       capture_line(edge_index, clearing, disturbing, definite, possible);
       drive_line(edge_index + 1);
 
-      if (hold_first != NONE && edge_index > hold_first && edge_index <= hold_last && m_axi_arvalid) begin
-        held_edges = held_edges + 1;
+      for (int w = 0; w < hold_windows; w++) begin
+        if (edge_index > hold_first[w] && edge_index <= hold_last[w] && m_axi_arvalid) begin
+          held_edges[w] = held_edges[w] + 1;
+        end
       end
 
       late_now = 0;
@@ -767,6 +883,13 @@ module dve_tb;
       else if (edge_index >= line_count + LATENCY + TAIL_EDGES && fabric_outstanding == 0 && !m_axi_arvalid) begin
         finish_run();
       end
+    end
+  end
+
+  // address handshakes, sampled as the fabric samples them
+  always @(posedge aclk) begin
+    if (case_ready && !finished && aresetn && m_axi_arvalid && m_axi_arready) begin
+      check_burst_address(m_axi_araddr, m_axi_arid, m_axi_arlen);
     end
   end
 
