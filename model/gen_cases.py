@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -55,6 +56,9 @@ STEP_LINE = 1000
 STEP_X = 2950
 ROW_MATCH_LINE = 2001
 ROW_MATCH_X = 3199
+ALTERNATE_PAIRS = 48
+ALTERNATE_GAP = 300
+ALTERNATE_SEED = 41
 
 
 def first_base(run, ctx):
@@ -419,6 +423,30 @@ def run_contexts4k(index):
             stream.idle()
     for ctx in range(4):
         stream.word(model.frame_end(ctx))
+
+    # LINE_START and BEAT alternating at one word a cycle, each BEAT on another tile
+    source = random.Random(ALTERNATE_SEED)
+    starts = []
+    for ctx in (0, 1):
+        stream.word(model.frame_start(ctx))
+    for line_ctx in (0, 1):
+        stream.idle(ALTERNATE_GAP)
+        starts.append(len(stream))
+        for column in source.sample(range(TILES_4K[0] // 3), ALTERNATE_PAIRS):
+            stream.word(model.line_start(line_ctx, source.randrange(8 * TILES_4K[1])))
+            stream.word(model.beat(0, 48 * column + 3 * source.randrange(3)))
+    for ctx in (0, 1):
+        stream.word(model.frame_end(ctx))
+    run.cycle_limit = 3300
+    run.notes.append(
+        "After the four contexts, from cycle %d, context 0 gets %d pairs of words at one word a cycle: a "
+        "LINE_START of context 0 with a random line, then a BEAT at a random tile column (x = 48j, 48j + 3 or "
+        "48j + 6), each on another tile. From cycle %d the same follows with the LINE_STARTs on context 1, so "
+        "the BEATs of context 0 all read its last line. The command path must take one word every cycle "
+        "whatever the mix: no word may be lost or refused, every BEAT leaves at n + 384 and reads the line "
+        "set just before it. Each section is %d cycles after the traffic before it, so that its fills "
+        "(one 128-byte burst a BEAT, two 64-byte bursts when the rows straddle a tile row) have the fill bus "
+        "to themselves." % (starts[0], ALTERNATE_PAIRS, starts[1], ALTERNATE_GAP))
     return run
 
 
