@@ -59,6 +59,11 @@ ROW_MATCH_X = 3199
 ALTERNATE_PAIRS = 48
 ALTERNATE_GAP = 300
 ALTERNATE_SEED = 41
+QUEUE_MATRIX = tuple(model.signed(value, 32) for value in (
+    0x00017631, 0x00003173, 0xF9AF21E9, 0xFFFFC939, 0x0001435A, 0xF53F6DAC, 0xFFFF6FAD, 0xFFFE64D1, 0x51C0CEFA))
+QUEUE_TILES = (31, 34)
+QUEUE_LINE = 2500
+QUEUE_X = 993
 
 
 def first_base(run, ctx):
@@ -325,6 +330,31 @@ def run_keystone(index):
         % (abs(second.derivative[0]) / 256.0 / 2 ** upper[0], upper[0], STEP_X, STEP_LINE, first.level,
            upper[0], first.fraction, STEP_X + 1, second.level, upper[0], upper[1], upper[2], upper[1] >> 4,
            upper[2] >> 4, upper[3], upper[4], upper[0], STEP_X, STEP_X + 1))
+
+    # a lookup whose requests need most of the lane's request queue, right behind those of the pixel before
+    queue = picture(index, 0, QUEUE_MATRIX, QUEUE_TILES, levels=6, bias=15)
+    single_beat_frame(stream, queue, QUEUE_LINE, QUEUE_X)
+    config = model.Config(queue)
+    pixels = [model.sample(config, QUEUE_X + i, QUEUE_LINE) for i in range(3)]
+    requests = [[len({c0 >> 4, c1 >> 4}) * len({r0 >> 3, r1 >> 3}) for _, c0, c1, r0, r1, _, _ in result.levels]
+                for result in pixels]
+    if not (requests[0] == [1, 4] and requests[1] == [4, 4] and pixels[0].levels[1][:5] == pixels[1].levels[1][:5]
+            and pixels[1].levels[0][3] < pixels[0].levels[0][3]):
+        raise SystemExit("keystone: the BEAT at x = %d of line %d needs %s row requests per pixel and level, not "
+                         "[1, 4] and then four new ones" % (QUEUE_X, QUEUE_LINE, requests[:2]))
+    lower, upper = pixels[1].levels
+    run.cycle_limit = 2800
+    run.notes.append(
+        "A fourth frame is a perspective view of a picture of %d x %d tiles with six levels and a bias of +0.94 "
+        "(register value 15), and holds one BEAT, at x = %d of line %d, on an otherwise idle engine. Every pixel "
+        "blends levels %d and %d. Pixel 0 asks for one two-row request at level %d and, since its footprint at "
+        "level %d straddles tile columns %d and %d and texel rows %d and %d of two tile rows, four one-row "
+        "requests there. Pixel 1 reads the same texels at level %d, and at level %d its footprint straddles a tile "
+        "column and a tile row in windows that pixel 0 did not open (columns %d and %d, rows %d and %d), so its "
+        "first lookup asks for four more one-row requests, nine requests in the lane within a few cycles. Every "
+        "pixel must be exact."
+        % (QUEUE_TILES + (QUEUE_X, QUEUE_LINE, lower[0], upper[0], lower[0], upper[0], upper[1], upper[2],
+                          upper[3], upper[4], upper[0], lower[0], lower[1], lower[2], lower[3], lower[4])))
     return run
 
 
