@@ -737,7 +737,8 @@ class FillEstimate:
     """Tag and fill estimate of a decoded command stream.
 
     Spans form as on the raster input, go to the lane with the smallest remaining busy time (0 when
-    idle, lowest index on a tie) and hold it six cycles a beat. Each pixel looks up its windows two
+    idle) and hold it six cycles a beat. A tie goes to the lowest index, or with `in_turn` to the first
+    lane after the one chosen last. Each pixel looks up its windows two
     cycles after the previous one, under the lookup and allocation rules of the lane's tags, and
     rows that miss go to an outstanding table that merges a request with an open one of another
     lane. Fills are taken to come back `return_cycles` after the request, and an entry takes merges
@@ -745,8 +746,9 @@ class FillEstimate:
     """
 
     def __init__(self, lanes=6, slots=SLOTS, setup_cycles=7, lookup_offset=16, open_cycles=240,
-                 return_cycles=270, window=297):
+                 return_cycles=270, window=297, in_turn=False):
         self.lane_count = lanes
+        self.in_turn = in_turn
         self.slot_count = slots
         self.setup_cycles = setup_cycles
         self.lookup_offset = lookup_offset
@@ -784,6 +786,7 @@ class FillEstimate:
 
     def run(self, events):
         lane_free = [0] * self.lane_count
+        last_lane = self.lane_count - 1
         items = []
         sequence = 0
         epoch = 0
@@ -797,7 +800,12 @@ class FillEstimate:
                 sequence += 1
                 continue
             ready = close + self.setup_cycles
-            lane = min(range(self.lane_count), key=lambda i: (max(lane_free[i] - ready, 0), i))
+            def rank(i):
+                turn = (i - last_lane - 1) % self.lane_count if self.in_turn else i
+                return max(lane_free[i] - ready, 0), turn
+
+            lane = min(range(self.lane_count), key=rank)
+            last_lane = lane
             dispatch = max(lane_free[lane], ready)
             lane_free[lane] = dispatch + LANE_CYCLES_PER_BEAT * len(content)
             self.max_wait = max(self.max_wait, dispatch - ready)

@@ -59,6 +59,10 @@ ROW_MATCH_X = 3199
 ALTERNATE_PAIRS = 48
 ALTERNATE_GAP = 300
 ALTERNATE_SEED = 41
+LOW_RATE_PAIRS = 64
+LOW_RATE_SPACING = 8
+LOW_RATE_GAP = 300
+LOW_RATE_SEED = 2376
 QUEUE_MATRIX = tuple(model.signed(value, 32) for value in (
     0x00017631, 0x00003173, 0xF9AF21E9, 0xFFFFC939, 0x0001435A, 0xF53F6DAC, 0xFFFF6FAD, 0xFFFE64D1, 0x51C0CEFA))
 QUEUE_TILES = (31, 34)
@@ -107,6 +111,7 @@ class Run:
         self.row_error = None
         self.status_table = False
         self.outstanding_note = False
+        self.in_turn = False
         self.transforms = []
         self.notes = []
 
@@ -492,6 +497,29 @@ def run_rate2376(index):
     for number, y in enumerate((3000, 3001, 3002)):
         raster.line(0, y, 1200 + 3 * number, 700)
     stream.word(model.frame_end(0))
+
+    # one-beat spans far below the full rate
+    source = random.Random(LOW_RATE_SEED)
+    stream.idle(LOW_RATE_GAP)
+    first = len(stream)
+    stream.word(model.frame_start(0))
+    for _ in range(LOW_RATE_PAIRS):
+        start = len(stream)
+        stream.word(model.line_start(0, source.randrange(8 * TILES_8K[1])))
+        stream.word(model.beat(0, 3 * source.randrange(16 * TILES_8K[0] // 3)))
+        stream.idle(start + LOW_RATE_SPACING - len(stream))
+    stream.word(model.frame_end(0))
+    run.in_turn = True
+    run.cycle_limit = 3300
+    run.notes.append(
+        "A second frame from cycle %d sends %d pairs of a LINE_START at a random line and a BEAT at a random x, "
+        "one pair every %d cycles, so each BEAT is a span of its own on a tile that no other span touches. That "
+        "is one BEAT in %d cycles and about 60%% of the fill bus. A span holds a lane for 6 cycles, so a lane is "
+        "free at every span. Spread over the six lanes, each lane opens one or two windows every %d cycles, "
+        "far below its 32 windows in the reuse delay of %d cycles, and every pixel must be exact. A lane that "
+        "took every span would need a window every %d cycles or so and run out of the 32 after about 30 spans."
+        % (first, LOW_RATE_PAIRS, LOW_RATE_SPACING, LOW_RATE_SPACING, 6 * LOW_RATE_SPACING, model.REUSE_DELAY,
+           LOW_RATE_SPACING))
     return run
 
 
@@ -975,7 +1003,7 @@ def build(function, index):
     beats, events, refused, clears, resets = model.decode(run.stream)
     model.expected_pixels(beats, run.row_error)
     model.mark_flags(beats, resets["main"], run.late_windows)
-    estimate = model.FillEstimate().run(events)
+    estimate = model.FillEstimate(in_turn=run.in_turn).run(events)
     problems = check_run(run, beats, events, estimate)
     if problems:
         raise SystemExit("%s: %s" % (run.name, "; ".join(problems)))
@@ -1133,7 +1161,8 @@ def run_text(run, frames):
             lines.append("  context %d, frame %d: %s (levels %d, bias %d)"
                          % (record.ctx, record.frames, matrix_text(record.config), record.config.levels,
                             record.config.bias))
-    lines += ["", "Fill estimate of this run (6 lanes, 32 slots, fills back 270 cycles after the request):",
+    lines += ["", "Fill estimate of this run (6 lanes%s, 32 slots, fills back 270 cycles after the request):"
+              % (", free lanes taken in turn" if run.in_turn else ""),
               "  context  frame  line  source pixels  bytes  bytes a pixel"]
     for key in sorted(estimate.line_pixels):
         count = estimate.line_bytes.get(key, 0)
