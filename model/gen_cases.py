@@ -63,6 +63,12 @@ LOW_RATE_PAIRS = 64
 LOW_RATE_SPACING = 8
 LOW_RATE_GAP = 300
 LOW_RATE_SEED = 2376
+STRADDLE_SHIFT = (65536, 0, round(-21.5 * 65536), 0, 65536, 32768, 0, 0, 1 << 30)
+STALL_LINE = 2007
+STALL_BEFORE = 300
+STALL_CYCLES = 100
+STALL_RECOVERY = 700
+STALL_EXACT = 300
 QUEUE_MATRIX = tuple(model.signed(value, 32) for value in (
     0x00017631, 0x00003173, 0xF9AF21E9, 0xFFFFC939, 0x0001435A, 0xF53F6DAC, 0xFFFF6FAD, 0xFFFE64D1, 0x51C0CEFA))
 QUEUE_TILES = (31, 34)
@@ -597,6 +603,30 @@ def run_reset_fabric(index):
         "leaves), the lanes' pending rows are cancelled, and the rows asked for again queue behind the "
         "fabric side's return. Every other pixel must be exact and on time."
         % (reset_start, reset_start + 15, reset_start - 390, late_end))
+
+    # a straddled 8K line across a stall of the address channel
+    stream.configure(1, picture(index, 1, STRADDLE_SHIFT, levels=1))
+    stream.word(model.frame_start(1))
+    stream.word(model.line_start(1, STALL_LINE))
+    first = len(stream)
+    for j in range(STALL_BEFORE + STALL_CYCLES + STALL_RECOVERY + STALL_EXACT):
+        stream.word(model.beat(1, 3 * j))
+    stream.word(model.frame_end(1))
+    hold = (first + STALL_BEFORE, first + STALL_BEFORE + STALL_CYCLES - 1)
+    run.plusargs = "+test=reset_fabric +hold_ar=%d:%d" % hold
+    run.late_windows.append((hold[0] - 390, hold[1] + STALL_RECOVERY))
+    run.cycle_limit = 4000
+    run.notes.append(
+        "Context 1 then translates by (-21.5, 0.5) and streams line %d at one BEAT a cycle from cycle %d, so "
+        "every footprint reads texel rows %d and %d, which lie in two tile rows: each tile column takes two "
+        "64-byte bursts, about 0.38 bursts a cycle and 100 in flight at the fabric's latency. The bench holds "
+        "m_axi_arready low for the lines of edges %d to %d (%d cycles). Source pixels of BEATs captured from "
+        "%d to %d may be late. The requests of the stall, at most 0.38 x (%d + 30) bursts, clear within about "
+        "%d cycles even with every burst at 280 ns, since 127 IDs held for about 270 cycles carry 0.47 bursts "
+        "a cycle. The last %d BEATs, from cycle %d, must be exact."
+        % (STALL_LINE, first, STALL_LINE, STALL_LINE + 1, hold[0], hold[1], STALL_CYCLES, hold[0] - 390,
+           hold[1] + STALL_RECOVERY, STALL_CYCLES, round(0.38 * (STALL_CYCLES + 30) / (127 / 270.0 - 0.38)),
+           STALL_EXACT, hold[1] + STALL_RECOVERY + 1))
     return run
 
 
