@@ -74,6 +74,12 @@ QUEUE_MATRIX = tuple(model.signed(value, 32) for value in (
 QUEUE_TILES = (31, 34)
 QUEUE_LINE = 2500
 QUEUE_X = 993
+STALE_FRAMES = (((40, 20), 87), ((40, 20), 103), ((40, 2), 7))
+STALE_BASE = 0x1600000
+STALE_STEP = 0x100000
+STALE_HOLD_BEFORE = 60
+STALE_HOLD_AFTER = 4
+STALE_LAST_BEATS = 60
 
 
 def first_base(run, ctx):
@@ -702,8 +708,33 @@ def run_framestart(index):
     last_g = last_beat_cycle(stream)
     stream.word(model.frame_end(0))
     hold = (start_e, last_g + HOLD_AFTER)
-    run.plusargs = "+test=framestart +hold_ar=%d:%d +merged=0:%d" % (hold + (start_e - 1,))
     run.late_windows.append((start_e, start_g - 1))
+
+    # frames H, I and J at the shortest frame spacing, with the address channel held across I
+    idle_until(max(start_g + FRAME_SPACING, hold[1] + HOLD_CLEAR))
+    stale = []
+    x = 0
+    for number, (tiles, y) in enumerate(STALE_FRAMES):
+        layout = registers(model.IDENTITY, tiles, model.pyramid_bases(tiles[0], tiles[1],
+                                                                       STALE_BASE + number * STALE_STEP, 1), 1)
+        stream.configure(0, layout)
+        if stale:
+            idle_until(stale[-1] + model.REUSE_DELAY)
+        stale.append(len(stream))
+        stream.word(model.frame_start(0))
+        stream.word(model.line_start(0, y))
+        if number + 1 < len(STALE_FRAMES):
+            end = stale[-1] + model.REUSE_DELAY - len(layout) - 2
+        else:
+            end = stale[-1] + STALE_LAST_BEATS
+        while len(stream) < end:
+            stream.word(model.beat(0, x))
+            x = (x + 3) % 600
+        stream.word(model.frame_end(0))
+    stale_hold = (stale[1] - STALE_HOLD_BEFORE, stale[2] + STALE_HOLD_AFTER)
+    run.plusargs = "+test=framestart +hold_ar=%d:%d,%d:%d +merged=0:%d" % (hold + stale_hold + (start_e - 1,))
+    run.late_windows.append((stale_hold[0] - 390, len(stream)))
+    run.cycle_limit = 3400
 
     run.notes.append("Each line of a frame is 16 lines below the previous one (two texel rows), so every line "
                      "asks for new rows. Frame B starts in cycle %d, %d cycles after the last BEAT of A. The "
@@ -723,6 +754,21 @@ def run_framestart(index):
                      "earlier one that has returned no beat and has fewer than sixteen bursts after it. In these "
                      "zoomed frames every lane asks for the rows of a window shortly after the others, so each "
                      "such request must join the open burst." % (start_e - 1))
+    run.notes.append(
+        "Frames H, I and J then start at cycles %s, %d cycles apart, the shortest spacing that the command "
+        "stream rules allow. Each reads an identity picture of one level from a pyramid of its own (base0 = "
+        "0x%x, 0x%x and 0x%x): H and I are %d x %d tiles and J is %d x %d tiles. H and I each stream one line, "
+        "%d and %d, at one BEAT a cycle at x rising by 3 modulo 600, and J streams %d BEATs of line %d. The "
+        "bench holds m_axi_arready low for the lines of edges %d to %d, from %d cycles before I starts until "
+        "%d cycles after J starts, so requests of H still wait when J, with H's frame bit, starts. Every burst "
+        "must lie in a level of a pyramid that a FRAME_START has applied, which the bench checks in every run. "
+        "A request of H addressed from J's configuration would read tile row %d of J's pyramid, which has %d. "
+        "Source pixels of BEATs captured from cycle %d on may be late."
+        % ((", ".join(str(cycle) for cycle in stale), model.REUSE_DELAY, STALE_BASE, STALE_BASE + STALE_STEP,
+            STALE_BASE + 2 * STALE_STEP) + STALE_FRAMES[0][0] + STALE_FRAMES[2][0]
+           + (STALE_FRAMES[0][1], STALE_FRAMES[1][1], STALE_LAST_BEATS, STALE_FRAMES[2][1], stale_hold[0],
+              stale_hold[1], STALE_HOLD_BEFORE, STALE_HOLD_AFTER, STALE_FRAMES[0][1] >> 3, STALE_FRAMES[2][0][1],
+              stale_hold[0] - 390)))
     run.outstanding_note = True
     return run
 
