@@ -525,11 +525,11 @@ def run_rate2376(index):
     run.cycle_limit = 3300
     run.notes.append(
         "A second frame from cycle %d sends %d pairs of a LINE_START at a random line and a BEAT at a random x, "
-        "one pair every %d cycles, so each BEAT is a span of its own on a tile that no other span touches. That "
-        "is one BEAT in %d cycles and about 60%% of the fill bus. A span holds a lane for 6 cycles, so a lane is "
-        "free at every span. Spread over the six lanes, each lane opens one or two windows every %d cycles, "
-        "far below its 32 windows in the reuse delay of %d cycles, and every pixel must be exact. A lane that "
-        "took every span would need a window every %d cycles or so and run out of the 32 after about 30 spans."
+        "one pair every %d cycles, so each BEAT is a span of its own, almost always on tiles that no other span "
+        "touches. That is one BEAT in %d cycles and about 60%% of the fill bus. A span holds a lane for 6 cycles, "
+        "so a lane is free at every span. Spread over the six lanes, each lane opens one or two windows every %d "
+        "cycles, far below its 32 windows in the reuse delay of %d cycles, and every pixel must be exact. A lane "
+        "that took every span would need a window every %d cycles or so and run out of the 32 after about 30 spans."
         % (first, LOW_RATE_PAIRS, LOW_RATE_SPACING, LOW_RATE_SPACING, 6 * LOW_RATE_SPACING, model.REUSE_DELAY,
            LOW_RATE_SPACING))
     return run
