@@ -1264,10 +1264,13 @@ whose 64-byte row address satisfies ``((A >> 6) % 61) == 7``, whatever burst
 carries it. The lane writes zeros for an error beat, so the model reads zero
 texels for those rows.
 
-With ``+hold_ar=FIRST:LAST``, the testbench holds ``m_axi_arready`` low for
-the lines that it drives at edges FIRST to LAST, and the fabric still checks
-every AXI4 rule in that time. The run fails if no address waits at the port
-inside the window. The window belongs to the case, so ``model/gen_cases.py``
+With ``+hold_ar=FIRST:LAST``, or up to four such windows in order and
+separated by commas, the testbench holds ``m_axi_arready`` low for the lines
+that it drives at edges FIRST to LAST, and the fabric still checks every AXI4
+rule in that time. The run fails if no address waits at the port inside a
+window. At every address handshake the testbench also checks that the burst
+lies in a level of a pyramid that a FRAME_START has applied, from the CONFIG
+and COMMIT words as it decodes them. The window belongs to the case, so ``model/gen_cases.py``
 writes it into the run's plusargs and stops when the bench lists in
 ``designs/dve.json`` and ``designs/dve_lane.json`` differ from them.
 
@@ -1297,20 +1300,28 @@ scale_translate       frames of a 0.75 scale, then a translation, on context 0, 
 keystone              keystone transform, then a mirrored frame in steep perspective along x (w changes along x),
                       then one BEAT whose first two pixels step from level 0 to level 1 while both straddle the
                       same two tile columns of level 1, so that a lookup at one level follows the allocation of
-                      its own windows by the lookup before it (DR-19)
+                      its own windows by the lookup before it (DR-19), then one BEAT whose second pixel needs
+                      four one-row requests behind the five of the first
 rotate_birdseye       a rotation of 30 degrees, then a bird's-eye view, then one BEAT rotated by 70 degrees whose
                       last pixel needs rows with the same index in a window of level 0 and in a window of level 1,
                       which no later lookup asks for
-contexts4k            four 4K contexts in runs of four beats with one idle cycle in nine, no late pixel (DR-16)
-rate2376              identity at 8K at 2.376 Gpix/s, one idle cycle in nine (DR-8)
+contexts4k            four 4K contexts in runs of four beats with one idle cycle in nine, no late pixel (DR-16),
+                      then LINE_START and BEAT alternating at one word a cycle, with the LINE_STARTs on the
+                      BEATs' context and then on another, with no word lost or refused
+rate2376              identity at 8K at 2.376 Gpix/s, one idle cycle in nine (DR-8), then one-beat spans on random
+                      tiles, one every 8 cycles, with no late pixel
 reset_main            ``rst_n`` alone in mid-traffic with fills outstanding and an address waiting for
                       ``m_axi_arready`` (DR-18), and a BEAT in the first cycle after
-reset_fabric          ``aresetn`` alone in mid-traffic with an address waiting and bursts in flight
+reset_fabric          ``aresetn`` alone in mid-traffic with an address waiting and bursts in flight, then a line
+                      whose rows straddle a tile row across a 100-cycle hold of ``m_axi_arready``, exact from 700
+                      cycles after the hold
 framestart            frame starts with fills outstanding and a changed picture every frame, so that frame n + 2
                       cannot reuse the windows of frame n (DR-17). Then ``m_axi_arready`` is held low
                       (``+hold_ar``) from frame E until frame G, two frame starts later, has asked for the
                       rows that E asked for on another lane, from a new base. G must be exact (DR-22, DR-23),
-                      and the pixels of E and F, which wait for the held bursts, may be late
+                      and the pixels of E and F, which wait for the held bursts, may be late. Frames H, I and J
+                      follow 304 cycles apart with ``m_axi_arready`` held from before I until after J starts, and
+                      no burst may lie outside an applied pyramid
 fabric                out-of-order and interleaved return at up to 280 ns, with error responses, and a frame whose
                       level-1 footprints blend error rows with good rows. A last frame fills windows in part and holds
                       ``m_axi_arready`` low while pixels straddle into a window whose row has not arrived: those
