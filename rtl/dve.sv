@@ -136,6 +136,7 @@ module dve #(
 
   logic                    main_flush;
   logic                    main_cancel;
+  logic                    withdraw;
   logic                    fabric_hold;
   logic                    fabric_drained;
 
@@ -310,6 +311,7 @@ module dve #(
     .test_mode       (test_mode),
     .flush           (main_flush),
     .cancel          (main_cancel),
+    .withdraw        (withdraw),
     .miss_valid      (miss_valid),
     .miss_slot       (miss_slot),
     .miss_ctx        (miss_ctx),
@@ -347,6 +349,7 @@ module dve #(
     .test_mode        (test_mode),
     .flush            (main_flush),
     .cancel           (main_cancel),
+    .withdraw         (withdraw),
     .return_valid     (return_valid),
     .return_data      (return_head),
     .return_next_valid(return_next_valid),

@@ -7,6 +7,7 @@ module dve_fill_arbiter #(
   input  logic                   test_mode,
   input  logic                   flush,
   input  logic                   cancel,
+  output logic                   withdraw,
   input  logic [LANES-1:0]       miss_valid,
   input  logic [LANES-1:0][4:0]  miss_slot,
   input  logic [LANES-1:0][1:0]  miss_ctx,
@@ -37,6 +38,11 @@ module dve_fill_arbiter #(
 );
 
   localparam int BUFFER_DEPTH = 7;
+  // A request is taken or withdrawn within about twice BACKLOG_LIMIT cycles
+  // of its lookup. With the last lookups of a frame made within 64 cycles of
+  // the frame start that ends it, and frame starts of a context at least 304
+  // cycles apart, every request is addressed before its frame bit comes back.
+  localparam int BACKLOG_LIMIT = 96;
 
   logic [LANES-1:0]          buffer_valid;
   logic [LANES-1:0][34:0]    buffer_head;
@@ -48,8 +54,15 @@ module dve_fill_arbiter #(
   logic [LANES-1:0]          head_direct;
   logic [2:0]                reset_hold;
   logic                      buffer_rst_n;
+  logic                      lane_cancel;
   logic                      cancel_hold;
   logic                      drop;
+
+  logic [LANES-1:0]          ready_one;
+  logic [LANES-1:0]          ready_two;
+  logic [LANES-1:0]          lane_clear;
+  logic [LANES-1:0][7:0]     backlog;
+  logic [LANES-1:0]          backlog_full;
 
   logic [LANES-1:0]          after;
   logic [LANES-1:0]          head_after;
@@ -114,15 +127,55 @@ module dve_fill_arbiter #(
   // A lane acts on fill_cancel two edges after the cancel and keeps the rows
   // of the request it sends in that cycle, which arrives one edge later.
   // Everything buffered and the requests arriving before that one are dropped.
+  assign lane_cancel = cancel || withdraw;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cancel_hold <= 1'b0;
     end else begin
-      cancel_hold <= cancel;
+      cancel_hold <= lane_cancel;
     end
   end
 
-  assign drop = cancel || cancel_hold;
+  assign drop = lane_cancel || cancel_hold;
+
+  // A lane is clear when neither the top nor the lane holds a request of it.
+  // The lane pops its queue in the cycle after it registers miss_ready, so a
+  // ready of two cycles ago and no request arriving now show its queue empty.
+  always_ff @(posedge clk) begin
+    ready_one <= miss_ready;
+    ready_two <= ready_one;
+  end
+
+  assign lane_clear = ~head_valid & ~buffer_valid & ~miss_valid & ready_two;
+
+  // backlog: cycles since each lane was last clear
+  for (genvar i = 0; i < LANES; i++) begin : g_backlog_full
+    assign backlog_full[i] = (backlog[i] == 8'(BACKLOG_LIMIT));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (!rst_n || withdraw || lane_clear[i] || (backlog_full != '0)) begin
+        backlog[i] <= '0;
+      end else begin
+        backlog[i] <= backlog[i] + 1'b1;
+      end
+    end
+  end
+
+  // Withdrawal: fill_cancel to every lane without a fabric reset, after which
+  // the outstanding bursts deliver nothing. A lane that has not been clear for
+  // BACKLOG_LIMIT cycles holds requests that can no longer make their pixels,
+  // and such a backlog keeps two lanes' requests for the same rows too far
+  // apart to merge.
+  always_ff @(posedge clk) begin
+    if (!rst_n || cancel) begin
+      withdraw <= 1'b0;
+    end else begin
+      withdraw <= (backlog_full != '0);
+    end
+  end
 
   // per-lane miss buffers of seven places and a head register, eight in
   // all; ready leaves room for four requests in flight
@@ -237,7 +290,7 @@ module dve_fill_arbiter #(
     end
   end
 
-  assign take = grant_valid && room && (used <= 8'd124) && !flush && !cancel;
+  assign take = grant_valid && room && (used <= 8'd124) && !flush && !lane_cancel;
 
   for (genvar i = 0; i < LANES; i++) begin : g_take
     assign head_take[i] = take && grant_onehot[i];
@@ -280,8 +333,9 @@ module dve_fill_arbiter #(
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .cancel       (cancel),
+    .withdraw     (withdraw),
     .frame        (frame),
-    .request_valid(m_valid && !cancel),
+    .request_valid(m_valid && !lane_cancel),
     .request_key  (m_request[29:0]),
     .request_lane (m_lane),
     .request_slot (m_request[34:30]),

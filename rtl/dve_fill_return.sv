@@ -6,6 +6,7 @@ module dve_fill_return #(
   input  logic                  test_mode,
   input  logic                  flush,
   input  logic                  cancel,
+  input  logic                  withdraw,
   input  logic                  return_valid,
   input  logic [264:0]          return_data,
   input  logic                  return_next_valid,
@@ -113,7 +114,7 @@ module dve_fill_return #(
   assign direct = head_valid && !ready_valid && (credit_left == '1) && !flush;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || flush || withdraw) begin
       ready_valid <= 1'b0;
     end else if (!ready_valid || send) begin
       ready_valid <= move && !direct;
@@ -145,7 +146,7 @@ module dve_fill_return #(
       error_seen <= 1'b0;
     end else begin
       fill_valid <= send ? ready_dest : (direct ? look_dest : '0);
-      fill_cancel <= cancel;
+      fill_cancel <= cancel || withdraw;
       error_seen <= send ? ready_error : (direct && return_data[8]);
     end
   end

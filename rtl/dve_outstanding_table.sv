@@ -6,6 +6,7 @@ module dve_outstanding_table #(
   input  logic                  rst_n,
   input  logic                  test_mode,
   input  logic                  cancel,
+  input  logic                  withdraw,
   input  logic [3:0]            frame,
   input  logic                  request_valid,
   input  logic [29:0]           request_key,
@@ -33,6 +34,7 @@ module dve_outstanding_table #(
   localparam int OW = $clog2(OPEN);
 
   logic [ENTRIES-1:0]                 busy;
+  logic [ENTRIES-1:0]                 deliver;
   logic [ENTRIES-1:0][LANES-1:0]      dest;
   logic [ENTRIES-1:0][LANES-1:0][4:0] slot;
   logic [ENTRIES-1:0][3:0]            position;
@@ -70,7 +72,7 @@ module dve_outstanding_table #(
   logic [6:0]                         step_id;
   logic [3:0]                         step_position;
   logic [ENTRIES-1:0]                 step_select;
-  logic                               look_busy;
+  logic                               look_deliver;
   logic [LANES-1:0]                   look_lanes;
   logic [LANES-1:0][4:0]              look_slots;
   logic                               late_join;
@@ -126,6 +128,8 @@ module dve_outstanding_table #(
     if (!rst_n || cancel) begin
       open_valid <= '0;
       open_next <= '0;
+    end else if (withdraw) begin
+      open_valid <= '0;
     end else begin
       for (int k = 0; k < OPEN; k++) begin
         if (request_valid && joins[k]) begin
@@ -280,6 +284,15 @@ module dve_outstanding_table #(
       end
     end
 
+    // a withdrawn burst keeps its id until its last beat but delivers nothing
+    always_ff @(posedge clk) begin
+      if (!rst_n || cancel || withdraw) begin
+        deliver[e] <= 1'b0;
+      end else if (taken[e]) begin
+        deliver[e] <= 1'b1;
+      end
+    end
+
     dve_clock_gate u_position_gate (
       .clk      (clk),
       .en       ((write && decide_new) || stepped),
@@ -338,12 +351,12 @@ module dve_outstanding_table #(
   // cycle before the burst closed is written one edge after the lookup reads
   // the entry, so it is added here.
   always_comb begin
-    look_busy = 1'b0;
+    look_deliver = 1'b0;
     stored_position = '0;
     look_lanes = '0;
     look_slots = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      look_busy = look_busy | (look_select[e] & busy[e]);
+      look_deliver = look_deliver | (look_select[e] & deliver[e]);
       stored_position = stored_position | ({4{look_select[e]}} & position[e]);
       look_lanes = look_lanes | ({LANES{look_select[e]}} & dest[e]);
       look_slots = look_slots | ({5 * LANES{look_select[e]}} & slot[e]);
@@ -359,7 +372,7 @@ module dve_outstanding_table #(
     logic joined;
 
     assign joined = late_join && (d_lane == LW'(i));
-    assign look_dest[i] = (look_lanes[i] && look_busy) || joined;
+    assign look_dest[i] = (look_lanes[i] && look_deliver) || joined;
     assign look_slot[i] = joined ? d_slot : look_slots[i];
   end
 
