@@ -303,8 +303,9 @@ bounded number of cycles:
 
 - A late pixel sets ``st_late`` and adds one to ``st_late_count`` no later
   than the edge that launches it on ``px_late``.
-- A beat with ``rresp[1]`` set sets ``st_fill_error`` when it is delivered to
-  the lanes. That is within 16 main cycles of its handshake unless lane credits
+- A beat with ``rresp[1]`` set sets ``st_fill_error`` when it leaves the
+  return path, also when a withdrawal of waiting requests sends it to no lane.
+  That is within 16 main cycles of its handshake unless lane credits
   hold it back. Beats discarded after a main reset set nothing.
 - A refused word captured at edge n sets ``st_packet_error`` by edge n + 8.
 - STATUS_CLEAR captured at edge n clears all four outputs at one edge between
@@ -335,7 +336,9 @@ on the last. The engine does not check the fabric's protocol.
 The engine meets its pixel figures when each burst returns its last beat
 within 280 ns of its address handshake and the load stays within the fill
 bandwidth envelope of the design specification. Slower returns make late
-pixels and never move a pixel in time.
+pixels and never move a pixel in time. Pixels are also late while
+``m_axi_arready`` is held low, and within the envelope BEATs captured 1,000
+cycles or more after it is high again are exact.
 
 ``m_axi_arvalid`` and ``m_axi_rready`` are low whenever ``aresetn`` is low,
 without waiting for a clock edge (DR-12).
@@ -351,8 +354,9 @@ The engine needs these properties of the command stream for exact pixels:
 - Two FRAME_STARTs of one context are at least 304 cycles apart, the reuse
   delay of a tile window. The frame bit repeats every second frame, and the
   engine keeps the configuration of the current frame and of the frame that
-  the last FRAME_START ended. The rule lets every row request of frame n be
-  addressed before frame n + 2 starts.
+  the last FRAME_START ended. With the rule, every row request of frame n is
+  addressed or withdrawn before frame n + 2 starts, however long
+  ``m_axi_arready`` stays low.
 - The pyramid that a frame reads is not rewritten until the fills of that
   frame have returned.
 - The transforms stay within the fill bandwidth envelope of the design
@@ -375,7 +379,7 @@ Requests that meet
    * - Case
      - Outcome
    * - Two lanes miss the same rows (same context, frame bit, level, tile column, first row and row count).
-     - Merged while the first request's burst is open and among the 16 bursts allocated last. Open means not yet issued, or issued with no beat at the head of the return path. One burst is read and each waiting lane receives its beats. Otherwise a second burst is issued.
+     - Merged while the first request's burst is open and among the 16 bursts allocated last. Open means not yet issued, or issued with no beat at the head of the return path, and not withdrawn. One burst is read and each waiting lane receives its beats. Otherwise a second burst is issued.
    * - One lane misses rows that its own open burst already carries.
      - Not merged, because a burst holds one slot for each lane. A second burst is issued.
    * - Requests overlap without being equal (rows r and r+1 against row r+1 alone).
@@ -394,6 +398,8 @@ Requests that meet
      - The fills complete into their windows. Those windows carry the old frame bit, or lose their match bit at the frame start when they carry the new one, so the new frame never hits them. They age out under the reuse rule.
    * - A request of frame n + 1 meets an open burst of frame n - 1 of the same context with the same key.
      - Not merged. FRAME_START of frame n + 1 closes every open burst of that context with the new frame bit, and the closed burst still delivers its beats to the lanes that asked for them (DR-23). The request takes a burst of its own.
+   * - Requests wait until some lane has had one waiting in each of 96 consecutive cycles.
+     - Withdrawn. ``fill_cancel`` goes to every lane, every waiting request is dropped, and outstanding bursts deliver to no lane but keep their IDs until their last beats. The pixels that waited are late, and later lookups request the rows again, also while a withdrawn burst for them is outstanding. No request waits more than 196 cycles from its lookup to its address.
    * - A request of frame n - 1 reaches the top after FRAME_START of frame n has applied a new configuration.
      - Its burst is addressed from the configuration of frame n - 1, which the top keeps for requests that carry that frame bit.
    * - FRAME_START of a context that is not in blanking.
@@ -447,6 +453,8 @@ Fabric domain alone
   earlier burst arrives after ``aresetn`` rises.
 - The bursts outstanding at the reset are cancelled. Source pixels that
   waited for its rows are late, and later lookups request the rows again.
+  BEATs captured 1,000 cycles or more after ``aresetn`` rises are exact
+  again.
 - Raster commands, pixel timing, contexts and status continue unaffected.
   The reset alone does not set ``st_fill_error``.
 - ``m_axi_arvalid`` rises again no earlier than the second ``aclk`` edge at
@@ -544,7 +552,8 @@ each ``fill_credit`` pulse. The lane pulses ``fill_credit`` for one cycle when
 a beat has left its reorder window, written or dropped. The window therefore
 holds at most 8 beats.
 
-``fill_cancel`` follows a fabric reset. The top sends it on the fill bus after
+``fill_cancel`` follows a fabric reset or a withdrawal of the waiting row
+requests. The top sends it on the fill bus after
 the last beat that it delivers and sends no beat of a cancelled burst after
 it. When the lane acts on the pulse, it drops every beat in its reorder
 window, and the beat that arrives with the pulse, and returns a credit for

@@ -120,8 +120,8 @@ granted head is selected by the one-hot grant.
 
 Each burst holds one of 128 IDs, which is its AXI4 ID, from its allocation to
 its last beat. For each ID the outstanding table keeps only what the return
-needs: a destination bit and a slot for each lane, the first row and a count of
-returned beats. Requests are merged in a merge window that holds the 16 bursts
+needs: a destination bit and a slot for each lane, the first row, a count of
+returned beats and a deliver bit. Requests are merged in a merge window that holds the 16 bursts
 allocated last that are still open, keyed by context, frame bit, level, tile
 column, first row and row count. A request whose key matches an entry of the
 window adds its lane and slot to that burst, unless the lane is already in it.
@@ -149,6 +149,25 @@ a register, so an allocation only chooses a group, and the group finds its next
 free ID in the following cycle. The arbiter takes a request only while at most
 124 IDs are counted busy and the request FIFO holds at most 10 entries, which
 leaves room for the requests already in the pipeline.
+
+For each lane the arbiter counts the cycles since the lane was last clear,
+that is since a cycle in which its miss buffer and head register were empty,
+no request of it arrived, and ``miss_ready`` to it had been high two cycles
+before, so that its request queue was empty too. When a count reaches 96, the
+arbiter withdraws every waiting request in the next cycle. It sends
+``fill_cancel`` to all lanes, drops the buffered requests and those of the
+cancel window as after a fabric reset, and closes every entry of the merge
+window. Each outstanding burst keeps its ID until its last beat, but its
+deliver bit, which the withdrawal clears, sends its beats to no lane.
+Requests past the m stage are still issued. Such a backlog arises only while
+the AR channel is held, after a fabric reset or beyond the envelope. Its
+requests can no longer make their pixels, and they reach the table too far
+apart to merge, so a straddled 8K line would need about 0.9 bursts a cycle
+and never drain it. A request is taken or dropped within 196 cycles of its
+lookup, because the request that a lane keeps at one withdrawal is dropped at
+the next. The last lookups of a frame are made within 64 cycles of the
+FRAME_START that ends it, so every request is addressed before the next
+FRAME_START of its context but one (DR-22).
 
 =========  ==========================================================
 Stage      Work
@@ -494,16 +513,16 @@ win. A row becomes valid, and stops pending, once its four words are written.
 The top starts with 8 credits a lane, and the lane returns one for each beat
 that leaves the window. The window cannot overflow (DR-9).
 
-``fill_cancel`` follows a fabric reset. At the cancel the lane drops every
-beat in the reorder window, and the beat that arrives with the cancel, and
-returns a credit for each, because the rows' slots may be reallocated as
-soon as their pending bits are cleared (DR-21). It empties its request queue
-and clears every pending bit except those of the rows of the request that
-leaves its miss port in that cycle, which reaches the top after the cancel
-and is still filled. The top empties its miss buffers and drops the
+``fill_cancel`` follows a fabric reset or a withdrawal. At the cancel the lane
+drops every beat in the reorder window, and the beat that arrives with the
+cancel, and returns a credit for each, because the rows' slots may be
+reallocated as soon as their pending bits are cleared (DR-21). It empties its
+request queue and clears every pending bit except those of the rows of the
+request that leaves its miss port in that cycle, which reaches the top after
+the cancel and is still filled. The top empties its miss buffers and drops the
 requests that reach it in a fixed window of two cycles, which closes just
-before that request arrives (DR-20). Cancelled rows stay invalid, and later lookups request
-them again.
+before that request arrives (DR-20). Cancelled rows stay invalid, and later
+lookups request them again.
 
 Lead FIFO entry
 ---------------
@@ -1028,7 +1047,8 @@ the reset through a synchronizer. It cancels all outstanding entries, pulses
 ``fill_cancel`` to all lanes, clears both FIFOs through the same request and
 acknowledge pair and resumes when the fabric side is out of reset. The lanes
 act on ``fill_cancel`` as given under Fills, and the pixels that waited for
-the cancelled rows are late.
+the cancelled rows are late. Requests that wait through the reset are
+withdrawn as given under Fill arbiter.
 
 Design for test
 ===============
