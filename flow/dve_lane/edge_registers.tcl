@@ -18,7 +18,8 @@ proc edge_cells {bterm depths} {
     set input [expr {[$bterm getIoType] eq "INPUT"}]
     for {set depth 0} {$depth < $depths && [llength $nets]} {incr depth} {
         set next {}
-        foreach net $nets {
+        for {set index 0} {$index < [llength $nets]} {incr index} {
+            set net [lindex $nets $index]
             foreach iterm [$net getITerms] {
                 if {$input == [$iterm isOutputSignal]} {
                     continue
@@ -35,9 +36,16 @@ proc edge_cells {bterm depths} {
                     continue
                 }
                 dict set cells [$inst getName] $inst
+                # A buffer that timing-driven global placement put in the chain
+                # does not count as a step, or the register behind it is missed.
+                set transparent [expr {[string match place* [$inst getName]] && [regexp {^BUF} [$master getName]]}]
                 foreach other [$inst getITerms] {
                     if {$input == [$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
-                        lappend next [$other getNet]
+                        if {$transparent} {
+                            lappend nets [$other getNet]
+                        } else {
+                            lappend next [$other getNet]
+                        }
                     }
                 }
             }
