@@ -38,7 +38,7 @@ proc edge_cells {bterm depths} {
                 dict set cells [$inst getName] $inst
                 # A buffer that timing-driven global placement put in the chain
                 # does not count as a step, or the register behind it is missed.
-                set transparent [expr {[string match place* [$inst getName]] && [regexp {^BUF} [$master getName]]}]
+                set transparent [expr {[string match place* [lindex [split [$inst getName] /] end]] && [regexp {^BUF} [$master getName]]}]
                 foreach other [$inst getITerms] {
                     if {$input == [$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
                         if {$transparent} {
