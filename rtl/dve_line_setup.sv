@@ -76,10 +76,8 @@ module dve_line_setup #(
   logic                  refresh_load;
   logic [3:0]            stale;
   logic [3:0]            stale_next;
-  logic                  hold_spans_next;
-  logic [3:0]            span_block;
+  logic                  line_next;
   logic                  hold_all;
-  logic                  hold_spans;
   logic                  take_span;
 
   logic                  a_valid;
@@ -95,6 +93,7 @@ module dve_line_setup #(
 
   logic                  select_span;
   logic                  forward;
+  logic                  forward_partial;
   logic [12:0]           select_y;
 
   logic [3:0][12:0]      line_y;
@@ -145,27 +144,23 @@ module dve_line_setup #(
   // the context words ahead of it act, so no word leaves while a frame start
   // that applies a commit is in stage a. Whether it applies one is decided at
   // its pop, from the pending bit and the word ahead of it, to keep the pop
-  // short. A span waits while a line start is in stage a. The new line base
-  // is stored at the end of stage b, so a span of that context leaving in
-  // that cycle takes the sum of stage b instead.
+  // short. The new line base is stored at the end of stage b, so a span of
+  // that context leaving while the line start is in stage b takes the sum of
+  // stage b, and one leaving while it is in stage a takes the carry-save pair
+  // of stage b into its own tree in the next cycle.
   assign head_kind = queue_head[41:39];
   assign head_ctx = queue_head[38:37];
   assign head_span = (head_kind == KIND_SPAN);
   assign head_pending = (a_valid && (a_kind == KIND_COMMIT) && (a_ctx == head_ctx)) || (pending[head_ctx] && !(a_valid && (a_kind == KIND_FLIP) && (a_ctx == head_ctx)));
-  assign queue_pop = queue_valid && !hold_all && (!head_span || ((lane_free != '0) && !span_block[head_ctx]));
+  assign queue_pop = queue_valid && !hold_all && (!head_span || ((lane_free != '0) && !head_stale));
   assign take_span = queue_pop && head_span;
-  assign hold_spans_next = (queue_pop && (head_kind == KIND_LINE)) || refresh_load;
+  assign line_next = (queue_pop && (head_kind == KIND_LINE)) || refresh_load;
 
-  // span_block is hold_spans or stale, per context, kept as one register
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hold_all <= 1'b0;
-      hold_spans <= 1'b0;
-      span_block <= '0;
     end else begin
       hold_all <= queue_pop && (head_kind == KIND_FLIP) && head_pending;
-      hold_spans <= hold_spans_next;
-      span_block <= {4{hold_spans_next}} | stale_next;
     end
   end
 
@@ -174,13 +169,13 @@ module dve_line_setup #(
   // recomputes the line base from the current line.
   assign refresh = a_valid && (a_kind == KIND_FLIP) && pending[a_ctx];
   assign head_stale = stale[head_ctx];
-  assign refresh_load = queue_valid && !hold_all && head_span && !hold_spans && head_stale;
+  assign refresh_load = queue_valid && !hold_all && head_span && head_stale;
 
   for (genvar c = 0; c < 4; c++) begin : g_stale
     always_comb begin
       if (refresh && (a_ctx == 2'(c))) begin
         stale_next[c] = 1'b1;
-      end else if (hold_spans_next && (head_ctx == 2'(c))) begin
+      end else if (line_next && (head_ctx == 2'(c))) begin
         stale_next[c] = 1'b0;
       end else begin
         stale_next[c] = stale[c];
@@ -256,6 +251,7 @@ module dve_line_setup #(
   assign select_span = head_span && !head_stale;
   assign select_matrix = matrix[head_ctx];
   assign forward = b_line && (b_ctx == head_ctx);
+  assign forward_partial = a_valid && a_line && (a_ctx == head_ctx);
   assign select_line_base = forward ? line_result : line_base[head_ctx];
   assign select_y = (head_span && head_stale) ? line_y[head_ctx] : queue_head[12:0];
 
@@ -268,9 +264,10 @@ module dve_line_setup #(
     logic [31:0]       factor_m;
     logic [47:0]       addend;
     logic [12:0]       factor_y;
+    logic              partial;
     logic [15:0]       sign_term;
-    logic [15:0][47:0] level0;
-    logic [10:0][47:0] level1;
+    logic [16:0][47:0] level0;
+    logic [11:0][47:0] level1;
     logic [7:0][47:0]  level2;
     logic [5:0][47:0]  level3;
     logic [3:0][47:0]  level4;
@@ -290,6 +287,7 @@ module dve_line_setup #(
       factor_m <= select_span ? select_matrix[3*r] : select_matrix[3*r+1];
       addend <= select_span ? select_line_base[r] : {{16{select_matrix[3*r+2][31]}}, select_matrix[3*r+2]};
       factor_y <= select_y;
+      partial <= select_span && forward_partial;
     end
 
     assign sign_term = factor_m[31] ? {3'd0, factor_y} : 16'd0;
@@ -297,23 +295,28 @@ module dve_line_setup #(
     for (genvar j = 0; j < 13; j++) begin : g_term
       assign level0[j] = {16'd0, factor_m & {32{factor_y[j]}}} << j;
     end
-    assign level0[13] = addend;
-    assign level0[14] = {~sign_term, 32'd0};
-    assign level0[15] = 48'h0001_0000_0000;
+    assign level0[13] = {~sign_term, 32'd0};
+    assign level0[14] = 48'h0001_0000_0000;
 
-    // 3:2 compressors, 16 -> 11 -> 8 -> 6 -> 4 -> 3 -> 2
+    // A span behind a line start of its context in stage a takes that line
+    // base as the carry-save pair now in stage b. The pair skips the first
+    // compressor level, so the path from the stage b registers is no longer
+    // than the one through a partial product.
+    assign level0[15] = partial ? b_sum[r] : addend;
+    assign level0[16] = b_carry[r] & {48{partial}};
+
+    // 3:2 compressors, 17 -> 12 -> 8 -> 6 -> 4 -> 3 -> 2
     for (genvar g = 0; g < 5; g++) begin : g_level1
       assign level1[2*g] = level0[3*g] ^ level0[3*g+1] ^ level0[3*g+2];
       assign level1[2*g+1] = ((level0[3*g] & level0[3*g+1]) | (level0[3*g] & level0[3*g+2]) | (level0[3*g+1] & level0[3*g+2])) << 1;
     end
     assign level1[10] = level0[15];
+    assign level1[11] = level0[16];
 
-    for (genvar g = 0; g < 3; g++) begin : g_level2
+    for (genvar g = 0; g < 4; g++) begin : g_level2
       assign level2[2*g] = level1[3*g] ^ level1[3*g+1] ^ level1[3*g+2];
       assign level2[2*g+1] = ((level1[3*g] & level1[3*g+1]) | (level1[3*g] & level1[3*g+2]) | (level1[3*g+1] & level1[3*g+2])) << 1;
     end
-    assign level2[6] = level1[9];
-    assign level2[7] = level1[10];
 
     for (genvar g = 0; g < 2; g++) begin : g_level3
       assign level3[2*g] = level2[3*g] ^ level2[3*g+1] ^ level2[3*g+2];
