@@ -61,21 +61,25 @@ sends a frame start notice to all lanes on the span bus. Its queue of 24
 words presents the head through a one-hot read select, since line setup's
 pop decision reads the head in the same cycle.
 
-Line setup. Consecutive BEATs of one context whose x rises by 3 form a span
-of up to four beats (twelve pixels). A span closes at four beats, at an idle
-cycle, at any other word, at a change of context and at a non-contiguous x,
-so its beats are consecutive and one time stamp gives each beat's release
-(DR-8). The terms ``m01*y + m02``, ``m11*y + m12`` and ``m21*y + m22`` are
-formed at each LINE_START, and a span adds the ``m00*x0`` terms to give its
-start vector. Each row has one multiplier, a carry-save tree of the 13
-partial products of the 13-bit factor with the 32-bit matrix term and the
-addend, shared by line starts (factor y, addend ``m02``, ``m12`` or ``m22``)
-and spans (factor x0, addend the line base). The factor, the matrix term and
-the addend of each row are selected by the kind and context of the word at
-the head of the queue and registered as the word leaves the queue, so the
-tree starts from registers. The 48-bit sum is resolved in the next stage by a
-carry-select adder of two 24-bit halves. The span terms cannot be spread over
-several cycles, because spans of one beat can follow each other every cycle.
+Line setup. Consecutive BEATs of one context whose x rises by 3 form a span of
+up to four beats (twelve pixels). A span closes at four beats, at an idle
+cycle, at any other word, at a change of context and at a non-contiguous x, so
+its beats are consecutive and one time stamp gives each beat's release (DR-8).
+The terms ``m01*y + m02``, ``m11*y + m12`` and ``m21*y + m22`` are formed at
+each LINE_START, and a span adds the ``m00*x0`` terms to give its start
+vector. Each row has one multiplier, a carry-save tree of the 13 partial
+products of the 13-bit factor with the 32-bit matrix term and the addend,
+shared by line starts (factor y, addend ``m02``, ``m12`` or ``m22``) and spans
+(factor x0, addend the line base). A span that leaves right behind a
+LINE_START of its context takes that line start's carry-save pair from the
+adder stage in place of its addend, so each tree has 17 inputs in six
+compressor levels and the pair enters at the second. The factor, the matrix
+term and the addend of each row are selected by the kind and context of the
+word at the head of the queue and registered as the word leaves the queue, so
+the tree starts from registers. The 48-bit sum is resolved in the next stage
+by a carry-select adder of two 24-bit halves. The span terms cannot be spread
+over several cycles, because spans of one beat can follow each other every
+cycle.
 
 The operands are read one cycle before the context words ahead of them act,
 so line setup holds the queue and forwards the line base as follows.
@@ -85,17 +89,20 @@ Case                                           Action
 =============================================  ==============================================================
 FRAME_START that applies a commit, in the      no word leaves the queue in that cycle
 tree stage
-LINE_START in the tree stage                   no span leaves the queue in that cycle
+LINE_START of the span's context in the tree   the span leaves, and in the next cycle its tree takes the line
+stage                                          start's carry-save pair in place of its addend
 LINE_START of the span's context in the adder  the span takes the adder's sum as its addend, because the new
 stage                                          line base is stored at the end of that stage
 span of a context whose matrix changed since   the span stays in the queue for one cycle, in which the line base
-its last LINE_START                            of its context is computed again from the new matrix
+its last LINE_START                            of its context is computed again from the new matrix, and then
+                                               leaves as behind a LINE_START in the tree stage
 =============================================  ==============================================================
 
 Every hold is a register, so the queue's pop depends only on registers of
-line setup and on the queue head. A span that follows a FRAME_START which
-applies a commit, with no LINE_START of its context between them, waits two
-more cycles. These waits count in the wait for a lane (W) and shorten the
+line setup and on the queue head. No hold follows a LINE_START, so the queue
+gives up one word a cycle whatever the mix of words. A span that follows a
+FRAME_START which applies a commit, with no LINE_START of its context between
+them, waits one more cycle. These waits count in the wait for a lane (W) and shorten the
 span's release delay by the same number of cycles.
 
 Line setup tracks the remaining busy time of each lane (0 when idle), hands
