@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 export NUM_CORES := $(THREADS)
 
 .PHONY: all test ci cases check-cases model platform lane-synth lane-place lane-views \
-        top-synth top-place early check-floorplan check-slvt check-x signoff clean
+        top-synth top-place early check-floorplan check-slvt check-x check-crossing test-crossing signoff clean
 
 all: test
 
@@ -29,6 +29,15 @@ model:
 # no control output unknown after both resets, in Icarus
 check-x:
 	$(PYTHON) scripts/xcheck.py --work build/xcheck
+
+# the crossing unit proved with synchronizers that resolve a cycle early or
+# late, and the same with the fabric's pointers cleared on its own reset,
+# which must fail
+check-crossing:
+	tests/crossing/crossing_proof.sh
+
+test-crossing:
+	! tests/crossing/crossing_proof.sh reset_clear
 
 -include flow/flow.mk
 

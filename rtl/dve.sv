@@ -137,7 +137,10 @@ module dve #(
   logic                    main_flush;
   logic                    main_cancel;
   logic                    withdraw;
+  logic                    main_clear;
+  logic                    main_cleared;
   logic                    fabric_hold;
+  logic                    fabric_clear;
   logic                    fabric_drained;
 
   logic                    request_push;
@@ -147,11 +150,13 @@ module dve #(
   logic [41:0]             request_head;
   logic                    request_pop;
   logic                    request_idle;
+  logic                    request_written_cleared;
 
   logic                    return_push;
   logic [264:0]            return_write;
   logic [3:0]              return_count;
   logic                    return_idle;
+  logic                    return_read_cleared;
   logic                    return_valid;
   logic [264:0]            return_head;
   logic                    return_pop;
@@ -376,30 +381,33 @@ module dve #(
     .error_seen       (fill_error_seen)
   );
 
-  // crossing to the fabric clock
+  // Crossing to the fabric clock. The FIFOs take no domain reset: the
+  // reset bridge clears each side's pointers while the other side is stopped.
+  // No request is pushed once the main side stops, so that its write pointer
+  // is still while the fabric side waits to see it cleared.
   /* verilator lint_off PINCONNECTEMPTY */
   dve_async_fifo #(
     .WIDTH(42),
     .DEPTH(16),
     .PEEK (1)
   ) u_request_fifo (
-    .write_clk      (clk),
-    .write_rst_n    (main_rst_n),
-    .write_clear    (main_flush),
-    .write_push     (request_push),
-    .write_data     (request_data),
-    .write_count    (request_count),
-    .write_idle     (),
-    .read_clk       (aclk),
-    .read_rst_n     (fabric_rst_n),
-    .read_clear     (fabric_hold),
-    .read_pop       (request_pop),
-    .read_valid     (request_valid),
-    .read_data      (request_head),
-    .read_next_valid(),
-    .read_next_data (),
-    .read_idle      (request_idle),
-    .test_mode      (test_mode)
+    .write_clk         (clk),
+    .write_clear       (main_clear),
+    .write_push        (request_push && !main_flush),
+    .write_data        (request_data),
+    .write_count       (request_count),
+    .write_cleared     (),
+    .read_seen_cleared (),
+    .read_clk          (aclk),
+    .read_clear        (fabric_clear),
+    .read_pop          (request_pop),
+    .read_valid        (request_valid),
+    .read_data         (request_head),
+    .read_next_valid   (),
+    .read_next_data    (),
+    .read_cleared      (request_idle),
+    .write_seen_cleared(request_written_cleared),
+    .test_mode         (test_mode)
   );
 
   dve_async_fifo #(
@@ -407,36 +415,41 @@ module dve #(
     .DEPTH(8),
     .PEEK (8)
   ) u_return_fifo (
-    .write_clk      (aclk),
-    .write_rst_n    (fabric_rst_n),
-    .write_clear    (fabric_hold),
-    .write_push     (return_push),
-    .write_data     (return_write),
-    .write_count    (return_count),
-    .write_idle     (return_idle),
-    .read_clk       (clk),
-    .read_rst_n     (main_rst_n),
-    .read_clear     (main_flush),
-    .read_pop       (return_pop),
-    .read_valid     (return_valid),
-    .read_data      (return_head),
-    .read_next_valid(return_next_valid),
-    .read_next_data (return_next),
-    .read_idle      (),
-    .test_mode      (test_mode)
+    .write_clk         (aclk),
+    .write_clear       (fabric_clear),
+    .write_push        (return_push),
+    .write_data        (return_write),
+    .write_count       (return_count),
+    .write_cleared     (return_idle),
+    .read_seen_cleared (return_read_cleared),
+    .read_clk          (clk),
+    .read_clear        (main_clear),
+    .read_pop          (return_pop),
+    .read_valid        (return_valid),
+    .read_data         (return_head),
+    .read_next_valid   (return_next_valid),
+    .read_next_data    (return_next),
+    .read_cleared      (),
+    .write_seen_cleared(),
+    .test_mode         (test_mode)
   );
 
   /* verilator lint_on PINCONNECTEMPTY */
+
+  assign main_cleared = request_written_cleared && return_read_cleared;
 
   dve_reset_bridge u_reset_bridge (
     .clk           (clk),
     .rst_n         (main_rst_n),
     .main_flush    (main_flush),
     .main_cancel   (main_cancel),
+    .main_clear    (main_clear),
     .aclk          (aclk),
     .arst_n        (fabric_rst_n),
     .fabric_drained(fabric_drained),
-    .fabric_hold   (fabric_hold)
+    .main_cleared  (main_cleared),
+    .fabric_hold   (fabric_hold),
+    .fabric_clear  (fabric_clear)
   );
 
   dve_axi_fabric u_axi_fabric (

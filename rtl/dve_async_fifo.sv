@@ -5,21 +5,21 @@ module dve_async_fifo #(
   localparam int AW = $clog2(DEPTH)
 ) (
   input  logic             write_clk,
-  input  logic             write_rst_n,
   input  logic             write_clear,
   input  logic             write_push,
   input  logic [WIDTH-1:0] write_data,
   output logic [AW:0]      write_count,
-  output logic             write_idle,
+  output logic             write_cleared,
+  output logic             read_seen_cleared,
   input  logic             read_clk,
-  input  logic             read_rst_n,
   input  logic             read_clear,
   input  logic             read_pop,
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data,
   output logic             read_next_valid,
   output logic [PEEK-1:0]  read_next_data,
-  output logic             read_idle,
+  output logic             read_cleared,
+  output logic             write_seen_cleared,
   input  logic             test_mode
 );
 
@@ -50,14 +50,17 @@ module dve_async_fifo #(
     return bin;
   endfunction
 
-  // write side
+  // Write side. Neither pointer has a reset of its own domain: each is
+  // cleared only while the other side is stopped, and that side restarts
+  // only after the cleared value has passed its synchronizer, so the other
+  // side never acts on a Gray pointer caught in a jump of several bits.
   assign write_count = write_bin - read_bin_seen;
   assign write_open = (write_count != (AW + 1)'(DEPTH));
   assign push_ok = write_push && write_open;
   assign write_bin_next = write_bin + (AW + 1)'(push_ok);
 
   always_ff @(posedge write_clk) begin
-    if (!write_rst_n || write_clear) begin
+    if (write_clear) begin
       write_bin <= '0;
       write_gray <= '0;
     end else begin
@@ -69,7 +72,7 @@ module dve_async_fifo #(
   // one-hot copy of the write address, so that each entry's gate enable is
   // the push ANDed with registers and shares no logic with the pointer sum
   always_ff @(posedge write_clk) begin
-    if (!write_rst_n || write_clear) begin
+    if (write_clear) begin
       write_place <= DEPTH'(1);
     end else if (push_ok) begin
       write_place <= {write_place[DEPTH-2:0], write_place[DEPTH-1]};
@@ -86,8 +89,9 @@ module dve_async_fifo #(
 
   assign read_bin_seen = to_bin(read_gray_seen);
 
-  // both pointers at zero as this side sees them, for the drain handshake
-  assign write_idle = (write_bin == '0) && (read_bin_seen == '0);
+  // pointers at zero, for the reset round
+  assign write_cleared = (write_bin == '0);
+  assign read_seen_cleared = (read_gray_seen == '0);
 
   // storage, written in the write domain only
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -125,12 +129,13 @@ module dve_async_fifo #(
   assign pop_ok = read_pop && read_valid;
   assign read_bin_next = read_bin + (AW + 1)'(pop_ok);
   assign read_next_addr = read_bin[AW-1:0] + 1'b1;
-  assign read_idle = (read_bin == '0) && (write_bin_seen == '0);
+  assign read_cleared = (read_bin == '0);
+  assign write_seen_cleared = (write_gray_seen == '0);
   assign read_data = storage[read_bin[AW-1:0]];
   assign read_next_data = storage[read_next_addr][PEEK-1:0];
 
   always_ff @(posedge read_clk) begin
-    if (!read_rst_n || read_clear) begin
+    if (read_clear) begin
       read_bin <= '0;
       read_gray <= '0;
     end else begin

@@ -49,15 +49,18 @@ module dve_axi_fabric (
   logic        room_now;
   logic        room_after;
 
-  // both handshake outputs are forced low by the raw pin so that they are
-  // low for the whole of aresetn, ahead of the synchronizer
+  // Both handshake outputs are forced low by the raw pin so that they are
+  // low for the whole of aresetn, ahead of the synchronizer. No register
+  // reads the pin, so the handshakes below take the registers instead. Until
+  // the synchronized reset arrives, a beat that the fabric still presents is
+  // taken into the return FIFO.
   assign m_axi_arvalid = address_valid && aresetn;
   assign m_axi_rready = ready && aresetn;
   assign m_axi_arsize = 3'd5;
   assign m_axi_arburst = 2'd1;
 
-  assign address_done = m_axi_arvalid && m_axi_arready;
-  assign beat_done = m_axi_rvalid && m_axi_rready;
+  assign address_done = address_valid && m_axi_arready;
+  assign beat_done = m_axi_rvalid && ready;
 
   // Address register with a second place behind it. The second place is
   // filled only behind a presented address, so a request can be taken from

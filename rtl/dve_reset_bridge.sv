@@ -3,10 +3,13 @@ module dve_reset_bridge (
   input  logic rst_n,
   output logic main_flush,
   output logic main_cancel,
+  output logic main_clear,
   input  logic aclk,
   input  logic arst_n,
   input  logic fabric_drained,
-  output logic fabric_hold
+  input  logic main_cleared,
+  output logic fabric_hold,
+  output logic fabric_clear
 );
 
   typedef enum logic [1:0] {
@@ -23,6 +26,7 @@ module dve_reset_bridge (
   logic   acknowledge;
   logic   alarm_seen;
   logic   acknowledge_seen;
+  logic   main_cleared_held;
 
   // main side. The flush is a register of its own rather than a decode of
   // the state, because it fans out to the whole fill path.
@@ -52,15 +56,20 @@ module dve_reset_bridge (
     endcase
   end
 
+  // The main side clears its FIFO pointers in RELEASE, where the
+  // acknowledge shows the fabric side stopped. That side keeps the
+  // acknowledge until it sees them at zero.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= REQUEST;
       main_flush <= 1'b1;
       main_cancel <= 1'b0;
+      main_clear <= 1'b0;
     end else begin
       state <= state_next;
       main_flush <= (state_next != RUN);
       main_cancel <= (state == RUN) && alarm_seen;
+      main_clear <= (state_next == RELEASE);
     end
   end
 
@@ -72,7 +81,11 @@ module dve_reset_bridge (
     .q  ({alarm_seen, acknowledge_seen})
   );
 
-  // fabric side
+  // Fabric side. Its own reset only holds it and raises the alarm. Its FIFO
+  // pointers are cleared while the request shows the main side stopped, and
+  // the acknowledge rises only once they are at zero. The main side's
+  // pointers at zero are taken one edge late, so that a pointer moved just
+  // before the request has certainly passed its synchronizer.
   dve_sync #(
     .WIDTH(1)
   ) u_to_fabric (
@@ -82,6 +95,10 @@ module dve_reset_bridge (
   );
 
   always_ff @(posedge aclk) begin
+    main_cleared_held <= main_cleared;
+  end
+
+  always_ff @(posedge aclk) begin
     if (!arst_n) begin
       alarm <= 1'b1;
       acknowledge <= 1'b0;
@@ -89,10 +106,11 @@ module dve_reset_bridge (
       if (request_seen) begin
         alarm <= 1'b0;
       end
-      acknowledge <= request_seen && (acknowledge || fabric_drained);
+      acknowledge <= request_seen ? (acknowledge || fabric_drained) : (acknowledge && !main_cleared_held);
     end
   end
 
   assign fabric_hold = alarm || request_seen || acknowledge;
+  assign fabric_clear = request_seen;
 
 endmodule
