@@ -108,7 +108,7 @@ reason = "fabric reset, released through its synchroniser"
 [[crossing]]
 scheme = "other"
 from = ["aresetn"]
-reason = "the pin forces arvalid and rready low at once, as AXI asks, and so reaches the fabric's handshake registers and the return FIFO's write enables. A register caught by its fall is cleared by the synchronised fabric reset two cycles later, and at its rise that reset still holds them"
+reason = "the pin forces arvalid and rready low at once, as AXI asks, through one AND gate into each of the two output ports and reaches no register but the first stage of u_fabric_reset: the fabric side counts its handshakes from the registers ahead of those gates, and the FIFO pointers take no reset of their own domain but are cleared through the reset bridge's request and acknowledge while the other side is stopped"
 
 [[crossing]]
 scheme = "synchroniser"
