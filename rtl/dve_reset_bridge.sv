@@ -26,7 +26,7 @@ module dve_reset_bridge (
   logic   acknowledge;
   logic   alarm_seen;
   logic   acknowledge_seen;
-  logic   main_cleared_held;
+  logic   request_held;
 
   // main side. The flush is a register of its own rather than a decode of
   // the state, because it fans out to the whole fill path.
@@ -83,9 +83,11 @@ module dve_reset_bridge (
 
   // Fabric side. Its own reset only holds it and raises the alarm. Its FIFO
   // pointers are cleared while the request shows the main side stopped, and
-  // the acknowledge rises only once they are at zero. The main side's
-  // pointers at zero are taken one edge late, so that a pointer moved just
-  // before the request has certainly passed its synchronizer.
+  // the acknowledge rises only once they are at zero, and no earlier than
+  // the second edge that sees the request. The main side's pointers last
+  // move at the edge that raises the request, so by the time the fabric
+  // side sees the request fall after its acknowledge, their synchronizers
+  // show where they stopped, and zero there means cleared.
   dve_sync #(
     .WIDTH(1)
   ) u_to_fabric (
@@ -95,7 +97,7 @@ module dve_reset_bridge (
   );
 
   always_ff @(posedge aclk) begin
-    main_cleared_held <= main_cleared;
+    request_held <= request_seen;
   end
 
   always_ff @(posedge aclk) begin
@@ -106,7 +108,7 @@ module dve_reset_bridge (
       if (request_seen) begin
         alarm <= 1'b0;
       end
-      acknowledge <= request_seen ? (acknowledge || fabric_drained) : (acknowledge && !main_cleared_held);
+      acknowledge <= request_seen ? (acknowledge || (request_held && fabric_drained)) : (acknowledge && !main_cleared);
     end
   end
 

@@ -25,7 +25,11 @@ rewrite() {
         echo "crossing proof: FAIL expected one '$old' in $file"
         exit 1
     fi
-    sed -i "s|$old|$new|" "$work/$file"
+    OLD=$old NEW=$new python3 -c 'import os, sys; p = sys.argv[1]; t = open(p).read(); open(p, "w").write(t.replace(os.environ["OLD"], os.environ["NEW"]))' "$work/$file" || exit 1
+    if [ "$(grep -cF -- "$new" "$work/$file")" -ne 1 ]; then
+        echo "crossing proof: FAIL could not write '$new' into $file"
+        exit 1
+    fi
 }
 rewrite dve_async_fifo.sv '    return bin;' '    to_bin = bin;'
 
