@@ -1037,19 +1037,31 @@ given under Resets in the interface specification.
 
 The two crossing FIFOs and the outstanding table are reset as one unit
 through a request and acknowledge pair of synchronizers, so neither side is
-left with a stale pointer or ID (DR-3).
+left with a stale pointer or ID (DR-3). No FIFO pointer takes the reset of
+its own domain. Each side clears its pointers only while the other side is
+stopped, and the other side restarts only after the cleared pointers have
+passed its synchronizers. The fabric side clears its pointers while it sees
+the request, and acknowledges once they are at zero and it is drained, no
+earlier than its second edge with the request. The main side clears its
+pointers in the release state. The fabric side keeps the acknowledge until it
+sees the request low and the main side's pointers at zero. No request is
+pushed while the main side is stopped. The round assumes that a reset starts
+only when the round of the previous reset has ended.
 
-Main reset alone. The main side clears all its registers, including the
-outstanding table and its side of both FIFOs, and its drain request resets to
+Main reset alone. The main side clears all its registers but its FIFO
+pointers, including the outstanding table, and its drain request resets to
 active. The fabric side keeps an address that it is presenting until it is
 accepted (DR-18), drops the queued requests, accepts and discards the
 returning beats and counts the bursts down. It acknowledges once the held
-address has been accepted, the count is zero and both FIFOs are empty. The
-main side issues nothing until the acknowledgement. No ID is reused while a
+address has been accepted, the count is zero and both FIFOs are empty, and
+clears its FIFO pointers. The main side then clears its own pointers and
+issues nothing until the acknowledgement has fallen. No ID is reused while a
 beat of its old burst can still arrive.
 
 Fabric reset alone. ``m_axi_arvalid`` and ``m_axi_rready`` are low while
-``aresetn`` is low, and the fabric side is cleared. The main side learns of
+``aresetn`` is low. The pin reaches only these two outputs and the first
+stage of its synchronizer. The synchronized reset clears the fabric side's
+registers but not its FIFO pointers, and raises the alarm. The main side learns of
 the reset through a synchronizer. It cancels all outstanding entries, pulses
 ``fill_cancel`` to all lanes, clears both FIFOs through the same request and
 acknowledge pair and resumes when the fabric side is out of reset. The lanes
