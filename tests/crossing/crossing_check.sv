@@ -17,7 +17,8 @@ module crossing_check (
   input logic [4:0]   look_slot,
   input logic [2:0]   look_row,
   input logic         look_half,
-  input logic         fill_credit
+  input logic         fill_credit,
+  input logic         withdraw
 );
 
   logic         main_rst_n;
@@ -179,6 +180,7 @@ module crossing_check (
     .test_mode        (1'b0),
     .flush            (main_flush),
     .cancel           (main_cancel),
+    .withdraw         (withdraw),
     .return_valid     (return_valid),
     .return_data      (return_head),
     .return_next_valid(return_next_valid),
