@@ -77,7 +77,7 @@
       "+test=reset_main +hold_ar=774:1058",
       "+test=reset_fabric +hold_ar=2724:2823",
       "+test=framestart +hold_ar=1702:2392,2926:3294 +merged=0:1701",
-      "+test=fabric +errors=1 +latency_ns=280 +reorder=1 +hold_ar=3366:3893",
+      "+test=fabric +errors=1 +latency_ns=280 +reorder=1 +hold_ar=3382:3909",
       "+test=nosource",
       "+test=overload +hold_ar=1587:22097"
     ],

@@ -733,22 +733,28 @@ class Lane:
             slot.match = False
 
 
+def column_lane(x, lanes):
+    """Lane of the tile column of x, with the column's bits folded in groups of four."""
+    column = (x >> 4) & 0x1FF
+    return ((column & 15) ^ ((column >> 4) & 15) ^ (column >> 8)) % lanes
+
+
 class FillEstimate:
     """Tag and fill estimate of a decoded command stream.
 
-    Spans form as on the raster input, go to the lane with the smallest remaining busy time (0 when
-    idle) and hold it six cycles a beat. A tie goes to the lowest index, or with `in_turn` to the first
-    lane after the one chosen last. Each pixel looks up its windows two
-    cycles after the previous one, under the lookup and allocation rules of the lane's tags, and
-    rows that miss go to an outstanding table that merges a request with an open one of another
-    lane. Fills are taken to come back `return_cycles` after the request, and an entry takes merges
-    for `open_cycles` or until a frame start of its context makes its frame bit current again.
+    Spans form as on the raster input, leave when a lane is free and hold it six cycles a beat. A span
+    goes to the free lane of its folded tile column (see `column_lane`) or to the next free lane
+    above it, wrapping round to lane 0, and the lane chosen last is passed over while another lane
+    is free. Each pixel looks up its windows two cycles after the previous one, under the lookup and
+    allocation rules of the lane's tags, and rows that miss go to an outstanding table that merges a
+    request with an open one of another lane. Fills are taken to come back `return_cycles` after the
+    request, and an entry takes merges for `open_cycles` or until a frame start of its context makes
+    its frame bit current again.
     """
 
     def __init__(self, lanes=6, slots=SLOTS, setup_cycles=7, lookup_offset=16, open_cycles=240,
-                 return_cycles=270, window=297, in_turn=False):
+                 return_cycles=270, window=297):
         self.lane_count = lanes
-        self.in_turn = in_turn
         self.slot_count = slots
         self.setup_cycles = setup_cycles
         self.lookup_offset = lookup_offset
@@ -786,7 +792,7 @@ class FillEstimate:
 
     def run(self, events):
         lane_free = [0] * self.lane_count
-        last_lane = self.lane_count - 1
+        last_lane = None
         items = []
         sequence = 0
         epoch = 0
@@ -796,17 +802,19 @@ class FillEstimate:
                 if content.kind == "main_reset":
                     epoch += 1
                     lane_free = [0] * self.lane_count
+                    last_lane = None
                 items.append((content.cycle + 5, sequence, content.kind, content, epoch))
                 sequence += 1
                 continue
             ready = close + self.setup_cycles
-            def rank(i):
-                turn = (i - last_lane - 1) % self.lane_count if self.in_turn else i
-                return max(lane_free[i] - ready, 0), turn
-
-            lane = min(range(self.lane_count), key=rank)
+            dispatch = max(min(lane_free), ready)
+            free = [i for i in range(self.lane_count) if lane_free[i] <= dispatch]
+            others = [i for i in free if i != last_lane]
+            candidates = others if others else free
+            start = column_lane(content[0].x, self.lane_count)
+            upper = [i for i in candidates if i >= start]
+            lane = (upper if upper else candidates)[0]
             last_lane = lane
-            dispatch = max(lane_free[lane], ready)
             lane_free[lane] = dispatch + LANE_CYCLES_PER_BEAT * len(content)
             self.max_wait = max(self.max_wait, dispatch - ready)
             for j, record in enumerate(content):

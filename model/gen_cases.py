@@ -123,7 +123,6 @@ class Run:
         self.row_error = None
         self.status_table = False
         self.outstanding_note = False
-        self.in_turn = False
         self.transforms = []
         self.notes = []
 
@@ -521,7 +520,6 @@ def run_rate2376(index):
         stream.word(model.beat(0, 3 * source.randrange(16 * TILES_8K[0] // 3)))
         stream.idle(start + LOW_RATE_SPACING - len(stream))
     stream.word(model.frame_end(0))
-    run.in_turn = True
     run.cycle_limit = 3300
     run.notes.append(
         "A second frame from cycle %d sends %d pairs of a LINE_START at a random line and a BEAT at a random x, "
@@ -746,9 +744,9 @@ def run_framestart(index):
     run.notes.append("The bench holds m_axi_arready low for the lines of edges %d to %d. E starts in cycle %d, "
                      "%d cycles after the last BEAT of D, when every burst of D has been accepted. E reads pyramid "
                      "P and F and G pyramid Q, with frame starts %d cycles apart. G sends a span of line %d first, "
-                     "which takes lane 0, so its span of line %d goes to lane 1, while E's span of that line went "
-                     "to lane 0. The pixels of E and F wait for bursts held past their lead FIFO delay and may "
-                     "leave late. G must be exact."
+                     "which takes the lane of its tile column, the lane that E's span of line %d took, so G's span "
+                     "of that line goes to another lane. The pixels of E and F wait for bursts held past their lead "
+                     "FIFO delay and may leave late. G must be exact."
                      % (hold[0], hold[1], start_e, start_e - last_d, FRAME_SPACING, HELD_LINE + 64, HELD_LINE))
     run.notes.append("Up to cycle %d (frames A to D) the bench also checks that no burst repeats the rows of an "
                      "earlier one that has returned no beat and has fewer than sixteen bursts after it. In these "
@@ -822,8 +820,8 @@ def run_fabric(index):
     stream.configure(0, registers)
     stream.word(model.frame_start(0))
     stream.word(model.line_start(0, PARTIAL_LINE - 1))
-    for column in PARTIAL_COLUMNS:
-        stream.word(model.beat(0, 16 * (column + 1) + 2))
+    for column in PARTIAL_COLUMNS[-2:] + PARTIAL_COLUMNS:
+        stream.word(model.beat(0, 16 * column + 13))
         stream.idle(SPAN_SPACING - 1)
     stream.word(model.line_start(0, PARTIAL_LINE))
     for column in PARTIAL_COLUMNS:
@@ -845,16 +843,19 @@ def run_fabric(index):
     run.late_windows.append((first, straddle))
     run.cycle_limit = 4000
     run.notes.append(
-        "A third frame returns to the shifted identity, one BEAT a span so that lane 0 takes every span. Line "
-        "%d asks for tile columns %d to %d (odd) of texel rows %d and %d, and line %d for columns %d to %d "
-        "(even) of rows %d and %d, so that each window of an odd column holds rows %d and %d only. The bench "
-        "then holds m_axi_arready low for the lines of edges %d to %d, while line %d is read again at x = 16 "
-        "col + 13 for each even column: the last pixel of each of those BEATs straddles into the odd column and "
-        "needs its row %d, which is requested and held past the pixel's read. That pixel may be late, but it "
-        "must never show what the bank held before its row arrived."
-        % (PARTIAL_LINE - 1, PARTIAL_COLUMNS[0] + 1, PARTIAL_COLUMNS[-1] + 1, PARTIAL_LINE - 1, PARTIAL_LINE,
-           PARTIAL_LINE, PARTIAL_COLUMNS[0], PARTIAL_COLUMNS[-1], PARTIAL_LINE, PARTIAL_LINE + 1,
-           PARTIAL_LINE - 1, PARTIAL_LINE, hold[0], hold[1], PARTIAL_LINE, PARTIAL_LINE + 1))
+        "A third frame returns to the shifted identity, one BEAT a span. Line %d is read at x = 16 col + 13 for "
+        "each even column col from %d to %d, which asks for tile columns %d to %d of texel rows %d and %d, and "
+        "line %d at x = 16 col + 2, which asks for the even columns of rows %d and %d, so that each window of an "
+        "odd column holds rows %d and %d only. Line %d starts with two more BEATs, at columns %d and %d, so that "
+        "every pass over the columns follows spans of those columns and the lane choice gives every BEAT of a "
+        "column the same lane. The bench then holds m_axi_arready low for the lines of edges %d to %d, while "
+        "line %d is read again at x = 16 col + 13 for each even column: the last pixel of each of those BEATs "
+        "straddles into the odd column and needs its row %d, which is requested and held past the pixel's "
+        "read. That pixel may be late, but it must never show what the bank held before its row arrived."
+        % (PARTIAL_LINE - 1, PARTIAL_COLUMNS[0], PARTIAL_COLUMNS[-1], PARTIAL_COLUMNS[0], PARTIAL_COLUMNS[-1] + 1,
+           PARTIAL_LINE - 1, PARTIAL_LINE, PARTIAL_LINE, PARTIAL_LINE, PARTIAL_LINE + 1, PARTIAL_LINE - 1,
+           PARTIAL_LINE, PARTIAL_LINE - 1, PARTIAL_COLUMNS[-2], PARTIAL_COLUMNS[-1], hold[0], hold[1],
+           PARTIAL_LINE, PARTIAL_LINE + 1))
     return run
 
 
@@ -936,14 +937,15 @@ def run_nosource(index):
     stream.word(model.frame_start(3))
     first_group = len(stream)
     lane4 = {0: 32 * EVICT_COLUMN + 2, EVICT_GROUP: 32 * EVICT_COLUMN + 15}
-    for group in range(SLOT_GROUPS):
+    steps = [step for step in range(2 * SLOT_GROUPS) if model.column_lane(64 * step + 24, 8) < 6][:SLOT_GROUPS]
+    for group, step in enumerate(steps):
         start = len(stream)
         for j in range(16):
             stream.word(model.beat(2, 3 * j))
         for j in range(4):
             stream.word(model.beat(1, lane4[group] + 3 * j) if group in lane4 else model.beat(2, 48 + 3 * j))
         for j in range(4):
-            stream.word(model.beat(0, 64 * group + 24 + 3 * j))
+            stream.word(model.beat(0, 64 * step + 24 + 3 * j))
         while len(stream) < start + SLOT_PERIOD:
             stream.idle()
     stream.word(model.frame_end(0))
@@ -957,10 +959,13 @@ def run_nosource(index):
         "From cycle %d, context 0 is an identity scaled by w = 3/512 (m22 = %d), inside the lowest octave of w "
         "that has a source, with a bias of +0.5 so that every pixel blends levels 0 and 1. Its first BEATs "
         "follow the frame start with no LINE_START after it, so they take the line set before the frame. "
-        "Every %d cycles, five spans of the invalid context 2 take lanes 0 to 4 and one span of context 0, "
-        "on texel row 0 of a window at both levels, takes lane 5. Each of those spans needs four new windows "
-        "(two tile columns at each level), so lane 5 holds 31 or 32 windows at once: its tag store is full "
-        "without a late pixel." % (first_group, low_w[8], SLOT_PERIOD))
+        "Every %d cycles, five spans of the invalid context 2 take lanes 0 to 4 (they are on tile columns 0 to "
+        "3, and a span whose lane is busy takes the next free lane above it), and one span of context 0, on "
+        "texel row 0 of a window at both levels, takes lane 5. Those spans start at x = 64 s + 24 for s = %s, "
+        "whose tile columns fold to a lane below 6 at eight lanes as well, so lanes 6 and 7 are passed over. "
+        "Each of them needs four new windows (two tile columns at each level), so lane 5 holds 31 or 32 "
+        "windows at once: its tag store is full "
+        "without a late pixel." % (first_group, low_w[8], SLOT_PERIOD, " ".join(str(step) for step in steps)))
     run.notes.append(
         "Context 1 is the identity with the same bias, and takes lane 4 in the first group and again %d cycles "
         "later, in group %d. The first span (x = %d) leaves level 0 of tile column %d in slot 0 and level 1 of "
@@ -989,7 +994,7 @@ def run_nosource(index):
     run.notes.append(
         "Context 2 then reads a picture of %d x %d tiles (%d x %d texels) through an identity shifted by half "
         "a texel, so that every footprint has fu = fv = 8. Its BEATs come one every %d cycles, so each forms "
-        "a span of its own and lane 0 takes them all. Lines %d to %d cross the right edge (pixel %d clamps c1, "
+        "a span of its own. Lines %d to %d cross the right edge (pixel %d clamps c1, "
         "pixels %d and up are outside) and reach the bottom: line %d clamps r1 to row %d, and line %d is "
         "outside, so its pixels have no source. An engine that took the picture as one tile row taller "
         "would read row %d in line %d and give line %d a source."
@@ -1079,7 +1084,7 @@ def build(function, index):
     beats, events, refused, clears, resets = model.decode(run.stream)
     model.expected_pixels(beats, run.row_error)
     model.mark_flags(beats, resets["main"], run.late_windows)
-    estimate = model.FillEstimate(in_turn=run.in_turn).run(events)
+    estimate = model.FillEstimate().run(events)
     problems = check_run(run, beats, events, estimate)
     if problems:
         raise SystemExit("%s: %s" % (run.name, "; ".join(problems)))
@@ -1237,8 +1242,7 @@ def run_text(run, frames):
             lines.append("  context %d, frame %d: %s (levels %d, bias %d)"
                          % (record.ctx, record.frames, matrix_text(record.config), record.config.levels,
                             record.config.bias))
-    lines += ["", "Fill estimate of this run (6 lanes%s, 32 slots, fills back 270 cycles after the request):"
-              % (", free lanes taken in turn" if run.in_turn else ""),
+    lines += ["", "Fill estimate of this run (6 lanes, 32 slots, fills back 270 cycles after the request):",
               "  context  frame  line  source pixels  bytes  bytes a pixel"]
     for key in sorted(estimate.line_pixels):
         count = estimate.line_bytes.get(key, 0)

@@ -66,6 +66,15 @@ module dve_line_setup #(
   logic                  reset_n;
   logic [LANES-1:0][4:0] busy;
   logic [LANES-1:0]      lane_free;
+  logic [8:0]            column;
+  logic [3:0]            column_fold;
+  logic [LW-1:0]         column_lane;
+  logic [LANES-1:0]      last_taken;
+  logic [LANES-1:0]      others_free;
+  logic [LANES-1:0]      candidates;
+  logic [LANES-1:0]      upper;
+  logic [LANES-1:0]      ordered;
+  logic [LANES-1:0]      pick_onehot;
   logic [LW-1:0]         pick;
   logic [2:0]            head_kind;
   logic [1:0]            head_ctx;
@@ -125,18 +134,50 @@ module dve_line_setup #(
     reset_n <= rst_n;
   end
 
-  // lane choice: a lane counts down from 6*beats-1 after a span is given to
-  // it and takes the next span when it reaches zero, lowest index first
+  // Lane choice. A lane counts down from 6*beats-1 after a span is given to
+  // it and is free again at zero. The span goes to the lane of its tile
+  // column, folded so that no stride of a few tiles lands on one lane, or to
+  // the next free lane above it, wrapping round to lane 0. The lane taken last
+  // is passed over while another lane is free. A column's spans then find the
+  // windows of the line above, and below the full rate no lane takes every
+  // span and runs out of its 32 windows.
   for (genvar i = 0; i < LANES; i++) begin : g_free
     assign lane_free[i] = (busy[i] == '0);
   end
 
+  assign column = queue_head[12:4];
+  assign column_fold = column[3:0] ^ column[7:4] ^ {3'd0, column[8]};
+  assign column_lane = LW'(column_fold % 4'(LANES));
+  assign others_free = lane_free & ~last_taken;
+  assign candidates = (others_free != '0) ? others_free : lane_free;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_upper
+    assign upper[i] = candidates[i] && (LW'(i) >= column_lane);
+  end
+
+  assign ordered = (upper != '0) ? upper : candidates;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      pick_onehot[i] = ordered[i] && !found;
+      found = found || ordered[i];
+    end
+  end
+
   always_comb begin
     pick = '0;
-    for (int i = LANES - 1; i >= 0; i--) begin
-      if (lane_free[i]) begin
-        pick = LW'(i);
-      end
+    for (int i = 0; i < LANES; i++) begin
+      pick = pick | (pick_onehot[i] ? LW'(i) : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last_taken <= '0;
+    end else if (take_span) begin
+      last_taken <= pick_onehot;
     end
   end
 
@@ -196,7 +237,7 @@ module dve_line_setup #(
       busy <= '0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
-        if (take_span && (pick == LW'(i))) begin
+        if (take_span && pick_onehot[i]) begin
           busy[i] <= 5'd6 * {3'd0, queue_head[14:13]} + 5'd5;
         end else if (busy[i] != '0) begin
           busy[i] <= busy[i] - 1'b1;
