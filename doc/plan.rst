@@ -105,10 +105,18 @@ FRAME_START which applies a commit, with no LINE_START of its context between
 them, waits one more cycle. These waits count in the wait for a lane (W) and shorten the
 span's release delay by the same number of cycles.
 
-Line setup tracks the remaining busy time of each lane (0 when idle), hands
-the span to the lane with the smallest (the lowest index on a tie) and sets
-its release delay ``span_delay`` so that beat j leaves ``px_*``
-384 cycles after its BEAT was captured.
+Line setup tracks the remaining busy time of each lane (0 when idle). A span
+leaves when a lane is free and goes to the lane of its tile column when that
+lane is free, or else to the next free lane above it, wrapping round to lane
+0. The lane of a span is c mod ``LANES``, where c = x0[7:4] ^ x0[11:8] ^
+x0[12] folds the tile column of its first pixel to four bits. The lane that
+took the previous span is passed over while another lane is free. Line setup
+sets the span's release delay ``span_delay`` so that beat j leaves ``px_*``
+384 cycles after its BEAT was captured. The spans of a tile column thus find
+the windows of the line above in their lane, and below the full rate no lane
+has to open more than its 32 windows within the reuse delay. The fold keeps
+strides of a few tiles from mapping to one lane, and passing over the lane
+taken last leaves at most every other span to one lane when they do.
 
 Span bus. One set of span fields is shared by all lanes, with a
 ``span_valid`` for each lane. It is registered along the west spine with a
@@ -365,9 +373,11 @@ edge of its first beat, whatever the span's length. A span of b beats keeps
 its lane busy for 6b cycles, and at one beat a cycle the next span is offered
 b cycles later. Six busy lanes retire 6b cycles of work in that time, so once
 all lanes are busy the total backlog met by each new span stays constant. It
-grows only while some lane idles. Earliest-free dispatch also keeps the free
-times of the lanes within 24 cycles (one four-beat span) of each other,
-because each span goes to the lane that frees first. The sorted remaining
+grows only while some lane idles. Dispatch also keeps the free times of the
+lanes within 24 cycles (one four-beat span) of each other, because a span
+waits only while no lane is free. Which free lane it takes does not change
+the wait, since every free lane has a busy time of 0 and the sorted busy
+times are the same for any choice among them. The sorted remaining
 busy times of the lanes at each offer therefore form a finite state space.
 
 A search of that space over all sequences of span lengths 1 to 4 at one
@@ -1522,6 +1532,25 @@ The RTL is frozen at the state of commit 917c7cf, which every layout run
 from ``lane_s6`` and ``top_s5`` on is built from. From the commit that
 declares the freeze on, a change under ``rtl/`` needs a reason from a
 report, a review finding or a failing test, named in its commit message.
+These changes were made after the freeze for failing tests, and every layout
+run from ``lane_s29`` and ``top_s15`` on is built with them.
+
+============================================  ======================================================================
+Change                                        Failing case
+============================================  ======================================================================
+line setup: a span leaves right behind a      contexts4k, LINE_START and BEAT alternating at one word a cycle: the
+LINE_START through a carry-save bypass        decoder queue filled, words were dropped and ``st_packet_error`` rose
+line setup: lane of the folded tile column,   rate2376, one-beat spans on random tiles every 8 cycles: late pixels
+else the next free lane above it              from the 29th span, when every span had gone to lane 0
+fill arbiter, outstanding table, fill         reset_fabric, a straddled 8K line across a 100-cycle hold of
+return: waiting requests withdrawn after a    ``m_axi_arready``: the last 300 BEATs late. framestart, frames H, I and
+96-cycle lane backlog                         J with the AR channel held: bursts of H addressed from J's pyramid
+lane request queue of eight lookups in        keystone, one BEAT whose second pixel needs four one-row requests
+place of eight requests                       behind the five of the first: that pixel late
+crossing FIFOs cleared only through the       ``make check-crossing``: after a fabric reset the main side could read
+reset round, fabric handshakes from           a return entry that was never written
+registers, not from the ``aresetn`` pin
+============================================  ======================================================================
 
 Departures from the architecture plan
 =====================================
