@@ -1547,8 +1547,8 @@ return: waiting requests withdrawn after a    ``m_axi_arready``: the last 300 BE
 96-cycle lane backlog                         J with the AR channel held: bursts of H addressed from J's pyramid
 lane request queue of eight lookups in        keystone, one BEAT whose second pixel needs four one-row requests
 place of eight requests                       behind the five of the first: that pixel late
-crossing FIFOs cleared only through the       ``make check-crossing``: after a fabric reset the main side could read
-reset round, fabric handshakes from           a return entry that was never written
+crossing FIFOs cleared only through the       the crossing proof (``tests/crossing``) on the earlier RTL: after a
+reset round, fabric handshakes from           fabric reset the main side could read a return entry never written
 registers, not from the ``aresetn`` pin
 ============================================  ======================================================================
 
