@@ -222,7 +222,76 @@ The four survivors that remain change no output that a bench run can check.
   None of this can put a wrong texel in a pixel, and no run requires a given
   pixel to be late.
 
-Weaknesses that remain:
+Cases of the command path, lane choice, request queue and fill path
+====================================================================
+
+Five runs gained a case each for a defect found at the ports of ``dve``
+(commits 52455e6 to f64ee74). Each failed on 534a282 and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - On 534a282
+   * - contexts4k
+     - 48 pairs of LINE_START and BEAT at one word a cycle, then 48 with the LINE_STARTs on another context
+     - ``st_packet_error`` set with no refused word, BEATs missing, wrong pixels with ``px_late`` clear
+   * - rate2376
+     - 64 one-beat spans on random tiles, one every 8 cycles
+     - late pixels from the 29th span, every span on lane 0
+   * - keystone
+     - one perspective BEAT whose second pixel needs four one-row requests behind the five of the first
+     - pixel 1 late
+   * - reset_fabric
+     - a straddled 8K line with ``m_axi_arready`` held low for 100 cycles, the last 300 BEATs strict
+     - all 300 late
+   * - framestart
+     - frames H, I and J 304 cycles apart with the AR channel held across I
+     - bursts of H addressed from J's pyramid, outside every applied pyramid
+
+The bench now takes up to four ``+hold_ar`` windows and checks every burst
+address against the pyramids that FRAME_STARTs have applied. On main at
+06921d6 ``make test`` (``--only lock,design,bench,coverage,mutants``, four
+threads) passes: 20.9 s of simulation (``bench_m5``), 100% of lines, 495 of
+496 branches, 29 of 30 mutants and 17 of 20 in control logic. The control
+survivors are 92 (``taken[127]`` of the outstanding table stuck at 1), 94
+(``u_lane3.span_valid`` stuck at 0 in the context-valid register's logic)
+and 108 (lane 0's frame-start clear of ``tag_match`` inverted). 108 was
+caught before the lane choice moved spans off lane 0, and needs a case that
+reads a window of lane 0 again after its fill has returned.
+
+Weaknesses of these cases and of the mends, found by the runs or by
+reasoning:
+
+- The address check catches a stale request only when its address falls
+  outside every applied pyramid, which is why frame J's pyramid is small. A
+  request of one frame addressed inside another frame's pyramid would pass.
+- reset_fabric's 700 cycles after the hold, and the 1,000 cycles that the
+  interface specification gives after a hold or a fabric reset, are bounds of
+  this project. The straddled line after a fabric reset (rather than a hold)
+  fails on 534a282 only with fixed fabric latencies of 200 ns or more, which
+  no run uses.
+- The withdrawal's bounds (a request taken or dropped within 196 cycles of
+  its lookup, and a frame's last lookups within 64 cycles of the FRAME_START
+  that ends it) are reasoned, and no assertion checks them. The Murphi
+  message model has no withdrawal. Beyond the envelope a withdrawal comes
+  about every 98 cycles (overload: 65,850 late pixels against 65,911).
+- keystone and rotate_birdseye with every burst at 280 ns (``+latency_ns=280
+  +latest=1``) give 155 and 144 late-pixel failures, on 534a282 and after the
+  mends alike. No run uses that setting for them.
+- The lane choice was simulated with four seeds of the report's translated
+  input at each lane count, whose estimate peaks at 28 to 30 of 32 slots at
+  six lanes. A stream whose tile columns all fold to one lane leaves that lane
+  every other span.
+- The crossing proof assumes one reset at a time. With a fabric reset during
+  a main reset's round, or a main reset in the release state, counterexamples
+  show a stale acknowledge, pointers cleared while the other side runs, or a
+  deadlock. The harness repeats ``dve``'s wiring of the crossing by hand.
+- A FRAME_START that applies a commit still holds the span behind it for one
+  cycle.
+
+Other weaknesses that remain:
 
 - The forward between lookups of one level is exercised only with each tile
   column of the second lookup in the window of the same column of the first.
