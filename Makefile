@@ -33,8 +33,9 @@ check-x:
 # the crossing unit proved with synchronizers that resolve a cycle early or
 # late, and the same with the fabric's pointers cleared on its own reset,
 # which must fail
+CROSSING_PROOF ?= tests/crossing/crossing_proof.sh
 check-crossing:
-	tests/crossing/crossing_proof.sh
+	$(CROSSING_PROOF)
 
 test-crossing:
 	! tests/crossing/crossing_proof.sh reset_clear

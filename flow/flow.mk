@@ -164,6 +164,7 @@ signoff: lane-final top-final
 	$(PYTHON) scripts/xcheck.py --work build/xcheck || status=1; \
 	$(PYTHON) scripts/module_equiv.py $(LANE_RESULTS)/1_2_yosys.v --work build/module_equiv --threads $(NUM_CORES) || status=1; \
 	$(MAKE) check-flat-sta || status=1; \
+	$(MAKE) check-crossing || status=1; \
 	exit $$status
 
 # the lane's own checks on its routed database after the ECO, alone

@@ -17,7 +17,8 @@ STUB
 chmod +x "$scratch/python"
 
 run_signoff() {
-    make --no-print-directory -o lane-final -o top-final signoff SIGNOFF=true OPENROAD_CHECK=true PYTHON="$1" \
+    make --no-print-directory -o lane-final -o top-final signoff SIGNOFF=true OPENROAD_CHECK=true CROSSING_PROOF=true \
+        PYTHON="$1" \
         >"$scratch/$2.log" 2>&1
 }
 
