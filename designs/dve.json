@@ -81,7 +81,7 @@
     "timescale": "1ps/1ps",
     "plusargs": [
       "+test=workload +latency_ns=280 +latest=1",
-      "+test=scale_translate",
+      "+test=scale_translate +once=2208:2977",
       "+test=keystone",
       "+test=rotate_birdseye",
       "+test=contexts4k",

@@ -80,6 +80,13 @@ STALE_STEP = 0x100000
 STALE_HOLD_BEFORE = 60
 STALE_HOLD_AFTER = 4
 STALE_LAST_BEATS = 60
+REREAD_LINE = 400
+REREAD_LANES = (0, 3)
+REREAD_WINDOWS = 8
+REREAD_FIRST_COLUMN = 80
+REREAD_IDLE = 9
+REREAD_VALID = 300
+REREAD_TAIL = 60
 
 
 def first_base(run, ctx):
@@ -125,6 +132,7 @@ class Run:
         self.outstanding_note = False
         self.transforms = []
         self.notes = []
+        self.once = None
 
 
 class Raster:
@@ -269,7 +277,7 @@ def run_scale_translate(index):
     config = model.Config(picture(index, 0, STRETCH_X, bias=127))
     result = model.sample(config, 3000, 2100)
     run.notes.append(
-        "The last frame alternates runs of four beats of context 0 and context 1 at one beat a cycle, so "
+        "The fourth frame alternates runs of four beats of context 0 and context 1 at one beat a cycle, so "
         "the span bus carries a span of the other context while a lane still steps its own. Context 0 "
         "magnifies about 100 times along x and about 400 times along y, with the bias of +7.94: its x "
         "derivatives (du/dx, dv/dx) = (%d, %d)/256 of a texel a pixel and its y derivatives are 0, so lambda "
@@ -277,6 +285,47 @@ def run_scale_translate(index):
         "other way (m10 = %d against %d), so a lane that stepped with the other context's step would "
         "sample other texels." % (result.derivative[0], result.derivative[1], result.lam, result.level,
                                   result.fraction, SHEAR_BACK[3], STRETCH_X[3]))
+
+    # eight windows in each of two lanes, read again while their rows are pending and once they are valid
+    stream.configure(0, picture(index, 0, model.IDENTITY))
+    first = stream.word(model.frame_start(0))
+    columns = [[c for c in range(REREAD_FIRST_COLUMN, 512) if model.column_lane(16 * c, 6) == lane][:REREAD_WINDOWS]
+               for lane in REREAD_LANES]
+
+    def reread(y):
+        start = stream.word(model.line_start(0, y))
+        for pair in zip(*columns):
+            for column in pair:
+                for j in range(HELD_SPAN_BEATS):
+                    stream.word(model.beat(0, 16 * column + 3 * j))
+                stream.idle(REREAD_IDLE)
+        return start
+
+    reread(REREAD_LINE)
+    pending = reread(REREAD_LINE + 1)
+    while len(stream) < pending + REREAD_VALID:
+        stream.idle()
+    reread(REREAD_LINE + 1)
+    stream.word(model.frame_end(0))
+    last = last_beat_cycle(stream) + REREAD_TAIL
+    while len(stream) <= last:
+        stream.idle()
+    run.plusargs = "+test=scale_translate +once=%d:%d" % (first, last)
+    run.cycle_limit = 3100
+    run.once = (0, (REREAD_LINE, REREAD_LINE + 1), len(REREAD_LANES) * REREAD_WINDOWS * 3 * 64)
+    run.notes.append(
+        "The last frame, an identity picture on context 0 from cycle %d, sends line %d as spans of four BEATs "
+        "at the left edges of tile columns %s, which fold to lane %d, each followed by one at tile columns %s, "
+        "which fold to lane %d, with %d idle cycles after each span. Each span thus finds the lane of its tile "
+        "column free and the lane taken last is the other one, and each of the two lanes opens %d windows, "
+        "rows %d to %d of its tile columns, in its lowest free slots. Line %d asks for rows %d and %d of every "
+        "window. Line %d follows at once, while those rows are still being filled, and asks only for row %d. "
+        "It is sent again %d cycles after its first LINE_START, when every row is valid, and then asks for "
+        "nothing. The bench checks that no 64-byte row is read twice by bursts accepted while the lines of "
+        "edges %d to %d are driven, so the frame reads exactly %d bytes."
+        % (first, REREAD_LINE, ", ".join(map(str, columns[0])), REREAD_LANES[0], ", ".join(map(str, columns[1])),
+           REREAD_LANES[1], REREAD_IDLE, REREAD_WINDOWS, REREAD_LINE, REREAD_LINE + 7, REREAD_LINE, REREAD_LINE,
+           REREAD_LINE + 1, REREAD_LINE + 1, REREAD_LINE + 2, REREAD_VALID, first, last, run.once[2]))
     return run
 
 
@@ -1067,6 +1116,13 @@ def check_run(run, beats, events, estimate):
         problems.append("the estimate needs %d slots in a lane, more than %d" % (estimate.peak_slot, run.slot_limit))
     if run.strict and estimate.peak_share > STRICT_SHARE:
         problems.append("the estimate uses %.2f of the fill bus" % estimate.peak_share)
+    if run.once is not None:
+        ctx, lines, expected = run.once
+        frame = max(key[1] for key in estimate.line_bytes if key[0] == ctx)
+        count = sum(estimate.line_bytes.get((ctx, frame, y), 0) for y in lines)
+        if count != expected:
+            problems.append("the estimate reads %d bytes in the last frame of context %d, not %d"
+                            % (count, ctx, expected))
     started = {}
     for event in events:
         if event.kind == "flip":

@@ -251,6 +251,12 @@ module dve_tb;
   int          held_edges [HOLD_WINDOWS];
   int          merge_first;
   int          merge_last;
+  int          once_first;
+  int          once_last;
+  logic        once_check;
+  logic        row_read [longint];
+  int          once_rows;
+  int          rows_read_again;
 
   // shadow registers that place each context's pyramid, and the level ranges of every applied one
   logic [31:0] shadow_size [4];
@@ -397,6 +403,38 @@ module dve_tb;
       merge_last = NONE;
     end
   endtask
+
+  // +once=FIRST:LAST: each lane holds the windows that the lines driven at edges FIRST to LAST read, and
+  // no other lane reads their rows, so no 64-byte row is read twice by the bursts accepted meanwhile
+  task automatic read_once_window();
+    string text;
+    int    fields;
+
+    if (!$value$plusargs("once=%s", text)) begin
+      return;
+    end
+    fields = $sscanf(text, "%d:%d", once_first, once_last);
+    if (fields != 2 || once_first < 0 || once_last < once_first) begin
+      fail($sformatf("+once=%s is not FIRST:LAST with 0 <= FIRST <= LAST", text));
+      once_first = NONE;
+      once_last = NONE;
+    end
+  endtask
+
+  function automatic void check_rows_once(input logic [39:0] address, input logic [6:0] id, input logic [7:0] length);
+    longint row;
+
+    for (int r = 0; r < (int'(length) + 1) / 2; r++) begin
+      row = longint'(address) + 64 * r;
+      once_rows = once_rows + 1;
+      if (row_read.exists(row)) begin
+        rows_read_again = rows_read_again + 1;
+        fail($sformatf("burst at %h (arid %0d, arlen %0d) reads the row at %h again in the +once window",
+                       address, id, length, row));
+      end
+      row_read[row] = 1'b1;
+    end
+  endfunction
 
   // load and check the case
   function automatic logic load_case();
@@ -545,10 +583,16 @@ module dve_tb;
     end
     merge_first = NONE;
     merge_last = NONE;
+    once_first = NONE;
+    once_last = NONE;
+    once_check = 1'b0;
+    once_rows = 0;
+    rows_read_again = 0;
     stray_bursts = 0;
     clear_shadows();
     read_hold_windows();
     read_merge_window();
+    read_once_window();
 
     if (load_case()) begin
       case_ready = 1'b1;
@@ -681,6 +725,7 @@ module dve_tb;
     end
     hold_address <= holding;
     merge_check <= merge_first != NONE && number >= merge_first && number <= merge_last;
+    once_check <= once_first != NONE && number >= once_first && number <= once_last;
 
     // bursts accepted before the main domain left reset belong to the drain
     if (reset_next) begin
@@ -821,6 +866,13 @@ module dve_tb;
       end
     end
     $display("bursts outside every applied pyramid: %0d", stray_bursts);
+    if (once_first != NONE) begin
+      $display("rows read in the +once window %0d:%0d: %0d, of them read again: %0d",
+               once_first, once_last, once_rows, rows_read_again);
+      if (once_rows == 0) begin
+        fail($sformatf("no burst was accepted in the +once window %0d:%0d", once_first, once_last));
+      end
+    end
     $display("FIGURE cycles %0d", edge_index);
     stop_run();
   endtask
@@ -890,6 +942,9 @@ module dve_tb;
   always @(posedge aclk) begin
     if (case_ready && !finished && aresetn && m_axi_arvalid && m_axi_arready) begin
       check_burst_address(m_axi_araddr, m_axi_arid, m_axi_arlen);
+      if (once_check) begin
+        check_rows_once(m_axi_araddr, m_axi_arid, m_axi_arlen);
+      end
     end
   end
 
