@@ -1345,7 +1345,10 @@ workload              identity on an 8K window at one beat a cycle with mixed sp
 scale_translate       frames of a 0.75 scale, then a translation, on context 0, then a frame magnified 100 times and
                       rotated by 30 degrees with a bias of +127 (level-of-detail exponents below 4/256 texel a pixel),
                       then a frame magnified along x alone, in runs of four beats of two contexts that shear v in
-                      opposite directions, so that a lane steps its span while the span bus carries the other's
+                      opposite directions, so that a lane steps its span while the span bus carries the other's,
+                      then an identity frame that opens eight windows in lane 0 and eight in lane 3 and reads each
+                      again while its rows are pending and once they are valid, and no 64-byte row may be read
+                      twice (``+once``)
 keystone              keystone transform, then a mirrored frame in steep perspective along x (w changes along x),
                       then one BEAT whose first two pixels step from level 0 to level 1 while both straddle the
                       same two tile columns of level 1, so that a lookup at one level follows the allocation of

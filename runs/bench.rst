@@ -257,9 +257,14 @@ threads) passes: 20.9 s of simulation (``bench_m5``), 100% of lines, 495 of
 496 branches, 29 of 30 mutants and 17 of 20 in control logic. The control
 survivors are 92 (``taken[127]`` of the outstanding table stuck at 1), 94
 (``u_lane3.span_valid`` stuck at 0 in the context-valid register's logic)
-and 108 (lane 0's frame-start clear of ``tag_match`` inverted). 108 was
-caught before the lane choice moved spans off lane 0, and needs a case that
-reads a window of lane 0 again after its fill has returned.
+and 108 (lane 0's frame-start clear of ``tag_match`` inverted for slot 5).
+108 was caught before the lane choice moved spans off lane 0. A last frame of
+scale_translate now opens eight windows in lane 0 and eight in lane 3 and
+reads each again, and the bench's ``+once`` check fails a burst that reads a
+row already read in its window: with the mutant's run repeated on those
+cases it fails on rows 400 and 401 read again, and without the mutant it
+passes (48 rows, none twice). It reaches slots 0 to 9 of lane 0 only, so the
+same fault in a higher slot or another lane would still pass.
 
 Weaknesses of these cases and of the mends, found by the runs or by
 reasoning:
