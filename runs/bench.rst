@@ -295,6 +295,11 @@ reasoning:
   deadlock. The harness repeats ``dve``'s wiring of the crossing by hand.
 - A FRAME_START that applies a commit still holds the span behind it for one
   cycle.
+- The lane's mutant check on ``lane_s29`` catches 25 of 30 (bar 26). Next to
+  survivors 5, 16, 21 and 23 below, 27 holds bit 3 of the request queue's free
+  count at 1, so the queue takes a ninth lookup when it holds eight. No run
+  holds a lane's miss port long enough, with strict pixels after it, to show
+  the requests that the overwritten entry loses.
 
 Other weaknesses that remain:
 

@@ -56,3 +56,44 @@ the placement estimate gave it a 27.7 ps edge, and ``clkbuf_1_1_0_clk_regs``
 with a 147.7 ps edge. This is the net that ``lane_s28``'s final report
 showed with a 214.7 ps edge. Repeaters on the root net's two branches, or
 its route on M4 and M5, are the fix for the next run; none was tried here.
+
+Detailed route and sign-off
+===========================
+
+Detailed route (10 threads, 53 min, 32.5 GB): 0 violations after 13
+iterations. The final report read -137.9 ps, from ``u_tags/prior_valid[0]``
+into ``row_pending[29]``, under the same west root net, and 1,201 hold
+endpoints.
+
+The ECO (``lane_s29_eco``, 12 threads) left 765 endpoints under the hold
+margin after repair and put delay cells at 173 of their pins. Its estimate
+with placement parasitics: hold -48.7 ps, setup -37.9 ps; 2,702 cells
+changed, 9,909 nets to route again. Its detailed route stood at 3,295
+violations after four iterations, 45 minutes in, and was stopped so that
+the lane's sign-off could finish in the session. It is not signed off.
+
+``signoff run signoff/dve_lane.toml -D variant=lane_s29 -j 6 --record``
+(commit 9a8431d), verdict FAIL:
+
+=====================  ====================================================
+Check                  Result
+=====================  ====================================================
+slack                  setup -137.9 ps at SS (580 of 24,363 endpoints),
+                       hold -77.3 ps at FF (1,171), open
+clocks                 port skew 81.7 ps at SS (388 of 873 registers over
+                       56.1 ps), open; clock slew passes
+electrical             76 slew misses at SS (worst 0.503 ns), open
+mutants                25 of 30 (bar 26), 20 of 20 in control logic: fail
+routing                0 violations; failed only on the pending row
+                       ``dve_lane:routing``, which no longer applied and is
+                       removed
+lvs, drc, ir           pass (IR 0.65%)
+gatesim, equiv, rtl    pass
+power                  69.9 mW on the workload
+=====================  ====================================================
+
+Against ``lane_s25_eco2`` (earlier RTL, after its ECO): setup -93.2 ps,
+hold -42.8 ps, port skew 64.9 ps, one routing marker. The setup miss here
+comes from the register tree's root net, and the hold miss from the ECO
+that did not finish. The new survivor 27 is the request queue's free count
+(``runs/bench.rst``).

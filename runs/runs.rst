@@ -703,3 +703,36 @@ overflow figure.
      - 2,453 after the ECO's route (895 shorts); sign-off: 1 spacing marker, 4 shorts, LVS 2 shorts to the supplies: not usable
      - 
      - `lane_s27.rst <lane_s27.rst>`_
+   * - lane_s29
+     - ``dve_lane``
+     - e02436b (request queue of eight lookups)
+     - synthesis through detailed route and sign-off with ``--record``; the placer's buffers passed over when the edge registers are set down
+     - -121.4 at global route; -137.9 in the final report and at sign-off (``u_tags``, launched under the register tree's slow west root net)
+     - -4.69 ns at global route; -21.99 ns in the final report
+     - -77.3 ps at FF at sign-off (1,171 endpoints); the tree step inserted 1 delay cell
+     - 52 (M2 32, M4 19)
+     - 0 after 13 iterations; sign-off DRC and LVS clean
+     - 34,898.4 um2, 82,054 cells
+     - `lane_s29.rst <lane_s29.rst>`_
+   * - lane_s29_eco
+     - ``dve_lane``
+     - as ``lane_s29``
+     - ECO on ``lane_s29``, stopped in its detailed route
+     - -37.9 in the ECO's estimate
+     - 
+     - -48.7 ps in the ECO's estimate (765 endpoints under the margin, 173 pin delay cells)
+     - 
+     - 3,295 after four iterations, stopped
+     - 
+     - `lane_s29.rst <lane_s29.rst>`_
+   * - top_s15
+     - ``dve``
+     - 06921d6 (every mend of this pass)
+     - global route, against ``lane_s29``'s tree views
+     - -99.8 in the stage's report (``m_axi_rvalid`` into the return FIFO's entry gates)
+     - -0.17 ns at global route
+     - left to the ECO (6,776 endpoints)
+     - 70 (M6 33)
+     - 
+     - 
+     - `top_s15.rst <top_s15.rst>`_

@@ -17,18 +17,18 @@ dve,synth_cells,76979
 dve,timed_endpoints,99502
 dve,wire_length_um,2.04995e+06
 dve_lane,bench_cycles,2822
-dve_lane,bench_late_pixels,65911
+dve_lane,bench_late_pixels,65850
 dve_lane,bench_latency_cycles,384
 dve_lane,bench_sustained_mpix_per_s,2672
-dve_lane,cell_area_um2,12794.6
-dve_lane,core_area_um2,34105.1
-dve_lane,die_area_um2,34955.8
+dve_lane,cell_area_um2,12653.6
+dve_lane,core_area_um2,34048.7
+dve_lane,die_area_um2,34898.4
 dve_lane,excepted_endpoints,0
 dve_lane,exceptions,4
-dve_lane,hold_slack_ns,-0.042801
+dve_lane,hold_slack_ns,-0.077312
 dve_lane,period_ns,1.122
-dve_lane,power_mw,70.595
-dve_lane,setup_slack_ns,-0.093165
-dve_lane,synth_cells,73222
-dve_lane,timed_endpoints,48828
-dve_lane,wire_length_um,834057
+dve_lane,power_mw,69.8669
+dve_lane,setup_slack_ns,-0.137912
+dve_lane,synth_cells,72104
+dve_lane,timed_endpoints,49200
+dve_lane,wire_length_um,840376

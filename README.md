@@ -4,43 +4,43 @@ Guernsey-DVE is the perspective digital video effects engine of one mix/effects 
 
 <img src="runs/top_s6_final.png" alt="dve routed and filled, run top_s6" width="150">
 
-The block routed and filled (run `top_s6`, the last top routed in detail; its routing is not clean): the west spine (blue, standard cells) beside six lanes (grey, hard macros) with the channels between them. The current routed lane alone is in `runs/lane_s25_routed.png` (run `lane_s25_eco`).
+The block routed and filled (run `top_s6`, the last top routed in detail, from RTL before the mends of this layout pass; its routing is not clean): the west spine (blue, standard cells) beside six lanes (grey, hard macros) with the channels between them. The current routed lane alone is in `runs/lane_s29_routed.png` (run `lane_s29`, before its ECO).
 
 **The block is not signed off.** Neither level has reached SIGNOFF PASS, and release 1.0 has not been made. Every open item is listed in `signoff/pending` with its best figure and cause. `signoff` is a required tool (see Tools); only its SIGNOFF PASS counts as signed off.
 
 ## Targets and results
 
-Each row names the run that gave its figure and, where it matters, the commit. Runs are listed in `runs/runs.rst`, each with a short record; the full sign-off runs are recorded in `runs/signoff.csv`. This table is as of the commit that last changed it. The top's latest figures come from `top_s14` (commit 1571b5c, global route only). The lane's routed figures come from `lane_s25`: its tree and global route ran at commit 6761191 with the settings that 3d51330 commits, its detailed route at 3d51330 and its ECOs at fedd5f3 (`lane_s25_eco`) and 40a088a (`lane_s25_eco2`, without slew repair, the lane of record in `runs/signoff.csv`).
+Each row names the run that gave its figure and, where it matters, the commit. Runs are listed in `runs/runs.rst`, each with a short record; the full sign-off runs are recorded in `runs/signoff.csv`. This table is as of the commit that last changed it. The RTL of both levels is that of commit 06921d6, with the mends listed in the design specification's RTL freeze section. The lane's figures come from `lane_s29` (`runs/lane_s29.rst`): synthesis, placement, tree, global and detailed route at commits e02436b to 60c6c96 of the RTL and flow, sign-off at 9a8431d; its ECO was stopped in its route and is not signed off. The top's latest figures come from `top_s15` (RTL of 06921d6, global route only, `runs/top_s15.rst`). Figures of runs from earlier RTL (`lane_s25_eco2`, `top_s6`, `top_s14`) are kept where no run of the current RTL has one, and say so.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | at least 2,670 Mpix/s | 2,672 Mpix/s, with the fabric model at the specification's bound of 280 ns | bench `workload` in `make test` (cases of commit e27d723), `runs/bench.rst` |
+| sustained throughput | at least 2,670 Mpix/s | 2,672 Mpix/s, with the fabric model at the specification's bound of 280 ns | bench `workload` in `make test` on commit d18a98b, `runs/bench.rst` |
 | latency, command to pixel | exactly 384 cycles | 384 in all twelve bench runs | same |
-| bench runs | twelve pass, under 40 s together | twelve pass, 26.5 s of simulation | same |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (477 of 478; 4 of 786 points excluded with their reason in `signoff/dve.toml`) | same |
-| mutants | 85% of 30, and 70% of 20 in control logic | top 29 of 30 and 18 of 20; lane 26 of 30 and 20 of 20 | `make test`; lane: `signoff run` on `lane_s25_eco` |
-| lane setup and hold, both modes, SS and FF | no negative slack | setup -93.2 ps at SS (132 endpoints, span inputs and the window's select into bank 3), hold -42.8 ps at FF (484 span and fill input endpoints): open | `signoff run` on `lane_s25_eco2` |
-| top setup and hold, both modes, SS and FF | no negative slack | setup -446.3 ps at SS, hold -304.5 ps at FF: open | `signoff run` on `top_s6` (no repair after global routing); since then `top_s14` (commit 1571b5c), against `lane_s25_eco2`'s routed views: setup -31.1 ps and hold -20.9 ps at global route, not routed |
+| bench runs | twelve pass, under 40 s together | twelve pass, 18.7 s of simulation | same |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (495 of 496; 4 of 808 points excluded with their reason in `signoff/dve.toml`) | same |
+| mutants | 85% of 30, and 70% of 20 in control logic | top 29 of 30 and 18 of 20; lane 25 of 30 (bar 26) and 20 of 20: open | `make test` on d18a98b; lane: `signoff run` on `lane_s29_eco` |
+| lane setup and hold, both modes, SS and FF | no negative slack | setup -137.9 ps at SS (580 endpoints, the tag unit launched under the register tree's slow west root net), hold -77.3 ps at FF (1,171 endpoints), no ECO: open | `signoff run` on `lane_s29` |
+| top setup and hold, both modes, SS and FF | no negative slack | `top_s15`: setup -99.8 ps at global route, hold left to the ECO (6,776 endpoints), not routed: open; the last routed top, `top_s6` on earlier RTL: setup -446.3 ps, hold -304.5 ps | `runs/top_s15.rst`; `signoff run` on `top_s6` |
 | flat timing across the hierarchy | no negative slack | setup -638.1 ps (slow), hold -328.4 ps (fast), functional mode: open | `make check-flat-sta` on `lane_s8` and `top_s6` |
 | port budgets | 70% of the period on each side of a lane and the block | 785 ps of the 1,122 ps period in both levels' SDC (R-6 closed) | `flow/sdc/` |
-| lane clock tree | port-register skew within 56.1 ps, clock pins' edges within 60 ps (TT) | port skew 64.9 ps at SS (132 of 873 port registers over): open; clock slew passes | `signoff run` on `lane_s25_eco2` |
-| IR drop, lane | at most 1% on each rail | 0.75% (`lane_s11e`); the ir check passes on `lane_s25_eco` | `signoff run` on `lane_s11e` and `lane_s25_eco` |
+| lane clock tree | port-register skew within 56.1 ps, clock pins' edges within 60 ps (TT) | port skew 81.7 ps at SS (388 of 873 port registers over): open; clock slew passes | `signoff run` on `lane_s29` |
+| IR drop, lane | at most 1% on each rail | 0.65% | `signoff run` on `lane_s29` |
 | IR drop, block | at most 2% on each rail, 3% with the lane | VSS 27.8%, VDD 3.0%: open; the grid is fixed since and not yet routed | `signoff run` on `top_s6` |
-| power on the workload | reported | 70.6 mW a lane | `signoff run` on `lane_s25_eco2` |
-| SLVT share | at most 25% at each level | lane 17.9% (15,039 of 83,920 cells, routed); top 9.7% (7,919 of 81,609, placed) | `scripts/slvt_share.tcl` on `lane_s25_eco` and on `top_s13`'s placement |
-| lane utilization | 53% | 53.0% placed (core 34,105 um2), 58.5% routed (at most 65.4%) | `scripts/lane_utilization.tcl` on `lane_s22`'s placement and on `lane_s25_eco` |
-| lane outline | about twice as wide as tall, at most 35,300 um2 | 263.14 x 132.84 um (1.98:1), 34,955.8 um2 | `lane_s22` |
+| power on the workload | reported | 69.9 mW a lane | `signoff run` on `lane_s29` |
+| SLVT share | at most 25% at each level | lane 18.4% (15,088 of 82,054 cells, routed); top 9.7% (7,919 of 81,609, placed, earlier RTL) | `scripts/slvt_share.tcl` on `lane_s29` and on `top_s13`'s placement |
+| lane utilization | 53% | 52.8% planned (core 34,048.7 um2), 58.2% routed | floorplan and `signoff run` on `lane_s29` |
+| lane outline | about twice as wide as tall, at most 35,300 um2 | 262.71 x 132.84 um (1.98:1), 34,898.4 um2 | `lane_s29` |
 | block outline | about three times as tall as wide, channels at most 12 um, at most 282,000 um2 | 324.00 x 853.20 um (2.63:1), channels 10.8 um, 276,436.8 um2 | `top_s13`'s floorplan |
 | routing layers | lane below the top's layers | lane M2 to M5; top M2 to M7, with the grid's straps on M8 and M9 | `flow/dve_lane/config.mk`, `flow/dve/config.mk` |
 | cells at RTL freeze | lane 73,000, top 72,000 (sign-off's count) | lane 73,087; top 71,755 | `signoff run` on `lane_s11e`; `top_s3` |
-| placed cells | about 171,000 for the block | lane 78,653 standard cells placed; top 96,405 placed; block 568,323 placed (six lanes and the top): a miss, since the lane's datapath and the top's outstanding table and contexts synthesize to about three times the plan | placements of `lane_s22` and `top_s13` |
+| placed cells | about 171,000 for the block | lane 82,054 cells routed (`lane_s29`); top 96,405 placed (`top_s13`); a miss, since the lane's datapath and the top's outstanding table and contexts synthesize to about three times the plan | `signoff run` on `lane_s29`; `top_s13`'s placement |
 | macros | 60 `fakeram_256x64` | 60 (10 a lane) | `lane_s22` |
-| lane routing | no violation | 1 rule marker at sign-off (M2 spacing beside the lead FIFO's west SRAM), LVS clean: open | `signoff run` on `lane_s25_eco2`, `runs/lane_s24.rst` |
-| block routing | no violation | 521 violations (`top_s6`): open; global route leaves 32 overflows in `top_s14` (26 on M6) | `runs/top_s14.rst` |
+| lane routing | no violation | 0 router violations, DRC and LVS clean | `signoff run` on `lane_s29` |
+| block routing | no violation | `top_s15`: 70 overflows at global route (33 on M6), not routed in detail: open; `top_s6` (earlier RTL): 521 violations | `runs/top_s15.rst`, `runs/top_s14.rst` |
 | scan chains | every flip-flop on a chain | lane 4 chains of 2,817 and 2,818 (11,270 flops), shifting in the routed lane; block 27 chains, the top's balanced to 3,369 to 3,371 | floorplan check and `scripts/scan_shift.py` on `lane_s25_eco`; `scripts/scan_shift.py` on the routed `top_s6` |
 | control outputs after reset | none unknown | none unknown at either level | `make check-x`, commit dca98cd |
 | protocol models | no error | no error (2.4M and 0.43M states) | `make model`, commit 9b3032a |
-| CI time | about 20 minutes | 875 s at the stop of commit a1800b4; 2,698 s locally on 3 cores | CI at the stop of a1800b4; `bash .ci/run` on a clean clone of 30c0518 with an empty HOME |
+| CI time | about 20 minutes | 881 s at the stop of 534a282; 2,905 s locally on 3 cores | CI at that stop; `bash .ci/run` on a clean clone of 9a8431d with an empty HOME |
 
 ## What is closed and what is open
 
@@ -48,14 +48,16 @@ Closed:
 - Specification, interface, design review (DR-1 to DR-24) and the two Murphi models.
 - Bit-exact reference model and the twelve bench cases generated from it; full-size RTL of both levels passing all twelve at exactly 384 cycles, frozen at commit 917c7cf (the specification's RTL freeze section lists the changes since, each with its reason).
 - The sustained workload at the fabric's 280 ns bound: 2,672 Mpix/s, no pixel late.
+- The defects found at the ports of `dve` after the last layout, each mended at its cause with a bench case that failed before the mend (the RTL freeze section of the design specification names them): a LINE_START and a BEAT alternating every cycle lost words (contexts4k); spans went to the lowest free lane, whose windows ran out below the full rate (rate2376); a lookup with less room than its requests in the lane's queue left its pixel late (keystone); after an AR hold a straddled 8K line stayed late (reset_fabric); a request of frame n was addressed from frame n + 2's pyramid (framestart). The return FIFO's pointers are cleared only through the reset round (found by the crossing proof on the earlier RTL), and `make signoff` runs the flat timing check and the crossing proof and fails with either (`make test-signoff-recipe`).
 - Sign-off's rtl check passes all its items on the lane synthesized without implicit memories (`lane_s13`, `lane_s17`, `lane_s25_eco`).
-- The lane routes LVS-clean, and its DRC, IR, clock-slew, gate-level simulation and mutant checks pass (`lane_s25_eco`).
+- The lane of the current RTL routes with no violation, DRC and LVS clean, and its IR, clock-slew, gate-level simulation, equivalence and rtl checks pass (`lane_s29`).
 - Floorplans of both levels by script: the lane's edge registers held beside their pins (mean 5.6 um, at most 11.6 um, `lane_s22`), its macro row 5.4 um east of the middle, the top's west spine designed from the data flow (global-route overflow from 15,983 in `top_s6` to 33 in `top_s11`), top placement that repeats against two lane views (`top_s8e`, `top_s8f`), and the top's chains balanced with lock-up latches at every lane entry and exit.
 - Own checks, each seen to fail on a bad input: floorplan, supply rails, lane utilization, SLVT share, scan shift, scan-path proof, unknown outputs after reset, flat timing, hand-off views and the lane's modules against its netlist.
 
 Open (each in `signoff/pending`):
-- Lane closure. `lane_s25_eco2` is the lane of the current flow through detailed routing, ECO and sign-off (`runs/lane_s24.rst`): 24 of sign-off's checks pass, among them LVS, DRC, IR, clock slew, gate-level simulation, equivalence and mutants. Open: one routing marker beside the lead FIFO's west SRAM; setup -93.2 ps at SS (132 endpoints: the span inputs, and the window's select into bank 3, whose wires run from the middle of the lane to its east end); hold -42.8 ps at FF on the span and fill inputs, and port skew 64.9 ps against 56.1 ps, because the input registers along the west edge are clocked after the mean arrival that their budgets count from; 61 slew misses. The same ECO with slew repair (`lane_s25_eco`) read setup -565.4 ps from one buffer that routed with a 1,119 ps edge, so slew repair is off in the ECO. The tree step no longer puts delay cells on the banks' write data, which stalled setup repair at global route before (`lane_s22`): with global route's parasitics those pins keep over 200 ps of hold, so their hold is left to the ECO, and setup at global route reached -31.9 ps. Finding R-2 is thereby fixed for the write data; the input registers' clock (R-1, R-2) is still open, and hanging their leaves higher on the existing tree made them later (`lane_s26`). Two later trials on that clock (`runs/lane_s27.rst`): a branch of stacked buffers for the input leaves did not follow the tree between corners (134.5 ps ahead of the mean at SS at global route, `lane_s27`, stopped); split nets over the input leaves (`lane_s28`) routed to 1 violation, but its final report read -128.1 ps on the tag unit under the tree's west half, and its ECO, which routed only its own cells' nets, left 2,453 violations (`lane_s28_eco`), so it is not the lane of record. That ECO's new step, delay cells at the pins that hold repair leaves, brought hold to -2.0 ps in the flow's final report and stays in the flow; sign-off of that layout, not recorded, read hold -33.7 ps at FF, setup -80.6 ps, LVS 2 shorts, and port skew 63.7 ps with 2 of 873 registers over (132 in `lane_s25_eco2`).
-- Top closure. The top has not been routed in detail since `top_s6`; `top_s11` reaches setup +0.26 ps and 33 overflows at global route with hold -149.3 ps left to the ECO. `top_s13` repeats that flow on the current top RTL against `lane_s22`'s views: 34 overflows, and at global route setup -129.0 ps (fill data into lane 5, -17.6 ps at the end of repair) and hold -137.2 ps (`runs/top_s13.rst`). `top_s14` is the first top against a routed lane's views (`lane_s25_eco2`): 32 overflows, setup -31.1 ps and hold -20.9 ps at global route (`runs/top_s14.rst`); it was not routed in detail, since the lane's and the top's detailed routes do not fit in memory together. Its grid fixes (channel rails, M8 and M9 at 10.8 um) have not been through routing or IR analysis.
+- Lane closure. `lane_s29` is the lane of the current RTL, synthesized, placed and routed anew (`runs/lane_s29.rst`): 0 router violations, DRC and LVS clean, and sign-off passes 23 checks, IR, gate-level simulation, equivalence and the rtl check among them. Sign-off of `lane_s29` before any ECO (`runs/signoff.csv`, verdict FAIL): setup -137.9 ps at SS on the tag unit, launched under the register tree's west half, whose root net reaches its first buffer with a 194.5 ps edge at global route (the same net as in `lane_s28`); hold -77.3 ps at FF on 1,171 endpoints, since the tree step's hold repair inserted one cell; port skew 81.7 ps; 76 slew misses; 25 of 30 mutants caught against 26, the new survivor being bit 3 of the request queue's free count; and a pending routing row that no longer applied (removed since). Its ECO (estimate: hold -48.7 ps, setup -37.9 ps, 2,702 cells changed) was stopped in its route at 3,295 violations. Next: repeaters on the register tree's root branches, then the ECO and sign-off again.
+- Top closure. No top of the current RTL is routed. `top_s15` (against `lane_s29`'s tree views) reaches global route with 70 overflows (33 on M6), setup -99.8 ps from `m_axi_rvalid` into the return FIFO's entry clock gates, and hold left to the ECO (`runs/top_s15.rst`). The top's detailed route (about 43.5 GB) did not fit beside the lane's ECO. `top_s6`, the last routed top, is of earlier RTL.
+- The crossing proof (`make check-crossing`) was undecided after its hour on the current RTL, which is not a pass. It assumes one reset at a time: with a reset during the other domain's round, counterexamples show a stale acknowledge or a deadlock, which no mend covers yet (`runs/bench.rst`).
 - Flat timing, the block's clock tree, IR drop and layout checks, which follow from the two above.
 - Top cells and placed cells against the estimate (see the table).
 - Release 1.0: `make signoff` from an empty build rebuilds both levels and signs them off, but no session has run it through; it is not timed.
@@ -65,7 +67,7 @@ The status as the README carried it before this layout, run by run, is in `runs/
 
 ## Tools
 
-Required: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog 13, KLayout and Python 3. `rumur` (Debian package) is needed for `make model` only.
+Required: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog 13, KLayout and Python 3. SymbiYosys (`sby`) with ABC is needed for `make check-crossing`, and `rumur` (Debian package) for `make model`.
 
 ## Commands
 
@@ -93,6 +95,7 @@ Required: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed
 | `make early` | `signoff run --early` on the lane (`LANE_STAGE`, placed by default) and on the top's netlist |
 | `make check-floorplan` | the floorplan check on the lane (`LANE_STAGE`) |
 | `make check-x` | unknown control outputs after reset, both levels, in Icarus |
+| `make check-crossing` | the clock-crossing unit (both FIFOs, the reset bridge, the fabric side and the fill return) proved in SymbiYosys with synchronizers that resolve a cycle early or late: no word read that was not written since a reset, no fill error from a reset alone (up to an hour; `make test-crossing` shows it failing on a planted fault) |
 | `make check-lane-final` | the lane's own checks (floorplan, SLVT share, scan-path proof, utilization, scan shift) on its routed database after the ECO |
 | `make check-scan`, `make check-scan-top` | scan shift through every chain of the placed lane, or of the placed block |
 | `make ci` | what CI runs (`.ci/run`) |
