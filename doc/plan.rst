@@ -574,8 +574,9 @@ one beat a cycle                           2.673         21.4        75%
 
 Adjacent spans on different lanes touch the same tile column within a few
 cycles, long before the first beat of its burst returns. Their requests
-merge, and each row crosses the fill bus once. Minification and rotation need
-more. A scale of 0.75, for example, reads 10.7 bytes a pixel from level 0 and
+merge, and each row crosses the fill bus once, except a row that a lane asks
+for alone because it still holds the other row of the pair (Requests that
+meet). Minification and rotation need more. A scale of 0.75, for example, reads 10.7 bytes a pixel from level 0 and
 5.3 from level 1, 16 in all, which an 8K raster cannot sustain. Beyond the
 envelope, pixels go late, and the output timing never changes.
 
