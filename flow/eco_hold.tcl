@@ -47,11 +47,96 @@ if {[env_var_exists_and_non_empty DVE_ECO_DESIGN] && $::env(DVE_ECO_DESIGN)} {
     repair_design -verbose
 }
 
+# Slew by driver size where asked (DVE_ECO_SLEW_SIZE, the limit in ps to
+# reach at every corner): each driver of a net with a pin over it steps up
+# to the next larger cell of its family and threshold, three rounds at most.
+# No buffer is added, since a new net has no route to estimate it from.
+proc eco_slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+
+proc eco_larger_cell {master} {
+    if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?f?)_(ASAP7_75t_\w+)$} $master -> family drive suffix]} {
+        return ""
+    }
+    set area [get_property [lindex [get_lib_cells */$master] 0] area]
+    set best ""
+    set best_area 0
+    foreach cell [get_lib_cells */${family}x*_$suffix] {
+        set name [get_name $cell]
+        if {[string match *xp* $name] || [string match *x1p* $name]
+            || ![regexp "^${family}x(\[0-9\]+f?)_$suffix\$" $name]} {
+            continue
+        }
+        set cell_area [get_property $cell area]
+        if {$cell_area > $area && ($best eq "" || $cell_area < $best_area)} {
+            set best $name
+            set best_area $cell_area
+        }
+    }
+    return $best
+}
+
+proc eco_slew_size {limit} {
+    set_max_transition $limit [current_design]
+    for {set round 1} {$round <= 3} {incr round} {
+        set drivers [dict create]
+        foreach name [eco_slew_violators] {
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+        set sized 0
+        set largest 0
+        foreach inst [dict keys $drivers] {
+            set cell [get_cells $inst]
+            set larger [eco_larger_cell [get_property $cell ref_name]]
+            if {$larger eq ""} {
+                incr largest
+                if {$round == 3} {
+                    puts "eco_hold: no larger cell for $inst ([get_property $cell ref_name])"
+                }
+                continue
+            }
+            replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+            incr sized
+        }
+        puts "eco_hold: slew round $round, [dict size $drivers] drivers over $limit ps, $sized sized up, $largest without a larger cell"
+        if {!$sized} {
+            break
+        }
+    }
+    puts "eco_hold: [llength [eco_slew_violators]] pins over $limit ps after sizing"
+}
+# the SDC is written here, without the tighter limit
+if {[env_var_exists_and_non_empty DVE_ECO_SLEW_SIZE]} {
+    write_sdc -no_timestamp $eco_results/6_1_fill.sdc
+    eco_slew_size $::env(DVE_ECO_SLEW_SIZE)
+}
+
 # Setup first where asked, since its resized cells change hold. It sizes
 # cells only: a new buffer's net has no global route to estimate it from,
 # and setup repair with buffering stopped with RSZ-0074 (run lane_s13_eco).
 if {[info exists ::env(DVE_ECO_SETUP)] && $::env(DVE_ECO_SETUP)} {
-    repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
+    set setup_margin [expr {[env_var_exists_and_non_empty DVE_ECO_SETUP_MARGIN] ? $::env(DVE_ECO_SETUP_MARGIN) : 0}]
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
 }
 repair_timing -hold -hold_margin $::env(DVE_ECO_HOLD_MARGIN) -verbose
 
@@ -59,10 +144,10 @@ repair_timing -hold -hold_margin $::env(DVE_ECO_HOLD_MARGIN) -verbose
 # endpoints share, short of setup there (RSZ-0064): in lane_s25_eco2 the
 # span inputs' enable fans out from one port to about 600 registers, and
 # repair stopped at -43.0 ps on them. With DVE_ECO_PIN_DELAY, each endpoint
-# still short of hold gets delay cells of its own, at its D pin, from the
-# list in DVE_ECO_PIN_DELAY (cell and its delay at FF in ps, shortest
-# first), as long as its setup slack keeps DVE_ECO_PIN_DELAY_SETUP times
-# their delay at FF.
+# still short of hold gets delay cells of its own from the list in
+# DVE_ECO_PIN_DELAY (cell and its delay at FF in ps, shortest first), at
+# its D or SI pin, or else at the latest cell input of its path, where the
+# setup slack keeps DVE_ECO_PIN_DELAY_SETUP times their delay at FF.
 proc eco_pin_delay {} {
     set table $::env(DVE_ECO_PIN_DELAY)
     set ratio $::env(DVE_ECO_PIN_DELAY_SETUP)
@@ -84,16 +169,14 @@ proc eco_pin_delay {} {
     }
     set inserted 0
     set skipped 0
+    set walked 0
+    set used [dict create]
     foreach end $ends {
         lassign $end name port need setup
-        if {$port ni {D SI} || ![string is double -strict $setup]} {
-            incr skipped
-            continue
-        }
-        set pin [get_pins $name]
         if {$need > 4 * $longest_ps} {
             error "eco_hold: $name is $need ps short of hold, more than four delay cells"
         }
+
         # cells: the longest as often as needed, then the shortest that covers the rest
         set cells {}
         set covered 0.0
@@ -108,20 +191,73 @@ proc eco_pin_delay {} {
                 break
             }
         }
-        if {$setup < $ratio * $covered} {
-            incr skipped
-            continue
+
+        # A macro pin, or a pin whose setup would not keep the delay: the
+        # delay goes on the latest cell input of the failing path whose
+        # setup slack keeps it, ahead of the join of a setup-critical
+        # select (bank 3's write data, run lane_s30h).
+        if {$port in {D SI} && [string is double -strict $setup] && $setup >= $ratio * $covered} {
+            set target $name
+        } else {
+            set target [eco_walk_pin $name [expr {$ratio * $covered}]]
+            if {$target eq "" || [dict exists $used $target]} {
+                incr skipped
+                continue
+            }
+            incr walked
+            puts "eco_hold: $name mended at $target"
         }
+        dict set used $target 1
         foreach cell $cells {
             incr inserted
-            insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-                -buffer_name eco_hold_pin$inserted -net_name eco_hold_net$inserted
+            incr ::eco_pin_cells
+            insert_buffer -buffer_cell $cell -load_pins [list [get_pins $target]] \
+                -buffer_name eco_hold_pin$::eco_pin_cells -net_name eco_hold_net$::eco_pin_cells
         }
     }
-    puts "eco_hold: [llength $ends] endpoints under the hold margin after repair, $inserted delay cells at their pins, $skipped left (no D or SI pin, or short of setup)"
+    puts "eco_hold: [llength $ends] endpoints under the hold margin, $inserted delay cells, $walked endpoints mended up the path, $skipped left (no pin on the path keeps setup, or one mended already)"
+    return [expr {$inserted}]
+}
+
+# the latest cell input on the endpoint's shortest path, the endpoint
+# excluded, whose setup slack keeps the given time
+proc eco_walk_pin {endpoint keep} {
+    set paths [find_timing_paths -to [get_pins $endpoint] -path_delay min -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        return ""
+    }
+    set points [lreverse [get_property [lindex $paths 0] points]]
+    foreach point [lrange $points 1 end] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input" || [get_property $pin is_hierarchical]} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]]} {
+            break
+        }
+        set setup [get_property $pin slack_max]
+        if {[string is double -strict $setup] && $setup >= $keep} {
+            return [get_full_name $pin]
+        }
+    }
+    return ""
 }
 if {[env_var_exists_and_non_empty DVE_ECO_PIN_DELAY]} {
-    eco_pin_delay
+    set ::eco_pin_cells 0
+    for {set round 1} {$round <= 3} {incr round} {
+        if {![eco_pin_delay]} {
+            break
+        }
+    }
+
+    # the delay cells' setup cost, by sizing again, the delay cells kept
+    if {[info exists ::env(DVE_ECO_SETUP)] && $::env(DVE_ECO_SETUP)} {
+        set delay_cells [get_cells -quiet -filter "ref_name =~ HB*"]
+        set_dont_touch $delay_cells
+        repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
+        unset_dont_touch $delay_cells
+    }
     report_worst_slack -min -digits 1
     report_worst_slack -max -digits 1
 }
@@ -293,6 +429,7 @@ if {[env_var_exists_and_non_empty DVE_ECO_REROUTE_ABOVE] && $reroute_nets > $::e
 if {[info exists ::env(DVE_ECO_DRY)] && $::env(DVE_ECO_DRY)} {
     report_worst_slack -min -digits 1
     report_worst_slack -max -digits 1
+    report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1
     puts "eco_hold: stopped before detailed routing"
     exit
 }
@@ -345,5 +482,7 @@ global_connect
 check_placement -verbose
 
 write_db $eco_results/6_1_fill.odb
-write_sdc -no_timestamp $eco_results/6_1_fill.sdc
+if {![env_var_exists_and_non_empty DVE_ECO_SLEW_SIZE]} {
+    write_sdc -no_timestamp $eco_results/6_1_fill.sdc
+}
 puts "eco_hold: written to $eco_results"

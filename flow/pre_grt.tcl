@@ -20,6 +20,27 @@ if {[env_var_exists_and_non_empty DVE_GRT_ADJUSTMENT]} {
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(DVE_GRT_ADJUSTMENT)
 }
 
+# Places where the detailed router runs out of room get a derate of their
+# own: DVE_GRT_REGIONS holds groups of x0 y0 x1 y1 (um), the layers and the
+# adjustment. At the 15% derate the lane's south-west corner, where the span
+# input registers and the stepper sit beside the west pins, kept 34
+# violations after 21 detailed-route iterations, 8 of them shorts (run
+# lane_s30h). At the platform's 25% it kept 32 of the first global route's
+# 35 congested places and routed clean (lane_s29); at 35% global route left
+# 1,921 overflows there (lane_s31's first start).
+if {[env_var_exists_and_non_empty DVE_GRT_REGIONS]} {
+    set regions $::env(DVE_GRT_REGIONS)
+    if {[llength $regions] % 6 != 0} {
+        error "pre_grt: DVE_GRT_REGIONS needs groups of x0 y0 x1 y1 layers adjustment"
+    }
+    foreach {x0 y0 x1 y1 layers adjustment} $regions {
+        foreach layer [split $layers ,] {
+            set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
+            puts "pre_grt: $layer derated by $adjustment in $x0 $y0 $x1 $y1 um"
+        }
+    }
+}
+
 # clock nets on the layers that the tree was built for
 if {[info exists ::env(DVE_CLOCK_LAYERS)]} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(DVE_CLOCK_LAYERS)

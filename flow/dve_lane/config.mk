@@ -196,6 +196,7 @@ export DVE_SPLIT_NETS = register
 # dirty layout whose violations are counted at sign-off.
 export PRE_GLOBAL_ROUTE_TCL = $(DVE_FLOW)/pre_grt.tcl
 export DVE_GRT_ADJUSTMENT = 0.15
+export DVE_GRT_REGIONS = 0 0 20 36 M2,M3,M4 0.25
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
 # Setup and hold repair at global route. Hold repair there reroutes after
@@ -239,7 +240,12 @@ export ENABLE_RESISTANCE_AWARE = 1
 # (u_window/load_slew16315, on the select's fanout to bank 3) took a
 # 1,119 ps edge after 372 ps of wire: setup -565.4 ps in the final report.
 export DVE_ECO_DESIGN = 0
+# Slew by driver size instead, to 290 ps at every corner: 53 pins kept up
+# to 0.475 ns at SS against 0.32 ns after the routed lane's global-route
+# slew repair (run lane_s30h).
+export DVE_ECO_SLEW_SIZE = 290
 export DVE_ECO_SETUP = 1
+export DVE_ECO_SETUP_MARGIN = 5
 export DVE_ECO_HOLD_MARGIN = 6
 # Endpoints that hold repair leaves get delay cells at their own D or SI
 # pin (flow/eco_hold.tcl): cell and its delay at FF in ps (the Liberty's
