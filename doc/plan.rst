@@ -1553,6 +1553,9 @@ place of eight requests                       behind the five of the first: that
 crossing FIFOs cleared only through the       the crossing proof (``tests/crossing``) on the earlier RTL: after a
 reset round, fabric handshakes from           fabric reset the main side could read a return entry never written
 registers, not from the ``aresetn`` pin
+reset bridge: a main reset that finds the     the crossing proof with one main reset more, reaching the bridge in
+acknowledge still seen after RELEASE waits    RELEASE: the main side read a return entry that the fabric side had
+for it to fall before it requests again       cleared for the next request
 ============================================  ======================================================================
 
 Departures from the architecture plan

@@ -15,11 +15,13 @@ module dve_reset_bridge (
   typedef enum logic [1:0] {
     REQUEST = 2'd0,
     RELEASE = 2'd1,
-    RUN     = 2'd2
+    RUN     = 2'd2,
+    RESTART = 2'd3
   } state_t;
 
   state_t state;
   state_t state_next;
+  state_t state_reset;
   logic   request;
   logic   request_seen;
   logic   alarm;
@@ -48,6 +50,11 @@ module dve_reset_bridge (
           state_next = RUN;
         end
       end
+      RESTART: begin
+        if (!acknowledge_seen) begin
+          state_next = REQUEST;
+        end
+      end
       default: begin
         if (alarm_seen) begin
           state_next = REQUEST;
@@ -56,12 +63,18 @@ module dve_reset_bridge (
     endcase
   end
 
+  // A reset that finds the acknowledge still seen after RELEASE waits in
+  // RESTART for it to fall before it requests again. A request raised at
+  // once would pass through RELEASE to RUN on the old acknowledge, while the
+  // fabric side clears its pointers for the new request.
+  assign state_reset = ((state == RELEASE || state == RESTART) && acknowledge_seen) ? RESTART : REQUEST;
+
   // The main side clears its FIFO pointers in RELEASE, where the
   // acknowledge shows the fabric side stopped. That side keeps the
   // acknowledge until it sees them at zero.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= REQUEST;
+      state <= state_reset;
       main_flush <= 1'b1;
       main_cancel <= 1'b0;
       main_clear <= 1'b0;

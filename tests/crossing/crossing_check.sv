@@ -343,9 +343,10 @@ module crossing_check (
   end
 
   // Power-up: both pins stay low until each domain has had five edges, in
-  // which a synchronizer delivers its reset, and then each has had four
-  // more, which flush the synchronizers from the other domain. Later resets
-  // are free.
+  // which a synchronizer delivers its reset. The main domain then has five
+  // more, which flush the synchronizers from the fabric side and let the
+  // bridge leave RESTART, and after those the fabric domain has four, which
+  // flush the synchronizers from the main side. Later resets are free.
   logic [2:0] main_reset_edges;
   logic [2:0] fabric_reset_edges;
   logic [2:0] main_settle_edges;
@@ -372,12 +373,12 @@ module crossing_check (
   always_ff @(posedge aclk) begin
     if (fabric_reset_edges != 3'd5) begin
       fabric_reset_edges <= fabric_reset_edges + 3'd1;
-    end else if (both_reset && !fabric_started) begin
+    end else if (main_started && !fabric_started) begin
       fabric_settle_edges <= fabric_settle_edges + 3'd1;
     end
   end
 
-  assign main_started = (main_settle_edges == 3'd4);
+  assign main_started = (main_settle_edges == 3'd5);
   assign fabric_started = (fabric_settle_edges == 3'd4);
   assign started = main_started && fabric_started;
 
@@ -475,6 +476,7 @@ module crossing_check (
   localparam logic [1:0] REQUEST = 2'd0;
   localparam logic [1:0] RELEASE = 2'd1;
   localparam logic [1:0] RUN = 2'd2;
+  localparam logic [1:0] RESTART = 2'd3;
 
   // more internals, connected by the proof script after flattening
   logic [3:0]   return_write_seen_d_before;
@@ -789,8 +791,8 @@ module crossing_check (
   always_comb begin
     power_up_holds = (acknowledge_age != 2'd3)
                   && (main_reset_edges <= 3'd5) && (fabric_reset_edges <= 3'd5)
-                  && (main_settle_edges <= 3'd4) && (fabric_settle_edges <= 3'd4)
-                  && (main_settle_edges == '0 || both_reset) && (fabric_settle_edges == '0 || both_reset);
+                  && (main_settle_edges <= 3'd5) && (fabric_settle_edges <= 3'd4)
+                  && (main_settle_edges == '0 || both_reset) && (fabric_settle_edges == '0 || main_started);
     if (!started) begin
       power_up_holds = power_up_holds && (return_fresh == '0) && (request_fresh == '0)
                     && (round == BOTH) && (reset_phase == 2'd0);
@@ -811,7 +813,8 @@ module crossing_check (
         power_up_holds = power_up_holds && !main_reset_late && !main_rst_n;
       end
       if (main_reset_edges == 3'd5) begin
-        power_up_holds = power_up_holds && (bridge_state == REQUEST) && main_flush && !main_clear && !main_cancel
+        power_up_holds = power_up_holds && (bridge_state == REQUEST || bridge_state == RESTART)
+                      && main_flush && !main_clear && !main_cancel
                       && !head_valid && !ready_valid && !error_seen && !fill_valid && (stage == '0) && !room;
       end
       if (fabric_reset_edges >= 3'd1) begin
@@ -840,8 +843,11 @@ module crossing_check (
       if (main_settle_edges >= 3'd3) begin
         power_up_holds = power_up_holds && (to_main_middle == 2'b10);
       end
-      if (main_started) begin
+      if (main_settle_edges >= 3'd4) begin
         power_up_holds = power_up_holds && (to_main_late == 2'b10);
+      end
+      if (main_started) begin
+        power_up_holds = power_up_holds && (bridge_state == REQUEST);
       end
       if (fabric_settle_edges >= 3'd1) begin
         power_up_holds = power_up_holds && to_fabric_d_before
@@ -940,7 +946,7 @@ module crossing_check (
   always_comb begin
     handshake_holds = 1'b1;
     if (started) begin
-      handshake_holds = (bridge_state != 2'd3) && (main_flush == (bridge_state != RUN))
+      handshake_holds = (bridge_state != RESTART) && (main_flush == (bridge_state != RUN))
                      && (main_clear == (bridge_state == RELEASE)) && (!main_cancel || bridge_state == REQUEST)
                      && (!acknowledge || !alarm) && (!(acknowledge && request_seen) || request_held)
                      && (!(request_seen && !acknowledge) || bridge_state == REQUEST);
