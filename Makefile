@@ -34,15 +34,16 @@ check-x:
 # late, and the same with the fabric's pointers cleared on its own reset,
 # which must end in a counterexample
 CROSSING_PROOF ?= tests/crossing/crossing_proof.sh
-CROSSING_FAULTS := reset_clear reset_counted gray_late reset_anytime clear_early read_half binary_sent pointer_back error_word
+CROSSING_FAULTS := reset_clear reset_counted gray_late reset_anytime clear_early read_half binary_sent pointer_back error_word \
+                   settle_short restart_skipped restart_early restart_request round_ends
 check-crossing:
 	$(CROSSING_PROOF)
 
 test-crossing:
 	tests/crossing/crossing_proof.sh reset_clear
 
-# one main reset more, reaching the bridge in its release state; fails on
-# the current RTL
+# the same proof with one main reset more, falling in the request or release
+# state of a round
 check-crossing-second-reset:
 	tests/crossing/crossing_proof.sh second_reset
 

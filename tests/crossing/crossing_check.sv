@@ -385,9 +385,13 @@ module crossing_check (
   // One reset at a time. A pin may fall only while the round of the last
   // reset is over: the main side has stopped for it and runs again, the
   // fabric side is not held and both pins are high. The two pins never
-  // fall together, and a reset may last any time.
+  // fall together, and a reset may last any time. The second-reset run
+  // also lets the main pin fall once where second_allowed holds.
   logic [1:0] reset_phase;
   logic       idle;
+  logic       second_allowed;
+  logic       second_fall;
+  logic       again;
   logic       rst_n_before;
   logic       aresetn_before;
   logic       rst_n_fell;
@@ -417,7 +421,7 @@ module crossing_check (
           end
         end
         default: begin
-          if (!main_flush && !fabric_hold && rst_n && aresetn) begin
+          if (!main_flush && !fabric_hold && rst_n && aresetn && !again) begin
             reset_phase <= 2'd0;
           end
         end
@@ -470,7 +474,7 @@ module crossing_check (
     end
   end
 
-  // Inductive strengthening. The seven groups below are asserted like the
+  // Inductive strengthening. The nine groups below are asserted like the
   // properties above, so the proof shows each of them, and k-induction may
   // take them as given for the steps before the one that it checks.
   localparam logic [1:0] REQUEST = 2'd0;
@@ -624,7 +628,7 @@ module crossing_check (
         round <= MAIN;
       end else if (aresetn_fell) begin
         round <= FABRIC;
-      end else if (!main_flush && !fabric_hold && rst_n && aresetn && (round == BOTH || reset_phase == 2'd2)) begin
+      end else if (!main_flush && !fabric_hold && rst_n && aresetn && !again && (round == BOTH || reset_phase == 2'd2)) begin
         round <= NONE;
       end
     end
@@ -641,6 +645,38 @@ module crossing_check (
   always @($global_clock) begin
     if (started && (rst_n_fell || aresetn_fell) && !$past(idle)) begin
       second_used <= 1'b1;
+    end
+  end
+
+  // The second-reset run lets the main pin fall once more in a round's
+  // REQUEST or RELEASE, once the fabric side has cleared its alarm and both
+  // earlier resets have passed their synchronizers.
+  assign second_allowed = started && (bridge_state == RELEASE || bridge_state == REQUEST) && !alarm && aresetn
+                          && settled(main_reset_d_before, main_reset_meta, main_reset_middle, main_reset_late,
+                                     main_reset_lag, 1'b1)
+                          && settled(fabric_reset_d_before, fabric_reset_meta, fabric_reset_middle, fabric_reset_late,
+                                     fabric_reset_lag, 1'b1);
+
+  // The main pin fell outside the idle state, and the bridge has neither
+  // taken that reset nor lost it from the synchronizer.
+  logic idle_before;
+  logic main_rst_n_before;
+
+  initial begin
+    again = 1'b0;
+  end
+
+  assign second_fall = started && rst_n_fell && !idle_before;
+
+  always @($global_clock) begin
+    idle_before <= idle;
+    main_rst_n_before <= main_rst_n;
+    if (second_fall) begin
+      again <= 1'b1;
+    end else if ((clk_edge && !main_rst_n_before)
+                 || (rst_n && settled(main_reset_d_before, main_reset_meta, main_reset_middle, main_reset_late,
+                                      main_reset_lag, 1'b1))) begin
+      again <= 1'b0;
     end
   end
 
@@ -888,7 +924,7 @@ module crossing_check (
     end
     if (started) begin
       pointers_hold = pointers_hold && (!acknowledge || fabric_cleared)
-                   && (fabric_cleared || (round == BOTH && request_seen && bridge_state == REQUEST))
+                   && (fabric_cleared || ((round == BOTH || second_used) && request_seen && bridge_state == REQUEST))
                    && (return_write_seen_lag != 2'd3) && (return_read_seen_lag != 2'd3)
                    && (request_write_seen_lag != 2'd3) && (request_read_seen_lag != 2'd3)
                    && (to_main_lag != 2'd3) && (to_fabric_lag != 2'd3)
@@ -919,7 +955,7 @@ module crossing_check (
         reset_pins_hold = reset_pins_hold
                        && one_pulse(aresetn, fabric_reset_d_before, fabric_reset_meta, fabric_reset_middle, fabric_reset_late, fabric_reset_lag);
       end
-      if ((round == MAIN || round == BOTH) && bridge_state == REQUEST) begin
+      if (!again && !second_fall && (round == MAIN || round == BOTH) && (bridge_state == REQUEST || bridge_state == RESTART)) begin
         reset_pins_hold = reset_pins_hold && (!main_reset_d_before || rst_n)
                        && turning(main_reset_d_before, main_reset_meta, main_reset_middle, main_reset_late, main_reset_lag, 1'b1);
       end
@@ -927,8 +963,8 @@ module crossing_check (
         reset_pins_hold = reset_pins_hold && (!fabric_reset_d_before || aresetn)
                        && turning(fabric_reset_d_before, fabric_reset_meta, fabric_reset_middle, fabric_reset_late, fabric_reset_lag, 1'b1);
       end
-      if (round == NONE || round == FABRIC || ((round == MAIN || round == BOTH) && bridge_state == RELEASE)
-          || (round == MAIN && bridge_state == RUN && reset_phase == 2'd2) || (round == BOTH && bridge_state == RUN)) begin
+      if (!again && !second_fall && (round == NONE || round == FABRIC || ((round == MAIN || round == BOTH) && bridge_state == RELEASE)
+                     || (round == MAIN && bridge_state == RUN && reset_phase == 2'd2) || (round == BOTH && bridge_state == RUN))) begin
         reset_pins_hold = reset_pins_hold
                        && settled(main_reset_d_before, main_reset_meta, main_reset_middle, main_reset_late, main_reset_lag, 1'b1);
       end
@@ -940,13 +976,26 @@ module crossing_check (
     end
   end
 
+  // the request low after RELEASE as the fabric side sees it, and the
+  // acknowledge on its way down
+  logic request_down;
+
+  assign request_down = !alarm && !to_main_d_before[1] && (!request_seen || acknowledge)
+                     && (to_main_meta[0] || !to_main_meta[1])
+                     && (to_main_lag == 2'd0 || to_main_middle[0] || !to_main_middle[1])
+                     && (to_main_lag != 2'd2 || to_main_late[0] || !to_main_late[1])
+                     && (to_main_d_before[0] || !acknowledge)
+                     && turning(to_main_d_before[0], to_main_meta[0], to_main_middle[0], to_main_late[0], to_main_lag, 1'b0)
+                     && turning(to_fabric_d_before, to_fabric_meta, to_fabric_middle, to_fabric_late, to_fabric_lag, 1'b0)
+                     && (acknowledge || settled(to_fabric_d_before, to_fabric_meta, to_fabric_middle, to_fabric_late, to_fabric_lag, 1'b0));
+
   // the request, acknowledge and alarm through a round
   logic handshake_holds;
 
   always_comb begin
     handshake_holds = 1'b1;
     if (started) begin
-      handshake_holds = (bridge_state != RESTART) && (main_flush == (bridge_state != RUN))
+      handshake_holds = (main_flush == (bridge_state != RUN))
                      && (main_clear == (bridge_state == RELEASE)) && (!main_cancel || bridge_state == REQUEST)
                      && (!acknowledge || !alarm) && (!(acknowledge && request_seen) || request_held)
                      && (!(request_seen && !acknowledge) || bridge_state == REQUEST);
@@ -967,14 +1016,7 @@ module crossing_check (
                        && turning(to_main_d_before[0], to_main_meta[0], to_main_middle[0], to_main_late[0], to_main_lag, 1'b1);
       end
       if (bridge_state == RELEASE) begin
-        handshake_holds = handshake_holds && !alarm && !to_main_d_before[1] && (!request_seen || acknowledge)
-                       && (to_main_meta[0] || !to_main_meta[1])
-                       && (to_main_lag == 2'd0 || to_main_middle[0] || !to_main_middle[1])
-                       && (to_main_lag != 2'd2 || to_main_late[0] || !to_main_late[1])
-                       && (to_main_d_before[0] || !acknowledge)
-                       && turning(to_main_d_before[0], to_main_meta[0], to_main_middle[0], to_main_late[0], to_main_lag, 1'b0)
-                       && turning(to_fabric_d_before, to_fabric_meta, to_fabric_middle, to_fabric_late, to_fabric_lag, 1'b0)
-                       && (acknowledge || settled(to_fabric_d_before, to_fabric_meta, to_fabric_middle, to_fabric_late, to_fabric_lag, 1'b0));
+        handshake_holds = handshake_holds && request_down;
       end
       if (bridge_state == RUN) begin
         handshake_holds = handshake_holds && !acknowledge && !request_seen
@@ -1037,6 +1079,18 @@ module crossing_check (
     end
   end
 
+  // the fabric side's pointers as the main side sees them once the request
+  // is low
+  logic write_seen_low;
+
+  assign write_seen_low = (return_write_bin <= 4'd8) && (request_read_bin == '0)
+                       && (binary4(return_write_seen_d_before) <= return_write_bin)
+                       && (return_write_bin - binary4(return_write_seen_d_before) <= 4'd1)
+                       && (binary4(return_write_seen_meta) <= binary4(return_write_seen_d_before))
+                       && (binary4(return_write_seen_middle) <= binary4(return_write_seen_meta))
+                       && (request_read_seen_d_before == '0) && (request_read_seen_meta == '0)
+                       && (request_read_seen_middle == '0);
+
   // each side's view of the other side's pointers
   logic windows_hold;
 
@@ -1061,12 +1115,7 @@ module crossing_check (
                             && request_read_seen_meta == '0 && request_read_seen_middle == '0 && request_read_seen_late == '0));
       end
       if (bridge_state == RELEASE) begin
-        windows_hold = windows_hold && (return_write_bin <= 4'd8) && (request_read_bin == '0)
-                    && (binary4(return_write_seen_d_before) <= return_write_bin)
-                    && (return_write_bin - binary4(return_write_seen_d_before) <= 4'd1)
-                    && (binary4(return_write_seen_meta) <= binary4(return_write_seen_d_before))
-                    && (binary4(return_write_seen_middle) <= binary4(return_write_seen_meta))
-                    && (request_read_seen_d_before == '0) && (request_read_seen_meta == '0) && (request_read_seen_middle == '0);
+        windows_hold = windows_hold && write_seen_low;
       end
     end
   end
@@ -1089,6 +1138,39 @@ module crossing_check (
     end
   end
 
+  // RESTART keeps the request low as RELEASE does, with the main side's
+  // pointers at zero, so the fabric side sees them there as it drops its
+  // acknowledge.
+  logic restart_holds;
+
+  always_comb begin
+    restart_holds = 1'b1;
+    if (started && bridge_state == RESTART) begin
+      restart_holds = (return_read_bin == '0) && (request_write_bin == '0) && request_down && write_seen_low
+                   && (!acknowledge
+                       || ((return_read_seen_meta != '0 || return_read_seen_d_before == '0)
+                           && (return_read_seen_middle != '0 || return_read_seen_meta == '0)
+                           && (return_read_seen_late != '0 || acknowledge_age == 2'd0 || return_read_seen_middle == '0)
+                           && (request_write_seen_meta != '0 || request_write_seen_d_before == '0)
+                           && (request_write_seen_middle != '0 || request_write_seen_meta == '0)
+                           && (request_write_seen_late != '0 || acknowledge_age == 2'd0
+                               || request_write_seen_middle == '0)));
+    end
+  end
+
+  // A second main reset on its way to the bridge. It fell in a round, so
+  // the round goes on as a main reset's round and cannot end before the
+  // bridge takes the reset or the synchronizer loses it.
+  logic second_holds;
+
+  always_comb begin
+    second_holds = 1'b1;
+    if (again) begin
+      second_holds = started && second_used && (round == MAIN) && (reset_phase != 2'd0) && !alarm
+                  && (bridge_state != RESTART || (clk_edge && !main_rst_n_before));
+    end
+  end
+
   always @($global_clock) begin
     assert (power_up_holds);
     assert (pointers_hold);
@@ -1097,6 +1179,8 @@ module crossing_check (
     assert (stopped_pointers_hold);
     assert (windows_hold);
     assert (contents_hold);
+    assert (restart_holds);
+    assert (second_holds);
   end
 
 endmodule

@@ -2,8 +2,8 @@
 # usage: tests/crossing/crossing_proof.sh [FAULT | second_reset]
 # Proves the crossing unit of dve (tests/crossing/crossing_check.sv) in
 # SymbiYosys by k-induction (smtbmc with yices), with abc pdr beside it, on
-# copies of the RTL under build/crossing. second_reset proves the harness's
-# own properties with one main reset more, falling in the release state.
+# copies of the RTL under build/crossing. second_reset proves the same with
+# one main reset more, falling in the request or release state of a round.
 # With FAULT the copy carries that fault, and the run passes only if the
 # proof finds a counterexample:
 #   reset_clear    the fabric side clears its FIFO pointers on its own reset
@@ -15,6 +15,12 @@
 #   binary_sent    a FIFO sends its binary write pointer across, not the Gray one
 #   pointer_back   a pointer's synchronizer may go back to its oldest stage
 #   error_word     the fabric side stores each beat with its error bit inverted
+#   settle_short   the main domain has four settling edges at power-up, not five
+# and with the second main reset:
+#   restart_skipped  a main reset in RELEASE goes back to REQUEST at once
+#   restart_early    a main reset in REQUEST waits in RESTART too
+#   restart_request  the request is high in RESTART too
+#   round_ends       the harness ends the round with the second reset on its way
 set -u
 cd "$(dirname "$0")/../.."
 fault=${1:-}
@@ -46,16 +52,14 @@ rewrite() {
 # function's name instead.
 rewrite dve_async_fifo.sv '    return bin;' '    to_bin = bin;'
 
+second_reset() {
+    rewrite crossing_check.sv '        assume ($past(idle));' '        assume ($past(idle) || (!second_used && rst_n_fell && $past(second_allowed)));'
+}
+
 expect=counterexample
 case $fault in
     "") expect=pass ;;
-    second_reset)
-        expect=pass
-        rewrite crossing_check.sv '        assume ($past(idle));' '        assume ($past(idle) || (!second_used && rst_n_fell && $past(bridge_state == RELEASE)));'
-        for group in power_up_holds pointers_hold reset_pins_hold handshake_holds stopped_pointers_hold windows_hold contents_hold; do
-            rewrite crossing_check.sv "    assert ($group);" "    assert (1'b1 || $group);"
-        done
-        ;;
+    second_reset) expect=pass; second_reset ;;
     reset_clear) rewrite dve_reset_bridge.sv 'assign fabric_clear = request_seen;' 'assign fabric_clear = request_seen || alarm;' ;;
     reset_counted) rewrite dve_axi_fabric.sv "      outstanding <= '0;" '      outstanding <= outstanding;' ;;
     gray_late) rewrite dve_async_fifo.sv '      write_gray <= write_bin_next ^ (write_bin_next >> 1);' '      write_gray <= write_bin ^ (write_bin >> 1);' ;;
@@ -64,6 +68,11 @@ case $fault in
     read_half) rewrite crossing_check.sv 'assign main_cleared = request_written_cleared && return_read_cleared;' 'assign main_cleared = request_written_cleared;' ;;
     binary_sent) rewrite dve_async_fifo.sv '    .d  (write_gray),' '    .d  (write_bin),' ;;
     pointer_back) rewrite dve_sync.sv '    if (lag_choice > lag + 2'"'"'d1) begin' '    if (WIDTH < 3 && lag_choice > lag + 2'"'"'d1) begin' ;;
+    settle_short) rewrite crossing_check.sv "assign main_started = (main_settle_edges == 3'd5);" "assign main_started = (main_settle_edges == 3'd4);" ;;
+    restart_skipped) second_reset; rewrite dve_reset_bridge.sv '? RESTART : REQUEST;' '? REQUEST : REQUEST;' ;;
+    restart_early) second_reset; rewrite dve_reset_bridge.sv '(state == RELEASE || state == RESTART) && acknowledge_seen' '(state != RUN) && acknowledge_seen' ;;
+    restart_request) second_reset; rewrite dve_reset_bridge.sv 'assign request = (state == REQUEST);' 'assign request = (state == REQUEST || state == RESTART);' ;;
+    round_ends) second_reset; rewrite crossing_check.sv 'rst_n && aresetn && !again && (round == BOTH' 'rst_n && aresetn && (round == BOTH' ;;
     error_word) rewrite dve_axi_fabric.sv 'assign return_data = {m_axi_rdata, m_axi_rresp[1], m_axi_rlast, m_axi_rid};' 'assign return_data = {m_axi_rdata, !m_axi_rresp[1], m_axi_rlast, m_axi_rid};' ;;
     *) echo "crossing proof: FAIL unknown fault $fault"; exit 1 ;;
 esac
