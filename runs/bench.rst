@@ -227,21 +227,42 @@ Crossing proof
 
 ``make check-crossing`` runs ``tests/crossing/crossing_proof.sh``, which
 proves the crossing unit of ``dve`` in SymbiYosys by k-induction, with smtbmc
-and Yices at depth 4 and abc pdr beside it. On commit b05c71d it passes in
-40 s against its limit of 1,200 s, where abc pdr alone had been undecided
-after 3,600 s on the same RTL. With synchronizers that resolve a cycle early
-or late and one reset at a time, the main side takes only return words
-written since they were last read, the fabric side issues only requests
-written since they were last read, no entry is written over before it is
-read, a reset alone sets no fill error, and both AXI4 handshake outputs are
-low while ``aresetn`` is low.
+and Yices at depth 4 and abc pdr beside it. On commit e47e724 it passes in
+70 s with two jobs against its limit of 1,200 s (abc pdr alone had been
+undecided after 3,600 s on the RTL of b05c71d). With synchronizers that
+resolve a cycle early or late and one reset at a time, the main side takes
+only return words written since they were last read, the fabric side issues
+only requests written since they were last read, no entry is written over
+before it is read, a reset alone sets no fill error, and both AXI4 handshake
+outputs are low while ``aresetn`` is low.
 
-The induction rests on seven groups of strengthening invariants in the
+``make check-crossing-second-reset`` proves the same properties with one
+main reset more. Its pin may fall in the REQUEST or RELEASE state of any
+round, the power-up round included, once the fabric side has cleared its
+alarm and both earlier resets have passed their synchronizers. On e47e724 it
+passes by k-induction in 53 s. On 198e3ee, where the pin could fall in
+RELEASE only, abc pdr found a counterexample at step 38 in 126 s: the reset
+sent the bridge back to REQUEST under the old acknowledge, the main side
+passed through RELEASE to RUN, and it read a return entry that the fabric
+side had cleared for the new request. The bridge now waits in RESTART, with
+the request low, until the acknowledge falls.
+
+At power-up both pins stay low until each domain has had five clock edges,
+then the main domain five more, and after those the fabric domain four. The
+bridge's state register can start in RESTART, which it leaves only once the
+fabric side's reset has cleared the acknowledge and the synchronizer shows
+it, so the main domain needs its fifth settling edge (fault settle_short).
+The fabric's edges come last so that the fabric side sees the request before
+the pins rise. At 891 MHz and 1.0 GHz the whole sequence takes at most
+15.3 ns, within the 16 ``aclk`` cycles that ``aresetn`` must stay low.
+
+The induction rests on nine groups of strengthening invariants in the
 harness, which are asserted and proved with the properties. Each group fails
 on a planted fault of its own. ``tests/crossing/crossing_proof.sh FAULT``
 runs one fault and passes only when the proof ends in a counterexample, and
-``make test-crossing-faults`` runs them all (all nine failed as required at
-b05c71d).
+``make test-crossing-faults`` runs them all (all fourteen failed as
+required at e47e724, in 12 min 45 s with two jobs). The last four run with
+the second main reset.
 
 .. list-table::
    :header-rows: 1
@@ -252,40 +273,60 @@ b05c71d).
      - Step, time
    * - reset_clear (``make test-crossing``)
      - the fabric side clears its FIFO pointers on its own reset
-     - the main side takes a stale return word, windows, contents
-     - 36, 93 s
+     - windows, contents
+     - 45, 104 s
    * - reset_counted
      - the fabric side keeps its burst count through its reset
      - power-up
-     - 9, 6 s
+     - 9, 9 s
    * - gray_late
      - a FIFO's Gray write pointer lags its binary one by a push
      - pointers
-     - 1, 4 s
+     - 1, 5 s
    * - reset_anytime
      - either reset pin may fall at any time
      - reset pins
-     - 19, 9 s
+     - 27, 25 s
    * - clear_early
      - the main side clears its pointers in the request state too
      - handshake
-     - 22, 41 s
+     - 29, 54 s
    * - read_half
      - the acknowledge falls before the return read pointer is seen at zero
      - main pointers in a round, contents
-     - 27, 47 s
+     - 36, 52 s
    * - binary_sent
      - a FIFO sends its binary write pointer across
      - main pointers in a round
-     - 20, 9 s
+     - 27, 24 s
    * - pointer_back
      - a pointer's synchronizer may go back to its oldest stage
      - the fabric side issues a stale request, windows
-     - 30, 51 s
+     - 39, 57 s
    * - error_word
      - the fabric side stores each beat with its error bit inverted
      - contents
-     - 29, 78 s
+     - 40, 89 s
+   * - settle_short
+     - the main domain has four settling edges at power-up, not five
+     - power-up
+     - 17, 39 s
+   * - restart_skipped
+     - a main reset in RELEASE sends the bridge back to REQUEST at once, as on 198e3ee
+     - handshake
+     - 36, 80 s
+   * - restart_early
+     - a main reset in REQUEST also waits in RESTART
+     - RESTART
+     - 33, 52 s
+   * - restart_request
+     - the request is high in RESTART too
+     - handshake, RESTART
+     - 37, 93 s
+   * - round_ends
+     - the round may end with the second reset on its way to the bridge
+     - reset pins, second reset
+     - 41, 76 s
 
 Cases of the command path, lane choice, request queue and fill path
 ====================================================================
@@ -354,29 +395,12 @@ reasoning:
   input at each lane count, whose estimate peaks at 28 to 30 of 32 slots at
   six lanes. A stream whose tile columns all fold to one lane leaves that lane
   every other span.
-- The crossing proof assumes one reset at a time. With one main reset more,
-  reaching the bridge in the release state, the harness's own properties
-  fail (``make check-crossing-second-reset``, abc pdr, step 41 in 144 s at
-  7d12dae). The fabric side sees the request fall and the main side's
-  pointers at zero and drops its acknowledge. The reset puts the main side
-  back in the request state while its synchronizer still shows that
-  acknowledge, so the main side passes through the release state to RUN.
-  The fabric side takes a beat, then sees the new request and clears its
-  write pointer while the main side runs, and the main side reads the
-  cleared entry. A main pin that falls in the request state, with the reset
-  reaching the bridge after the release state was entered, fails the same
-  way. By the RTL, the fabric side then acknowledges a request that the main
-  side has dropped and stays held until it sees the main side's pointers at
-  zero, which they are no longer once the main side has read. A fabric reset
-  in the release state of a main reset's round gave no counterexample in
-  900 s, which decides nothing. A bridge whose reset keeps the release state
-  while the acknowledge is seen, so that the next request rises only after
-  the fabric side has dropped the last one, gave no counterexample for
-  either main order in 600 s. That change is not in the RTL, since its
-  power-up, where the release state can outlast the harness's settling
-  edges, is not proved. The runs other than the make target are probes, not
-  committed runs. The harness repeats ``dve``'s wiring of the crossing by
-  hand.
+- The crossing proofs cover one main reset more only where the second-reset
+  run lets its pin fall. A fabric reset inside the round of another reset, a
+  main reset while the fabric side is still in reset or holds its alarm, and
+  a main reset that falls again before its synchronizer has settled are not
+  proved, and ``make signoff`` runs the one-reset proof only. The harness
+  repeats ``dve``'s wiring of the crossing by hand.
 - A FRAME_START that applies a commit still holds the span behind it for one
   cycle.
 - The lane's mutant check on ``lane_s29`` caught 25 of 30 (bar 26), with

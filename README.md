@@ -48,17 +48,17 @@ Closed:
 - Specification, interface, design review (DR-1 to DR-24) and the two Murphi models.
 - Bit-exact reference model and the twelve bench cases generated from it; full-size RTL of both levels passing all twelve at exactly 384 cycles, frozen at commit 917c7cf (the specification's RTL freeze section lists the changes since, each with its reason).
 - The sustained workload at the fabric's 280 ns bound: 2,672 Mpix/s, no pixel late.
-- The defects found at the ports of `dve` after the last layout, each mended at its cause with a bench case that failed before the mend (the RTL freeze section of the design specification names them): a LINE_START and a BEAT alternating every cycle lost words (contexts4k); spans went to the lowest free lane, whose windows ran out below the full rate (rate2376); a lookup with less room than its requests in the lane's queue left its pixel late (keystone); after an AR hold a straddled 8K line stayed late (reset_fabric); a request of frame n was addressed from frame n + 2's pyramid (framestart). The return FIFO's pointers are cleared only through the reset round (found by the crossing proof on the earlier RTL), and `make signoff` runs the flat timing check and the crossing proof and fails with either (`make test-signoff-recipe`).
+- The defects found at the ports of `dve` after the last layout, each mended at its cause with a bench case that failed before the mend (the RTL freeze section of the design specification names them): a LINE_START and a BEAT alternating every cycle lost words (contexts4k); spans went to the lowest free lane, whose windows ran out below the full rate (rate2376); a lookup with less room than its requests in the lane's queue left its pixel late (keystone); after an AR hold a straddled 8K line stayed late (reset_fabric); a request of frame n was addressed from frame n + 2's pyramid (framestart). The return FIFO's pointers are cleared only through the reset round (found by the crossing proof on the earlier RTL), a main reset that finds the reset bridge in its release state waits there until the acknowledge falls (found by the crossing proof with one main reset more), and `make signoff` runs the flat timing check and the crossing proof and fails with either (`make test-signoff-recipe`).
 - Sign-off's rtl check passes all its items on the lane synthesized without implicit memories (`lane_s13`, `lane_s17`, `lane_s25_eco`).
 - The lane of the current RTL routed with no violation, DRC and LVS clean (`lane_s29`). With the register tree's detours gone (`lane_s30h`), its port skew, clock slew, IR, gate-level simulation, equivalence, rtl and mutant checks pass.
-- The crossing proof (`make check-crossing`) passes by k-induction in 37 s on the current RTL, and each of its planted faults fails (`make test-crossing`, `make test-crossing-faults`).
+- The crossing proof passes by k-induction on the current RTL, with one reset at a time (`make check-crossing`, 70 s) and with one main reset more in the request or release state of a round (`make check-crossing-second-reset`, 53 s), and each of its planted faults fails (`make test-crossing`, `make test-crossing-faults`).
 - Floorplans of both levels by script: the lane's edge registers held beside their pins (mean 5.6 um, at most 11.6 um, `lane_s22`), its macro row 5.4 um east of the middle, the top's west spine designed from the data flow (global-route overflow from 15,983 in `top_s6` to 33 in `top_s11`), top placement that repeats against two lane views (`top_s8e`, `top_s8f`), and the top's chains balanced with lock-up latches at every lane entry and exit.
 - Own checks, each seen to fail on a bad input: floorplan, supply rails, lane utilization, SLVT share, scan shift, scan-path proof, unknown outputs after reset, flat timing, hand-off views and the lane's modules against its netlist.
 
 Open (each in `signoff/pending`):
 - Lane closure. In `lane_s29` the global router, at the platform's 25% layer derate, detoured the register tree's west half to the lane's south edge (the root net took 245.7 um of wire for 70 um), and the launch of the worst path was clocked 139 ps after its capture. At a 15% derate global route leaves no overflow and 7% less wire, and with hold repaired there as well (`lane_s30h`, `runs/lane_s30.rst`) sign-off (not recorded, FAIL) gives setup -89.4 ps at SS, on bank 3's write data behind a delay cell of that hold repair, hold -14.3 ps at FF on 115 endpoints, port skew 42.9 ps within its limit, 53 slew misses, 26 of 30 mutants, and 34 routing markers with 4 shorts, nearly all in the lane's south-west corner beside the span input registers. Its ECO (estimate: setup -1.2 ps, hold -13.5 ps) was killed for lack of memory in its detailed route, with the sign-off beside it, and was started again at the end of the pass. Next: a derate of its own for the south-west corner, judged at global route, then the ECO and sign-off with `--record`.
 - Top closure. No top of the current RTL is routed. `top_s16` (`top_s15`'s tree against `lane_s29`'s tree views, routed globally at a 15% layer derate) reaches global route with 10 overflows and setup met, with hold left to the ECO (`runs/top_s16.rst`). Its detailed route held 38.8 GB on five threads in its first iteration and was stopped for the lane's route. `top_s6`, the last routed top, is of earlier RTL.
-- The crossing proof assumes one reset at a time. `make check-crossing-second-reset` (a second main reset reaching the reset bridge in its release state) fails: the main side reads a cleared return entry. A mend of the bridge is proposed in `runs/bench.rst` but has no decided proof and is not in the RTL.
+- The crossing proofs do not cover a fabric reset inside the round of another reset, a main reset while the fabric side is still in reset, or a main reset that falls again before its synchronizer has settled (`runs/bench.rst`). The reset bridge's RESTART state is in no layout run yet.
 - Flat timing, the block's clock tree, IR drop and layout checks, which follow from the two above.
 - Top cells and placed cells against the estimate (see the table).
 - Release 1.0: `make signoff` from an empty build rebuilds both levels and signs them off, but no session has run it through; it is not timed.
@@ -97,7 +97,7 @@ Required: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed
 | `make check-floorplan` | the floorplan check on the lane (`LANE_STAGE`) |
 | `make check-x` | unknown control outputs after reset, both levels, in Icarus |
 | `make check-crossing` | the clock-crossing unit (both FIFOs, the reset bridge, the fabric side and the fill return) proved in SymbiYosys with synchronizers that resolve a cycle early or late: no word read that was not written since a reset, no fill error from a reset alone (under a minute; `make test-crossing` and `make test-crossing-faults` show it failing on planted faults) |
-| `make check-crossing-second-reset` | the same proof with one main reset more, reaching the reset bridge in its release state; fails on the current RTL, a listed weakness (`runs/bench.rst`) |
+| `make check-crossing-second-reset` | the same proof with one main reset more, falling in the request or release state of a round once the fabric side has cleared its alarm (about a minute) |
 | `make check-lane-final` | the lane's own checks (floorplan, SLVT share, scan-path proof, utilization, scan shift) on its routed database after the ECO |
 | `make check-scan`, `make check-scan-top` | scan shift through every chain of the placed lane, or of the placed block |
 | `make ci` | what CI runs (`.ci/run`) |
