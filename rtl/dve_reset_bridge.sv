@@ -67,7 +67,12 @@ module dve_reset_bridge (
   // RESTART for it to fall before it requests again. A request raised at
   // once would pass through RELEASE to RUN on the old acknowledge, while the
   // fabric side clears its pointers for the new request.
-  assign state_reset = ((state == RELEASE || state == RESTART) && acknowledge_seen) ? RESTART : REQUEST;
+  always_comb begin
+    state_reset = REQUEST;
+    if ((state == RELEASE || state == RESTART) && acknowledge_seen) begin
+      state_reset = RESTART;
+    end
+  end
 
   // The main side clears its FIFO pointers in RELEASE, where the
   // acknowledge shows the fabric side stopped. That side keeps the

@@ -69,7 +69,7 @@ case $fault in
     binary_sent) rewrite dve_async_fifo.sv '    .d  (write_gray),' '    .d  (write_bin),' ;;
     pointer_back) rewrite dve_sync.sv '    if (lag_choice > lag + 2'"'"'d1) begin' '    if (WIDTH < 3 && lag_choice > lag + 2'"'"'d1) begin' ;;
     settle_short) rewrite crossing_check.sv "assign main_started = (main_settle_edges == 3'd5);" "assign main_started = (main_settle_edges == 3'd4);" ;;
-    restart_skipped) second_reset; rewrite dve_reset_bridge.sv '? RESTART : REQUEST;' '? REQUEST : REQUEST;' ;;
+    restart_skipped) second_reset; rewrite dve_reset_bridge.sv '      state_reset = RESTART;' '      state_reset = REQUEST;' ;;
     restart_early) second_reset; rewrite dve_reset_bridge.sv '(state == RELEASE || state == RESTART) && acknowledge_seen' '(state != RUN) && acknowledge_seen' ;;
     restart_request) second_reset; rewrite dve_reset_bridge.sv 'assign request = (state == REQUEST);' 'assign request = (state == REQUEST || state == RESTART);' ;;
     round_ends) second_reset; rewrite crossing_check.sv 'rst_n && aresetn && !again && (round == BOTH' 'rst_n && aresetn && (round == BOTH' ;;
