@@ -227,8 +227,8 @@ Crossing proof
 
 ``make check-crossing`` runs ``tests/crossing/crossing_proof.sh``, which
 proves the crossing unit of ``dve`` in SymbiYosys by k-induction, with smtbmc
-and Yices at depth 4 and abc pdr beside it. On commit e47e724 it passes in
-70 s with two jobs against its limit of 1,200 s (abc pdr alone had been
+and Yices at depth 4 and abc pdr beside it. On commit 7d79a20 it passes in
+77 s with two jobs against its limit of 1,200 s (abc pdr alone had been
 undecided after 3,600 s on the RTL of b05c71d). With synchronizers that
 resolve a cycle early or late and one reset at a time, the main side takes
 only return words written since they were last read, the fabric side issues
@@ -239,8 +239,8 @@ outputs are low while ``aresetn`` is low.
 ``make check-crossing-second-reset`` proves the same properties with one
 main reset more. Its pin may fall in the REQUEST or RELEASE state of any
 round, the power-up round included, once the fabric side has cleared its
-alarm and both earlier resets have passed their synchronizers. On e47e724 it
-passes by k-induction in 53 s. On 198e3ee, where the pin could fall in
+alarm and both earlier resets have passed their synchronizers. On 7d79a20 it
+passes by k-induction in 63 s. On 198e3ee, where the pin could fall in
 RELEASE only, abc pdr found a counterexample at step 38 in 126 s: the reset
 sent the bridge back to REQUEST under the old acknowledge, the main side
 passed through RELEASE to RUN, and it read a return entry that the fabric
@@ -261,7 +261,7 @@ harness, which are asserted and proved with the properties. Each group fails
 on a planted fault of its own. ``tests/crossing/crossing_proof.sh FAULT``
 runs one fault and passes only when the proof ends in a counterexample, and
 ``make test-crossing-faults`` runs them all (all fourteen failed as
-required at e47e724, in 12 min 45 s with two jobs). The last four run with
+required at 7d79a20, in 12 min 42 s with two jobs). The last four run with
 the second main reset.
 
 .. list-table::
@@ -274,11 +274,11 @@ the second main reset.
    * - reset_clear (``make test-crossing``)
      - the fabric side clears its FIFO pointers on its own reset
      - windows, contents
-     - 45, 104 s
+     - 46, 106 s
    * - reset_counted
      - the fabric side keeps its burst count through its reset
      - power-up
-     - 9, 9 s
+     - 9, 17 s
    * - gray_late
      - a FIFO's Gray write pointer lags its binary one by a push
      - pointers
@@ -286,47 +286,47 @@ the second main reset.
    * - reset_anytime
      - either reset pin may fall at any time
      - reset pins
-     - 27, 25 s
+     - 27, 12 s
    * - clear_early
      - the main side clears its pointers in the request state too
      - handshake
-     - 29, 54 s
+     - 29, 26 s
    * - read_half
      - the acknowledge falls before the return read pointer is seen at zero
-     - main pointers in a round, contents
-     - 36, 52 s
+     - main pointers in a round, windows, contents
+     - 36, 93 s
    * - binary_sent
      - a FIFO sends its binary write pointer across
      - main pointers in a round
-     - 27, 24 s
+     - 26, 12 s
    * - pointer_back
      - a pointer's synchronizer may go back to its oldest stage
      - the fabric side issues a stale request, windows
-     - 39, 57 s
+     - 40, 58 s
    * - error_word
      - the fabric side stores each beat with its error bit inverted
      - contents
-     - 40, 89 s
+     - 38, 101 s
    * - settle_short
      - the main domain has four settling edges at power-up, not five
-     - power-up
-     - 17, 39 s
+     - power-up (from step 17, the bridge in RESTART), windows, RESTART
+     - 24, 24 s
    * - restart_skipped
      - a main reset in RELEASE sends the bridge back to REQUEST at once, as on 198e3ee
      - handshake
-     - 36, 80 s
+     - 36, 86 s
    * - restart_early
      - a main reset in REQUEST also waits in RESTART
      - RESTART
-     - 33, 52 s
+     - 33, 59 s
    * - restart_request
      - the request is high in RESTART too
-     - handshake, RESTART
-     - 37, 93 s
+     - handshake
+     - 36, 89 s
    * - round_ends
      - the round may end with the second reset on its way to the bridge
      - reset pins, second reset
-     - 41, 76 s
+     - 40, 66 s
 
 Cases of the command path, lane choice, request queue and fill path
 ====================================================================

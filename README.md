@@ -51,7 +51,7 @@ Closed:
 - The defects found at the ports of `dve` after the last layout, each mended at its cause with a bench case that failed before the mend (the RTL freeze section of the design specification names them): a LINE_START and a BEAT alternating every cycle lost words (contexts4k); spans went to the lowest free lane, whose windows ran out below the full rate (rate2376); a lookup with less room than its requests in the lane's queue left its pixel late (keystone); after an AR hold a straddled 8K line stayed late (reset_fabric); a request of frame n was addressed from frame n + 2's pyramid (framestart). The return FIFO's pointers are cleared only through the reset round (found by the crossing proof on the earlier RTL), a main reset that finds the reset bridge in its release state waits there until the acknowledge falls (found by the crossing proof with one main reset more), and `make signoff` runs the flat timing check and the crossing proof and fails with either (`make test-signoff-recipe`).
 - Sign-off's rtl check passes all its items on the lane synthesized without implicit memories (`lane_s13`, `lane_s17`, `lane_s25_eco`).
 - The lane of the current RTL routed with no violation, DRC and LVS clean (`lane_s29`). With the register tree's detours gone (`lane_s30h`), its port skew, clock slew, IR, gate-level simulation, equivalence, rtl and mutant checks pass.
-- The crossing proof passes by k-induction on the current RTL, with one reset at a time (`make check-crossing`, 70 s) and with one main reset more in the request or release state of a round (`make check-crossing-second-reset`, 53 s), and each of its planted faults fails (`make test-crossing`, `make test-crossing-faults`).
+- The crossing proof passes by k-induction on the current RTL, with one reset at a time (`make check-crossing`, 77 s) and with one main reset more in the request or release state of a round (`make check-crossing-second-reset`, 63 s), and each of its planted faults fails (`make test-crossing`, `make test-crossing-faults`).
 - Floorplans of both levels by script: the lane's edge registers held beside their pins (mean 5.6 um, at most 11.6 um, `lane_s22`), its macro row 5.4 um east of the middle, the top's west spine designed from the data flow (global-route overflow from 15,983 in `top_s6` to 33 in `top_s11`), top placement that repeats against two lane views (`top_s8e`, `top_s8f`), and the top's chains balanced with lock-up latches at every lane entry and exit.
 - Own checks, each seen to fail on a bad input: floorplan, supply rails, lane utilization, SLVT share, scan shift, scan-path proof, unknown outputs after reset, flat timing, hand-off views and the lane's modules against its netlist.
 
