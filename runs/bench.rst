@@ -401,6 +401,11 @@ reasoning:
   a main reset that falls again before its synchronizer has settled are not
   proved, and ``make signoff`` runs the one-reset proof only. The harness
   repeats ``dve``'s wiring of the crossing by hand.
+- No bench run reaches the reset bridge's RESTART state, which only a main
+  reset in the few cycles of RELEASE enters. ``make test`` at 4272b95 (two
+  threads) leaves its three lines and their branches uncovered: 1,688 of
+  1,691 lines and 497 of 501 branches, 29 of 30 mutants and 18 of 20 in
+  control logic.
 - A FRAME_START that applies a commit still holds the span behind it for one
   cycle.
 - The lane's mutant check on ``lane_s29`` caught 25 of 30 (bar 26), with

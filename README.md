@@ -14,11 +14,11 @@ Each row names the run that gave its figure and, where it matters, the commit. R
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | at least 2,670 Mpix/s | 2,672 Mpix/s, with the fabric model at the specification's bound of 280 ns | bench `workload` in `make test` on commit d18a98b, `runs/bench.rst` |
+| sustained throughput | at least 2,670 Mpix/s | 2,672 Mpix/s, with the fabric model at the specification's bound of 280 ns | bench `workload` in `make test` on commit 4272b95, `runs/bench.rst` |
 | latency, command to pixel | exactly 384 cycles | 384 in all twelve bench runs | same |
-| bench runs | twelve pass, under 40 s together | twelve pass, 18.7 s of simulation | same |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (495 of 496; 4 of 808 points excluded with their reason in `signoff/dve.toml`) | same |
-| mutants | 85% of 30, and 70% of 20 in control logic | top 29 of 30 and 18 of 20; lane 26 of 30 (bar 26) and 20 of 20 | `make test` on d18a98b; lane: `signoff run` on `lane_s30h`, and with `--only design,bench,coverage,mutants` on ecca703 (`runs/bench.rst`) |
+| bench runs | twelve pass, under 40 s together | twelve pass, 24.6 s of simulation | same |
+| coverage | 90% of lines and branches | 99.8% of lines (1,688 of 1,691), 99.2% of branches (497 of 501; 4 of 814 points excluded with their reason in `signoff/dve.toml`); no run reaches the reset bridge's RESTART state | same |
+| mutants | 85% of 30, and 70% of 20 in control logic | top 29 of 30 and 18 of 20; lane 26 of 30 (bar 26) and 20 of 20 | `make test` on 4272b95; lane: `signoff run` on `lane_s30h`, and with `--only design,bench,coverage,mutants` on ecca703 (`runs/bench.rst`) |
 | lane setup and hold, both modes, SS and FF | no negative slack | setup -89.4 ps at SS (471 endpoints, the window's select into bank 3's write data through a hold delay cell), hold -14.3 ps at FF (115 endpoints), no ECO: open | `signoff run` on `lane_s30h` |
 | top setup and hold, both modes, SS and FF | no negative slack | `top_s16`: setup +0.5 ps at global route, hold left to the ECO (6,913 endpoints), not routed: open; the last routed top, `top_s6` on earlier RTL: setup -446.3 ps, hold -304.5 ps | `runs/top_s16.rst`; `signoff run` on `top_s6` |
 | flat timing across the hierarchy | no negative slack | setup -638.1 ps (slow), hold -328.4 ps (fast), functional mode: open | `make check-flat-sta` on `lane_s8` and `top_s6` |
