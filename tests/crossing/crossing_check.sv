@@ -343,9 +343,10 @@ module crossing_check (
   end
 
   // Power-up: both pins stay low until each domain has had five edges, in
-  // which a synchronizer delivers its reset, and then each has had four
-  // more, which flush the synchronizers from the other domain. Later resets
-  // are free.
+  // which a synchronizer delivers its reset. The main domain then has five
+  // more, which flush the synchronizers from the fabric side and let the
+  // bridge leave RESTART, and after those the fabric domain has four, which
+  // flush the synchronizers from the main side. Later resets are free.
   logic [2:0] main_reset_edges;
   logic [2:0] fabric_reset_edges;
   logic [2:0] main_settle_edges;
@@ -372,21 +373,25 @@ module crossing_check (
   always_ff @(posedge aclk) begin
     if (fabric_reset_edges != 3'd5) begin
       fabric_reset_edges <= fabric_reset_edges + 3'd1;
-    end else if (both_reset && !fabric_started) begin
+    end else if (main_started && !fabric_started) begin
       fabric_settle_edges <= fabric_settle_edges + 3'd1;
     end
   end
 
-  assign main_started = (main_settle_edges == 3'd4);
+  assign main_started = (main_settle_edges == 3'd5);
   assign fabric_started = (fabric_settle_edges == 3'd4);
   assign started = main_started && fabric_started;
 
   // One reset at a time. A pin may fall only while the round of the last
   // reset is over: the main side has stopped for it and runs again, the
   // fabric side is not held and both pins are high. The two pins never
-  // fall together, and a reset may last any time.
+  // fall together, and a reset may last any time. The second-reset run
+  // also lets the main pin fall once where second_allowed holds.
   logic [1:0] reset_phase;
   logic       idle;
+  logic       second_allowed;
+  logic       second_fall;
+  logic       again;
   logic       rst_n_before;
   logic       aresetn_before;
   logic       rst_n_fell;
@@ -416,7 +421,7 @@ module crossing_check (
           end
         end
         default: begin
-          if (!main_flush && !fabric_hold && rst_n && aresetn) begin
+          if (!main_flush && !fabric_hold && rst_n && aresetn && !again) begin
             reset_phase <= 2'd0;
           end
         end
@@ -469,12 +474,13 @@ module crossing_check (
     end
   end
 
-  // Inductive strengthening. The seven groups below are asserted like the
+  // Inductive strengthening. The nine groups below are asserted like the
   // properties above, so the proof shows each of them, and k-induction may
   // take them as given for the steps before the one that it checks.
   localparam logic [1:0] REQUEST = 2'd0;
   localparam logic [1:0] RELEASE = 2'd1;
   localparam logic [1:0] RUN = 2'd2;
+  localparam logic [1:0] RESTART = 2'd3;
 
   // more internals, connected by the proof script after flattening
   logic [3:0]   return_write_seen_d_before;
@@ -622,7 +628,7 @@ module crossing_check (
         round <= MAIN;
       end else if (aresetn_fell) begin
         round <= FABRIC;
-      end else if (!main_flush && !fabric_hold && rst_n && aresetn && (round == BOTH || reset_phase == 2'd2)) begin
+      end else if (!main_flush && !fabric_hold && rst_n && aresetn && !again && (round == BOTH || reset_phase == 2'd2)) begin
         round <= NONE;
       end
     end
@@ -639,6 +645,38 @@ module crossing_check (
   always @($global_clock) begin
     if (started && (rst_n_fell || aresetn_fell) && !$past(idle)) begin
       second_used <= 1'b1;
+    end
+  end
+
+  // The second-reset run lets the main pin fall once more in a round's
+  // REQUEST or RELEASE, once the fabric side has cleared its alarm and both
+  // earlier resets have passed their synchronizers.
+  assign second_allowed = started && (bridge_state == RELEASE || bridge_state == REQUEST) && !alarm && aresetn
+                          && settled(main_reset_d_before, main_reset_meta, main_reset_middle, main_reset_late,
+                                     main_reset_lag, 1'b1)
+                          && settled(fabric_reset_d_before, fabric_reset_meta, fabric_reset_middle, fabric_reset_late,
+                                     fabric_reset_lag, 1'b1);
+
+  // The main pin fell outside the idle state, and the bridge has neither
+  // taken that reset nor lost it from the synchronizer.
+  logic idle_before;
+  logic main_rst_n_before;
+
+  initial begin
+    again = 1'b0;
+  end
+
+  assign second_fall = started && rst_n_fell && !idle_before;
+
+  always @($global_clock) begin
+    idle_before <= idle;
+    main_rst_n_before <= main_rst_n;
+    if (second_fall) begin
+      again <= 1'b1;
+    end else if ((clk_edge && !main_rst_n_before)
+                 || (rst_n && settled(main_reset_d_before, main_reset_meta, main_reset_middle, main_reset_late,
+                                      main_reset_lag, 1'b1))) begin
+      again <= 1'b0;
     end
   end
 
@@ -789,8 +827,8 @@ module crossing_check (
   always_comb begin
     power_up_holds = (acknowledge_age != 2'd3)
                   && (main_reset_edges <= 3'd5) && (fabric_reset_edges <= 3'd5)
-                  && (main_settle_edges <= 3'd4) && (fabric_settle_edges <= 3'd4)
-                  && (main_settle_edges == '0 || both_reset) && (fabric_settle_edges == '0 || both_reset);
+                  && (main_settle_edges <= 3'd5) && (fabric_settle_edges <= 3'd4)
+                  && (main_settle_edges == '0 || both_reset) && (fabric_settle_edges == '0 || main_started);
     if (!started) begin
       power_up_holds = power_up_holds && (return_fresh == '0) && (request_fresh == '0)
                     && (round == BOTH) && (reset_phase == 2'd0);
@@ -811,7 +849,8 @@ module crossing_check (
         power_up_holds = power_up_holds && !main_reset_late && !main_rst_n;
       end
       if (main_reset_edges == 3'd5) begin
-        power_up_holds = power_up_holds && (bridge_state == REQUEST) && main_flush && !main_clear && !main_cancel
+        power_up_holds = power_up_holds && (bridge_state == REQUEST || bridge_state == RESTART)
+                      && main_flush && !main_clear && !main_cancel
                       && !head_valid && !ready_valid && !error_seen && !fill_valid && (stage == '0) && !room;
       end
       if (fabric_reset_edges >= 3'd1) begin
@@ -840,8 +879,11 @@ module crossing_check (
       if (main_settle_edges >= 3'd3) begin
         power_up_holds = power_up_holds && (to_main_middle == 2'b10);
       end
-      if (main_started) begin
+      if (main_settle_edges >= 3'd4) begin
         power_up_holds = power_up_holds && (to_main_late == 2'b10);
+      end
+      if (main_started) begin
+        power_up_holds = power_up_holds && (bridge_state == REQUEST);
       end
       if (fabric_settle_edges >= 3'd1) begin
         power_up_holds = power_up_holds && to_fabric_d_before
@@ -882,7 +924,7 @@ module crossing_check (
     end
     if (started) begin
       pointers_hold = pointers_hold && (!acknowledge || fabric_cleared)
-                   && (fabric_cleared || (round == BOTH && request_seen && bridge_state == REQUEST))
+                   && (fabric_cleared || ((round == BOTH || second_used) && request_seen && bridge_state == REQUEST))
                    && (return_write_seen_lag != 2'd3) && (return_read_seen_lag != 2'd3)
                    && (request_write_seen_lag != 2'd3) && (request_read_seen_lag != 2'd3)
                    && (to_main_lag != 2'd3) && (to_fabric_lag != 2'd3)
@@ -913,7 +955,7 @@ module crossing_check (
         reset_pins_hold = reset_pins_hold
                        && one_pulse(aresetn, fabric_reset_d_before, fabric_reset_meta, fabric_reset_middle, fabric_reset_late, fabric_reset_lag);
       end
-      if ((round == MAIN || round == BOTH) && bridge_state == REQUEST) begin
+      if (!again && !second_fall && (round == MAIN || round == BOTH) && (bridge_state == REQUEST || bridge_state == RESTART)) begin
         reset_pins_hold = reset_pins_hold && (!main_reset_d_before || rst_n)
                        && turning(main_reset_d_before, main_reset_meta, main_reset_middle, main_reset_late, main_reset_lag, 1'b1);
       end
@@ -921,8 +963,8 @@ module crossing_check (
         reset_pins_hold = reset_pins_hold && (!fabric_reset_d_before || aresetn)
                        && turning(fabric_reset_d_before, fabric_reset_meta, fabric_reset_middle, fabric_reset_late, fabric_reset_lag, 1'b1);
       end
-      if (round == NONE || round == FABRIC || ((round == MAIN || round == BOTH) && bridge_state == RELEASE)
-          || (round == MAIN && bridge_state == RUN && reset_phase == 2'd2) || (round == BOTH && bridge_state == RUN)) begin
+      if (!again && !second_fall && (round == NONE || round == FABRIC || ((round == MAIN || round == BOTH) && bridge_state == RELEASE)
+                     || (round == MAIN && bridge_state == RUN && reset_phase == 2'd2) || (round == BOTH && bridge_state == RUN))) begin
         reset_pins_hold = reset_pins_hold
                        && settled(main_reset_d_before, main_reset_meta, main_reset_middle, main_reset_late, main_reset_lag, 1'b1);
       end
@@ -934,13 +976,26 @@ module crossing_check (
     end
   end
 
+  // the request low after RELEASE as the fabric side sees it, and the
+  // acknowledge on its way down
+  logic request_down;
+
+  assign request_down = !alarm && !to_main_d_before[1] && (!request_seen || acknowledge)
+                     && (to_main_meta[0] || !to_main_meta[1])
+                     && (to_main_lag == 2'd0 || to_main_middle[0] || !to_main_middle[1])
+                     && (to_main_lag != 2'd2 || to_main_late[0] || !to_main_late[1])
+                     && (to_main_d_before[0] || !acknowledge)
+                     && turning(to_main_d_before[0], to_main_meta[0], to_main_middle[0], to_main_late[0], to_main_lag, 1'b0)
+                     && turning(to_fabric_d_before, to_fabric_meta, to_fabric_middle, to_fabric_late, to_fabric_lag, 1'b0)
+                     && (acknowledge || settled(to_fabric_d_before, to_fabric_meta, to_fabric_middle, to_fabric_late, to_fabric_lag, 1'b0));
+
   // the request, acknowledge and alarm through a round
   logic handshake_holds;
 
   always_comb begin
     handshake_holds = 1'b1;
     if (started) begin
-      handshake_holds = (bridge_state != 2'd3) && (main_flush == (bridge_state != RUN))
+      handshake_holds = (main_flush == (bridge_state != RUN))
                      && (main_clear == (bridge_state == RELEASE)) && (!main_cancel || bridge_state == REQUEST)
                      && (!acknowledge || !alarm) && (!(acknowledge && request_seen) || request_held)
                      && (!(request_seen && !acknowledge) || bridge_state == REQUEST);
@@ -961,14 +1016,7 @@ module crossing_check (
                        && turning(to_main_d_before[0], to_main_meta[0], to_main_middle[0], to_main_late[0], to_main_lag, 1'b1);
       end
       if (bridge_state == RELEASE) begin
-        handshake_holds = handshake_holds && !alarm && !to_main_d_before[1] && (!request_seen || acknowledge)
-                       && (to_main_meta[0] || !to_main_meta[1])
-                       && (to_main_lag == 2'd0 || to_main_middle[0] || !to_main_middle[1])
-                       && (to_main_lag != 2'd2 || to_main_late[0] || !to_main_late[1])
-                       && (to_main_d_before[0] || !acknowledge)
-                       && turning(to_main_d_before[0], to_main_meta[0], to_main_middle[0], to_main_late[0], to_main_lag, 1'b0)
-                       && turning(to_fabric_d_before, to_fabric_meta, to_fabric_middle, to_fabric_late, to_fabric_lag, 1'b0)
-                       && (acknowledge || settled(to_fabric_d_before, to_fabric_meta, to_fabric_middle, to_fabric_late, to_fabric_lag, 1'b0));
+        handshake_holds = handshake_holds && request_down;
       end
       if (bridge_state == RUN) begin
         handshake_holds = handshake_holds && !acknowledge && !request_seen
@@ -1031,6 +1079,18 @@ module crossing_check (
     end
   end
 
+  // the fabric side's pointers as the main side sees them once the request
+  // is low
+  logic write_seen_low;
+
+  assign write_seen_low = (return_write_bin <= 4'd8) && (request_read_bin == '0)
+                       && (binary4(return_write_seen_d_before) <= return_write_bin)
+                       && (return_write_bin - binary4(return_write_seen_d_before) <= 4'd1)
+                       && (binary4(return_write_seen_meta) <= binary4(return_write_seen_d_before))
+                       && (binary4(return_write_seen_middle) <= binary4(return_write_seen_meta))
+                       && (request_read_seen_d_before == '0) && (request_read_seen_meta == '0)
+                       && (request_read_seen_middle == '0);
+
   // each side's view of the other side's pointers
   logic windows_hold;
 
@@ -1055,12 +1115,7 @@ module crossing_check (
                             && request_read_seen_meta == '0 && request_read_seen_middle == '0 && request_read_seen_late == '0));
       end
       if (bridge_state == RELEASE) begin
-        windows_hold = windows_hold && (return_write_bin <= 4'd8) && (request_read_bin == '0)
-                    && (binary4(return_write_seen_d_before) <= return_write_bin)
-                    && (return_write_bin - binary4(return_write_seen_d_before) <= 4'd1)
-                    && (binary4(return_write_seen_meta) <= binary4(return_write_seen_d_before))
-                    && (binary4(return_write_seen_middle) <= binary4(return_write_seen_meta))
-                    && (request_read_seen_d_before == '0) && (request_read_seen_meta == '0) && (request_read_seen_middle == '0);
+        windows_hold = windows_hold && write_seen_low;
       end
     end
   end
@@ -1083,6 +1138,39 @@ module crossing_check (
     end
   end
 
+  // RESTART keeps the request low as RELEASE does, with the main side's
+  // pointers at zero, so the fabric side sees them there as it drops its
+  // acknowledge.
+  logic restart_holds;
+
+  always_comb begin
+    restart_holds = 1'b1;
+    if (started && bridge_state == RESTART) begin
+      restart_holds = (return_read_bin == '0) && (request_write_bin == '0) && request_down && write_seen_low
+                   && (!acknowledge
+                       || ((return_read_seen_meta != '0 || return_read_seen_d_before == '0)
+                           && (return_read_seen_middle != '0 || return_read_seen_meta == '0)
+                           && (return_read_seen_late != '0 || acknowledge_age == 2'd0 || return_read_seen_middle == '0)
+                           && (request_write_seen_meta != '0 || request_write_seen_d_before == '0)
+                           && (request_write_seen_middle != '0 || request_write_seen_meta == '0)
+                           && (request_write_seen_late != '0 || acknowledge_age == 2'd0
+                               || request_write_seen_middle == '0)));
+    end
+  end
+
+  // A second main reset on its way to the bridge. It fell in a round, so
+  // the round goes on as a main reset's round and cannot end before the
+  // bridge takes the reset or the synchronizer loses it.
+  logic second_holds;
+
+  always_comb begin
+    second_holds = 1'b1;
+    if (again) begin
+      second_holds = started && second_used && (round == MAIN) && (reset_phase != 2'd0) && !alarm
+                  && (bridge_state != RESTART || (clk_edge && !main_rst_n_before));
+    end
+  end
+
   always @($global_clock) begin
     assert (power_up_holds);
     assert (pointers_hold);
@@ -1091,6 +1179,8 @@ module crossing_check (
     assert (stopped_pointers_hold);
     assert (windows_hold);
     assert (contents_hold);
+    assert (restart_holds);
+    assert (second_holds);
   end
 
 endmodule

@@ -14,11 +14,11 @@ Each row names the run that gave its figure and, where it matters, the commit. R
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | at least 2,670 Mpix/s | 2,672 Mpix/s, with the fabric model at the specification's bound of 280 ns | bench `workload` in `make test` on commit d18a98b, `runs/bench.rst` |
+| sustained throughput | at least 2,670 Mpix/s | 2,672 Mpix/s, with the fabric model at the specification's bound of 280 ns | bench `workload` in `make test` on commit 4272b95, `runs/bench.rst` |
 | latency, command to pixel | exactly 384 cycles | 384 in all twelve bench runs | same |
-| bench runs | twelve pass, under 40 s together | twelve pass, 18.7 s of simulation | same |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (495 of 496; 4 of 808 points excluded with their reason in `signoff/dve.toml`) | same |
-| mutants | 85% of 30, and 70% of 20 in control logic | top 29 of 30 and 18 of 20; lane 26 of 30 (bar 26) and 20 of 20 | `make test` on d18a98b; lane: `signoff run` on `lane_s30h`, and with `--only design,bench,coverage,mutants` on ecca703 (`runs/bench.rst`) |
+| bench runs | twelve pass, under 40 s together | twelve pass, 24.6 s of simulation | same |
+| coverage | 90% of lines and branches | 99.8% of lines (1,688 of 1,691), 99.2% of branches (497 of 501; 4 of 814 points excluded with their reason in `signoff/dve.toml`); no run reaches the reset bridge's RESTART state | same |
+| mutants | 85% of 30, and 70% of 20 in control logic | top 29 of 30 and 18 of 20; lane 26 of 30 (bar 26) and 20 of 20 | `make test` on 4272b95; lane: `signoff run` on `lane_s30h`, and with `--only design,bench,coverage,mutants` on ecca703 (`runs/bench.rst`) |
 | lane setup and hold, both modes, SS and FF | no negative slack | setup -89.4 ps at SS (471 endpoints, the window's select into bank 3's write data through a hold delay cell), hold -14.3 ps at FF (115 endpoints), no ECO: open | `signoff run` on `lane_s30h` |
 | top setup and hold, both modes, SS and FF | no negative slack | `top_s16`: setup +0.5 ps at global route, hold left to the ECO (6,913 endpoints), not routed: open; the last routed top, `top_s6` on earlier RTL: setup -446.3 ps, hold -304.5 ps | `runs/top_s16.rst`; `signoff run` on `top_s6` |
 | flat timing across the hierarchy | no negative slack | setup -638.1 ps (slow), hold -328.4 ps (fast), functional mode: open | `make check-flat-sta` on `lane_s8` and `top_s6` |
@@ -48,17 +48,17 @@ Closed:
 - Specification, interface, design review (DR-1 to DR-24) and the two Murphi models.
 - Bit-exact reference model and the twelve bench cases generated from it; full-size RTL of both levels passing all twelve at exactly 384 cycles, frozen at commit 917c7cf (the specification's RTL freeze section lists the changes since, each with its reason).
 - The sustained workload at the fabric's 280 ns bound: 2,672 Mpix/s, no pixel late.
-- The defects found at the ports of `dve` after the last layout, each mended at its cause with a bench case that failed before the mend (the RTL freeze section of the design specification names them): a LINE_START and a BEAT alternating every cycle lost words (contexts4k); spans went to the lowest free lane, whose windows ran out below the full rate (rate2376); a lookup with less room than its requests in the lane's queue left its pixel late (keystone); after an AR hold a straddled 8K line stayed late (reset_fabric); a request of frame n was addressed from frame n + 2's pyramid (framestart). The return FIFO's pointers are cleared only through the reset round (found by the crossing proof on the earlier RTL), and `make signoff` runs the flat timing check and the crossing proof and fails with either (`make test-signoff-recipe`).
+- The defects found at the ports of `dve` after the last layout, each mended at its cause with a bench case that failed before the mend (the RTL freeze section of the design specification names them): a LINE_START and a BEAT alternating every cycle lost words (contexts4k); spans went to the lowest free lane, whose windows ran out below the full rate (rate2376); a lookup with less room than its requests in the lane's queue left its pixel late (keystone); after an AR hold a straddled 8K line stayed late (reset_fabric); a request of frame n was addressed from frame n + 2's pyramid (framestart). The return FIFO's pointers are cleared only through the reset round (found by the crossing proof on the earlier RTL), a main reset that finds the reset bridge in its release state waits there until the acknowledge falls (found by the crossing proof with one main reset more), and `make signoff` runs the flat timing check and the crossing proof and fails with either (`make test-signoff-recipe`).
 - Sign-off's rtl check passes all its items on the lane synthesized without implicit memories (`lane_s13`, `lane_s17`, `lane_s25_eco`).
 - The lane of the current RTL routed with no violation, DRC and LVS clean (`lane_s29`). With the register tree's detours gone (`lane_s30h`), its port skew, clock slew, IR, gate-level simulation, equivalence, rtl and mutant checks pass.
-- The crossing proof (`make check-crossing`) passes by k-induction in 37 s on the current RTL, and each of its planted faults fails (`make test-crossing`, `make test-crossing-faults`).
+- The crossing proof passes by k-induction on the current RTL, with one reset at a time (`make check-crossing`, 77 s) and with one main reset more in the request or release state of a round (`make check-crossing-second-reset`, 63 s), and each of its planted faults fails (`make test-crossing`, `make test-crossing-faults`).
 - Floorplans of both levels by script: the lane's edge registers held beside their pins (mean 5.6 um, at most 11.6 um, `lane_s22`), its macro row 5.4 um east of the middle, the top's west spine designed from the data flow (global-route overflow from 15,983 in `top_s6` to 33 in `top_s11`), top placement that repeats against two lane views (`top_s8e`, `top_s8f`), and the top's chains balanced with lock-up latches at every lane entry and exit.
 - Own checks, each seen to fail on a bad input: floorplan, supply rails, lane utilization, SLVT share, scan shift, scan-path proof, unknown outputs after reset, flat timing, hand-off views and the lane's modules against its netlist.
 
 Open (each in `signoff/pending`):
 - Lane closure. In `lane_s29` the global router, at the platform's 25% layer derate, detoured the register tree's west half to the lane's south edge (the root net took 245.7 um of wire for 70 um), and the launch of the worst path was clocked 139 ps after its capture. At a 15% derate global route leaves no overflow and 7% less wire, and with hold repaired there as well (`lane_s30h`, `runs/lane_s30.rst`) sign-off (not recorded, FAIL) gives setup -89.4 ps at SS, on bank 3's write data behind a delay cell of that hold repair, hold -14.3 ps at FF on 115 endpoints, port skew 42.9 ps within its limit, 53 slew misses, 26 of 30 mutants, and 34 routing markers with 4 shorts, nearly all in the lane's south-west corner beside the span input registers. Its ECO (estimate: setup -1.2 ps, hold -13.5 ps) was killed for lack of memory in its detailed route, with the sign-off beside it, and was started again at the end of the pass. Next: a derate of its own for the south-west corner, judged at global route, then the ECO and sign-off with `--record`.
 - Top closure. No top of the current RTL is routed. `top_s16` (`top_s15`'s tree against `lane_s29`'s tree views, routed globally at a 15% layer derate) reaches global route with 10 overflows and setup met, with hold left to the ECO (`runs/top_s16.rst`). Its detailed route held 38.8 GB on five threads in its first iteration and was stopped for the lane's route. `top_s6`, the last routed top, is of earlier RTL.
-- The crossing proof assumes one reset at a time. `make check-crossing-second-reset` (a second main reset reaching the reset bridge in its release state) fails: the main side reads a cleared return entry. A mend of the bridge is proposed in `runs/bench.rst` but has no decided proof and is not in the RTL.
+- The crossing proofs do not cover a fabric reset inside the round of another reset, a main reset while the fabric side is still in reset, or a main reset that falls again before its synchronizer has settled (`runs/bench.rst`). The reset bridge's RESTART state is in no layout run yet.
 - Flat timing, the block's clock tree, IR drop and layout checks, which follow from the two above.
 - Top cells and placed cells against the estimate (see the table).
 - Release 1.0: `make signoff` from an empty build rebuilds both levels and signs them off, but no session has run it through; it is not timed.
@@ -97,7 +97,7 @@ Required: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed
 | `make check-floorplan` | the floorplan check on the lane (`LANE_STAGE`) |
 | `make check-x` | unknown control outputs after reset, both levels, in Icarus |
 | `make check-crossing` | the clock-crossing unit (both FIFOs, the reset bridge, the fabric side and the fill return) proved in SymbiYosys with synchronizers that resolve a cycle early or late: no word read that was not written since a reset, no fill error from a reset alone (under a minute; `make test-crossing` and `make test-crossing-faults` show it failing on planted faults) |
-| `make check-crossing-second-reset` | the same proof with one main reset more, reaching the reset bridge in its release state; fails on the current RTL, a listed weakness (`runs/bench.rst`) |
+| `make check-crossing-second-reset` | the same proof with one main reset more, falling in the request or release state of a round once the fabric side has cleared its alarm (about a minute) |
 | `make check-lane-final` | the lane's own checks (floorplan, SLVT share, scan-path proof, utilization, scan shift) on its routed database after the ECO |
 | `make check-scan`, `make check-scan-top` | scan shift through every chain of the placed lane, or of the placed block |
 | `make ci` | what CI runs (`.ci/run`) |
