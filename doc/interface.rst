@@ -418,7 +418,8 @@ Resets
 
 ``rst_n`` and ``aresetn`` are asynchronous at the pins and synchronized inside
 their own domains. ``rst_n`` must stay low for at least 8 ``clk`` cycles and
-``aresetn`` for at least 16 ``aclk`` cycles. No port accepts a transfer while
+``aresetn`` for at least 16 ``aclk`` cycles. At power-up both are low
+together for at least 16 ``aclk`` cycles. No port accepts a transfer while
 the logic behind it is in reset.
 
 Main domain alone

@@ -1056,12 +1056,20 @@ the request, and acknowledges once they are at zero and it is drained, no
 earlier than its second edge with the request. The main side clears its
 pointers in the release state. The fabric side keeps the acknowledge until it
 sees the request low and the main side's pointers at zero. No request is
-pushed while the main side is stopped. The round assumes that a reset starts
-only when the round of the previous reset has ended.
+pushed while the main side is stopped. A main reset that finds the main side
+in the release state while it still sees the acknowledge holds the request
+low until the acknowledge has fallen, and only then raises it, because the
+fabric side would otherwise take the new request while the main side runs on
+the old acknowledge. A second main reset may therefore start in the request
+or release state of a round once the fabric side is out of reset. Otherwise
+the round assumes that a reset starts only when the round of the previous
+reset has ended.
 
 Main reset alone. The main side clears all its registers but its FIFO
 pointers, including the outstanding table, and its drain request resets to
-active. The fabric side keeps an address that it is presenting until it is
+active, unless the main side is in the release state and still sees the
+acknowledge, in which case the request rises once the acknowledge has
+fallen. The fabric side keeps an address that it is presenting until it is
 accepted (DR-18), drops the queued requests, accepts and discards the
 returning beats and counts the bursts down. It acknowledges once the held
 address has been accepted, the count is zero and both FIFOs are empty, and
@@ -1536,8 +1544,9 @@ The RTL is frozen at the state of commit 917c7cf, which every layout run
 from ``lane_s6`` and ``top_s5`` on is built from. From the commit that
 declares the freeze on, a change under ``rtl/`` needs a reason from a
 report, a review finding or a failing test, named in its commit message.
-These changes were made after the freeze for failing tests, and every layout
-run from ``lane_s29`` and ``top_s15`` on is built with them.
+These changes were made after the freeze for failing tests. Every layout run
+from ``lane_s29`` and ``top_s15`` on is built with all but the last, which
+changes only the top and is in no layout run yet.
 
 ============================================  ======================================================================
 Change                                        Failing case
