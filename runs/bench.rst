@@ -406,6 +406,10 @@ reasoning:
   threads) leaves its three lines and their branches uncovered: 1,688 of
   1,691 lines and 497 of 501 branches, 29 of 30 mutants and 18 of 20 in
   control logic.
+- Sign-off's crossing entry names ``u_reset_bridge.state[0]`` as the
+  request that crosses. With RESTART added, generic synthesis still gives
+  the request as that one state bit, but no top netlist of this RTL has been
+  through sign-off's crossings check.
 - A FRAME_START that applies a commit still holds the span behind it for one
   cycle.
 - The lane's mutant check on ``lane_s29`` caught 25 of 30 (bar 26), with
