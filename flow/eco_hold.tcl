@@ -426,6 +426,31 @@ if {[env_var_exists_and_non_empty DVE_ECO_REROUTE_ABOVE] && $reroute_nets > $::e
     puts "eco_hold: $reroute_nets nets over $::env(DVE_ECO_REROUTE_ABOVE), wires of all $destroyed routed signal nets removed"
 }
 
+# With DVE_ECO_GLOBAL_ROUTE every signal wire goes and global routing
+# starts again with the flow's derates (flow/pre_grt.tcl) before the
+# detailed route. A detailed route after the ECO's incremental global route
+# started from 23,631 violations and rerouted the whole lane anyway
+# (lane_s30h_eco2's first start), so new guides cost only the global route.
+if {[env_var_exists_and_non_empty DVE_ECO_GLOBAL_ROUTE] && $::env(DVE_ECO_GLOBAL_ROUTE)} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    puts "eco_hold: wires of all $destroyed routed signal nets removed, global route again"
+    source $::env(DVE_FLOW)/pre_grt.tcl
+    set grt_all [list -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)]
+    if {[env_var_exists_and_non_empty ENABLE_RESISTANCE_AWARE] && $::env(ENABLE_RESISTANCE_AWARE)} {
+        lappend grt_all -resistance_aware
+    }
+    global_route {*}$grt_all
+    report_worst_slack -min -digits 1
+    report_worst_slack -max -digits 1
+}
+
 if {[info exists ::env(DVE_ECO_DRY)] && $::env(DVE_ECO_DRY)} {
     report_worst_slack -min -digits 1
     report_worst_slack -max -digits 1
@@ -435,7 +460,8 @@ if {[info exists ::env(DVE_ECO_DRY)] && $::env(DVE_ECO_DRY)} {
 }
 
 # detailed route as in the flow
-set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+set end_iteration [expr {[env_var_exists_and_non_empty DVE_ECO_ROUTE_END_ITERATION] ? $::env(DVE_ECO_ROUTE_END_ITERATION) : $::env(DETAILED_ROUTE_END_ITERATION)}]
+set route_args [list -droute_end_iter $end_iteration -verbose 1 \
     -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
     lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)

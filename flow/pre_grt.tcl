@@ -26,8 +26,10 @@ if {[env_var_exists_and_non_empty DVE_GRT_ADJUSTMENT]} {
 # input registers and the stepper sit beside the west pins, kept 34
 # violations after 21 detailed-route iterations, 8 of them shorts (run
 # lane_s30h). At the platform's 25% it kept 32 of the first global route's
-# 35 congested places and routed clean (lane_s29); at 35% global route left
-# 1,921 overflows there (lane_s31's first start).
+# 35 congested places and routed clean (lane_s29). A region's adjustment
+# comes on top of the layer's: 35% and 25% there left 1,921 and 967
+# overflows (lane_s31's first starts), and 12% on top of 15% gives the 25%
+# of lane_s29.
 if {[env_var_exists_and_non_empty DVE_GRT_REGIONS]} {
     set regions $::env(DVE_GRT_REGIONS)
     if {[llength $regions] % 6 != 0} {

@@ -196,7 +196,11 @@ export DVE_SPLIT_NETS = register
 # dirty layout whose violations are counted at sign-off.
 export PRE_GLOBAL_ROUTE_TCL = $(DVE_FLOW)/pre_grt.tcl
 export DVE_GRT_ADJUSTMENT = 0.15
-export DVE_GRT_REGIONS = 0 0 20 36 M2,M3,M4 0.25
+# Off: with 12% on M2 to M4 in x 0 to 20, y 0 to 36 um, the router left 441
+# overflows in that box and detoured the rest around it, the register
+# tree's root net among them (212.9 um for 80.7 um), and the lane routed
+# clean but missed setup by 310.8 ps (lane_s30h_eco2).
+export DVE_GRT_REGIONS =
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
 # Setup and hold repair at global route. Hold repair there reroutes after
@@ -260,6 +264,10 @@ export DVE_ECO_PIN_DELAY_SETUP = 2.0
 # ended at 2,453 violations after 20 iterations, 895 of them shorts.
 export DVE_ECO_ABUT = 1
 export DVE_ECO_REROUTE_ABOVE = 4000
+export DVE_ECO_GLOBAL_ROUTE = 1
+# The flow's route of lane_s30h still lost violations slowly at its 20th
+# iteration (59, 66, 40, 35, 34), so the ECO's route may go on.
+export DVE_ECO_ROUTE_END_ITERATION = 40
 # Scan flops may be sized up in repair. Every flop is swapped to SDFHx1 after
 # the floorplan, and with the whole SDF family barred for synthesis a flop
 # drove 24.8 fF with a 322 ps edge on the worst path at global route
