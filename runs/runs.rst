@@ -772,7 +772,7 @@ overflow figure.
    * - lane_s30h_eco
      - ``dve_lane``
      - as ``lane_s29``
-     - ECO on ``lane_s30h``, killed for lack of memory in its detailed route; started again at the end of the pass
+     - ECO on ``lane_s30h``, killed for lack of memory in its detailed route; started again at the end of the pass, and ended with the session before its route
      - -1.2 in the ECO's estimate
      - 
      - -13.5 ps in the ECO's estimate (84 pin delay cells, 25 endpoints left)
@@ -780,3 +780,25 @@ overflow figure.
      - 
      - 
      - `lane_s30.rst <lane_s30.rst>`_
+   * - lane_s31
+     - ``dve_lane``
+     - as ``lane_s29``
+     - ``lane_s29``'s tree, global route with a derate of its own in the south-west corner (35%, 25% and 12% on top of 15%), stopped after the first global route of each
+     - 
+     - 
+     - 
+     - 1,921, 967 and 409, all in the corner
+     - 
+     - 
+     - `lane_s31.rst <lane_s31.rst>`_
+   * - lane_s30h_eco2
+     - ``dve_lane``
+     - as ``lane_s29``
+     - ECO on ``lane_s30h`` (slew by sizing, setup by sizing, hold delay up the path), new global route with the corner derated 12%, detailed route, final report
+     - +5.0 in the ECO's estimate; -310.8 in the final report (1,623 endpoints)
+     - -87.82 ns in the final report
+     - +5.8 ps in the ECO's estimate; -64.2 ps in the final report (1,634 endpoints)
+     - 441, all in the corner
+     - 0 after 17 iterations
+     - 
+     - `lane_s31.rst <lane_s31.rst>`_

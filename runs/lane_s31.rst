@@ -1,0 +1,99 @@
+========
+lane_s31
+========
+
+Global route of ``lane_s29``'s placement and tree with a derate of its own
+for the lane's south-west corner, and the ECO of ``lane_s30h`` routed again
+from a new global route with the same settings (``lane_s30h_eco2``).
+
+South-west corner
+=================
+
+``lane_s30h`` (15% layer derate) kept 34 detailed-route violations after 21
+iterations, 8 of them shorts, nearly all at x 4 to 10 um and y 10 to 27 um,
+where the span input registers and the stepper sit beside the west pins.
+``lane_s29``, at the platform's 25% on every layer, routed clean. Its first
+global route put 32 of its 35 congestion entries in that corner, so the
+corner is congested at any derate, and the question is how far the global
+router keeps other nets out of it.
+
+``DVE_GRT_REGIONS`` (``flow/pre_grt.tcl``) derates M2 to M4 in the box x 0
+to 20 um, y 0 to 36 um. A region's adjustment comes on top of the layer's.
+Global route alone, on ``lane_s29``'s tree, 4 threads:
+
+==================  ==========  ===========================  ==========
+Region derate       Overflows   Congestion entries in the    Wire (um)
+                                corner, of all
+==================  ==========  ===========================  ==========
+none (lane_s30h)    0           0 of 0                       915,226
+12%                 409         193 of 193                   950,742
+25%                 967         not counted                  953,089
+35%                 1,921       704 of 704                   950,748
+==================  ==========  ===========================  ==========
+
+All overflows lie inside the box. The demand there is the corner's own
+pins, which no derate moves. The run was stopped after its first global
+route at 12%, since the ECO below routes again with the same settings.
+
+ECO of lane_s30h, routed again
+==============================
+
+``flow/eco_hold.tcl`` on ``lane_s30h``'s routed database with its extracted
+parasitics (commit 3c5d0b6 and the global route of this record):
+
+- Slew by driver size. Each driver of a net with a pin over 290 ps steps up
+  its cell family, three rounds at most, 112 steps in all. 19 had no
+  larger cell (BUFx24 wire repeaters and two AO32x2), and 67 pins stayed
+  over 290 ps in the estimate.
+- Setup by sizing, with 5 ps of margin: 295 cells resized.
+- Hold: the flow's repair inserted 1 cell and stopped (RSZ-0064). Each
+  remaining endpoint then got delay cells at its D or SI pin, or else at
+  the latest cell input of its path whose setup keeps twice their delay.
+  112 delay cells in two rounds, 25 endpoints mended up the path, bank 3's
+  write data among them (ahead of the window's select), and none left.
+- Setup by sizing again, the delay cells held: 6 cells.
+- Estimate on the routed parasitics: setup +5.0 ps, hold +5.8 ps.
+
+A detailed route after the ECO's incremental global route stopped once on
+a pin without access and then started over the whole lane (23,631
+violations at 60% of its first iteration), as in the first ECO of
+``lane_s30h``. So the ECO now removes every signal wire and routes again
+from a new global route (``DVE_ECO_GLOBAL_ROUTE``), which costs only the
+global route. That global route, with the 12% region derate, left 441
+overflows, all in the south-west box.
+
+The detailed route (12 threads) reached no violation at its 17th iteration,
+where ``lane_s30h``'s own route stood at 59 and ended at 34 after 21. Its
+first iterations left 44,805, 12,511, 10,962 and 1,099 violations, against
+46,442, 17,052, 16,457 and 4,212.
+
+Timing did not hold. The final report of ``lane_s30h_eco2`` (extracted,
+before sign-off):
+
+=====================  ==================================================
+Figure                 Result
+=====================  ==================================================
+setup at SS            -310.8 ps, 1,623 endpoints, TNS -87,821.6 ps
+hold                   -64.2 ps, 1,634 endpoints
+slew misses            433
+routing                0 violations
+=====================  ==================================================
+
+Routed wire against ``lane_s30h`` (``report_wire_length`` on both final
+databases): 794,890 against 776,167 um in all. The register tree's root net
+``clknet_0_clk_regs`` took 212.9 um against 80.7, ``clknet_0_clk`` 144.0
+against 53.2 and ``clk_trunk1`` 163.7 against 113.1, and hundreds of data
+nets 90 to 130 um more. The worst path's launch crosses ``clk_trunk1`` with
+a 171 ps edge. The global router, unable to clear the box, detoured the
+nets around it as it did at the platform's 25% in ``lane_s29``, so the
+region derate is off again and ``lane_s30h_eco2`` is not signed off.
+
+The corner routed clean only where the global router kept other nets out
+of it. The walls there are the supply via stacks from the M2 rails up to
+each M5 strap pair (at x 9.18 and 9.37 um, every 0.54 um in y), whose M3
+and M4 pads sit among the span input registers' pins; at least four of the eight
+shorts of ``lane_s30h`` touch them. A change there needs a new floorplan or
+placement.
+
+``lane_s30h_eco3`` is the same ECO with the new global route at the flow's
+15% and no region derate, and a detailed route of up to 40 iterations.
