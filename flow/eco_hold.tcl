@@ -377,6 +377,18 @@ proc eco_destroy_wires {insts} {
     return [dict size $nets]
 }
 
+proc eco_destroy_all_wires {} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    return $destroyed
+}
+
 set count [eco_destroy_wires [lmap {name inst} [array get rerouted] {set inst}]]
 puts "eco_hold: [llength $changed] cells changed, [array size rerouted] with their neighbours, $count nets to route again"
 
@@ -415,14 +427,7 @@ global_route -end_incremental {*}$grt_args
 # detailed route takes about an hour to none.
 set reroute_nets [expr {$count + $drc_count}]
 if {[env_var_exists_and_non_empty DVE_ECO_REROUTE_ABOVE] && $reroute_nets > $::env(DVE_ECO_REROUTE_ABOVE)} {
-    set destroyed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
+    set destroyed [eco_destroy_all_wires]
     puts "eco_hold: $reroute_nets nets over $::env(DVE_ECO_REROUTE_ABOVE), wires of all $destroyed routed signal nets removed"
 }
 
@@ -432,14 +437,7 @@ if {[env_var_exists_and_non_empty DVE_ECO_REROUTE_ABOVE] && $reroute_nets > $::e
 # started from 23,631 violations and rerouted the whole lane anyway
 # (lane_s30h_eco2's first start), so new guides cost only the global route.
 if {[env_var_exists_and_non_empty DVE_ECO_GLOBAL_ROUTE] && $::env(DVE_ECO_GLOBAL_ROUTE)} {
-    set destroyed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
+    set destroyed [eco_destroy_all_wires]
     puts "eco_hold: wires of all $destroyed routed signal nets removed, global route again"
     source $::env(DVE_FLOW)/pre_grt.tcl
     set grt_all [list -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)]
