@@ -96,4 +96,20 @@ shorts of ``lane_s30h`` touch them. A change there needs a new floorplan or
 placement.
 
 ``lane_s30h_eco3`` is the same ECO with the new global route at the flow's
-15% and no region derate, and a detailed route of up to 40 iterations.
+15% and no region derate, and a detailed route of up to 40 iterations. Its
+global route left no overflow (1,310,363 of 3,459,316 tracks used). Its
+first start (12 threads) routed in 66 minutes, 34.6 GB at the peak:
+
+==========  ====================================================
+Iterations  Violations
+==========  ====================================================
+0 to 3      45,317, 14,955, 14,299, 2,767
+4 to 10     1,248, 777, 566, 500, 363, 257, 215
+11 to 20    155, 149, 143, 126, 40, 16, 17, 6, 6, 6
+21 to 38    4 or 5 to the 29th, then 3 or 4, and 3 at the end
+==========  ====================================================
+
+The run then stopped with STA-0341 (incomplete command at end of file)
+before it wrote its database, because its script had been changed on disk
+while it ran and the tool reads a script as it goes. It was started again
+from a copy of the script, with 14 threads.
