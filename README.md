@@ -40,7 +40,7 @@ Each row names the run that gave its figure and, where it matters, the commit. R
 | scan chains | every flip-flop on a chain | lane 4 chains of 2,817 and 2,818 (11,270 flops), shifting in the routed lane; block 27 chains, the top's balanced to 3,369 to 3,371 | floorplan check and `scripts/scan_shift.py` on `lane_s25_eco`; `scripts/scan_shift.py` on the routed `top_s6` |
 | control outputs after reset | none unknown | none unknown at either level | `make check-x`, commit dca98cd |
 | protocol models | no error | no error (2.4M and 0.43M states) | `make model`, commit 9b3032a |
-| CI time | about 20 minutes | 913 s at the stop of 3f4fb81; 2,726 s locally on 3 cores | CI at that stop; `bash .ci/run` on a clean clone of b9b60eb with an empty HOME |
+| CI time | about 20 minutes | 854 s at the stop of 198e3ee; 2,777 s locally on 3 cores beside a detailed route | CI at that stop; `bash .ci/run` on a clean clone of 3f04828 with an empty HOME |
 
 ## What is closed and what is open
 
