@@ -112,4 +112,30 @@ Iterations  Violations
 The run then stopped with STA-0341 (incomplete command at end of file)
 before it wrote its database, because its script had been changed on disk
 while it ran and the tool reads a script as it goes. It was started again
-from a copy of the script, with 14 threads.
+from a copy of the script, with 14 threads, and repeated the first start's
+violations iteration by iteration (67 minutes, 3 left after 39 iterations).
+The three lie on M2 and M4 at the west edge of the lead FIFO's low macro
+(``u_lead/u_ram/u_low/u_macro``, x 26.1 um, y 94 to 117 um), two spacing
+markers and one short. The south-west corner routed clean.
+
+The final report (extracted, before sign-off) of ``lane_s30h_eco3``:
+
+=====================  ==================================================
+Figure                 Result
+=====================  ==================================================
+setup at SS            -127.0 ps, 213 endpoints, TNS -2,978.8 ps; worst
+                       u_window ``used[0]`` through the select's OR3x1
+                       and two BUFx2 (edges of 199 to 232 ps) into bank
+                       3's write data
+hold                   -28.3 ps, 36 endpoints, worst u_window's entry
+                       data into bank 3's write data
+slew misses            237, worst 0.458 ns at the select's buffers
+routing                3 violations
+=====================  ==================================================
+
+The ECO's estimate (setup +5.0 ps, hold +5.8 ps) rested on the routes of
+``lane_s30h``. Routed again from new global routes, the select's nets and
+the write data took other wires, and the sizing no longer fits them. An ECO
+round whose detailed route keeps the unchanged wires would keep its
+estimate; this one, restarted over the whole lane after a pin without
+access, does not.

@@ -802,3 +802,14 @@ overflow figure.
      - 0 after 17 iterations
      - 
      - `lane_s31.rst <lane_s31.rst>`_
+   * - lane_s30h_eco3
+     - ``dve_lane``
+     - as ``lane_s29``
+     - ECO on ``lane_s30h`` as ``lane_s30h_eco2``, new global route at 15% without the corner derate, detailed route of 39 iterations, sign-off
+     - +5.0 in the ECO's estimate; -127.0 in the final report (213 endpoints)
+     - -2.98 ns in the final report
+     - +5.8 ps in the ECO's estimate; -28.3 ps in the final report (36 endpoints)
+     - 0
+     - 3 after 39 iterations, at the lead FIFO's low macro
+     - 
+     - `lane_s31.rst <lane_s31.rst>`_
