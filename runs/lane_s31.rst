@@ -137,5 +137,17 @@ The ECO's estimate (setup +5.0 ps, hold +5.8 ps) rested on the routes of
 ``lane_s30h``. Routed again from new global routes, the select's nets and
 the write data took other wires, and the sizing no longer fits them. An ECO
 round whose detailed route keeps the unchanged wires would keep its
-estimate; this one, restarted over the whole lane after a pin without
-access, does not.
+estimate; this one does not.
+
+Why the ECO's route restarts over the whole lane: in ``lane_s30h_eco2``'s
+first start, the route after the incremental global route stood at no
+violation at 20% of its first iteration, then stopped on DRT-1231 (a pin
+without access, ``u_window/g_entry[6].entry_data[146]``'s SE pin, whose
+cell the ECO had not touched). Pin access before it had found an access
+point for every pin. The second call's track assignment then took all
+397,448 vertical and 300,607 horizontal wires, so the kept wires were gone
+from the database after the first call stopped. A restart in the same
+session therefore routes everything. The next ECO writes its database
+before the detailed route and, on DRT-1231, starts the route again in a new
+process from that database, with the named cell's nets and its
+neighbours' removed.

@@ -56,7 +56,7 @@ Closed:
 - Own checks, each seen to fail on a bad input: floorplan, supply rails, lane utilization, SLVT share, scan shift, scan-path proof, unknown outputs after reset, flat timing, hand-off views and the lane's modules against its netlist.
 
 Open (each in `signoff/pending`):
-- Lane closure. In `lane_s29` the global router, at the platform's 25% layer derate, detoured the register tree's west half to the lane's south edge (the root net took 245.7 um of wire for 70 um), and the launch of the worst path was clocked 139 ps after its capture. At a 15% derate global route leaves no overflow and 7% less wire, and with hold repaired there as well (`lane_s30h`, `runs/lane_s30.rst`) sign-off (not recorded, FAIL) gives setup -89.4 ps at SS, on bank 3's write data behind a delay cell of that hold repair, hold -14.3 ps at FF on 115 endpoints, port skew 42.9 ps within its limit, 53 slew misses, 26 of 30 mutants, and 34 routing markers with 4 shorts, nearly all in the lane's south-west corner beside the span input registers. Its ECO (estimate: setup -1.2 ps, hold -13.5 ps) was killed for lack of memory in its detailed route, with the sign-off beside it, and was started again at the end of the pass. Next: a derate of its own for the south-west corner, judged at global route, then the ECO and sign-off with `--record`.
+- Lane closure. In `lane_s29` the global router, at the platform's 25% layer derate, detoured the register tree's west half to the lane's south edge, and the launch of the worst path was clocked 139 ps after its capture. At 15% (`lane_s30h`, `runs/lane_s30.rst`) sign-off gives setup -89.4 ps, hold -14.3 ps, 53 slew misses and 34 routing markers in the lane's south-west corner, where the supply via stacks under the M5 straps stand among the span input registers' pins. A derate of that corner alone made the global router detour the rest of the lane around it (`lane_s30h_eco2`, `runs/lane_s31.rst`): routing clean, setup -310.8 ps. The ECO of `lane_s30h` (slew by driver size, setup by sizing, each remaining hold delay placed up its path ahead of the window's select) estimated setup +5.0 ps and hold +5.8 ps on `lane_s30h`'s wires, but its detailed route restarts over the whole lane, and routed from new global routes (`lane_s30h_eco3`) the final report gives setup -127.0 ps, hold -28.3 ps, 237 slew misses and 3 routing violations at the lead FIFO's macro, with the south-west corner clean. Next: an ECO whose detailed route keeps the unchanged wires, so that its estimate holds.
 - Top closure. No top of the current RTL is routed. `top_s16` (`top_s15`'s tree against `lane_s29`'s tree views, routed globally at a 15% layer derate) reaches global route with 10 overflows and setup met, with hold left to the ECO (`runs/top_s16.rst`). Its detailed route held 38.8 GB on five threads in its first iteration and was stopped for the lane's route. `top_s6`, the last routed top, is of earlier RTL.
 - The crossing proofs do not cover a fabric reset inside the round of another reset, a main reset while the fabric side is still in reset, or a main reset that falls again before its synchronizer has settled (`runs/bench.rst`). The reset bridge's RESTART state is in no layout run yet.
 - Flat timing, the block's clock tree, IR drop and layout checks, which follow from the two above.
