@@ -151,3 +151,34 @@ session therefore routes everything. The next ECO writes its database
 before the detailed route and, on DRT-1231, starts the route again in a new
 process from that database, with the named cell's nets and its
 neighbours' removed.
+
+Sign-off of lane_s30h_eco3
+==========================
+
+``signoff run signoff/dve_lane.toml -D variant=lane_s30h_eco3 -j 12
+--record`` (17 minutes), verdict FAIL:
+
+=====================  ====================================================
+Check                  Result
+=====================  ====================================================
+slack                  setup -127.0 ps at SS (212 of 24,363 endpoints,
+                       ``u_window/used[0]`` into bank 3's write data), hold
+                       -26.7 ps at FF (32 endpoints, the window's entry data
+                       into bank 3's write data), open
+electrical             237 slew misses at SS (worst 0.458 ns at the
+                       window's select buffers), one capacitance miss
+                       (``g_bank[0].u_bank/u_low/hold16003``, 24.19 fF
+                       against 23.04 fF), open
+routing                3 markers, all at the west edge of the lead FIFO's
+                       low macro: open
+lvs                    clean; failed only on the pending row
+                       ``dve_lane:lvs``, which is removed
+drc, ir                pass (IR 0.71% VDD, 0.59% VSS)
+clocks                 port skew 41.1 ps at SS within 56.1 ps, clock slew
+                       18.7 ps: pass
+mutants                26 of 30, 20 of 20 in control logic: pass
+gatesim, equiv, rtl    pass
+power                  69.2 mW on the workload
+=====================  ====================================================
+
+The layout picture is ``lane_s30h_eco3_routed.png``.
