@@ -3,7 +3,10 @@ ORFS := flow/orfs.sh
 FLOW_VARIANT ?= base
 export FLOW_VARIANT
 LANE_RESULTS := build/flow/results/asap7/dve_lane/$(FLOW_VARIANT)
-# the routed lane after its hold ECO, which the top and sign-off take
+# the routed lane after its hold ECO, and after the threshold swaps that
+# follow it, which the top and sign-off take
+LANE_HOLD_VARIANT := $(FLOW_VARIANT)_hold
+LANE_HOLD := build/flow/results/asap7/dve_lane/$(LANE_HOLD_VARIANT)
 LANE_ECO_VARIANT := $(FLOW_VARIANT)_eco
 LANE_FINAL := build/flow/results/asap7/dve_lane/$(LANE_ECO_VARIANT)
 TOP_RESULTS := build/flow/results/asap7/dve/$(FLOW_VARIANT)
@@ -37,9 +40,13 @@ lane-db: $(if $(filter 3_place,$(LANE_STAGE)),lane-place,lane-global-place)
 # or the fast view gets the slow clock-to-output
 lane-final: lane-place
 	$(ORFS) dve_lane finish
-	mkdir -p $(LANE_FINAL)
+	mkdir -p $(LANE_HOLD) $(LANE_FINAL)
+	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc $(LANE_HOLD)/
 	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc $(LANE_FINAL)/
-	$(ORFS) dve_lane run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold DVE_ECO_VARIANT=$(LANE_ECO_VARIANT)
+	$(ORFS) dve_lane run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold DVE_ECO_VARIANT=$(LANE_HOLD_VARIANT)
+	cp $(LANE_HOLD)/6_1_fill.sdc $(LANE_HOLD)/6_final.sdc
+	FLOW_VARIANT=$(LANE_HOLD_VARIANT) $(ORFS) dve_lane do-6_report
+	FLOW_VARIANT=$(LANE_HOLD_VARIANT) $(ORFS) dve_lane run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt DVE_ECO_VARIANT=$(LANE_ECO_VARIANT)
 	cp $(LANE_FINAL)/6_1_fill.sdc $(LANE_FINAL)/6_final.sdc
 	FLOW_VARIANT=$(LANE_ECO_VARIANT) $(ORFS) dve_lane do-6_report do-gds
 
