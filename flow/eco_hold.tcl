@@ -4,22 +4,7 @@
 # cells where hold fails, routes the touched nets again and writes
 # 6_1_fill.odb of the ECO's own variant, from which 'do-6_report do-gds'
 # finish it. Cells that were placed keep their places.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
-set eco_results [file join [file dirname $::env(RESULTS_DIR)] $::env(DVE_ECO_VARIANT)]
-file mkdir $eco_results
-
-# parasitics of the routed layout, each corner
-set spef $::env(RESULTS_DIR)/6_final.spef
-if {![file exists $spef]} {
-    error "eco_hold: no extracted parasitics in $spef"
-}
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-}
-set_propagated_clock [all_clocks]
-report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1
+source $::env(DVE_FLOW)/eco_load.tcl
 
 # the routed state
 set block [ord::get_db_block]

@@ -5,21 +5,7 @@
 # still hold. A detailed route after a placement ECO routes the whole lane
 # again, and the estimate of the sizing behind it was lost (setup +5.0 ps
 # estimated, -127.0 ps routed, run lane_s30h_eco3).
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
-set eco_results [file join [file dirname $::env(RESULTS_DIR)] $::env(DVE_ECO_VARIANT)]
-file mkdir $eco_results
-
-set spef $::env(RESULTS_DIR)/6_final.spef
-if {![file exists $spef]} {
-    error "eco_vt: no extracted parasitics in $spef"
-}
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-}
-set_propagated_clock [all_clocks]
-report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1
+source $::env(DVE_FLOW)/eco_load.tcl
 write_sdc -no_timestamp $eco_results/6_1_fill.sdc
 
 # the same cell in the given threshold, if the library has it
