@@ -139,18 +139,17 @@ the write data took other wires, and the sizing no longer fits them. An ECO
 round whose detailed route keeps the unchanged wires would keep its
 estimate; this one does not.
 
-Why the ECO's route restarts over the whole lane: in ``lane_s30h_eco2``'s
-first start, the route after the incremental global route stood at no
-violation at 20% of its first iteration, then stopped on DRT-1231 (a pin
-without access, ``u_window/g_entry[6].entry_data[146]``'s SE pin, whose
-cell the ECO had not touched). Pin access before it had found an access
-point for every pin. The second call's track assignment then took all
-397,448 vertical and 300,607 horizontal wires, so the kept wires were gone
-from the database after the first call stopped. A restart in the same
-session therefore routes everything. The next ECO writes its database
-before the detailed route and, on DRT-1231, starts the route again in a new
-process from that database, with the named cell's nets and its
-neighbours' removed.
+Why the ECO's route covers the whole lane: in ``lane_s30h_eco2``'s first
+start, the route after the incremental global route stopped on DRT-1231 (a
+pin without access, ``u_window/g_entry[6].entry_data[146]``'s SE pin, whose
+cell the ECO had not touched) at 20% of its first iteration, although pin
+access before it had found an access point for every pin. Both that call
+and the one after it assigned tracks to all 397,448 vertical and 300,607
+horizontal wires, as the full route of ``lane_s30h_eco3`` did (375,084 and
+278,391). As run here, the detailed router routes every net from its
+guides whatever wires the database holds, so an ECO's route costs a full
+route, and its wires differ from those that the ECO was sized for. An ECO
+that changes only cell thresholds needs no route.
 
 Sign-off of lane_s30h_eco3
 ==========================
@@ -182,3 +181,44 @@ power                  69.2 mW on the workload
 =====================  ====================================================
 
 The layout picture is ``lane_s30h_eco3_routed.png``.
+
+Threshold swaps on lane_s30h_eco3
+=================================
+
+``flow/eco_vt.tcl`` changes cells only to the same cell of another
+threshold, with the same outline and pins, so every wire and the extracted
+parasitics of ``lane_s30h_eco3`` stay. Cells on each path short of setup
+step to a faster threshold while their hold slack keeps 21 ps, and cells on
+each path short of hold to a slower one while their setup slack keeps
+30 ps. ``repair_timing -sequence vt_swap`` crashed on this database
+(segmentation fault), so the script walks the paths itself. 172 cells went
+faster in four rounds and 28 slower; 108 hold endpoints under the 6 ps
+margin found no cell left to slow, since their paths share the window's
+setup-critical select or are already at the slowest threshold.
+
+``signoff run signoff/dve_lane.toml -D variant=lane_s30h_eco3_vt -j 12
+--record`` (17 minutes), verdict FAIL:
+
+=====================  ====================================================
+Check                  Result
+=====================  ====================================================
+slack                  setup -37.6 ps at SS (13 of 24,363 endpoints,
+                       ``u_window/g_entry[7].entry_row[0]`` into bank 3's
+                       write data), hold -22.8 ps at FF (28 endpoints, the
+                       window's entry data into bank 3's write data), open
+electrical             232 slew misses at SS, one capacitance miss, open
+routing                the same 3 markers at the lead FIFO's low macro
+lvs                    clean; failed only on the pending row
+drc, ir, clocks        pass, as for ``lane_s30h_eco3``
+mutants                26 of 30, 20 of 20 in control logic: pass
+power                  69.2 mW on the workload
+=====================  ====================================================
+
+Against ``lane_s30h``: setup -37.6 against -89.4 ps, hold -22.8 against
+-14.3 ps, slew misses 232 against 53, routing 3 markers against 34, and
+LVS clean against 4 shorts. What remains on timing sits at bank 3's write
+data, where the select into it is short of setup and the entry data into
+it short of hold, and the slew misses sit on the select's buffers, whose
+routed wires are longer than in ``lane_s30h``. Both need cells that change
+the placement, so the next round needs an ECO whose route keeps its
+estimate.

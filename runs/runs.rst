@@ -805,11 +805,22 @@ overflow figure.
    * - lane_s30h_eco3
      - ``dve_lane``
      - as ``lane_s29``
-     - ECO on ``lane_s30h`` as ``lane_s30h_eco2``, new global route at 15% without the corner derate, detailed route of 39 iterations, sign-off
+     - ECO on ``lane_s30h`` as ``lane_s30h_eco2``, new global route at 15% without the corner derate, detailed route of 39 iterations, sign-off (recorded): setup -127.0 ps, hold -26.7 ps, LVS and DRC clean
      - +5.0 in the ECO's estimate; -127.0 in the final report (213 endpoints)
      - -2.98 ns in the final report
      - +5.8 ps in the ECO's estimate; -28.3 ps in the final report (36 endpoints)
      - 0
      - 3 after 39 iterations, at the lead FIFO's low macro
      - 
+     - `lane_s31.rst <lane_s31.rst>`_
+   * - lane_s30h_eco3_vt
+     - ``dve_lane``
+     - as ``lane_s29``
+     - threshold swaps alone on ``lane_s30h_eco3`` (every wire kept), final report, sign-off (recorded)
+     - -37.6 in the final report and at sign-off (13 endpoints)
+     - -0.22 ns in the final report
+     - -22.8 ps at FF at sign-off (28 endpoints)
+     - 0
+     - 3 at the lead FIFO's low macro; LVS and DRC clean
+     - 34,898.4 um2
      - `lane_s31.rst <lane_s31.rst>`_

@@ -25,10 +25,10 @@ dve_lane,core_area_um2,34048.7
 dve_lane,die_area_um2,34898.4
 dve_lane,excepted_endpoints,0
 dve_lane,exceptions,4
-dve_lane,hold_slack_ns,-0.026692
+dve_lane,hold_slack_ns,-0.02279
 dve_lane,period_ns,1.122
-dve_lane,power_mw,69.1855
-dve_lane,setup_slack_ns,-0.126965
+dve_lane,power_mw,69.1949
+dve_lane,setup_slack_ns,-0.037589
 dve_lane,synth_cells,72104
 dve_lane,timed_endpoints,49200
 dve_lane,wire_length_um,775976
