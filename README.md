@@ -10,7 +10,7 @@ The block routed and filled (run `top_s6`, the last top routed in detail, from R
 
 ## Targets and results
 
-Each row names the run that gave its figure and, where it matters, the commit. Runs are listed in `runs/runs.rst`, each with a short record; the full sign-off runs are recorded in `runs/signoff.csv`. This table is as of the commit that last changed it. The RTL of both levels is that of commit 06921d6, with the mends listed in the design specification's RTL freeze section. The lane's figures come from `lane_s30h_eco3_vt` (`runs/lane_s31.rst`): `lane_s29`'s synthesis, placement and tree, routed at a 15% derate (`lane_s30h`), its hold ECO routed again from new global routes, then threshold swaps that keep every wire, the hold ECO from commit 2726bcf and the swaps from 22f638b, signed off with `--record` on 22f638b. The top's latest figures come from `top_s16` (RTL of 06921d6, global route only, `runs/top_s16.rst`). Figures of runs from earlier RTL (`lane_s25_eco2`, `top_s6`, `top_s14`) are kept where no run of the current RTL has one, and say so.
+Each row names the run that gave its figure and, where it matters, the commit. Runs are listed in `runs/runs.rst`, each with a short record; the full sign-off runs are recorded in `runs/signoff.csv`. This table is as of the commit that last changed it. The layout runs are built from the RTL of commit 06921d6, with the mends listed in the design specification's RTL freeze section; the reset bridge's mend of e1a5abe, which changes only the top, is in no layout run yet. The lane's figures come from `lane_s30h_eco3_vt` (`runs/lane_s31.rst`): `lane_s29`'s synthesis, placement and tree, routed at a 15% derate (`lane_s30h`), its hold ECO routed again from new global routes, then threshold swaps that keep every wire, the hold ECO from commit 2726bcf and the swaps from 22f638b, signed off with `--record` on 22f638b. The top's latest figures come from `top_s16` (RTL of 06921d6, global route only, `runs/top_s16.rst`). Figures of runs from earlier RTL (`lane_s25_eco2`, `top_s6`, `top_s14`) are kept where no run of the current RTL has one, and say so.
 
 | target | specification | measured | run |
 |---|---|---|---|
