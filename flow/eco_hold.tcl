@@ -379,8 +379,13 @@ puts "eco_hold: [llength $changed] cells changed, [array size rerouted] with the
 
 # The nets that the flow's detailed router left in violation are routed
 # again too (lane_s20: one M2 spacing marker beside the lead FIFO's west
-# macro). A net named there that the database lacks stops the ECO.
+# macro). A net named there that the database lacks stops the ECO. The
+# report is the flow's, or DVE_ECO_DRC_REPORT where the base's wires came
+# from an earlier ECO's route.
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[env_var_exists_and_non_empty DVE_ECO_DRC_REPORT]} {
+    set drc_report $::env(DVE_ECO_DRC_REPORT)
+}
 if {![file exists $drc_report]} {
     error "eco_hold: no detailed route report $drc_report"
 }
@@ -399,6 +404,15 @@ foreach name [dict keys $drc_names] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr drc_count
+    }
+    # With DVE_ECO_DRC_REGUIDE, such a net also gets a new global route:
+    # one of its pins is taken off and put back, which marks it for the
+    # incremental global route. Its kept guides gave lane_s30h_eco3 the same
+    # three markers at the lead FIFO's macro in every iteration from the 29th.
+    if {[env_var_exists_and_non_empty DVE_ECO_DRC_REGUIDE] && $::env(DVE_ECO_DRC_REGUIDE) && ![$net isSpecial]} {
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
     }
 }
 puts "eco_hold: $drc_count nets from the detailed router's violations to route again"

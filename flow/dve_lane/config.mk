@@ -263,8 +263,15 @@ export DVE_ECO_PIN_DELAY_SETUP = 2.0
 # the router stopped on pins without access (DRT-1231), started again, and
 # ended at 2,453 violations after 20 iterations, 895 of them shorts.
 export DVE_ECO_ABUT = 1
-export DVE_ECO_REROUTE_ABOVE = 4000
-export DVE_ECO_GLOBAL_ROUTE = 1
+# The detailed router routes every net again from its guides, whatever
+# wires the database holds. Routed from new global routes (DVE_ECO_GLOBAL_ROUTE,
+# lane_s30h_eco3) the nets took other wires, and setup fell from +5.0 ps
+# estimated to -127.0 ps. So every signal wire goes and each net keeps its
+# guide: only the nets that the incremental global route takes (new, moved
+# and resized cells, their neighbours and the nets in violation) get new ones.
+export DVE_ECO_REROUTE_ABOVE = 0
+export DVE_ECO_GLOBAL_ROUTE = 0
+export DVE_ECO_DRC_REGUIDE = 1
 # The flow's route of lane_s30h still lost violations slowly at its 20th
 # iteration (59, 66, 40, 35, 34), so the ECO's route may go on.
 export DVE_ECO_ROUTE_END_ITERATION = 40
