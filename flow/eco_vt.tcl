@@ -68,6 +68,97 @@ proc eco_vt_paths {check margin other_margin steps} {
 
 set setup_margin $::env(DVE_ECO_SETUP_MARGIN)
 set hold_margin $::env(DVE_ECO_HOLD_MARGIN)
+
+# With DVE_ECO_VT_SLEW, the driver of each net with a pin over the slew
+# limit first steps to a faster threshold (R to L, L to SL), whose stronger
+# output edge shortens its wire's, while the hold slack at its output keeps
+# 15 ps over the margin, and while the share of SLVT cells stays under
+# DVE_ECO_VT_SLVT_MAX percent. A wire's own resistance stays: in
+# lane_s30h_eco3_vt the worst pins sat on nets of 180 to 260 um
+# on M2 to M5.
+proc eco_vt_slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+# SLVT cells and all standard cells
+proc eco_vt_slvt_count {} {
+    set all 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match *_ASAP7_75t_* $master]} {
+            incr all
+            if {[string match *_ASAP7_75t_SL $master]} {
+                incr slvt
+            }
+        }
+    }
+    return [list $slvt $all]
+}
+if {[env_var_exists_and_non_empty DVE_ECO_VT_SLEW] && $::env(DVE_ECO_VT_SLEW)} {
+    set slvt_max $::env(DVE_ECO_VT_SLVT_MAX)
+    for {set round 1} {$round <= 2} {incr round} {
+        set pins [eco_vt_slew_violators]
+        set drivers [dict create]
+        foreach name $pins {
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} {
+                continue
+            }
+            # clock nets keep their tree's cells
+            if {[llength [get_pins -quiet -of_objects $net -filter "is_register_clock == 1"]]} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name $driver] 1
+            }
+        }
+        set swapped 0
+        lassign [eco_vt_slvt_count] slvt all
+        foreach name [dict keys $drivers] {
+            set driver [get_pins $name]
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {![regexp {_(L|R)$} $master -> vt]} {
+                continue
+            }
+            set faster [dict get {R L L SL} $vt]
+            if {$faster eq "SL" && 100.0 * ($slvt + 1) / $all >= $slvt_max} {
+                continue
+            }
+            set twin [eco_vt_twin $master $faster]
+            if {$twin eq ""} {
+                continue
+            }
+            set kept [get_property $driver slack_min]
+            if {![string is double -strict $kept] || $kept < $hold_margin + 15} {
+                continue
+            }
+            replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+            incr swapped
+            if {$faster eq "SL"} {
+                incr slvt
+            }
+        }
+        puts "eco_vt: slew round $round, [llength $pins] pins over the limit, [dict size $drivers] drivers, $swapped swapped, SLVT share [format %.1f [expr {100.0 * $slvt / $all}]]%"
+        if {!$swapped} {
+            break
+        }
+    }
+    puts "eco_vt: [llength [eco_vt_slew_violators]] pins over the slew limit after the swaps"
+}
 for {set round 1} {$round <= 4} {incr round} {
     if {![eco_vt_paths setup $setup_margin [expr {$hold_margin + 15}] {R L L SL}]} {
         break

@@ -275,6 +275,10 @@ export DVE_ECO_DRC_REGUIDE = 1
 # The flow's route of lane_s30h still lost violations slowly at its 20th
 # iteration (59, 66, 40, 35, 34), so the ECO's route may go on.
 export DVE_ECO_ROUTE_END_ITERATION = 40
+# The threshold swaps (flow/eco_vt.tcl) first take slew misses' drivers to a
+# faster threshold, with SLVT under 24% of the cells (the limit is 25%).
+export DVE_ECO_VT_SLEW = 1
+export DVE_ECO_VT_SLVT_MAX = 24
 # Scan flops may be sized up in repair. Every flop is swapped to SDFHx1 after
 # the floorplan, and with the whole SDF family barred for synthesis a flop
 # drove 24.8 fF with a 322 ps edge on the worst path at global route
