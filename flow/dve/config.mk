@@ -157,6 +157,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step
 # (top_s8b) where top_s6 left 15,983, so the detailed router gets the
 # lane's 20 iterations.
 export DETAILED_ROUTE_END_ITERATION = 20
+# Hold repair at global route (flow/grt_hold.tcl), so that the one detailed
+# route takes the delay cells: top_s17 found 7,429 hold endpoints at FF
+# there, worst -181.8 ps from the lanes' pixel outputs into the pixel merge.
+export DVE_GRT_HOLD_MARGIN = 10
+export DVE_GRT_HOLD_SETUP_MARGIN = 0
+export DVE_GRT_HOLD_MAX_PERCENT = 20
 # the ECO on the routed top (flow/eco_hold.tcl): setup, then hold
 export DVE_ECO_SETUP = 1
 export DVE_ECO_HOLD_MARGIN = 10
