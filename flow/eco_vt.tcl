@@ -74,7 +74,7 @@ set hold_margin $::env(DVE_ECO_HOLD_MARGIN)
 # output edge shortens its wire's, while the hold slack at its output keeps
 # 15 ps over the margin, and while the share of SLVT cells stays under
 # DVE_ECO_VT_SLVT_MAX percent. A wire's own resistance stays: in
-# lane_s30h_eco3_vt the worst pins sat on nets of 180 to 260 um
+# lane_s30h_eco3_vt four of the worst pins sat on nets of 190 to 265 um
 # on M2 to M5.
 proc eco_vt_slew_violators {} {
     sta::redirect_string_begin

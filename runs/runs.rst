@@ -824,3 +824,25 @@ overflow figure.
      - 3 at the lead FIFO's low macro; LVS and DRC clean
      - 34,898.4 um2
      - `lane_s31.rst <lane_s31.rst>`_
+   * - lane_s30h_eco4
+     - ``dve_lane``
+     - as ``lane_s29``
+     - ECO on ``lane_s30h_eco3_vt`` as ``lane_s30h_eco3``, every wire removed and each net's guide kept (1,688 nets with new guides), detailed route of 39 iterations, final report
+     - +5.1 in the ECO's estimate; -77.2 in the final report (``span_valid`` into a delay cell in the south-west corner)
+     - -0.47 ns in the final report
+     - -14.7 ps in the ECO's estimate; -17.9 ps in the final report
+     - 
+     - 2 after 39 iterations, at the lead FIFO's low macro
+     - 
+     - `lane_s32.rst <lane_s32.rst>`_
+   * - lane_s30h_eco4_vt
+     - ``dve_lane``
+     - as ``lane_s29``
+     - threshold swaps on ``lane_s30h_eco4`` (slew drivers first, every wire kept), final report, sign-off (recorded)
+     - -43.3 in the final report; -41.9 at sign-off (18 endpoints)
+     - -0.18 ns in the final report
+     - -17.9 ps at FF at sign-off (1 endpoint)
+     - 
+     - 2 at the lead FIFO's low macro; LVS and DRC clean
+     - 34,898.4 um2
+     - `lane_s32.rst <lane_s32.rst>`_

@@ -20,15 +20,15 @@ dve_lane,bench_cycles,2822
 dve_lane,bench_late_pixels,65850
 dve_lane,bench_latency_cycles,384
 dve_lane,bench_sustained_mpix_per_s,2672
-dve_lane,cell_area_um2,12579.2
+dve_lane,cell_area_um2,12600.1
 dve_lane,core_area_um2,34048.7
 dve_lane,die_area_um2,34898.4
 dve_lane,excepted_endpoints,0
 dve_lane,exceptions,4
-dve_lane,hold_slack_ns,-0.02279
+dve_lane,hold_slack_ns,-0.017861
 dve_lane,period_ns,1.122
-dve_lane,power_mw,69.1949
-dve_lane,setup_slack_ns,-0.037589
+dve_lane,power_mw,69.2163
+dve_lane,setup_slack_ns,-0.041891
 dve_lane,synth_cells,72104
 dve_lane,timed_endpoints,49200
-dve_lane,wire_length_um,775976
+dve_lane,wire_length_um,776746
