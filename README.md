@@ -4,13 +4,13 @@ Guernsey-DVE is the perspective digital video effects engine of one mix/effects 
 
 <img src="runs/top_s6_final.png" alt="dve routed and filled, run top_s6" width="150">
 
-The block routed and filled (run `top_s6`, the last top routed in detail, from RTL before the mends of this layout pass; its routing is not clean): the west spine (blue, standard cells) beside six lanes (grey, hard macros) with the channels between them. The current routed lane alone is in `runs/lane_s30h_eco3_routed.png` (run `lane_s30h_eco3`, whose wires `lane_s30h_eco3_vt` keeps).
+The block routed and filled (run `top_s6`, the last top routed in detail, from RTL before the mends of this layout pass; its routing is not clean): the west spine (blue, standard cells) beside six lanes (grey, hard macros) with the channels between them. The current routed lane alone is in `runs/lane_s30h_eco4_vt_routed.png` (run `lane_s30h_eco4_vt`).
 
 **The block is not signed off.** Neither level has reached SIGNOFF PASS, and release 1.0 has not been made. Every open item is listed in `signoff/pending` with its best figure and cause. `signoff` is a required tool (see Tools); only its SIGNOFF PASS counts as signed off.
 
 ## Targets and results
 
-Each row names the run that gave its figure and, where it matters, the commit. Runs are listed in `runs/runs.rst`, each with a short record; the full sign-off runs are recorded in `runs/signoff.csv`. This table is as of the commit that last changed it. The layout runs are built from the RTL of commit 06921d6, with the mends listed in the design specification's RTL freeze section; the reset bridge's mend of e1a5abe, which changes only the top, is in no layout run yet. The lane's figures come from `lane_s30h_eco3_vt` (`runs/lane_s31.rst`): `lane_s29`'s synthesis, placement and tree, routed at a 15% derate (`lane_s30h`), its hold ECO routed again from new global routes, then threshold swaps that keep every wire, the hold ECO from commit 2726bcf and the swaps from 22f638b, signed off with `--record` on 22f638b. The top's latest figures come from `top_s16` (RTL of 06921d6, global route only, `runs/top_s16.rst`). Figures of runs from earlier RTL (`lane_s25_eco2`, `top_s6`, `top_s14`) are kept where no run of the current RTL has one, and say so.
+Each row names the run that gave its figure and, where it matters, the commit. Runs are listed in `runs/runs.rst`, each with a short record; the full sign-off runs are recorded in `runs/signoff.csv`. This table is as of the commit that last changed it. The layout runs are built from the RTL of commit 06921d6, with the mends listed in the design specification's RTL freeze section; the reset bridge's mend of e1a5abe, which changes only the top, is in no layout run yet. The lane's figures come from `lane_s30h_eco4_vt` (`runs/lane_s32.rst`): `lane_s29`'s synthesis, placement and tree, routed at a 15% derate (`lane_s30h`), its hold ECO routed again from new global routes (`lane_s30h_eco3`) and given threshold swaps (`lane_s30h_eco3_vt`), then a second hold ECO routed from the guides that it had (`lane_s30h_eco4`, commit ea78cd4) and threshold swaps that keep every wire (commit 8e6383b), signed off with `--record` on 8e6383b. The top's latest figures come from `top_s16` (RTL of 06921d6, global route only, `runs/top_s16.rst`). Figures of runs from earlier RTL (`lane_s25_eco2`, `top_s6`, `top_s14`) are kept where no run of the current RTL has one, and say so.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -18,24 +18,24 @@ Each row names the run that gave its figure and, where it matters, the commit. R
 | latency, command to pixel | exactly 384 cycles | 384 in all twelve bench runs | same |
 | bench runs | twelve pass, under 40 s together | twelve pass, 24.6 s of simulation | same |
 | coverage | 90% of lines and branches | 99.8% of lines (1,688 of 1,691), 99.2% of branches (497 of 501; 4 of 814 points excluded with their reason in `signoff/dve.toml`); no run reaches the reset bridge's RESTART state | same |
-| mutants | 85% of 30, and 70% of 20 in control logic | top 29 of 30 and 18 of 20; lane 26 of 30 (bar 26) and 20 of 20 | `make test` on 4272b95; lane: `signoff run` on `lane_s30h_eco3_vt`, and with `--only design,bench,coverage,mutants` on ecca703 (`runs/bench.rst`) |
-| lane setup and hold, both modes, SS and FF | no negative slack | setup -37.6 ps at SS (13 endpoints, the window's entry row and select into bank 3's write data), hold -22.8 ps at FF (28 endpoints, the window's entry data into bank 3's write data): open | `signoff run` on `lane_s30h_eco3_vt` |
+| mutants | 85% of 30, and 70% of 20 in control logic | top 29 of 30 and 18 of 20; lane 26 of 30 (bar 26) and 20 of 20 | `make test` on 4272b95; lane: `signoff run` on `lane_s30h_eco4_vt`, and with `--only design,bench,coverage,mutants` on ecca703 (`runs/bench.rst`) |
+| lane setup and hold, both modes, SS and FF | no negative slack | setup -41.9 ps at SS (18 endpoints, `span_valid` into the span input registers in the south-west corner), hold -17.9 ps at FF (1 endpoint, the window's entry data into bank 3's write data): open | `signoff run` on `lane_s30h_eco4_vt` |
 | top setup and hold, both modes, SS and FF | no negative slack | `top_s16`: setup +0.5 ps at global route, hold left to the ECO (6,913 endpoints), not routed: open; the last routed top, `top_s6` on earlier RTL: setup -446.3 ps, hold -304.5 ps | `runs/top_s16.rst`; `signoff run` on `top_s6` |
 | flat timing across the hierarchy | no negative slack | setup -638.1 ps (slow), hold -328.4 ps (fast), functional mode: open | `make check-flat-sta` on `lane_s8` and `top_s6` |
 | port budgets | 70% of the period on each side of a lane and the block | 785 ps of the 1,122 ps period in both levels' SDC (R-6 closed) | `flow/sdc/` |
-| lane clock tree | port-register skew within 56.1 ps, clock pins' edges within 60 ps (TT) | port skew 41.1 ps at SS, clock slew 18.7 ps at TT (latency 370.0 ps at SS) | `signoff run` on `lane_s30h_eco3_vt` |
-| IR drop, lane | at most 1% on each rail | VDD 0.71%, VSS 0.59% | `signoff run` on `lane_s30h_eco3_vt` |
+| lane clock tree | port-register skew within 56.1 ps, clock pins' edges within 60 ps (TT) | port skew 42.3 ps at SS, clock slew 18.0 ps at TT (mean port-register latency 369.2 ps at SS) | `signoff run` on `lane_s30h_eco4_vt` |
+| IR drop, lane | at most 1% on each rail | VDD 0.71%, VSS 0.59% | `signoff run` on `lane_s30h_eco4_vt` |
 | IR drop, block | at most 2% on each rail, 3% with the lane | VSS 27.8%, VDD 3.0%: open; the grid is fixed since and not yet routed | `signoff run` on `top_s6` |
-| power on the workload | reported | 69.2 mW a lane | `signoff run` on `lane_s30h_eco3_vt` |
-| SLVT share | at most 25% at each level | lane 18.4% (15,088 of 82,054 cells, routed); top 9.7% (7,919 of 81,609, placed, earlier RTL) | `scripts/slvt_share.tcl` on `lane_s29` and on `top_s13`'s placement |
-| lane utilization | 53% | 52.8% planned (core 34,048.7 um2), 58.0% routed | floorplan and `signoff run` on `lane_s30h_eco3_vt` |
+| power on the workload | reported | 69.2 mW a lane | `signoff run` on `lane_s30h_eco4_vt` |
+| SLVT share | at most 25% at each level | lane 18.3% (15,082 of 82,281 cells, routed); top 9.7% (7,919 of 81,609, placed, earlier RTL) | `scripts/slvt_share.tcl` on `lane_s30h_eco4_vt` and on `top_s13`'s placement |
+| lane utilization | 53% | 52.8% planned (core 34,048.7 um2), 58.0% routed | floorplan and `signoff run` on `lane_s30h_eco4_vt` |
 | lane outline | about twice as wide as tall, at most 35,300 um2 | 262.71 x 132.84 um (1.98:1), 34,898.4 um2 | `lane_s29` |
 | block outline | about three times as tall as wide, channels at most 12 um, at most 282,000 um2 | 324.00 x 853.20 um (2.63:1), channels 10.8 um, 276,436.8 um2 | `top_s13`'s floorplan |
 | routing layers | lane below the top's layers | lane M2 to M5; top M2 to M7, with the grid's straps on M8 and M9 | `flow/dve_lane/config.mk`, `flow/dve/config.mk` |
 | cells at RTL freeze | lane 73,000, top 72,000 (sign-off's count) | lane 73,087; top 71,755 | `signoff run` on `lane_s11e`; `top_s3` |
-| placed cells | about 171,000 for the block | lane 82,133 cells routed (`lane_s30h_eco3_vt`); top 96,405 placed (`top_s13`); a miss, since the lane's datapath and the top's outstanding table and contexts synthesize to about three times the plan | `signoff run` on `lane_s30h_eco3_vt`; `top_s13`'s placement |
+| placed cells | about 171,000 for the block | lane 82,281 cells routed (`lane_s30h_eco4_vt`); top 96,405 placed (`top_s13`); a miss, since the lane's datapath and the top's outstanding table and contexts synthesize to about three times the plan | `signoff run` on `lane_s30h_eco4_vt`; `top_s13`'s placement |
 | macros | 60 `fakeram_256x64` | 60 (10 a lane) | `lane_s22` |
-| lane routing | no violation | `lane_s30h_eco3_vt`: 3 sign-off markers at the west edge of the lead FIFO's low macro, LVS and DRC clean, the south-west corner clean: open | `signoff run` on `lane_s30h_eco3_vt` |
+| lane routing | no violation | `lane_s30h_eco4_vt`: 2 sign-off markers at the west edge of the lead FIFO's low macro, LVS and DRC clean, the south-west corner clean: open | `signoff run` on `lane_s30h_eco4_vt` |
 | block routing | no violation | `top_s16`: 10 overflows at global route (5 on M6), not routed in detail: open; `top_s6` (earlier RTL): 521 violations | `runs/top_s16.rst`, `runs/top_s6.rst` |
 | scan chains | every flip-flop on a chain | lane 4 chains of 2,817 and 2,818 (11,270 flops), shifting in the routed lane; block 27 chains, the top's balanced to 3,369 to 3,371 | floorplan check and `scripts/scan_shift.py` on `lane_s25_eco`; `scripts/scan_shift.py` on the routed `top_s6` |
 | control outputs after reset | none unknown | none unknown at either level | `make check-x`, commit dca98cd |
@@ -50,13 +50,13 @@ Closed:
 - The sustained workload at the fabric's 280 ns bound: 2,672 Mpix/s, no pixel late.
 - The defects found at the ports of `dve` after the last layout, each mended at its cause with a bench case that failed before the mend (the RTL freeze section of the design specification names them): a LINE_START and a BEAT alternating every cycle lost words (contexts4k); spans went to the lowest free lane, whose windows ran out below the full rate (rate2376); a lookup with less room than its requests in the lane's queue left its pixel late (keystone); after an AR hold a straddled 8K line stayed late (reset_fabric); a request of frame n was addressed from frame n + 2's pyramid (framestart). The return FIFO's pointers are cleared only through the reset round (found by the crossing proof on the earlier RTL), a main reset that finds the reset bridge in its release state waits there until the acknowledge falls (found by the crossing proof with one main reset more), and `make signoff` runs the flat timing check and the crossing proof and fails with either (`make test-signoff-recipe`).
 - Sign-off's rtl check passes all its items on the lane synthesized without implicit memories (`lane_s13`, `lane_s17`, `lane_s25_eco`).
-- The lane of the current RTL routed with no violation, DRC and LVS clean (`lane_s29`). With the register tree's detours gone (`lane_s30h` and its ECOs), its port skew, clock slew, IR, DRC, LVS, gate-level simulation, equivalence, rtl and mutant checks pass (`lane_s30h_eco3_vt`).
+- The lane of the current RTL routed with no violation, DRC and LVS clean (`lane_s29`). With the register tree's detours gone (`lane_s30h` and its ECOs), its port skew, clock slew, IR, DRC, LVS, gate-level simulation, equivalence, rtl and mutant checks pass (`lane_s30h_eco4_vt`).
 - The crossing proof passes by k-induction on the current RTL, with one reset at a time (`make check-crossing`, 77 s) and with one main reset more in the request or release state of a round (`make check-crossing-second-reset`, 63 s), and each of its planted faults fails (`make test-crossing`, `make test-crossing-faults`).
 - Floorplans of both levels by script: the lane's edge registers held beside their pins (mean 5.6 um, at most 11.6 um, `lane_s22`), its macro row 5.4 um east of the middle, the top's west spine designed from the data flow (global-route overflow from 15,983 in `top_s6` to 33 in `top_s11`), top placement that repeats against two lane views (`top_s8e`, `top_s8f`), and the top's chains balanced with lock-up latches at every lane entry and exit.
 - Own checks, each seen to fail on a bad input: floorplan, supply rails, lane utilization, SLVT share, scan shift, scan-path proof, unknown outputs after reset, flat timing, hand-off views and the lane's modules against its netlist.
 
 Open (each in `signoff/pending`):
-- Lane closure. In `lane_s29` the global router, at the platform's 25% layer derate, detoured the register tree's west half to the lane's south edge, and the launch of the worst path was clocked 139 ps after its capture. At 15% (`lane_s30h`, `runs/lane_s30.rst`) sign-off gives setup -89.4 ps, hold -14.3 ps, 53 slew misses and 34 routing markers in the lane's south-west corner, where the supply via stacks under the M5 straps stand among the span input registers' pins. A derate of that corner alone made the global router detour the rest of the lane around it (`lane_s30h_eco2`, `runs/lane_s31.rst`: routing clean, setup -310.8 ps). The hold ECO of `lane_s30h` (slew by driver size, setup by sizing, each remaining hold delay placed up its path ahead of the window's select) estimated setup +5.0 ps and hold +5.8 ps on `lane_s30h`'s wires, but its detailed route routes the whole lane again: `lane_s30h_eco3` routed to 3 markers at the lead FIFO's macro with the south-west corner clean, LVS and DRC clean, and setup -127.0 ps and hold -26.7 ps at sign-off. Threshold swaps that keep every wire (`lane_s30h_eco3_vt`) bring that to setup -37.6 ps (13 endpoints) and hold -22.8 ps (28 endpoints), both at bank 3's write data, with 232 slew misses on the window's select buffers. Next: bank 3's write data and the select's slews mended by changes whose route keeps the estimate, and the three markers.
+- Lane closure. In `lane_s29` the global router, at the platform's 25% layer derate, detoured the register tree's west half to the lane's south edge, and the launch of the worst path was clocked 139 ps after its capture. At 15% (`lane_s30h`, `runs/lane_s30.rst`) sign-off gives setup -89.4 ps, hold -14.3 ps, 53 slew misses and 34 routing markers in the lane's south-west corner, where the supply via stacks under the M5 straps stand among the span input registers' pins. A derate of that corner alone made the global router detour the rest of the lane around it (`lane_s30h_eco2`, `runs/lane_s31.rst`: routing clean, setup -310.8 ps). The hold ECO of `lane_s30h` (slew by driver size, setup by sizing, each remaining hold delay placed up its path ahead of the window's select) estimated setup +5.0 ps and hold +5.8 ps on `lane_s30h`'s wires, but its detailed route routes the whole lane again: `lane_s30h_eco3` routed to 3 markers at the lead FIFO's macro with the south-west corner clean, LVS and DRC clean, and setup -127.0 ps and hold -26.7 ps at sign-off. Threshold swaps that keep every wire (`lane_s30h_eco3_vt`) bring that to setup -37.6 ps (13 endpoints) and hold -22.8 ps (28 endpoints), both at bank 3's write data, with 232 slew misses on the window's select buffers. A second ECO routed from the guides that each net already had (`lane_s30h_eco4`, `runs/lane_s32.rst`) followed the earlier route iteration by iteration and mended bank 3's write data, but the nets that it changed in the south-west corner routed around the via stacks there: a delay cell 10 um from its driver took 59.6 um of wire. With threshold swaps (`lane_s30h_eco4_vt`) sign-off gives setup -41.9 ps (18 endpoints, `span_valid` into the span input registers), hold -17.9 ps at one endpoint, 98 slew misses (worst 0.431 ns on the window's select buffers, whose nets run 190 to 265 um) and 2 markers at the lead FIFO's macro, with LVS, DRC, IR, clocks and mutants passing. Next: room around the via stacks beside the span input registers and beside the lead FIFO macro's pins, which needs a new placement and route, and buffers on the select's long nets.
 - Top closure. No top of the current RTL is routed. `top_s16` (`top_s15`'s tree against `lane_s29`'s tree views, routed globally at a 15% layer derate) reaches global route with 10 overflows and setup met, with hold left to the ECO (`runs/top_s16.rst`). Its detailed route held 38.8 GB on five threads in its first iteration and was stopped for the lane's route. `top_s6`, the last routed top, is of earlier RTL.
 - The crossing proofs do not cover a fabric reset inside the round of another reset, a main reset while the fabric side is still in reset, or a main reset that falls again before its synchronizer has settled (`runs/bench.rst`). The reset bridge's RESTART state is in no layout run yet.
 - Flat timing, the block's clock tree, IR drop and layout checks, which follow from the two above.
