@@ -86,9 +86,9 @@ Estimate on the unchanged wires: setup -43.3 ps (TNS -181.2 ps), hold
 
 A probe that let the hold walk step the path's launching register too
 (``lane_s30h_eco4_vt2``, on ``lane_s30h_eco4``, not kept) swapped no
-register and left hold at -17.9 ps: the endpoint's path shares its cells
-with the window's select, whose setup keeps less than the 30 ps that a
-slower cell must leave.
+register and left hold at -17.9 ps. Why no cell on that path, the
+register included, keeps the 30 ps of setup that a slower cell must leave
+was not looked into.
 
 Sign-off of lane_s30h_eco4_vt
 =============================
