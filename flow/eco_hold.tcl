@@ -36,18 +36,6 @@ if {[env_var_exists_and_non_empty DVE_ECO_DESIGN] && $::env(DVE_ECO_DESIGN)} {
 # reach at every corner): each driver of a net with a pin over it steps up
 # to the next larger cell of its family and threshold, three rounds at most.
 # No buffer is added, since a new net has no route to estimate it from.
-proc eco_slew_violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-            lappend pins $name
-        }
-    }
-    return $pins
-}
 
 proc eco_larger_cell {master} {
     if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?f?)_(ASAP7_75t_\w+)$} $master -> family drive suffix]} {
@@ -75,18 +63,8 @@ proc eco_slew_size {limit} {
     set_max_transition $limit [current_design]
     for {set round 1} {$round <= 3} {incr round} {
         set drivers [dict create]
-        foreach name [eco_slew_violators] {
-            set pin [get_pins -quiet $name]
-            if {![llength $pin]} {
-                continue
-            }
-            set net [get_nets -quiet -of_objects $pin]
-            if {![llength $net]} {
-                continue
-            }
-            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-            }
+        foreach driver [eco_slew_drivers [eco_slew_violators] 0] {
+            dict set drivers [get_full_name [get_cells -of_objects [get_pins $driver]]] 1
         }
         set sized 0
         set largest 0

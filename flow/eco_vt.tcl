@@ -76,18 +76,6 @@ set hold_margin $::env(DVE_ECO_HOLD_MARGIN)
 # DVE_ECO_VT_SLVT_MAX percent. A wire's own resistance stays: in
 # lane_s30h_eco3_vt four of the worst pins sat on nets of 190 to 265 um
 # on M2 to M5.
-proc eco_vt_slew_violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-            lappend pins $name
-        }
-    }
-    return $pins
-}
 # SLVT cells and all standard cells
 proc eco_vt_slvt_count {} {
     set all 0
@@ -106,24 +94,11 @@ proc eco_vt_slvt_count {} {
 if {[env_var_exists_and_non_empty DVE_ECO_VT_SLEW] && $::env(DVE_ECO_VT_SLEW)} {
     set slvt_max $::env(DVE_ECO_VT_SLVT_MAX)
     for {set round 1} {$round <= 2} {incr round} {
-        set pins [eco_vt_slew_violators]
+        set pins [eco_slew_violators]
+        # clock nets keep their tree's cells
         set drivers [dict create]
-        foreach name $pins {
-            set pin [get_pins -quiet $name]
-            if {![llength $pin]} {
-                continue
-            }
-            set net [get_nets -quiet -of_objects $pin]
-            if {![llength $net]} {
-                continue
-            }
-            # clock nets keep their tree's cells
-            if {[llength [get_pins -quiet -of_objects $net -filter "is_register_clock == 1"]]} {
-                continue
-            }
-            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-                dict set drivers [get_full_name $driver] 1
-            }
+        foreach driver [eco_slew_drivers $pins 1] {
+            dict set drivers $driver 1
         }
         set swapped 0
         lassign [eco_vt_slvt_count] slvt all
@@ -157,7 +132,7 @@ if {[env_var_exists_and_non_empty DVE_ECO_VT_SLEW] && $::env(DVE_ECO_VT_SLEW)} {
             break
         }
     }
-    puts "eco_vt: [llength [eco_vt_slew_violators]] pins over the slew limit after the swaps"
+    puts "eco_vt: [llength [eco_slew_violators]] pins over the slew limit after the swaps"
 }
 for {set round 1} {$round <= 4} {incr round} {
     if {![eco_vt_paths setup $setup_margin [expr {$hold_margin + 15}] {R L L SL}]} {
