@@ -19,15 +19,23 @@ CELLS = re.compile(r"^flat_sta: cells top=(\d+) lane=(\d+) lanes=(\d+)$")
 ENDPOINTS = re.compile(r"^flat_sta: endpoints=(\d+)$")
 
 
+# sign-off names its extracted parasitics by its own corners
+SIGNOFF_CORNER = {"slow": "SS", "fast": "FF"}
+
+
+def spef_path(pattern, corner):
+    return pattern.replace("{corner}", corner).replace("{signoff_corner}", SIGNOFF_CORNER[corner])
+
+
 def session(options, mode, corner, work):
     log = work / f"{mode}_{corner}.log"
     env = dict(os.environ,
                FLAT_STA_MODE=mode,
                FLAT_STA_CORNER=corner,
                FLAT_STA_TOP_NETLIST=options.top_netlist,
-               FLAT_STA_TOP_SPEF=options.top_spef.replace("{corner}", corner),
+               FLAT_STA_TOP_SPEF=spef_path(options.top_spef, corner),
                FLAT_STA_LANE_NETLIST=options.lane_netlist,
-               FLAT_STA_LANE_SPEF=options.lane_spef.replace("{corner}", corner),
+               FLAT_STA_LANE_SPEF=spef_path(options.lane_spef, corner),
                FLAT_STA_SDC=options.sdc,
                FLAT_STA_PLATFORM=options.platform,
                FLAT_STA_REPORTS=str(work / "reports"),
@@ -88,9 +96,9 @@ def parse(mode, corner, status, log):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--top-spef", required=True, help="{corner} stands for the corner's name")
+    parser.add_argument("--top-spef", required=True, help="{corner} stands for the corner's name, {signoff_corner} for sign-off's (SS, FF)")
     parser.add_argument("--lane-netlist", required=True)
-    parser.add_argument("--lane-spef", required=True, help="{corner} stands for the corner's name")
+    parser.add_argument("--lane-spef", required=True, help="{corner} stands for the corner's name, {signoff_corner} for sign-off's (SS, FF)")
     parser.add_argument("--sdc", default=str(ROOT / "flow" / "sdc" / "dve.sdc"))
     parser.add_argument("--platform", default=str(ROOT / "build" / "platform" / "asap7"))
     parser.add_argument("--vt", nargs="+", default=["LVT", "SLVT"])

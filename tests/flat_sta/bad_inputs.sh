@@ -9,6 +9,7 @@ top_netlist=$1
 top_spef=$2
 lane_netlist=$3
 lane_spef=${4//\{corner\}/slow}
+lane_spef=${lane_spef//\{signoff_corner\}/SS}
 allowance=${5:-0}
 scratch=build/flat_sta/test
 rm -rf "$scratch"
