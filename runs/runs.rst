@@ -846,3 +846,25 @@ overflow figure.
      - 2 at the lead FIFO's low macro; LVS and DRC clean
      - 34,898.4 um2
      - `lane_s32.rst <lane_s32.rst>`_
+   * - top_s17
+     - ``dve``
+     - aa0246f (reset bridge mended)
+     - synthesis to global route against ``lane_s30h_eco3_vt``'s routed views
+     - +1.06 in the stage's report
+     - 0 at global route
+     - -181.8 ps at FF on the global route (7,429 endpoints), not repaired
+     - 0
+     - 
+     - 228,188 um2 of cells, 83%
+     - `top_s17.rst <top_s17.rst>`_
+   * - top_s17h
+     - ``dve``
+     - aa0246f (reset bridge mended)
+     - ``top_s17``'s global route with hold repaired there (1,760 delay cells), detailed route of 20 iterations, final report and GDS against ``lane_s30h_eco4_vt``'s views, sign-off's layout checks (not recorded)
+     - -18.8 after the hold repair; -363.0 in the final report and at sign-off (442 endpoints)
+     - -19.1 ns
+     - -121.9 ps after the hold repair; -76.1 ps at FF at sign-off (591 endpoints)
+     - 0
+     - 37 after 20 iterations, beside the lanes' west edges; 3 shorts at sign-off
+     - 
+     - `top_s17.rst <top_s17.rst>`_

@@ -2,15 +2,15 @@
 
 Guernsey-DVE is the perspective digital video effects engine of one mix/effects bank of a live-production switcher, in ASAP7 at 891 MHz. It serves four 4K/60p outputs or one 8K/60p output (2.376 Gpix/s). Each output pixel is mapped back into the source through a 3x3 homogeneous matrix with a per-pixel reciprocal, its level of detail comes from screen-space derivatives, and it is filtered trilinearly from a prefiltered pyramid in a tiled frame store read over AXI4. Every pixel leaves exactly 384 main cycles after its raster command. The block `dve` holds a top level and six identical hardened lanes `dve_lane`, each with ten `fakeram_256x64` macros (60 in all).
 
-<img src="runs/top_s6_final.png" alt="dve routed and filled, run top_s6" width="150">
+<img src="runs/top_s17h_final.png" alt="dve routed and filled, run top_s17h" width="150">
 
-The block routed and filled (run `top_s6`, the last top routed in detail, from RTL before the mends of this layout pass; its routing is not clean): the west spine (blue, standard cells) beside six lanes (grey, hard macros) with the channels between them. The current routed lane alone is in `runs/lane_s30h_eco4_vt_routed.png` (run `lane_s30h_eco4_vt`).
+The block routed and filled (run `top_s17h`, the top of the current RTL; its routing keeps 37 router violations and it is not signed off): the west spine (blue, standard cells) beside six lanes (grey, hard macros) with the channels between them. The current routed lane alone is in `runs/lane_s30h_eco4_vt_routed.png` (run `lane_s30h_eco4_vt`).
 
 **The block is not signed off.** Neither level has reached SIGNOFF PASS, and release 1.0 has not been made. Every open item is listed in `signoff/pending` with its best figure and cause. `signoff` is a required tool (see Tools); only its SIGNOFF PASS counts as signed off.
 
 ## Targets and results
 
-Each row names the run that gave its figure and, where it matters, the commit. Runs are listed in `runs/runs.rst`, each with a short record; the full sign-off runs are recorded in `runs/signoff.csv`. This table is as of the commit that last changed it. The layout runs are built from the RTL of commit 06921d6, with the mends listed in the design specification's RTL freeze section; the reset bridge's mend of e1a5abe, which changes only the top, is in no layout run yet. The lane's figures come from `lane_s30h_eco4_vt` (`runs/lane_s32.rst`): `lane_s29`'s synthesis, placement and tree, routed at a 15% derate (`lane_s30h`), its hold ECO routed again from new global routes (`lane_s30h_eco3`) and given threshold swaps (`lane_s30h_eco3_vt`), then a second hold ECO routed from the guides that it had (`lane_s30h_eco4`, commit ea78cd4) and threshold swaps that keep every wire (commit 8e6383b), signed off with `--record` on 8e6383b. The top's latest figures come from `top_s16` (RTL of 06921d6, global route only, `runs/top_s16.rst`). Figures of runs from earlier RTL (`lane_s25_eco2`, `top_s6`, `top_s14`) are kept where no run of the current RTL has one, and say so.
+Each row names the run that gave its figure and, where it matters, the commit. Runs are listed in `runs/runs.rst`, each with a short record; the full sign-off runs are recorded in `runs/signoff.csv`. This table is as of the commit that last changed it. The layout runs are built from the RTL of commit 06921d6, with the mends listed in the design specification's RTL freeze section; the top of `top_s17` and `top_s17h` also holds the reset bridge's mend of e1a5abe. The lane's figures come from `lane_s30h_eco4_vt` (`runs/lane_s32.rst`): `lane_s29`'s synthesis, placement and tree, routed at a 15% derate (`lane_s30h`), its hold ECO routed again from new global routes (`lane_s30h_eco3`) and given threshold swaps (`lane_s30h_eco3_vt`), then a second hold ECO routed from the guides that it had (`lane_s30h_eco4`, commit ea78cd4) and threshold swaps that keep every wire (commit 8e6383b), signed off with `--record` on 8e6383b. The top's latest figures come from `top_s17h` (`runs/top_s17.rst`): the current RTL synthesized and placed against `lane_s30h_eco3_vt`'s routed views (commit aa0246f's flow), hold repaired at global route (`flow/grt_hold.tcl`, commit 847c7c2), routed in detail and finished against `lane_s30h_eco4_vt`'s views, whose LEF is the same, with sign-off's layout checks run on commit 4e32d27 (`--only`, not recorded; DRC and LVS not run). Figures of runs from earlier RTL (`lane_s25_eco2`, `top_s6`, `top_s14`) are kept where no run of the current RTL has one, and say so.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -20,12 +20,12 @@ Each row names the run that gave its figure and, where it matters, the commit. R
 | coverage | 90% of lines and branches | 99.8% of lines (1,688 of 1,691), 99.2% of branches (497 of 501; 4 of 814 points excluded with their reason in `signoff/dve.toml`); no run reaches the reset bridge's RESTART state | same |
 | mutants | 85% of 30, and 70% of 20 in control logic | top 29 of 30 and 18 of 20; lane 26 of 30 (bar 26) and 20 of 20 | `make test` on 4272b95; lane: `signoff run` on `lane_s30h_eco4_vt`, and with `--only design,bench,coverage,mutants` on ecca703 (`runs/bench.rst`) |
 | lane setup and hold, both modes, SS and FF | no negative slack | setup -41.9 ps at SS (18 endpoints, `span_valid` into the span input registers in the south-west corner), hold -17.9 ps at FF (1 endpoint, the window's entry data into bank 3's write data): open | `signoff run` on `lane_s30h_eco4_vt` |
-| top setup and hold, both modes, SS and FF | no negative slack | `top_s16`: setup +0.5 ps at global route, hold left to the ECO (6,913 endpoints), not routed: open; the last routed top, `top_s6` on earlier RTL: setup -446.3 ps, hold -304.5 ps | `runs/top_s16.rst`; `signoff run` on `top_s6` |
-| flat timing across the hierarchy | no negative slack | setup -638.1 ps (slow), hold -328.4 ps (fast), functional mode: open | `make check-flat-sta` on `lane_s8` and `top_s6` |
+| top setup and hold, both modes, SS and FF | no negative slack | `top_s17h`: setup -363.0 ps at SS (442 endpoints, `fill_slot[26]` into lane 5 through a 101 fF net with a 2.9 ns edge), hold -71.9 ps at FF in func (588 endpoints) and -76.1 ps in shift: open | `signoff run --only` on `top_s17h` (`runs/top_s17.rst`) |
+| flat timing across the hierarchy | no negative slack | functional mode not run: 50 register inputs unconstrained (scan inputs and the fabric reset synchronizer's first stage), which fails the check; shift mode setup -46.6 ps (slow), hold -79.8 ps (fast): open | `make check-flat-sta` on `lane_s30h_eco4_vt` and `top_s17h`, commit 1a65a45 |
 | port budgets | 70% of the period on each side of a lane and the block | 785 ps of the 1,122 ps period in both levels' SDC (R-6 closed) | `flow/sdc/` |
 | lane clock tree | port-register skew within 56.1 ps, clock pins' edges within 60 ps (TT) | port skew 42.3 ps at SS, clock slew 18.0 ps at TT (mean port-register latency 369.2 ps at SS) | `signoff run` on `lane_s30h_eco4_vt` |
 | IR drop, lane | at most 1% on each rail | VDD 0.71%, VSS 0.59% | `signoff run` on `lane_s30h_eco4_vt` |
-| IR drop, block | at most 2% on each rail, 3% with the lane | VSS 27.8%, VDD 3.0%: open; the grid is fixed since and not yet routed | `signoff run` on `top_s6` |
+| IR drop, block | at most 2% on each rail, 3% with the lane | VSS 2.07%, VDD 2.05%: open (`top_s6`, before the grid's channel vias were mended: VSS 27.8%) | `signoff run --only` on `top_s17h` |
 | power on the workload | reported | 69.2 mW a lane | `signoff run` on `lane_s30h_eco4_vt` |
 | SLVT share | at most 25% at each level | lane 18.3% (15,082 of 82,281 cells, routed); top 9.7% (7,919 of 81,609, placed, earlier RTL) | `scripts/slvt_share.tcl` on `lane_s30h_eco4_vt` and on `top_s13`'s placement |
 | lane utilization | 53% | 52.8% planned (core 34,048.7 um2), 58.0% routed | floorplan and `signoff run` on `lane_s30h_eco4_vt` |
@@ -36,7 +36,7 @@ Each row names the run that gave its figure and, where it matters, the commit. R
 | placed cells | about 171,000 for the block | lane 82,281 cells routed (`lane_s30h_eco4_vt`); top 96,405 placed (`top_s13`); a miss, since the lane's datapath and the top's outstanding table and contexts synthesize to about three times the plan | `signoff run` on `lane_s30h_eco4_vt`; `top_s13`'s placement |
 | macros | 60 `fakeram_256x64` | 60 (10 a lane) | `lane_s22` |
 | lane routing | no violation | `lane_s30h_eco4_vt`: 2 sign-off markers at the west edge of the lead FIFO's low macro, LVS and DRC clean, the south-west corner clean: open | `signoff run` on `lane_s30h_eco4_vt` |
-| block routing | no violation | `top_s16`: 10 overflows at global route (5 on M6), not routed in detail: open; `top_s6` (earlier RTL): 521 violations | `runs/top_s16.rst`, `runs/top_s6.rst` |
+| block routing | no violation | `top_s17h`: 37 router violations after 20 iterations, 36 of them beside the lanes' west edges where the spine's buses meet lanes 2 and 4, and 3 shorts at sign-off: open | `runs/top_s17.rst` |
 | scan chains | every flip-flop on a chain | lane 4 chains of 2,817 and 2,818 (11,270 flops), shifting in the routed lane; block 27 chains, the top's balanced to 3,369 to 3,371 | floorplan check and `scripts/scan_shift.py` on `lane_s25_eco`; `scripts/scan_shift.py` on the routed `top_s6` |
 | control outputs after reset | none unknown | none unknown at either level | `make check-x`, commit dca98cd |
 | protocol models | no error | no error (2.4M and 0.43M states) | `make model`, commit 9b3032a |
@@ -57,8 +57,8 @@ Closed:
 
 Open (each in `signoff/pending`):
 - Lane closure. In `lane_s29` the global router, at the platform's 25% layer derate, detoured the register tree's west half to the lane's south edge, and the launch of the worst path was clocked 139 ps after its capture. At 15% (`lane_s30h`, `runs/lane_s30.rst`) sign-off gives setup -89.4 ps, hold -14.3 ps, 53 slew misses and 34 routing markers in the lane's south-west corner, where the supply via stacks under the M5 straps stand among the span input registers' pins. A derate of that corner alone made the global router detour the rest of the lane around it (`lane_s30h_eco2`, `runs/lane_s31.rst`: routing clean, setup -310.8 ps). The hold ECO of `lane_s30h` (slew by driver size, setup by sizing, each remaining hold delay placed up its path ahead of the window's select) estimated setup +5.0 ps and hold +5.8 ps on `lane_s30h`'s wires, but its detailed route routes the whole lane again: `lane_s30h_eco3` routed to 3 markers at the lead FIFO's macro with the south-west corner clean, LVS and DRC clean, and setup -127.0 ps and hold -26.7 ps at sign-off. Threshold swaps that keep every wire (`lane_s30h_eco3_vt`) bring that to setup -37.6 ps (13 endpoints) and hold -22.8 ps (28 endpoints), both at bank 3's write data, with 232 slew misses on the window's select buffers. A second ECO routed from the guides that each net already had (`lane_s30h_eco4`, `runs/lane_s32.rst`) followed the earlier route iteration by iteration and mended bank 3's write data, but the nets that it changed in the south-west corner routed around the via stacks there: a delay cell 10 um from its driver took 59.6 um of wire. With threshold swaps (`lane_s30h_eco4_vt`) sign-off gives setup -41.9 ps (18 endpoints, `span_valid` into the span input registers), hold -17.9 ps at one endpoint, 98 slew misses (worst 0.431 ns on the window's select buffers, whose nets run 190 to 265 um) and 2 markers at the lead FIFO's macro, with LVS, DRC, IR, clocks and mutants passing. Next: room around the via stacks beside the span input registers and beside the lead FIFO macro's pins, which needs a new placement and route, and buffers on the select's long nets.
-- Top closure. No top of the current RTL is routed. `top_s16` (`top_s15`'s tree against `lane_s29`'s tree views, routed globally at a 15% layer derate) reaches global route with 10 overflows and setup met, with hold left to the ECO (`runs/top_s16.rst`). Its detailed route held 38.8 GB on five threads in its first iteration and was stopped for the lane's route. `top_s6`, the last routed top, is of earlier RTL.
-- The crossing proofs do not cover a fabric reset inside the round of another reset, a main reset while the fabric side is still in reset, or a main reset that falls again before its synchronizer has settled (`runs/bench.rst`). The reset bridge's RESTART state is in no layout run yet.
+- Top closure. `top_s17h` is the top of the current RTL routed in detail (`runs/top_s17.rst`): global route with no overflow and setup at +1.06 ps, hold repaired there (7,429 endpoints, -181.8 ps, down to -121.9 ps with 1,760 delay cells, setup -18.8 ps), then a detailed route of 2 hours at 47.4 GB that left 37 violations beside the lanes' west edges. Against `lane_s30h_eco4_vt`'s views, sign-off's layout checks give setup -363.0 ps (a fill-slot net to lane 5 that took a 2.9 ns edge), hold -76.1 ps, 849 slew misses, port skew 103.8 ps at the pixel merge's outputs and IR 2.07%. DRC, LVS and a recorded sign-off of the top were not run. Next: the pin band at the lanes' west edges, the long fill nets to the far lanes, the merge's output skew, and an ECO whose route keeps each net's guide.
+- The crossing proofs do not cover a fabric reset inside the round of another reset, a main reset while the fabric side is still in reset, or a main reset that falls again before its synchronizer has settled (`runs/bench.rst`). The reset bridge's RESTART state is laid out in `top_s17h`, which is not signed off.
 - Flat timing, the block's clock tree, IR drop and layout checks, which follow from the two above.
 - Top cells and placed cells against the estimate (see the table).
 - Release 1.0: `make signoff` from an empty build rebuilds both levels and signs them off, but no session has run it through; it is not timed.
