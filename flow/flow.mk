@@ -76,20 +76,25 @@ top-synth: lane-views
 top-place: top-synth
 	$(ORFS) dve place
 
+# The top's hold is repaired on its global route (flow/grt_hold.tcl), whose
+# database the _eco variant routes in detail and finishes: a hold ECO after
+# the detailed route routes every net again (top_s17h).
+TOP_STAGE_FILES := 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc \
+    3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc clock_period.txt mem.json
 top-final: top-synth
-	$(ORFS) dve finish
+	$(ORFS) dve $(CURDIR)/$(TOP_RESULTS)/5_1_grt.odb
 	mkdir -p $(TOP_FINAL)
-	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_FINAL)/
-	$(ORFS) dve run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold DVE_ECO_VARIANT=$(TOP_ECO_VARIANT)
-	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
-	FLOW_VARIANT=$(TOP_ECO_VARIANT) $(ORFS) dve do-6_report do-gds
+	cd $(TOP_RESULTS) && cp $(TOP_STAGE_FILES) $(CURDIR)/$(TOP_FINAL)/
+	$(ORFS) dve run RUN_SCRIPT=$(CURDIR)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=grt_hold DVE_ECO_VARIANT=$(TOP_ECO_VARIANT)
+	FLOW_VARIANT=$(TOP_ECO_VARIANT) $(ORFS) dve do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds \
+	    DVE_LANE_VIEWS=$(CURDIR)/$(LANE_FINAL)
 
 # hand-off views of each level: GDS, LEF, Liberty (one session a corner),
 # netlist, SPEF and SDC of the routed layout, gathered in build/handoff
 top-views: top-final
 	for corner in slow typ fast; do \
 	    FLOW_VARIANT=$(TOP_ECO_VARIANT) $(ORFS) dve run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner \
-	        DVE_VIEW_STAGE=6_final || exit 1; \
+	        DVE_VIEW_STAGE=6_final DVE_LANE_VIEWS=$(CURDIR)/$(LANE_FINAL) || exit 1; \
 	done
 
 HANDOFF := build/handoff

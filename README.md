@@ -40,7 +40,7 @@ Each row names the run that gave its figure and, where it matters, the commit. R
 | scan chains | every flip-flop on a chain | lane 4 chains of 2,817 and 2,818 (11,270 flops), shifting in the routed lane; block 27 chains, the top's balanced to 3,369 to 3,371 | floorplan check and `scripts/scan_shift.py` on `lane_s25_eco`; `scripts/scan_shift.py` on the routed `top_s6` |
 | control outputs after reset | none unknown | none unknown at either level | `make check-x`, commit dca98cd |
 | protocol models | no error | no error (2.4M and 0.43M states) | `make model`, commit 9b3032a |
-| CI time | about 20 minutes | 854 s at the stop of 198e3ee; 2,777 s locally on 3 cores beside a detailed route | CI at that stop; `bash .ci/run` on a clean clone of 3f04828 with an empty HOME |
+| CI time | about 20 minutes | 714 s at the stop of aa0246f; 767 s locally on 8 cores | CI at that stop; `bash .ci/run` on a clean clone of 32b2704 with an empty HOME |
 
 ## What is closed and what is open
 
@@ -84,7 +84,7 @@ Required: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed
 | `make lane-cts`, `make lane-grt` | the placed lane through its clock tree, and through global routing |
 | `make top-netlist` | the top's netlist alone, against a timing view of the lane's floorplan |
 | `make top-place` | the top through detailed placement, with the lanes' placed views |
-| `make lane-final`, `make top-final` | each level through routing, the final report and GDS; the lane then gets its hold ECO (`flow/eco_hold.tcl`) as variant `FLOW_VARIANT_eco`, which the top, the views and sign-off take |
+| `make lane-final`, `make top-final` | each level through routing, the final report and GDS. The lane gets its hold ECO (`flow/eco_hold.tcl`, every net keeping its guide) as variant `FLOW_VARIANT_hold` and threshold swaps (`flow/eco_vt.tcl`) as `FLOW_VARIANT_eco`; the top gets its hold repair on the global route (`flow/grt_hold.tcl`) as `FLOW_VARIANT_eco`, which is then routed in detail and finished. The `_eco` variants are what the views, the hand-off and sign-off take |
 | `make lane-views`, `make top-views` | each level's LEF and Liberty (slow, typical, fast, one session a corner) from its routed layout |
 | `make handoff` | both levels' GDS, LEF, Liberty, netlist, SPEF and SDC gathered in `build/handoff`, stopping on any that is missing |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the own checks on the routed databases, flat timing among them; it fails if any of them fails |
