@@ -27,13 +27,13 @@ Each row names the run that gave its figure and, where it matters, the commit. R
 | IR drop, lane | at most 1% on each rail | VDD 0.71%, VSS 0.59% | `signoff run` on `lane_s30h_eco4_vt` |
 | IR drop, block | at most 2% on each rail, 3% with the lane | VSS 2.07%, VDD 2.05%: open (`top_s6`, before the grid's channel vias were mended: VSS 27.8%) | `signoff run --only` on `top_s17h` |
 | power on the workload | reported | 69.2 mW a lane | `signoff run` on `lane_s30h_eco4_vt` |
-| SLVT share | at most 25% at each level | lane 18.3% (15,082 of 82,281 cells, routed); top 9.7% (7,919 of 81,609, placed, earlier RTL) | `scripts/slvt_share.tcl` on `lane_s30h_eco4_vt` and on `top_s13`'s placement |
+| SLVT share | at most 25% at each level | lane 18.3% (15,082 of 82,281 cells, routed); top 8.8% (9,372 of 106,546 cells, routed) | `scripts/slvt_share.tcl` on `lane_s30h_eco4_vt` and `top_s17h` |
 | lane utilization | 53% | 52.8% planned (core 34,048.7 um2), 58.0% routed | floorplan and `signoff run` on `lane_s30h_eco4_vt` |
 | lane outline | about twice as wide as tall, at most 35,300 um2 | 262.71 x 132.84 um (1.98:1), 34,898.4 um2 | `lane_s29` |
 | block outline | about three times as tall as wide, channels at most 12 um, at most 282,000 um2 | 324.00 x 853.20 um (2.63:1), channels 10.8 um, 276,436.8 um2 | `top_s13`'s floorplan |
 | routing layers | lane below the top's layers | lane M2 to M5; top M2 to M7, with the grid's straps on M8 and M9 | `flow/dve_lane/config.mk`, `flow/dve/config.mk` |
 | cells at RTL freeze | lane 73,000, top 72,000 (sign-off's count) | lane 73,087; top 71,755 | `signoff run` on `lane_s11e`; `top_s3` |
-| placed cells | about 171,000 for the block | lane 82,281 cells routed (`lane_s30h_eco4_vt`); top 96,405 placed (`top_s13`); a miss, since the lane's datapath and the top's outstanding table and contexts synthesize to about three times the plan | `signoff run` on `lane_s30h_eco4_vt`; `top_s13`'s placement |
+| placed cells | about 171,000 for the block | lane 82,281 cells routed (`lane_s30h_eco4_vt`); top 106,546 routed (`top_s17h`, 1,760 of them hold delay cells); a miss, since the lane's datapath and the top's outstanding table and contexts synthesize to about three times the plan | `signoff run` on `lane_s30h_eco4_vt`; `signoff run --only` on `top_s17h` |
 | macros | 60 `fakeram_256x64` | 60 (10 a lane) | `lane_s22` |
 | lane routing | no violation | `lane_s30h_eco4_vt`: 2 sign-off markers at the west edge of the lead FIFO's low macro, LVS and DRC clean, the south-west corner clean: open | `signoff run` on `lane_s30h_eco4_vt` |
 | block routing | no violation | `top_s17h`: 37 router violations after 20 iterations, 36 of them beside the lanes' west edges where the spine's buses meet lanes 2 and 4, and 3 shorts at sign-off: open | `runs/top_s17.rst` |
