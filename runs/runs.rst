@@ -860,7 +860,7 @@ overflow figure.
    * - top_s17h
      - ``dve``
      - aa0246f (reset bridge mended)
-     - ``top_s17``'s global route with hold repaired there (1,760 delay cells), detailed route of 20 iterations, final report and GDS against ``lane_s30h_eco4_vt``'s views, sign-off's layout checks (not recorded)
+     - ``top_s17``'s global route with hold repaired there (8,653 delay cells), detailed route of 20 iterations, final report and GDS against ``lane_s30h_eco4_vt``'s views, sign-off's layout checks (not recorded)
      - -18.8 after the hold repair; -363.0 in the final report and at sign-off (442 endpoints)
      - -19.1 ns
      - -121.9 ps after the hold repair; -76.1 ps at FF at sign-off (591 endpoints)

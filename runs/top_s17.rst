@@ -61,8 +61,11 @@ hold margin of 10 ps and setup kept at 0 ps, then detailed placement and
 an incremental global route. 4 threads, 50 minutes.
 
 - 11,815 endpoints under the 10 ps margin at its start.
-- 1,760 delay cells inserted; repair stopped with RSZ-0064 where setup
-  would have gone below 0 ps.
+- 8,653 HB delay cells in the routed database, where ``top_s17`` had none
+  (96,675 cells before the repair's legalization, 105,381 after); the
+  tool's own summary line gave 1,760 hold buffers, which does not match
+  that count. Repair stopped with RSZ-0064 where setup would have gone
+  below 0 ps.
 - Legalization moved cells 0.3 um on average, 15.4 um at most (HPWL +2%).
 - After it, on the new global routes: hold -121.9 ps (TNS -10.1 ns, against
   -165.1 ns), setup -18.8 ps (TNS -0.28 ns). The worst hold endpoint is a
