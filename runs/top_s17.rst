@@ -62,7 +62,8 @@ an incremental global route. 4 threads, 50 minutes.
 
 - 11,815 endpoints under the 10 ps margin at its start.
 - 8,653 HB delay cells in the routed database, where ``top_s17`` had none
-  (96,675 cells before the repair's legalization, 105,381 after); the
+  (the global route's legalization counted 96,675 cells, the repair's
+  105,381); the
   tool's own summary line gave 1,760 hold buffers, which does not match
   that count. Repair stopped with RSZ-0064 where setup would have gone
   below 0 ps.
@@ -75,7 +76,9 @@ Detailed route of top_s17h
 ==========================
 
 The flow's detailed route (14 threads, 20 iterations, 2 hours 5 minutes,
-47.4 GB at the peak, with nothing else running; the machine has 47 GB):
+47.4 GB at the peak; the machine has 47 GB, and only a four-minute
+threshold-swap probe of the lane ran beside it, early in its first
+iteration):
 
 ==========  ====================================================
 Iterations  Violations
@@ -111,8 +114,8 @@ hold                   -73.1 ps on the report's worst path (into the span
 slew misses            851; capacitance misses 15
 =====================  ==================================================
 
-The final report reads one set of parasitics for every corner, so its hold
-figure is only a pointer; sign-off's own timing is below.
+The final report's figures are the flow's; sign-off's own timing, each
+corner with its own parasitics, is below.
 
 Layout checks of top_s17h
 =========================
