@@ -35,15 +35,15 @@ extracted parasitics, 10 threads, from a copy of ``flow/`` at ea78cd4:
   without a larger cell (BUFx24 wire repeaters, an HB4 delay cell, AO22x2,
   AO32x2); 250 pins stayed over 290 ps in the estimate.
 - Setup by sizing with 5 ps of margin: 7 endpoints, 19 cells resized.
-- Hold: repair inserted 1 cell and stopped (RSZ-0064); 108 endpoints were
-  under the 6 ps margin. The pin delays then added 58 delay cells in three
+- Hold: repair reported 1 inserted cell and stopped (RSZ-0064); 108
+  endpoints were under the 6 ps margin. The pin delays then added 58 delay cells in three
   rounds, 9 of them placed up the path, and left none.
 - Setup by sizing again with the delay cells held: 6 cells.
 - Estimate on ``lane_s30h_eco3_vt``'s wires: setup +5.1 ps, hold -14.7 ps.
 - 392 cells changed, 690 with their neighbours; 1,688 nets got new global
   routes, and the wires of all 81,348 routed signal nets were removed.
 
-The detailed route (10 threads, 40 iterations, 71 minutes, 33.4 GB at the
+The detailed route (10 threads, 39 iterations, 71 minutes, 33.4 GB at the
 peak) followed ``lane_s30h_eco3``'s closely:
 
 ==========  ====================================================
