@@ -150,7 +150,9 @@ routing                3 shorts (``lane_payload[1838]`` to ``span_dv[30]`` on
                        M3, and VSS to two ``lane_payload`` nets on M4, all at
                        x 47 to 49 um, y 608 to 612 um); its rule check was
                        killed for lack of memory (openroad exit -9) while
-                       flat timing ran beside it, and was run again alone
+                       flat timing ran beside it; run again alone
+                       (``--only routing -j 1``), it was still checking
+                       its strips at the end of the session: open
 =====================  ====================================================
 
 Against ``top_s6`` (earlier RTL and grid, routed without repair): hold
