@@ -57,9 +57,9 @@ Closed:
 
 Open (each in `signoff/pending`):
 - Lane closure. In `lane_s29` the global router, at the platform's 25% layer derate, detoured the register tree's west half to the lane's south edge, and the launch of the worst path was clocked 139 ps after its capture. At 15% (`lane_s30h`, `runs/lane_s30.rst`) sign-off gives setup -89.4 ps, hold -14.3 ps, 53 slew misses and 34 routing markers in the lane's south-west corner, where the supply via stacks under the M5 straps stand among the span input registers' pins. A derate of that corner alone made the global router detour the rest of the lane around it (`lane_s30h_eco2`, `runs/lane_s31.rst`: routing clean, setup -310.8 ps). The hold ECO of `lane_s30h` (slew by driver size, setup by sizing, each remaining hold delay placed up its path ahead of the window's select) estimated setup +5.0 ps and hold +5.8 ps on `lane_s30h`'s wires, but its detailed route routes the whole lane again: `lane_s30h_eco3` routed to 3 markers at the lead FIFO's macro with the south-west corner clean, LVS and DRC clean, and setup -127.0 ps and hold -26.7 ps at sign-off. Threshold swaps that keep every wire (`lane_s30h_eco3_vt`) bring that to setup -37.6 ps (13 endpoints) and hold -22.8 ps (28 endpoints), both at bank 3's write data, with 232 slew misses on the window's select buffers. A second ECO routed from the guides that each net already had (`lane_s30h_eco4`, `runs/lane_s32.rst`) followed the earlier route iteration by iteration and mended bank 3's write data, but the nets that it changed in the south-west corner routed around the via stacks there: a delay cell 10 um from its driver took 59.6 um of wire. With threshold swaps (`lane_s30h_eco4_vt`) sign-off gives setup -41.9 ps (18 endpoints, `span_valid` into the span input registers), hold -17.9 ps at one endpoint, 98 slew misses (worst 0.431 ns on the window's select buffers, whose nets run 190 to 265 um) and 2 markers at the lead FIFO's macro, with LVS, DRC, IR, clocks and mutants passing. Next: room around the via stacks beside the span input registers and beside the lead FIFO macro's pins, which needs a new placement and route, and buffers on the select's long nets.
-- Top closure. `top_s17h` is the top of the current RTL routed in detail (`runs/top_s17.rst`): global route with no overflow and setup at +1.06 ps, hold repaired there (7,429 endpoints, -181.8 ps, down to -121.9 ps with 8,653 delay cells, setup -18.8 ps), then a detailed route of 2 hours at 47.4 GB that left 37 violations beside the lanes' west edges. Against `lane_s30h_eco4_vt`'s views, sign-off's layout checks give setup -363.0 ps (a fill-slot net to lane 5 that took a 2.9 ns edge), hold -76.1 ps, 849 slew misses, port skew 103.8 ps at the pixel merge's outputs and IR 2.07%. DRC, LVS and a recorded sign-off of the top were not run. Next: the pin band at the lanes' west edges, the long fill nets to the far lanes, the merge's output skew, and an ECO whose route keeps each net's guide.
+- Top closure. `top_s17h` is the top of the current RTL routed in detail (`runs/top_s17.rst`): global route with no overflow and setup at +1.06 ps, hold repaired there (7,429 endpoints, -181.8 ps, down to -121.9 ps with 8,653 delay cells, setup -18.8 ps), then a detailed route of 2 hours at 47.4 GB that left 37 violations, 36 of them beside the lanes' west edges. Against `lane_s30h_eco4_vt`'s views, sign-off's layout checks give setup -363.0 ps (a fill-slot net to lane 5 that took a 2.9 ns edge), hold -76.1 ps, 849 slew misses, port skew 103.8 ps at the pixel merge's outputs and IR 2.07%. DRC, LVS and a recorded sign-off of the top were not run. Next: the pin band at the lanes' west edges, the long fill nets to the far lanes, the merge's output skew, and an ECO whose route keeps each net's guide.
 - The crossing proofs do not cover a fabric reset inside the round of another reset, a main reset while the fabric side is still in reset, or a main reset that falls again before its synchronizer has settled (`runs/bench.rst`). The reset bridge's RESTART state is laid out in `top_s17h`, which is not signed off.
-- Flat timing, the block's clock tree, IR drop and layout checks, which follow from the two above.
+- Flat timing, the block's clock tree, IR drop and layout checks, which follow from the two above. Flat timing's functional mode does not run on `top_s17h`, since 50 register inputs are unconstrained there (scan inputs and the fabric reset synchronizer's first stage); the cause is not analysed.
 - Top cells and placed cells against the estimate (see the table).
 - Release 1.0: `make signoff` from an empty build rebuilds both levels and signs them off, but no session has run it through; it is not timed.
 - Surviving mutants and weaknesses of the bench, with their arguments, are listed in `runs/bench.rst`.
