@@ -743,9 +743,10 @@ class FillEstimate:
     """Tag and fill estimate of a decoded command stream.
 
     Spans form as on the raster input, leave when a lane is free and hold it six cycles a beat. A span
-    goes to the free lane of its folded tile column (see `column_lane`) or to the next free lane
-    above it, wrapping round to lane 0, and the lane chosen last is passed over while another lane
-    is free. Each pixel looks up its windows two cycles after the previous one, under the lookup and
+    goes to its home lane, the lane of its folded tile column (see `column_lane`) plus the number of
+    spans of the same context and tile column right before it, when that lane is free, or else to the
+    next free lane above it, wrapping round to lane 0, and the lane chosen last is passed over while
+    another lane is free. Each pixel looks up its windows two cycles after the previous one, under the lookup and
     allocation rules of the lane's tags, and rows that miss go to an outstanding table that merges a
     request with an open one of another lane. Fills are taken to come back `return_cycles` after the
     request, and an entry takes merges for `open_cycles` or until a frame start of its context makes
@@ -793,6 +794,8 @@ class FillEstimate:
     def run(self, events):
         lane_free = [0] * self.lane_count
         last_lane = None
+        last_column = None
+        run_length = 0
         items = []
         sequence = 0
         epoch = 0
@@ -803,6 +806,8 @@ class FillEstimate:
                     epoch += 1
                     lane_free = [0] * self.lane_count
                     last_lane = None
+                    last_column = None
+                    run_length = 0
                 items.append((content.cycle + 5, sequence, content.kind, content, epoch))
                 sequence += 1
                 continue
@@ -811,7 +816,10 @@ class FillEstimate:
             free = [i for i in range(self.lane_count) if lane_free[i] <= dispatch]
             others = [i for i in free if i != last_lane]
             candidates = others if others else free
-            start = column_lane(content[0].x, self.lane_count)
+            column = (content[0].ctx, (content[0].x >> 4) & 0x1FF)
+            run_length = (run_length + 1) % self.lane_count if column == last_column else 0
+            last_column = column
+            start = (column_lane(content[0].x, 16) + run_length) % self.lane_count
             upper = [i for i in candidates if i >= start]
             lane = (upper if upper else candidates)[0]
             last_lane = lane

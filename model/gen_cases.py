@@ -89,6 +89,14 @@ STALE_STEP = 0x100000
 STALE_HOLD_BEFORE = 60
 STALE_HOLD_AFTER = 4
 STALE_LAST_BEATS = 60
+WALK_MATRIX = tuple(model.signed(value, 32) for value in (
+    0xFFFF2A9A, 0x000157CF, 0xF451AABC, 0xFFFEA831, 0xFFFF2A9A, 0x20E88F47, 0, 0, 0x40000000))
+WALK_TILES = (30, 49)
+WALK_LINE = 4472
+WALK_X = 3300
+WALK_BEATS = 80
+WALK_IDLE = (30, 35)
+WALK_SEED = 31
 REREAD_LINE = 400
 REREAD_LANES = (0, 3)
 REREAD_WINDOWS = 8
@@ -484,6 +492,39 @@ def run_rotate_birdseye(index):
         "tile column %d, because no later lookup of the lane does and the pixel would otherwise leave late."
         % (pixels[0].derivative[1] / 256.0, pixels[0].fraction, ROW_MATCH_X, ROW_MATCH_LINE, upper[2][1] >> 4,
            upper[2][2] >> 4, lower_new, lower[2][1] >> 4, upper_new, lower_new % 8, upper_new, upper[2][2] >> 4))
+
+    # a trilinear rotation walking up the source rows, one BEAT every 31 to 36 cycles
+    while len(stream) < last_beat_cycle(stream) + PICTURE_SETTLE:
+        stream.idle()
+    walk = picture(index, 2, WALK_MATRIX, WALK_TILES, levels=8, bias=-3)
+    stream.configure(2, walk)
+    first = stream.word(model.frame_start(2))
+    stream.word(model.line_start(2, WALK_LINE))
+    source = random.Random(WALK_SEED)
+    for j in range(WALK_BEATS):
+        stream.word(model.beat(2, WALK_X + 3 * j))
+        stream.idle(source.randint(*WALK_IDLE))
+    stream.word(model.frame_end(2))
+    config = model.Config(walk)
+    pixels = [model.sample(config, WALK_X + i, WALK_LINE) for i in range(3 * WALK_BEATS)]
+    pixels = [result for result in pixels if result.levels]
+    tops = [[result.levels[k][3] for result in pixels] for k in range(2)]
+    if not (all(result.level == 0 and result.fraction == 2 for result in pixels)
+            and all(tops[k][i + 1] <= tops[k][i] for k in range(2) for i in range(len(pixels) - 1))):
+        raise SystemExit("rotate_birdseye: the walk frame's source pixels do not all blend levels 0 and 1 with "
+                         "f = 2 and walk up the source rows")
+    run.cycle_limit = len(stream) + 100
+    run.notes.append(
+        "A fifth frame, on context 2 from cycle %d, rotates by about 122 degrees at a scale of 1.58 on a picture "
+        "of %d x %d tiles with eight levels and a bias of -3/16 (register value -3). Line %d has %d BEATs from "
+        "x = %d, x rising by 3, each followed by %d to %d idle cycles (seed %d), so one BEAT every %d to %d "
+        "cycles, and each makes a span of its own. %d of its pixels have a source. Each blends levels 0 and 1 "
+        "(f = 2), and its footprint starts about %.1f texel rows above that of the pixel before it at level 0 and %.1f rows above it at "
+        "level 1, so every lookup of both levels opens a window. The output tile column changes every 16 pixels, "
+        "so about five spans in turn share one tile column. Every pixel must be exact."
+        % (first, WALK_TILES[0], WALK_TILES[1], WALK_LINE, WALK_BEATS, WALK_X, WALK_IDLE[0], WALK_IDLE[1],
+           WALK_SEED, WALK_IDLE[0] + 1, WALK_IDLE[1] + 1, len(pixels),
+           (tops[0][0] - tops[0][-1]) / (len(pixels) - 1.0), (tops[1][0] - tops[1][-1]) / (len(pixels) - 1.0)))
     return run
 
 

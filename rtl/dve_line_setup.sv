@@ -69,6 +69,14 @@ module dve_line_setup #(
   logic [8:0]            column;
   logic [3:0]            column_fold;
   logic [LW-1:0]         column_lane;
+  logic                  same_column;
+  logic [LW-1:0]         run_next;
+  logic [LW:0]           home_sum;
+  logic [LW-1:0]         home_lane;
+  logic                  last_valid;
+  logic [1:0]            last_ctx;
+  logic [8:0]            last_column;
+  logic [LW-1:0]         run_length;
   logic [LANES-1:0]      last_taken;
   logic [LANES-1:0]      others_free;
   logic [LANES-1:0]      candidates;
@@ -135,12 +143,15 @@ module dve_line_setup #(
   end
 
   // Lane choice. A lane counts down from 6*beats-1 after a span is given to
-  // it and is free again at zero. The span goes to the lane of its tile
-  // column, folded so that no stride of a few tiles lands on one lane, or to
-  // the next free lane above it, wrapping round to lane 0. The lane taken last
-  // is passed over while another lane is free. A column's spans then find the
-  // windows of the line above, and below the full rate no lane takes every
-  // span and runs out of its 32 windows.
+  // it and is free again at zero. The span's home lane is the lane of its tile
+  // column, folded so that no stride of a few tiles lands on one lane, plus the
+  // number of spans of the same context and tile column right before it
+  // (modulo LANES). The span goes to its home lane, or to the next free lane
+  // above it, wrapping round to lane 0. The lane taken last is passed over
+  // while another lane is free. The k-th span of a tile column on one line
+  // then finds the windows of the k-th span of that column on the line above,
+  // and a run of spans in one tile column takes the lanes in turn, so below
+  // the full rate no lane takes most spans and runs out of its 32 windows.
   for (genvar i = 0; i < LANES; i++) begin : g_free
     assign lane_free[i] = (busy[i] == '0);
   end
@@ -148,11 +159,15 @@ module dve_line_setup #(
   assign column = queue_head[12:4];
   assign column_fold = column[3:0] ^ column[7:4] ^ {3'd0, column[8]};
   assign column_lane = LW'(column_fold % 4'(LANES));
+  assign same_column = last_valid && (last_ctx == head_ctx) && (last_column == column);
+  assign run_next = (!same_column || (run_length == LW'(LANES - 1))) ? '0 : run_length + LW'(1);
+  assign home_sum = {1'b0, column_lane} + {1'b0, run_next};
+  assign home_lane = (home_sum >= (LW + 1)'(LANES)) ? LW'(home_sum - (LW + 1)'(LANES)) : LW'(home_sum);
   assign others_free = lane_free & ~last_taken;
   assign candidates = (others_free != '0) ? others_free : lane_free;
 
   for (genvar i = 0; i < LANES; i++) begin : g_upper
-    assign upper[i] = candidates[i] && (LW'(i) >= column_lane);
+    assign upper[i] = candidates[i] && (LW'(i) >= home_lane);
   end
 
   assign ordered = (upper != '0) ? upper : candidates;
@@ -176,8 +191,19 @@ module dve_line_setup #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       last_taken <= '0;
+      last_valid <= 1'b0;
+      run_length <= '0;
     end else if (take_span) begin
       last_taken <= pick_onehot;
+      last_valid <= 1'b1;
+      run_length <= run_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_span) begin
+      last_ctx <= head_ctx;
+      last_column <= column;
     end
   end
 
