@@ -106,17 +106,24 @@ them, waits one more cycle. These waits count in the wait for a lane (W) and sho
 span's release delay by the same number of cycles.
 
 Line setup tracks the remaining busy time of each lane (0 when idle). A span
-leaves when a lane is free and goes to the lane of its tile column when that
-lane is free, or else to the next free lane above it, wrapping round to lane
-0. The lane of a span is c mod ``LANES``, where c = x0[7:4] ^ x0[11:8] ^
-x0[12] folds the tile column of its first pixel to four bits. The lane that
-took the previous span is passed over while another lane is free. Line setup
-sets the span's release delay ``span_delay`` so that beat j leaves ``px_*``
-384 cycles after its BEAT was captured. The spans of a tile column thus find
-the windows of the line above in their lane, and below the full rate no lane
-has to open more than its 32 windows within the reuse delay. The fold keeps
-strides of a few tiles from mapping to one lane, and passing over the lane
-taken last leaves at most every other span to one lane when they do.
+leaves when a lane is free and goes to its home lane when that lane is free,
+or else to the next free lane above it, wrapping round to lane 0. The home
+lane is (c + k) mod ``LANES``, where c = x0[7:4] ^ x0[11:8] ^ x0[12] folds
+the tile column of its first pixel to four bits and k counts the spans of
+the same context and tile column right before it, modulo ``LANES`` (0 for
+the first span of a column). The lane that took the previous span is passed
+over while another lane is free. Line setup sets the span's release delay
+``span_delay`` so that beat j leaves ``px_*`` 384 cycles after its BEAT was
+captured. The k-th span of a tile column thus finds the windows of the k-th
+span of that column on the line above in its lane. A run of spans in one
+tile column, as when one-beat spans walk along a line below the full rate,
+takes the lanes in turn, so that no two lanes take all its spans and open
+every window (section Tag working set). The fold keeps strides of a few
+tiles from mapping to one lane, and passing over the lane taken last leaves
+at most every other span to one lane when they do. For the first two spans
+of a column the home lane is the lane that the choice without k gave, so
+streams with at most two spans a column, every full-rate raster among them,
+take the same lanes.
 
 Span bus. One set of span fields is shared by all lanes, with a
 ``span_valid`` for each lane. It is registered along the west spine with a
@@ -639,6 +646,18 @@ worst.
 - The same contexts interleaved beat by beat give one-beat spans, 8/9 x 1.19
   = 1.06 tile columns a cycle. A lane then holds 1.06 / 6 x 308 = 54 slots.
   That is why the command stream keeps runs of four.
+- A rotation whose footprint walks up the source rows opens a window at
+  every lookup, since a window holds the eight rows from the first row of
+  the lookup that opened it: six windows a BEAT when every pixel blends two
+  levels. rotate_birdseye's fifth frame is such a rotation (about 122
+  degrees at a scale of 1.58) at one BEAT every 31 to 36 cycles, so each
+  BEAT is a span of its own and about five spans in turn share a tile
+  column. With those spans on two lanes in turn, the fill estimate of the
+  frame needs all 32 slots of a lane and finds a pixel without one, and the
+  bench found that pixel late. With the lanes taken in turn, the estimate of
+  the run (``gen_cases.py --report``) holds at most 19 slots in a lane. The
+  walk itself is unchanged: below the full rate a lane's window count stays
+  within its 32 slots only while a run's spans spread over the lanes.
 
 Memories
 ========
@@ -1545,8 +1564,10 @@ from ``lane_s6`` and ``top_s5`` on is built from. From the commit that
 declares the freeze on, a change under ``rtl/`` needs a reason from a
 report, a review finding or a failing test, named in its commit message.
 These changes were made after the freeze for failing tests. Every layout run
-from ``lane_s29`` and ``top_s15`` on is built with all but the last, which
-changes only the top and is in no layout run yet.
+from ``lane_s29`` and ``top_s15`` on is built with the first five. The reset
+bridge's change reaches only the top, and ``top_s17``, ``top_s17h`` and
+every later top run hold it. The home lane of line setup reaches only the
+top, and ``top_s18`` is the first top run built with it.
 
 ============================================  ======================================================================
 Change                                        Failing case
@@ -1566,6 +1587,9 @@ registers, not from the ``aresetn`` pin
 reset bridge: a main reset that finds the     the crossing proof with one main reset more, reaching the bridge in
 acknowledge still seen after RELEASE waits    RELEASE: the main side read a return entry that the fabric side had
 for it to fall before it requests again       cleared for the next request
+line setup: the home lane adds the count of   rotate_birdseye, a trilinear rotation walking up the source rows at
+spans of the same context and tile column     one BEAT every 31 to 36 cycles: two lanes took every span and opened
+right before the span                         a window at every lookup, and pixel 2 of the 51st BEAT found no slot
 ============================================  ======================================================================
 
 Departures from the architecture plan

@@ -491,3 +491,47 @@ window over which a burst of lookups is averaged. The case catches the
 mutant only while the backlog clears before a withdrawal. A hold of 86 to
 110 cycles did so in the probe build, and from 120 cycles a withdrawal
 cleared the lost rows and the mutant passed.
+
+A rotation walking up the source rows below the full rate
+=========================================================
+
+``rotate_birdseye`` gained a fifth frame (commit 5d79c71): a trilinear
+rotation of about 122 degrees at a scale of 1.58 on context 2, line 4472, 80
+BEATs from x = 3300, each followed by 30 to 35 idle cycles (seed 31). Each
+BEAT is a span of its own, every lookup of both levels opens a window, and
+about five spans in turn share an output tile column. The run grows from
+2,457 to 5,539 command cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - rotate_birdseye
+   * - c1547ef, LANES 6 and LANES 8 (the parameter's default changed in a
+       scratch copy)
+     - ``BENCH FAIL beat 1235 (line 4533) pixel 2 late``: pixel 2 of the 51st
+       BEAT (x = 3450), the case the fill estimate also finds (32 slots in a
+       lane, one pixel without a slot)
+   * - 5d79c71 (home lane with the run count), LANES 6 and 8
+     - ``BENCH PASS``; the twelve runs pass at both lane counts
+
+``make test`` on 5d79c71 (``--only lock,design,bench,coverage,mutants``, six
+threads) passes: 16 bench items in 18.1 s of simulation, 1,698 of 1,701
+lines, 503 of 507 branches (the reset bridge's RESTART state and one
+``lpx_late`` branch uncovered), 29 of 30 mutants and 18 of 20 in control
+logic, with survivors 0, 92 and 94 as before.
+
+Weaknesses of the case and of the mend:
+
+- The case fails on c1547ef only through the lane choice. A window still
+  holds the eight rows from the first row of the lookup that opened it, so
+  the walk opens a window at every lookup after the mend too; it passes
+  because the run's spans now spread over the lanes (at most 19 slots in a
+  lane in the estimate). Such a walk on spans whose tile columns differ but
+  fold to one lane still goes to that lane and the next lane above it in
+  turn, as under the choice before the mend.
+- The estimate of the same stream with 14 to 18 idle cycles (1.32 of the
+  fill bus, beyond the envelope) peaks at 28 slots at six lanes and 32 at
+  eight, with no pixel without a slot; no bench run sends it.
+- Only one seed of the idle cycles is in the bench. The estimate was run on
+  eight seeds at six and eight lanes (at most 21 and 22 slots).
