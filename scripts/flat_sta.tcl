@@ -268,8 +268,21 @@ if {[annotation $prefix.annotation_again.rpt] ne $counts} {
 # constraints as read
 # rst_n and aresetn are asynchronous and have no input delay, and the first
 # stage of each reset synchronizer is bounded by set_max_delay alone, which
-# check_setup still lists as unconstrained. Anything else fails: an
-# unclocked register shows only as an unconstrained endpoint.
+# check_setup still lists as unconstrained. In the functional mode the SDC
+# makes every path from a scan lock-up latch false (scripts/scan_paths.tcl
+# proves that they reach only scan inputs), so the scan inputs that a latch
+# drives are unconstrained there too; they are taken from the latches' own
+# fanout, not from their names. Anything else fails: an unclocked register
+# shows only as an unconstrained endpoint.
+set lockup_ends [dict create]
+if {$mode eq "func"} {
+    set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+    if {[llength $lockup_outputs]} {
+        foreach pin [get_fanout -from $lockup_outputs -endpoints_only -flat] {
+            dict set lockup_ends [string map {\\ {}} [get_full_name $pin]] 1
+        }
+    }
+}
 proc setup_findings {report args} {
     sta::redirect_string_begin
     check_setup -verbose {*}$args
@@ -304,13 +317,21 @@ dict for {what items} [setup_findings $prefix.check_setup.rpt] {
         }
     }
     set rest {}
+    set latched 0
     foreach item $items {
-        if {$pattern eq "" || ![regexp $pattern $item]} {
-            lappend rest $item
+        if {$pattern ne "" && [regexp $pattern $item]} {
+            continue
         }
+        if {[regexp {^unconstrained endpoints?$} $what] && [dict exists $lockup_ends [string map {\\ {}} $item]]} {
+            incr latched
+            continue
+        }
+        lappend rest $item
     }
     if {$pattern eq "" || [llength $rest]} {
         lappend faults "[llength $items] $what ([join [lrange $rest 0 4] {, }][expr {[llength $rest] > 5 ? ", ..." : ""}])"
+    } elseif {$latched} {
+        lappend loose "[llength $items] $what, $latched of them scan inputs driven by lock-up latches"
     } else {
         lappend loose "[llength $items] $what"
     }

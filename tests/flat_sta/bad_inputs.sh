@@ -1,8 +1,9 @@
 #!/bin/bash
 # usage: tests/flat_sta/bad_inputs.sh TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF [ALLOWANCE]
 # The flat timing check must stop with an error, not pass, on a lane SPEF
-# cut short at a net boundary, on a lane cell of no library and on a
-# missing netlist.
+# cut short at a net boundary, on a lane cell of no library, on
+# constraints that leave a register input unconstrained where no lock-up
+# latch drives it, and on a missing netlist.
 set -u
 cd "$(dirname "$0")/../.."
 top_netlist=$1
@@ -56,6 +57,14 @@ fi
 expect_error unlinked_cell "BUFx2_ASAP7_75t_MISSING" \
     --top-netlist "$top_netlist" --top-spef "$top_spef" \
     --lane-netlist "$scratch/lane_unlinked.v" --lane-spef "$lane_spef"
+
+# constraints that leave the command input register's valid flop
+# unconstrained: an endpoint that no lock-up latch drives
+sdc=flow/sdc/dve.sdc
+{ cat "$sdc"; echo 'set_false_path -from [get_ports rc_valid]'; } >"$scratch/false_path.sdc"
+expect_error false_path "unconstrained endpoint" \
+    --top-netlist "$top_netlist" --top-spef "$top_spef" \
+    --lane-netlist "$lane_netlist" --lane-spef "$lane_spef" --sdc "$scratch/false_path.sdc"
 
 expect_error missing_netlist "missing or empty file" \
     --top-netlist "$scratch/missing.v" --top-spef "$top_spef" \
