@@ -43,6 +43,18 @@ if {[env_var_exists_and_non_empty DVE_GRT_REGIONS]} {
     }
 }
 
+# Buffering on the global route's parasitics with a margin: sign-off's
+# extraction of the routed top gave 849 slew misses, 501 of them within 12%
+# of the limit and 139 beyond 25% (top_s17h), where the repair on top_s17's
+# global route had left none. The margins apply to this stage's repair
+# alone, not to the repair after placement.
+foreach {setting margin} {DVE_GRT_SLEW_MARGIN SLEW_MARGIN DVE_GRT_CAP_MARGIN CAP_MARGIN} {
+    if {[env_var_exists_and_non_empty $setting]} {
+        set ::env($margin) $::env($setting)
+        puts "pre_grt: repair on the global route with [string tolower $margin] $::env($setting)%"
+    }
+}
+
 # clock nets on the layers that the tree was built for
 if {[info exists ::env(DVE_CLOCK_LAYERS)]} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(DVE_CLOCK_LAYERS)

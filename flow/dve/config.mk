@@ -145,6 +145,11 @@ export PRE_FINAL_REPORT_TCL = $(DVE_TOP)/final_report.tcl
 # by the ECO on the routed layout.
 export SKIP_INCREMENTAL_REPAIR = 0
 export DVE_GRT_SETUP_ONLY = 1
+# Electrical repair on the global route with 20% slew and capacitance
+# margins (flow/pre_grt.tcl): 738 slew misses found where 408 were without
+# them, 821 buffers in 511 nets against 574 in 358 (top_s18m against top_s18).
+export DVE_GRT_SLEW_MARGIN = 20
+export DVE_GRT_CAP_MARGIN = 20
 # The platform has no antenna diode (GRT-0246), and the antenna step after
 # global routing left no routes for the parasitics when congestion was left
 # (EST-0005, run lane_s6). Antennas are judged at sign-off.
