@@ -218,7 +218,8 @@ check-flat-sta:
 test-signoff-recipe:
 	tests/flat_sta/signoff_recipe.sh
 
-# the check stops on a cut SPEF, an unknown cell and a missing file
+# the check stops on a cut SPEF, an unknown cell, an unconstrained register
+# input that no lock-up latch drives, and a missing file
 test-flat-sta:
 	tests/flat_sta/bad_inputs.sh $(FLAT_TOP_NETLIST) '$(FLAT_TOP_SPEF)' $(FLAT_LANE_NETLIST) '$(FLAT_LANE_SPEF)' $(FLAT_STA_ALLOWANCE)
 

@@ -14,11 +14,11 @@ Each row names the run that gave its figure and, where it matters, the commit. R
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | at least 2,670 Mpix/s | 2,672 Mpix/s, with the fabric model at the specification's bound of 280 ns | bench `workload` in `make test` on commit 4272b95, `runs/bench.rst` |
+| sustained throughput | at least 2,670 Mpix/s | 2,672 Mpix/s, with the fabric model at the specification's bound of 280 ns | bench `workload` in `make test` on commit 5d79c71 (six threads), `runs/bench.rst` |
 | latency, command to pixel | exactly 384 cycles | 384 in all twelve bench runs | same |
-| bench runs | twelve pass, under 40 s together | twelve pass, 24.6 s of simulation | same |
-| coverage | 90% of lines and branches | 99.8% of lines (1,688 of 1,691), 99.2% of branches (497 of 501; 4 of 814 points excluded with their reason in `signoff/dve.toml`); no run reaches the reset bridge's RESTART state | same |
-| mutants | 85% of 30, and 70% of 20 in control logic | top 29 of 30 and 18 of 20; lane 26 of 30 (bar 26) and 20 of 20 | `make test` on 4272b95; lane: `signoff run` on `lane_s30h_eco4_vt`, and with `--only design,bench,coverage,mutants` on ecca703 (`runs/bench.rst`) |
+| bench runs | twelve pass, under 40 s together | twelve pass, 18.1 s of simulation | same |
+| coverage | 90% of lines and branches | 99.8% of lines (1,698 of 1,701), 99.2% of branches (503 of 507; 4 of 821 points excluded with their reason in `signoff/dve.toml`); no run reaches the reset bridge's RESTART state | same |
+| mutants | 85% of 30, and 70% of 20 in control logic | top 29 of 30 and 18 of 20; lane 26 of 30 (bar 26) and 20 of 20 | `make test` on 5d79c71; lane: `signoff run` on `lane_s30h_eco4_vt`, and with `--only design,bench,coverage,mutants` on ecca703 (`runs/bench.rst`) |
 | lane setup and hold, both modes, SS and FF | no negative slack | setup -41.9 ps at SS (18 endpoints, `span_valid` into the span input registers in the south-west corner), hold -17.9 ps at FF (1 endpoint, the window's entry data into bank 3's write data): open | `signoff run` on `lane_s30h_eco4_vt` |
 | top setup and hold, both modes, SS and FF | no negative slack | `top_s17h`: setup -363.0 ps at SS (442 endpoints, `fill_slot[26]` into lane 5 through a 101 fF net with a 2.9 ns edge), hold -71.9 ps at FF in func (588 endpoints) and -76.1 ps in shift: open | `signoff run --only` on `top_s17h` (`runs/top_s17.rst`) |
 | flat timing across the hierarchy | no negative slack | functional mode not run: 50 register inputs unconstrained (scan inputs and the fabric reset synchronizer's first stage), which fails the check; shift mode setup -46.6 ps (slow), hold -79.8 ps (fast): open | `make check-flat-sta` on `lane_s30h_eco4_vt` and `top_s17h`, commit 1a65a45 |
@@ -48,7 +48,7 @@ Closed:
 - Specification, interface, design review (DR-1 to DR-24) and the two Murphi models.
 - Bit-exact reference model and the twelve bench cases generated from it; full-size RTL of both levels passing all twelve at exactly 384 cycles, frozen at commit 917c7cf (the specification's RTL freeze section lists the changes since, each with its reason).
 - The sustained workload at the fabric's 280 ns bound: 2,672 Mpix/s, no pixel late.
-- The defects found at the ports of `dve` after the last layout, each mended at its cause with a bench case that failed before the mend (the RTL freeze section of the design specification names them): a LINE_START and a BEAT alternating every cycle lost words (contexts4k); spans went to the lowest free lane, whose windows ran out below the full rate (rate2376); a lookup with less room than its requests in the lane's queue left its pixel late (keystone); after an AR hold a straddled 8K line stayed late (reset_fabric); a request of frame n was addressed from frame n + 2's pyramid (framestart). The return FIFO's pointers are cleared only through the reset round (found by the crossing proof on the earlier RTL), a main reset that finds the reset bridge in its release state waits there until the acknowledge falls (found by the crossing proof with one main reset more), and `make signoff` runs the flat timing check and the crossing proof and fails with either (`make test-signoff-recipe`).
+- The defects found at the ports of `dve` after the last layout, each mended at its cause with a bench case that failed before the mend (the RTL freeze section of the design specification names them): a LINE_START and a BEAT alternating every cycle lost words (contexts4k); spans went to the lowest free lane, whose windows ran out below the full rate (rate2376); a lookup with less room than its requests in the lane's queue left its pixel late (keystone); after an AR hold a straddled 8K line stayed late (reset_fabric); a request of frame n was addressed from frame n + 2's pyramid (framestart); a trilinear rotation walking up the source rows below the full rate sent every span of a tile column to two lanes, which ran out of windows (rotate_birdseye). The return FIFO's pointers are cleared only through the reset round (found by the crossing proof on the earlier RTL), a main reset that finds the reset bridge in its release state waits there until the acknowledge falls (found by the crossing proof with one main reset more), and `make signoff` runs the flat timing check and the crossing proof and fails with either (`make test-signoff-recipe`).
 - Sign-off's rtl check passes all its items on the lane synthesized without implicit memories (`lane_s13`, `lane_s17`, `lane_s25_eco`).
 - The lane of the current RTL routed with no violation, DRC and LVS clean (`lane_s29`). With the register tree's detours gone (`lane_s30h` and its ECOs), its port skew, clock slew, IR, DRC, LVS, gate-level simulation, equivalence, rtl and mutant checks pass (`lane_s30h_eco4_vt`).
 - The crossing proof passes by k-induction on the current RTL, with one reset at a time (`make check-crossing`, 77 s) and with one main reset more in the request or release state of a round (`make check-crossing-second-reset`, 63 s), and each of its planted faults fails (`make test-crossing`, `make test-crossing-faults`).
@@ -90,7 +90,7 @@ Required: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the own checks on the routed databases, flat timing among them; it fails if any of them fails |
 | `make test-signoff-recipe` | `make signoff` with stand-in tools, which must fail when the flat timing check alone fails and pass when nothing fails |
 | `make check-flat-sta` | flat timing of the block in OpenSTA, each lane bound to the lane's netlist and SPEF, every mode and corner |
-| `make test-flat-sta` | the flat timing check on a cut SPEF, an unknown cell and a missing netlist, each of which must stop it |
+| `make test-flat-sta` | the flat timing check on a cut SPEF, an unknown cell, constraints that leave a register input unconstrained where no lock-up latch drives it, and a missing netlist, each of which must stop it |
 | `make check-module-equiv` | the lane's modules proved equal to the RTL against its synthesized netlist, in place of sign-off's rtl check (`make test-module-equiv` shows it failing on a faulty RTL) |
 | `make substitution` | the substitution table of the lane's planned arrays (`build/substitution/table.rst`) |
 | `make early` | `signoff run --early` on the lane (`LANE_STAGE`, placed by default) and on the top's netlist |
