@@ -455,14 +455,18 @@ integration.
      - Figure
      - Run
    * - lane timing
-     - setup -92.9 ps at SS on the fill-data input paths, hold -11.5 ps at FF
-     - ``lane_s11e``
-   * - lane clocks
-     - port skew 183.8 ps against 56.1 ps, clock slew 119.7 ps against 60 ps
-     - ``lane_s11e``
+     - setup -41.9 ps at SS (18 endpoints, ``span_valid`` into the span input
+       registers), hold -17.9 ps at FF (one endpoint, bank 3's write data)
+     - ``lane_s30h_eco4_vt``
+   * - lane electrical
+     - 98 slew misses at SS (worst 0.431 ns on the window's select buffers)
+       and one capacitance miss
+     - ``lane_s30h_eco4_vt``
    * - lane layout
-     - 45 rule markers and 14 LVS shorts at the west end of the macro row
-     - ``lane_s11e``
+     - 2 routing markers at the west edge of the lead FIFO's low macro; DRC
+       and LVS clean, port skew 42.3 ps and clock slew 18.0 ps within their
+       bars
+     - ``lane_s30h_eco4_vt``
    * - top timing
      - setup -446.3 ps at SS, hold -304.5 ps at FF, no repair after global
        routing

@@ -868,3 +868,36 @@ overflow figure.
      - 37 after 20 iterations, beside the lanes' west edges; 3 shorts at sign-off
      - 
      - `top_s17.rst <top_s17.rst>`_
+   * - top_s18
+     - ``dve``
+     - 5d79c71 (home lane of line setup)
+     - synthesis to global route against ``lane_s30h_eco4_vt``'s routed views
+     - +0.61 in the stage's report
+     - 0 at global route
+     - not repaired
+     - 0
+     - 
+     - 228,277 um2 of cells, 83%
+     - `top_s18.rst <top_s18.rst>`_
+   * - top_s18m
+     - ``dve``
+     - 5d79c71
+     - ``top_s18``'s clock tree routed again with 20% slew and capacitance margins on the global route's repair
+     - +0.48 in the stage's report
+     - 0 at global route
+     - not repaired
+     - 0
+     - 
+     - 228,331 um2 of cells, 83%
+     - `top_s18.rst <top_s18.rst>`_
+   * - top_s18h
+     - ``dve``
+     - 5d79c71
+     - ``top_s18``'s global route with hold repaired there; not routed in detail
+     - -20.8 after the hold repair
+     - -0.10 ns
+     - -166.3 ps after the hold repair
+     - 0
+     - 
+     - 
+     - `top_s18.rst <top_s18.rst>`_
