@@ -468,25 +468,29 @@ integration.
        bars
      - ``lane_s30h_eco4_vt``
    * - top timing
-     - setup -446.3 ps at SS, hold -304.5 ps at FF, no repair after global
-       routing
-     - ``top_s6``
+     - setup -363.0 ps at SS (a fill-slot net to lane 5 with a 2.9 ns edge),
+       hold -76.1 ps at FF, 849 slew misses; layout checks only, not
+       recorded
+     - ``top_s17h``
    * - top clocks
-     - port skew 123.1 ps against 56.1 ps at the pixel registers, clock slew
-       153.5 ps against 60 ps
-     - ``top_s6``
+     - port skew 103.8 ps against 56.1 ps at the pixel merge's outputs, clock
+       slew 99.9 ps against 60 ps
+     - ``top_s17h``
    * - top layout
-     - 521 router violations and 48 LVS shorts in the west spine, 1,089
-       M6.W.2 markers in the via stacks (stacks since cut to six rows)
-     - ``top_s6``
+     - 37 router violations beside the lanes' west edges and 3 shorts; DRC
+       and LVS not run. The top of the current RTL has no detailed route: its
+       router stopped at 45,693 violations after five iterations, most of them
+       among the context unit's cells at the core's west edge
+     - ``top_s17h``, ``top_s18mh``
    * - top IR drop
-     - VSS 27.8% and VDD 3.0% against 2%, grid fixed but not routed
-     - ``top_s6``, ``top_s7``
+     - VSS 2.07% and VDD 2.05% against 2%
+     - ``top_s17h``
    * - flat timing of the block
-     - setup -638.1 ps (slow), hold -328.4 ps (fast), the worst hold from the
-       top's fill return into the lanes
-     - ``top_s6`` with ``lane_s8``
+     - functional mode at slow on the top's flow SPEF: setup -964.3 ps (the
+       same fill-slot net), hold -50.5 ps; shift mode setup -46.6 ps (slow),
+       hold -79.8 ps (fast)
+     - ``top_s17h`` with ``lane_s30h_eco4_vt``
    * - lane inside the block
-     - ``top_s6`` holds ``lane_s8``, whose pins differ from those of
-       ``lane_s11e``
-     - ``top_s6``
+     - ``top_s17h`` was placed against ``lane_s30h_eco3_vt``'s views and
+       finished against ``lane_s30h_eco4_vt``'s, whose LEF is the same
+     - ``top_s17h``

@@ -901,3 +901,14 @@ overflow figure.
      - 
      - 
      - `top_s18.rst <top_s18.rst>`_
+   * - top_s18mh
+     - ``dve``
+     - 5d79c71
+     - ``top_s18m``'s global route with hold repaired there; detailed route killed for lack of memory once, then stopped after five iterations
+     - -34.0 after the hold repair
+     - -0.15 ns
+     - -167.1 ps after the hold repair
+     - 0
+     - 45,693 after five iterations, most at the core's west edge among the context unit's cells
+     - 
+     - `top_s18.rst <top_s18.rst>`_

@@ -2,8 +2,8 @@
 top_s17
 ========
 
-The top of the current RTL, with the reset bridge's mend of commit
-e1a5abe, from synthesis against ``lane_s30h_eco3_vt``'s routed views
+The top of the RTL of commit aa0246f, with the reset bridge's mend of
+commit e1a5abe and before line setup's home lane (5d79c71), from synthesis against ``lane_s30h_eco3_vt``'s routed views
 (LEF and one Liberty view a corner, each written in a session of its own),
 at the flow's 15% layer derate (commit aa0246f's flow). ``top_s17h`` is
 its global route with hold mended before the detailed route.

@@ -97,4 +97,59 @@ iteration ended at 128,681 violations (``top_s17h``: 99,504) at 40.4 GB, and
 resident, 33 minutes in; ``top_s17h`` had peaked at 47.4 GB on the same
 machine (47 GB, no swap). A 24 GB swap file was added to the machine (it is
 not part of the repository), and the route was started again from the same
-database at 03:48.
+database at 03:48. With up to 8.3 GB in swap it went on, 20 to 25 minutes
+an iteration:
+
+==========  ============================  ==============================
+Iteration   top_s18mh                     top_s17h
+==========  ============================  ==============================
+0           128,681                       99,504
+1           68,265                        29,265
+2           66,921                        24,086
+3           49,390                        7,622
+4           46,842                        5,110
+5           45,693                        4,413
+==========  ============================  ==============================
+
+It was stopped in its sixth iteration at 06:07, since 14 more iterations
+at that pace would not have ended in the session and the count was falling
+by about 2% an iteration. The top of the current RTL therefore has no
+detailed route, no final report and no sign-off.
+
+Where the router failed
+-----------------------
+
+The router's report after iteration 5 (``5_route_drc.rpt-5.rpt``) holds
+32,161 markers. 25,429 of them lie in x 0 to 20 um, y 520 to 560 um, and
+3,269 more in x 20 to 40 um at the same height, at the core's west edge,
+among the context unit's cells (4,135 of the 7,647 cells in the box x 0 to
+20 um, y 480 to 560 um) and the fill arbiter's (956). The nets named most are ``base``, ``previous_base``,
+``u_context/g_ctx.g_base.word`` and the clock nets of ``u_context``'s gate
+clones. The band beside the lanes' west edges, where ``top_s17h`` kept 36
+of its 37 violations, holds about 240.
+
+Cell area in the box x 0 to 20 um, y 480 to 560 um (1,600 um2), from the
+databases (a probe, not committed):
+
+====================  ==============  ===============
+Database              top_s17(h)      top_s18(mh)
+====================  ==============  ===============
+placed (3_place)      939.1 um2, 59%  959.5 um2, 60%
+after hold repair     1,439.2 um2,    1,516.7 um2,
+(5_1_grt)             90%             95%
+====================  ==============  ===============
+
+What the clock tree and the repairs add there is mostly the area of clock
+buffers (346 um2 in ``top_s17h``, 411 um2 in ``top_s18mh``), gate clones
+(96 and 124 um2) and HB4 delay cells (92 and 81 um2); the scan flops take
+682 and 715 um2 and were placed with the rest at 59% and 60%. The spine's
+regions are sized for half of their area to be cells, and the context
+registers' gate clones, one for every 16 registers, and their trees then
+fill this corner to 95%. ``top_s17h`` routed at 90%, ``top_s18mh`` did
+not. Next: room for the
+context unit's clock tree in its region (a lower utilization for that
+region, or the gate clones placed with their registers before the region
+is sized), judged at detailed placement by the density of that box.
+
+The layout picture of ``top_s18mh``'s global route is
+``top_s18mh_grt.png``.

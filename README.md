@@ -4,13 +4,13 @@ Guernsey-DVE is the perspective digital video effects engine of one mix/effects 
 
 <img src="runs/top_s17h_final.png" alt="dve routed and filled, run top_s17h" width="150">
 
-The block routed and filled (run `top_s17h`, the top of the current RTL; its routing keeps 37 router violations and it is not signed off): the west spine (blue, standard cells) beside six lanes (grey, hard macros) with the channels between them. The current routed lane alone is in `runs/lane_s30h_eco4_vt_routed.png` (run `lane_s30h_eco4_vt`).
+The block routed and filled (run `top_s17h`, the latest routed top, built from the RTL before line setup's home lane; its routing keeps 37 router violations and it is not signed off): the west spine (blue, standard cells) beside six lanes (grey, hard macros) with the channels between them. The current routed lane alone is in `runs/lane_s30h_eco4_vt_routed.png` (run `lane_s30h_eco4_vt`).
 
 **The block is not signed off.** Neither level has reached SIGNOFF PASS, and release 1.0 has not been made. Every open item is listed in `signoff/pending` with its best figure and cause. `signoff` is a required tool (see Tools); only its SIGNOFF PASS counts as signed off.
 
 ## Targets and results
 
-Each row names the run that gave its figure and, where it matters, the commit. Runs are listed in `runs/runs.rst`, each with a short record; the full sign-off runs are recorded in `runs/signoff.csv`. This table is as of the commit that last changed it. The layout runs are built from the RTL of commit 06921d6, with the mends listed in the design specification's RTL freeze section; the top of `top_s17` and `top_s17h` also holds the reset bridge's mend of e1a5abe. The lane's figures come from `lane_s30h_eco4_vt` (`runs/lane_s32.rst`): `lane_s29`'s synthesis, placement and tree, routed at a 15% derate (`lane_s30h`), its hold ECO routed again from new global routes (`lane_s30h_eco3`) and given threshold swaps (`lane_s30h_eco3_vt`), then a second hold ECO routed from the guides that it had (`lane_s30h_eco4`, commit ea78cd4) and threshold swaps that keep every wire (commit 8e6383b), signed off with `--record` on 8e6383b. The top's latest figures come from `top_s17h` (`runs/top_s17.rst`): the current RTL synthesized and placed against `lane_s30h_eco3_vt`'s routed views (commit aa0246f's flow), hold repaired at global route (`flow/grt_hold.tcl`, commit 847c7c2), routed in detail and finished against `lane_s30h_eco4_vt`'s views, whose LEF is the same, with sign-off's layout checks run on commit 4e32d27 (`--only`, not recorded; DRC and LVS not run). Figures of runs from earlier RTL (`lane_s25_eco2`, `top_s6`, `top_s14`) are kept where no run of the current RTL has one, and say so.
+Each row names the run that gave its figure and, where it matters, the commit. Runs are listed in `runs/runs.rst`, each with a short record; the full sign-off runs are recorded in `runs/signoff.csv`. This table is as of the commit that last changed it. The layout runs are built from the RTL of commit 06921d6, with the mends listed in the design specification's RTL freeze section; the top of `top_s17` and `top_s17h` also holds the reset bridge's mend of e1a5abe. The top of the current RTL, with line setup's home lane of 5d79c71, reached global route with hold repaired there (`top_s18mh`, `runs/top_s18.rst`); its detailed route ran out of memory once and, started again, stood at 45,693 violations after five iterations where `top_s17h` had had 4,413, and was stopped; 25,429 of the 32,161 markers in its report lie in one corner at the core's west edge, among the context unit's cells, where the clock tree and the repairs had filled the cells' area to 95%. The top's layout figures below are therefore still `top_s17h`'s. The lane's figures come from `lane_s30h_eco4_vt` (`runs/lane_s32.rst`): `lane_s29`'s synthesis, placement and tree, routed at a 15% derate (`lane_s30h`), its hold ECO routed again from new global routes (`lane_s30h_eco3`) and given threshold swaps (`lane_s30h_eco3_vt`), then a second hold ECO routed from the guides that it had (`lane_s30h_eco4`, commit ea78cd4) and threshold swaps that keep every wire (commit 8e6383b), signed off with `--record` on 8e6383b. The top's latest figures come from `top_s17h` (`runs/top_s17.rst`): the current RTL synthesized and placed against `lane_s30h_eco3_vt`'s routed views (commit aa0246f's flow), hold repaired at global route (`flow/grt_hold.tcl`, commit 847c7c2), routed in detail and finished against `lane_s30h_eco4_vt`'s views, whose LEF is the same, with sign-off's layout checks run on commit 4e32d27 (`--only`, not recorded; DRC and LVS not run). Figures of runs from earlier RTL (`lane_s25_eco2`, `top_s6`, `top_s14`) are kept where no run of the current RTL has one, and say so.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -21,7 +21,7 @@ Each row names the run that gave its figure and, where it matters, the commit. R
 | mutants | 85% of 30, and 70% of 20 in control logic | top 29 of 30 and 18 of 20; lane 26 of 30 (bar 26) and 20 of 20 | `make test` on 5d79c71; lane: `signoff run` on `lane_s30h_eco4_vt`, and with `--only design,bench,coverage,mutants` on ecca703 (`runs/bench.rst`) |
 | lane setup and hold, both modes, SS and FF | no negative slack | setup -41.9 ps at SS (18 endpoints, `span_valid` into the span input registers in the south-west corner), hold -17.9 ps at FF (1 endpoint, the window's entry data into bank 3's write data): open | `signoff run` on `lane_s30h_eco4_vt` |
 | top setup and hold, both modes, SS and FF | no negative slack | `top_s17h`: setup -363.0 ps at SS (442 endpoints, `fill_slot[26]` into lane 5 through a 101 fF net with a 2.9 ns edge), hold -71.9 ps at FF in func (588 endpoints) and -76.1 ps in shift: open | `signoff run --only` on `top_s17h` (`runs/top_s17.rst`) |
-| flat timing across the hierarchy | no negative slack | functional mode not run: 50 register inputs unconstrained (scan inputs and the fabric reset synchronizer's first stage), which fails the check; shift mode setup -46.6 ps (slow), hold -79.8 ps (fast): open | `make check-flat-sta` on `lane_s30h_eco4_vt` and `top_s17h`, commit 1a65a45 |
+| flat timing across the hierarchy | no negative slack | functional mode at slow, on the top's flow SPEF: setup -964.3 ps (1,030 endpoints, `fill_slot[26]` into lane 5), hold -50.5 ps (283 endpoints); shift mode setup -46.6 ps (slow), hold -79.8 ps (fast): open. Not run on a top of the current RTL, which has no detailed route | `lane_s30h_eco4_vt` in `top_s17h`: functional mode by `scripts/flat_sta.py --modes func --corners slow` on commit 645ac3b; shift mode by `make check-flat-sta` on commit 1a65a45 |
 | port budgets | 70% of the period on each side of a lane and the block | 785 ps of the 1,122 ps period in both levels' SDC (R-6 closed) | `flow/sdc/` |
 | lane clock tree | port-register skew within 56.1 ps, clock pins' edges within 60 ps (TT) | port skew 42.3 ps at SS, clock slew 18.0 ps at TT (mean port-register latency 369.2 ps at SS) | `signoff run` on `lane_s30h_eco4_vt` |
 | IR drop, lane | at most 1% on each rail | VDD 0.71%, VSS 0.59% | `signoff run` on `lane_s30h_eco4_vt` |
@@ -40,7 +40,7 @@ Each row names the run that gave its figure and, where it matters, the commit. R
 | scan chains | every flip-flop on a chain | lane 4 chains of 2,817 and 2,818 (11,270 flops), shifting in the routed lane; block 27 chains, the top's balanced to 3,369 to 3,371 | floorplan check and `scripts/scan_shift.py` on `lane_s25_eco`; `scripts/scan_shift.py` on the routed `top_s6` |
 | control outputs after reset | none unknown | none unknown at either level | `make check-x`, commit dca98cd |
 | protocol models | no error | no error (2.4M and 0.43M states) | `make model`, commit 9b3032a |
-| CI time | about 20 minutes | 714 s at the stop of aa0246f; 767 s locally on 8 cores | CI at that stop; `bash .ci/run` on a clean clone of 32b2704 with an empty HOME |
+| CI time | about 20 minutes | 776 s at the stop of c1547ef; 1,357 s locally on 4 cores beside a detailed route of the top | CI at that stop; `bash .ci/run` on a clean clone of df89c03 with an empty HOME |
 
 ## What is closed and what is open
 
@@ -53,13 +53,14 @@ Closed:
 - The lane of the current RTL routed with no violation, DRC and LVS clean (`lane_s29`). With the register tree's detours gone (`lane_s30h` and its ECOs), its port skew, clock slew, IR, DRC, LVS, gate-level simulation, equivalence, rtl and mutant checks pass (`lane_s30h_eco4_vt`).
 - The crossing proof passes by k-induction on the current RTL, with one reset at a time (`make check-crossing`, 77 s) and with one main reset more in the request or release state of a round (`make check-crossing-second-reset`, 63 s), and each of its planted faults fails (`make test-crossing`, `make test-crossing-faults`).
 - Floorplans of both levels by script: the lane's edge registers held beside their pins (mean 5.6 um, at most 11.6 um, `lane_s22`), its macro row 5.4 um east of the middle, the top's west spine designed from the data flow (global-route overflow from 15,983 in `top_s6` to 33 in `top_s11`), top placement that repeats against two lane views (`top_s8e`, `top_s8f`), and the top's chains balanced with lock-up latches at every lane entry and exit.
+- Flat timing's functional mode runs: the scan inputs that the top's lock-up latches drive are taken from the latches' fanout as the SDC leaves them (commit 645ac3b), and an SDC that leaves another register input unconstrained stops the check.
 - Own checks, each seen to fail on a bad input: floorplan, supply rails, lane utilization, SLVT share, scan shift, scan-path proof, unknown outputs after reset, flat timing, hand-off views and the lane's modules against its netlist.
 
 Open (each in `signoff/pending`):
 - Lane closure. In `lane_s29` the global router, at the platform's 25% layer derate, detoured the register tree's west half to the lane's south edge, and the launch of the worst path was clocked 139 ps after its capture. At 15% (`lane_s30h`, `runs/lane_s30.rst`) sign-off gives setup -89.4 ps, hold -14.3 ps, 53 slew misses and 34 routing markers in the lane's south-west corner, where the supply via stacks under the M5 straps stand among the span input registers' pins. A derate of that corner alone made the global router detour the rest of the lane around it (`lane_s30h_eco2`, `runs/lane_s31.rst`: routing clean, setup -310.8 ps). The hold ECO of `lane_s30h` (slew by driver size, setup by sizing, each remaining hold delay placed up its path ahead of the window's select) estimated setup +5.0 ps and hold +5.8 ps on `lane_s30h`'s wires, but its detailed route routes the whole lane again: `lane_s30h_eco3` routed to 3 markers at the lead FIFO's macro with the south-west corner clean, LVS and DRC clean, and setup -127.0 ps and hold -26.7 ps at sign-off. Threshold swaps that keep every wire (`lane_s30h_eco3_vt`) bring that to setup -37.6 ps (13 endpoints) and hold -22.8 ps (28 endpoints), both at bank 3's write data, with 232 slew misses on the window's select buffers. A second ECO routed from the guides that each net already had (`lane_s30h_eco4`, `runs/lane_s32.rst`) followed the earlier route iteration by iteration and mended bank 3's write data, but the nets that it changed in the south-west corner routed around the via stacks there: a delay cell 10 um from its driver took 59.6 um of wire. With threshold swaps (`lane_s30h_eco4_vt`) sign-off gives setup -41.9 ps (18 endpoints, `span_valid` into the span input registers), hold -17.9 ps at one endpoint, 98 slew misses (worst 0.431 ns on the window's select buffers, whose nets run 190 to 265 um) and 2 markers at the lead FIFO's macro, with LVS, DRC, IR, clocks and mutants passing. Next: room around the via stacks beside the span input registers and beside the lead FIFO macro's pins, which needs a new placement and route, and buffers on the select's long nets.
-- Top closure. `top_s17h` is the top of the current RTL routed in detail (`runs/top_s17.rst`): global route with no overflow and setup at +1.06 ps, hold repaired there (7,429 endpoints, -181.8 ps, down to -121.9 ps with 8,653 delay cells, setup -18.8 ps), then a detailed route of 2 hours at 47.4 GB that left 37 violations, 36 of them beside the lanes' west edges. Against `lane_s30h_eco4_vt`'s views, sign-off's layout checks give setup -363.0 ps (a fill-slot net to lane 5 that took a 2.9 ns edge), hold -76.1 ps, 849 slew misses, port skew 103.8 ps at the pixel merge's outputs and IR 2.07%. DRC, LVS and a recorded sign-off of the top were not run. Next: the pin band at the lanes' west edges, the long fill nets to the far lanes, the merge's output skew, and an ECO whose route keeps each net's guide.
+- Top closure. The top of the current RTL has no detailed route: `top_s18mh` (`runs/top_s18.rst`) left global route with no overflow and setup +0.48 ps, and 1 slew miss after hold repair with 20% margins on the global route's electrical repair, but its detailed route needed more than the machine's 47 GB and, run with swap, stood at 45,693 violations after five iterations (`top_s17h`: 4,413); it was stopped. Most markers lie at the core's west edge around y 520 to 560 um, among the context unit's cells, whose gate clones and clock buffers filled that corner to 95% (`top_s17h`: 90%). Next there: room for the context unit's clock tree. `top_s17h` is the latest routed top, built from the RTL before line setup's home lane (`runs/top_s17.rst`): global route with no overflow and setup at +1.06 ps, hold repaired there (7,429 endpoints, -181.8 ps, down to -121.9 ps with 8,653 delay cells, setup -18.8 ps), then a detailed route of 2 hours at 47.4 GB that left 37 violations, 36 of them beside the lanes' west edges. Against `lane_s30h_eco4_vt`'s views, sign-off's layout checks give setup -363.0 ps (a fill-slot net to lane 5 that took a 2.9 ns edge), hold -76.1 ps, 849 slew misses, port skew 103.8 ps at the pixel merge's outputs and IR 2.07%. DRC, LVS and a recorded sign-off of the top were not run. Next: the pin band at the lanes' west edges, the long fill nets to the far lanes, the merge's output skew, and an ECO whose route keeps each net's guide.
 - The crossing proofs do not cover a fabric reset inside the round of another reset, a main reset while the fabric side is still in reset, or a main reset that falls again before its synchronizer has settled (`runs/bench.rst`). The reset bridge's RESTART state is laid out in `top_s17h`, which is not signed off.
-- Flat timing, the block's clock tree, IR drop and layout checks, which follow from the two above. Flat timing's functional mode does not run on `top_s17h`, since 50 register inputs are unconstrained there (scan inputs and the fabric reset synchronizer's first stage); the cause is not analysed.
+- Flat timing, the block's clock tree, IR drop and layout checks, which follow from the two above. Flat timing's functional mode now runs (commit 645ac3b): 48 of the 50 unconstrained register inputs were scan inputs that the top's lock-up latches drive, whose paths the SDC makes false in that mode, and the check now takes exactly the latches' fanout as such. It has not run on a top of the current RTL.
 - Top cells and placed cells against the estimate (see the table).
 - Release 1.0: `make signoff` from an empty build rebuilds both levels and signs them off, but no session has run it through; it is not timed.
 - Surviving mutants and weaknesses of the bench, with their arguments, are listed in `runs/bench.rst`.
