@@ -117,8 +117,11 @@ over while another lane is free. Line setup sets the span's release delay
 captured. The k-th span of a tile column thus finds the windows of the k-th
 span of that column on the line above in its lane. A run of spans in one
 tile column, as when one-beat spans walk along a line below the full rate,
-takes the lanes in turn, so that no two lanes take all its spans and open
-every window (section Tag working set). The fold keeps strides of a few
+takes the lanes in turn, so that no two lanes take all its spans. Line
+setup does not look at the time since a lane's last span. One lane may
+therefore take several spans within the reuse delay while others idle, and
+the tags keep the windows of such spans within its slots (section Tag
+working set). The fold keeps strides of a few
 tiles from mapping to one lane, and passing over the lane taken last leaves
 at most every other span to one lane when they do. For the first two spans
 of a column the home lane is the lane that the choice without k gave, so
@@ -492,8 +495,13 @@ the ageing cycle through one enabled by its reference.
 - A hit whose needed rows are valid or pending makes no request.
 - A hit with a needed row neither valid nor pending requests the missing
   rows into that slot and sets them pending.
-- A miss allocates a slot, sets y0 to r0, sets match, clears all rows and
-  requests rows r0 and r1.
+- A miss allocates a slot, sets y0, sets match, clears all rows and
+  requests rows r0 and r1. y0 is r0, except for a lookup that walks up the
+  source, whose window ends at its row r1 (y0 = r1 - 7, or 0 when r1 is
+  below 7). A lookup walks up when its r0 lies one to seven rows above the
+  r0 of the lane's last lookup at the same place in the pixel (level L or
+  level L+1). The next lookups of a walk up the rows then fall in the window
+  that it opened, as those of a walk down do with y0 = r0.
 - Each referenced slot takes the current time as its last reference.
 
 A slot may be allocated only when none of its rows is pending and its last
@@ -646,18 +654,18 @@ worst.
 - The same contexts interleaved beat by beat give one-beat spans, 8/9 x 1.19
   = 1.06 tile columns a cycle. A lane then holds 1.06 / 6 x 308 = 54 slots.
   That is why the command stream keeps runs of four.
-- A rotation whose footprint walks up the source rows opens a window at
-  every lookup, since a window holds the eight rows from the first row of
-  the lookup that opened it: six windows a BEAT when every pixel blends two
-  levels. rotate_birdseye's fifth frame is such a rotation (about 122
-  degrees at a scale of 1.58) at one BEAT every 31 to 36 cycles, so each
-  BEAT is a span of its own and about five spans in turn share a tile
-  column. With those spans on two lanes in turn, the fill estimate of the
-  frame needs all 32 slots of a lane and finds a pixel without one, and the
-  bench found that pixel late. With the lanes taken in turn, the estimate of
-  the run (``gen_cases.py --report``) holds at most 19 slots in a lane. The
-  walk itself is unchanged: below the full rate a lane's window count stays
-  within its 32 slots only while a run's spans spread over the lanes.
+- A rotation whose footprint walks up or down the source rows by s rows a
+  pixel opens a window every floor(6/s) + 1 lookups of a level, since a
+  window that a walk up opens ends at the lookup's lower row. The first
+  lookup of a span after one elsewhere opens one more. rotate_birdseye's
+  walk (about 122 degrees at a scale of 1.58, every pixel blending levels 0
+  and 1) climbs 1.3 rows a pixel at level 0 and 0.7 at level 1, so a
+  four-beat span opens three or four windows at level 0 and two or three at
+  level 1 in each tile column that it reads, where a window at every lookup
+  would make 24. Line setup may give one lane two such spans within the
+  reuse delay while other lanes idle, and their windows fit in its 32
+  slots. The estimate of the case (``gen_cases.py --report``) holds at most
+  16 slots in a lane.
 
 Memories
 ========
@@ -1384,7 +1392,9 @@ keystone              keystone transform, then a mirrored frame in steep perspec
                       four one-row requests behind the five of the first
 rotate_birdseye       a rotation of 30 degrees, then a bird's-eye view, then one BEAT rotated by 70 degrees whose
                       last pixel needs rows with the same index in a window of level 0 and in a window of level 1,
-                      which no later lookup asks for
+                      which no later lookup asks for, then a trilinear rotation of about 122 degrees that walks up
+                      the source rows, in one-BEAT spans every 31 to 36 cycles, then in four-beat spans every 128
+                      to 144 cycles on one context and on two
 contexts4k            four 4K contexts in runs of four beats with one idle cycle in nine, no late pixel (DR-16),
                       then LINE_START and BEAT alternating at one word a cycle, with the LINE_STARTs on the
                       BEATs' context and then on another, with no word lost or refused
@@ -1567,7 +1577,8 @@ These changes were made after the freeze for failing tests. Every layout run
 from ``lane_s29`` and ``top_s15`` on is built with the first five. The reset
 bridge's change reaches only the top, and ``top_s17``, ``top_s17h`` and
 every later top run hold it. The home lane of line setup reaches only the
-top, and ``top_s18`` is the first top run built with it.
+top, and ``top_s18`` is the first top run built with it. The window of a
+walk up the rows reaches only the lane, and no routed lane holds it yet.
 
 ============================================  ======================================================================
 Change                                        Failing case
@@ -1590,6 +1601,10 @@ for it to fall before it requests again       cleared for the next request
 line setup: the home lane adds the count of   rotate_birdseye, a trilinear rotation walking up the source rows at
 spans of the same context and tile column     one BEAT every 31 to 36 cycles: two lanes took every span and opened
 right before the span                         a window at every lookup, and pixel 2 of the 51st BEAT found no slot
+lane tags: a window opened by a lookup that   rotate_birdseye's sixth and seventh frames, the same walk in four-beat
+walks up the rows ends at its row r1          spans, each followed by 124 to 140 idle cycles, on one context and on
+                                              two: two spans shared a lane within the reuse delay while others
+                                              idled, and 20 of 198 pixels (6 lanes) and 60 of 396 were late
 ============================================  ======================================================================
 
 Departures from the architecture plan

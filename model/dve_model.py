@@ -718,6 +718,7 @@ class Lane:
     def __init__(self, slots):
         self.slots = [Slot() for _ in range(slots)]
         self.index = {}
+        self.walk = [0, 0]
 
     def busy(self, now):
         count = 0
@@ -890,12 +891,14 @@ class FillEstimate:
             while outstanding and outstanding[0] <= time:
                 heapq.heappop(outstanding)
             plan = []
-            for k, c0, c1, r0, r1, fu, fv in result.levels:
+            for position, (k, c0, c1, r0, r1, fu, fv) in enumerate(result.levels):
+                top = max(r1 - 7, 0) if 0 < lane.walk[position] - r0 < 8 else r0
+                lane.walk[position] = r0
                 for column in sorted({c0 >> 4, c1 >> 4}):
-                    plan.append(((record.ctx, record.frame, k, column), r0, r1))
+                    plan.append(((record.ctx, record.frame, k, column), r0, r1, top))
             hits = []
             allocations = []
-            for key, r0, r1 in plan:
+            for key, r0, r1, top in plan:
                 found = None
                 for number in lane.index.get(key, ()):
                     slot = lane.slots[number]
@@ -903,7 +906,7 @@ class FillEstimate:
                         found = number
                         break
                 if found is None:
-                    allocations.append((key, r0, r1))
+                    allocations.append((key, r0, r1, top))
                 else:
                     hits.append((found, r0, r1))
             chosen = []
@@ -918,10 +921,10 @@ class FillEstimate:
                     self.late += 1
                     continue
             self.misses += len(allocations)
-            for number, (key, r0, r1) in zip(chosen, allocations):
+            for number, (key, r0, r1, top) in zip(chosen, allocations):
                 lane.unlink(number)
                 slot = lane.slots[number]
-                slot.key, slot.y0, slot.match = key, r0, True
+                slot.key, slot.y0, slot.match = key, top, True
                 slot.ready = [None] * 8
                 lane.index.setdefault(key, []).append(number)
                 lane.index[key].sort()

@@ -97,6 +97,11 @@ WALK_X = 3300
 WALK_BEATS = 80
 WALK_IDLE = (30, 35)
 WALK_SEED = 31
+RUN_COUNT = 20
+RUN_BEATS = 4
+RUN_IDLE = (124, 140)
+RUN_SEED = 124
+RUN_CONTEXTS = (1, 3)
 REREAD_LINE = 400
 REREAD_LANES = (0, 3)
 REREAD_WINDOWS = 8
@@ -505,15 +510,7 @@ def run_rotate_birdseye(index):
         stream.word(model.beat(2, WALK_X + 3 * j))
         stream.idle(source.randint(*WALK_IDLE))
     stream.word(model.frame_end(2))
-    config = model.Config(walk)
-    pixels = [model.sample(config, WALK_X + i, WALK_LINE) for i in range(3 * WALK_BEATS)]
-    pixels = [result for result in pixels if result.levels]
-    tops = [[result.levels[k][3] for result in pixels] for k in range(2)]
-    if not (all(result.level == 0 and result.fraction == 2 for result in pixels)
-            and all(tops[k][i + 1] <= tops[k][i] for k in range(2) for i in range(len(pixels) - 1))):
-        raise SystemExit("rotate_birdseye: the walk frame's source pixels do not all blend levels 0 and 1 with "
-                         "f = 2 and walk up the source rows")
-    run.cycle_limit = len(stream) + 100
+    pixels, tops = walk_pixels(walk, WALK_BEATS, "walk frame")
     run.notes.append(
         "A fifth frame, on context 2 from cycle %d, rotates by about 122 degrees at a scale of 1.58 on a picture "
         "of %d x %d tiles with eight levels and a bias of -3/16 (register value -3). Line %d has %d BEATs from "
@@ -525,7 +522,54 @@ def run_rotate_birdseye(index):
         % (first, WALK_TILES[0], WALK_TILES[1], WALK_LINE, WALK_BEATS, WALK_X, WALK_IDLE[0], WALK_IDLE[1],
            WALK_SEED, WALK_IDLE[0] + 1, WALK_IDLE[1] + 1, len(pixels),
            (tops[0][0] - tops[0][-1]) / (len(pixels) - 1.0), (tops[1][0] - tops[1][-1]) / (len(pixels) - 1.0)))
+
+    # the same walk in runs of four BEATs, first on one context, then on two sharing the port
+    source = random.Random(RUN_SEED)
+    starts = []
+    for contexts in ((2,), RUN_CONTEXTS):
+        while len(stream) < last_beat_cycle(stream) + PICTURE_SETTLE:
+            stream.idle()
+        for ctx in contexts:
+            registers = picture(index, ctx, WALK_MATRIX, WALK_TILES, levels=8, bias=-3)
+            walk_pixels(registers, RUN_COUNT * RUN_BEATS, "runs of context %d" % ctx)
+            stream.configure(ctx, registers)
+        starts.append(len(stream))
+        for ctx in contexts:
+            stream.word(model.frame_start(ctx))
+            stream.word(model.line_start(ctx, WALK_LINE))
+        for r in range(RUN_COUNT):
+            for ctx in contexts:
+                for j in range(RUN_BEATS):
+                    stream.word(model.beat(ctx, WALK_X + 3 * (RUN_BEATS * r + j)))
+                stream.idle(source.randint(*RUN_IDLE))
+        for ctx in contexts:
+            stream.word(model.frame_end(ctx))
+    run.cycle_limit = len(stream) + 100
+    run.notes.append(
+        "A sixth frame, on context 2 from cycle %d, repeats the walk of the fifth with the same pixels in %d runs "
+        "of %d BEATs on consecutive cycles, each run followed by %d to %d idle cycles (seed %d), so each run is "
+        "a span of %d BEATs. A seventh frame, from cycle %d, gives contexts %d and %d the same transform, each on "
+        "its own pyramid, as two 4K outputs sharing the port. At each of the same positions it sends a run of "
+        "context %d and then a run of context %d, and each run is followed by %d to %d idle cycles. Line setup "
+        "gives some lanes two of these spans within the reuse delay of %d cycles while other lanes idle, and the "
+        "windows of both must fit in the lane's 32 slots. Every pixel must be exact."
+        % (starts[0], RUN_COUNT, RUN_BEATS, RUN_IDLE[0], RUN_IDLE[1], RUN_SEED, RUN_BEATS, starts[1],
+           RUN_CONTEXTS[0], RUN_CONTEXTS[1], RUN_CONTEXTS[0], RUN_CONTEXTS[1], RUN_IDLE[0], RUN_IDLE[1],
+           model.REUSE_DELAY))
     return run
+
+
+def walk_pixels(registers, beats, name):
+    """Source pixels of the walk along line WALK_LINE from WALK_X, with the top row of each level."""
+    config = model.Config(registers)
+    pixels = [model.sample(config, WALK_X + i, WALK_LINE) for i in range(3 * beats)]
+    pixels = [result for result in pixels if result.levels]
+    tops = [[result.levels[k][3] for result in pixels] for k in range(2)]
+    if not (all(result.level == 0 and result.fraction == 2 for result in pixels)
+            and all(tops[k][i + 1] <= tops[k][i] for k in range(2) for i in range(len(pixels) - 1))):
+        raise SystemExit("rotate_birdseye: the source pixels of the %s do not all blend levels 0 and 1 "
+                         "with f = 2 and walk up the source rows" % name)
+    return pixels, tops
 
 
 def run_contexts4k(index):

@@ -134,6 +134,8 @@ module dve_lane_tags #(
   logic [3:0]  next_fu;
   logic [3:0]  next_fv;
   logic        next_two_rows;
+  logic [1:0][12:0] walk_row;
+  logic [13:0] walk_step;
   logic        look_active;
   logic        look_second;
   logic        look_valid;
@@ -148,6 +150,7 @@ module dve_lane_tags #(
   logic        look_two_columns;
   logic        look_two_rows;
   logic        look_boundary;
+  logic        look_up;
   logic [7:0]  same_mask;
   logic [7:0]  below_mask;
 
@@ -177,6 +180,7 @@ module dve_lane_tags #(
   logic [1:0][9:0]       decide_column;
   logic [12:0]           decide_row0;
   logic [12:0]           decide_row1;
+  logic [12:0]           decide_top;
   logic                  decide_two_columns;
   logic                  decide_two_rows;
   logic                  decide_boundary;
@@ -304,8 +308,23 @@ module dve_lane_tags #(
     end
   end
 
+  // Row 0 of the last lookup at each of the two levels. A lookup whose row 0
+  // lies one to seven rows above it walks up the source, and a window that
+  // it opens ends at its row 1, so that the next lookups of the walk fall
+  // inside it.
+  assign walk_step = {1'b0, walk_row[next_second]} - {1'b0, next_r0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_row <= '0;
+    end else if (next_valid) begin
+      walk_row[next_second] <= next_r0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     look_second <= next_second;
+    look_up <= walk_step[13:3] == '0 && walk_step[2:0] != '0;
     look_level <= next_level;
     look_c0 <= next_c0;
     look_c1 <= next_c1;
@@ -350,7 +369,7 @@ module dve_lane_tags #(
   // same key as the lookup now deciding, whose allocation the tags do not show yet
   always_comb begin
     prior_key = decide_valid && decide_ctx == pixel_ctx && decide_frame == pixel_frame && decide_level == look_level
-                && covers(decide_row0, look_r0[12:3], look_above, same_mask, below_mask);
+                && covers(decide_top, look_r0[12:3], look_above, same_mask, below_mask);
     look_same_key[0] = prior_key && look_column0 == decide_column[0];
     look_same_key[1] = prior_key && look_column0 == decide_column[1];
     look_same_key[2] = prior_key && look_two_columns && look_column1 == decide_column[0];
@@ -380,6 +399,7 @@ module dve_lane_tags #(
     decide_column[1] <= look_column1;
     decide_row0 <= look_r0;
     decide_row1 <= look_r1;
+    decide_top <= !look_up ? look_r0 : look_r1 >= 13'd7 ? look_r1 - 13'd7 : '0;
     decide_two_columns <= look_two_columns;
     decide_two_rows <= look_two_rows;
     decide_boundary <= look_boundary;
@@ -532,7 +552,7 @@ module dve_lane_tags #(
       key_frame <= decide_frame;
       key_level <= decide_level;
       key_column <= miss[0] && alloc_onehot[0][s] ? decide_column[0] : decide_column[1];
-      key_top <= decide_row0;
+      key_top <= decide_top;
     end
 
     always_ff @(posedge expire_clk) begin

@@ -150,8 +150,9 @@ module dve_line_setup #(
   // above it, wrapping round to lane 0. The lane taken last is passed over
   // while another lane is free. The k-th span of a tile column on one line
   // then finds the windows of the k-th span of that column on the line above,
-  // and a run of spans in one tile column takes the lanes in turn, so below
-  // the full rate no lane takes most spans and runs out of its 32 windows.
+  // and a run of spans in one tile column takes the lanes in turn. The time
+  // since a lane's last span is not looked at, so one lane may take several
+  // spans within the reuse delay of its windows while others idle.
   for (genvar i = 0; i < LANES; i++) begin : g_free
     assign lane_free[i] = (busy[i] == '0);
   end
