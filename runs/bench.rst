@@ -535,3 +535,57 @@ Weaknesses of the case and of the mend:
   eight, with no pixel without a slot; no bench run sends it.
 - Only one seed of the idle cycles is in the bench. The estimate was run on
   eight seeds at six and eight lanes (at most 21 and 22 slots).
+
+The same walk in four-beat spans
+================================
+
+``rotate_birdseye`` gained a sixth and a seventh frame (commit 00f4420): the
+fifth frame's walk in 20 runs of four BEATs on consecutive cycles, each run
+followed by 124 to 140 idle cycles (seed 124), first on context 2 and then on
+contexts 1 and 3 in turn, each with its own pyramid. Each run is a span of
+four beats. The run grows to 14,409 command cycles and 1,505 BEATs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - sixth frame (198 pixels)
+     - seventh frame (396 pixels)
+   * - 1549895, LANES 6
+     - 20 late, first ``BENCH FAIL beat 1302 (line 7134) pixel 2 late``
+       (x = 3411)
+     - 60 late, first beat 1354 (context 1, x = 3315), pixel 2
+   * - 1549895, LANES 8 (the parameter's default changed in a scratch copy)
+     - 14 late, first beat 1282 (x = 3351), pixel 2
+     - 48 late, first beat 1358 (context 3, x = 3315), pixel 2
+   * - 00f4420 (a walk up opens a window that ends at its row r1), LANES 6
+       and 8
+     - none late
+     - none late
+
+The counts come from a scratch copy of the testbench whose failure limit
+was raised, so that the run went on past ten failures; the bench itself
+stops at the tenth. The twelve runs pass at LANES 6 and 8 on 00f4420, and
+``make test`` on that commit (six threads) passes: 16 bench items in 26.4 s
+of simulation, 1,705 of 1,708 lines, 510 of 514 branches (the reset
+bridge's RESTART state and one ``lpx_late`` branch uncovered), 29 of 30
+mutants and 18 of 20 in control logic, with survivors 0, 92 and 94 as
+before. ``make check-x`` passes.
+
+A choice in line setup that passed over every free lane that had taken a
+span within the reuse delay while another free lane had not was tried
+first (a working copy, not committed). It cured both frames at LANES 6 and
+8, but scale_translate's reread frame read rows again (``reads the row at
+... again in the +once window``) and rotate_birdseye's 30-degree frame
+left 2 pixels late at LANES 6 and 37 at LANES 8, because spans left the
+lanes that held their windows.
+
+Weaknesses of the case and of the mend:
+
+- A walk is judged from the last lookup of the lane at the same level
+  place, whatever its span or context. The first lookup of a span after
+  one elsewhere opens its window downward, and a walk that climbs eight
+  rows or more a pixel still opens a window at every lookup. No bench run
+  climbs that fast.
+- Only one seed of the idle cycles is in the bench, and the runs keep
+  to one transform.
