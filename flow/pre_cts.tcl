@@ -31,3 +31,21 @@ if {[info exists ::env(DVE_GATE_GROUP)]} {
     clone_gates $::env(DVE_GATE_GROUP) $::env(DVE_GATE_CELL) [expr {[info exists ::env(DVE_GATE_SPAN)] ? $::env(DVE_GATE_SPAN) : 0}]
     detailed_placement
 }
+
+# gates drive their registers without a tree of their own
+# The nets go to the builder as database objects, since set_cts_config
+# -skip_nets takes names, whose brackets get_nets would read as patterns.
+if {[env_var_exists_and_non_empty DVE_GATE_LEAF]} {
+    set skipped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} {
+            cts::set_skip_clock_nets $net
+            incr skipped
+        }
+    }
+    puts "pre_cts: $skipped gate nets left without a tree"
+}

@@ -126,6 +126,16 @@ export DVE_GATE_CELL = ICGx3_ASAP7_75t_L
 # registers lay over 130 um, and those trees gave 352 of the 394 clock nets
 # across the congested band at y = 180 um (top_s10).
 export DVE_GATE_SPAN = 20
+# The gates' nets get no tree of their own. The builder put a buffer and two
+# more below it under each gate, 1,171 BUFx12f among the context unit's 409
+# gates at the core's west edge, which took that corner from 57% of its area
+# placed to 87% after the tree (top_s19e) and 95% after hold repair, where
+# the router did not converge (top_s18mh). Each gate now drives its
+# registers as a leaf buffer would. The corner then holds 66% after the
+# tree, and hold at the tree's end goes from -377.7 ps (TNS -256.1 ns) to
+# -234.6 ps (TNS -162.8 ns) with setup at -59.0 ps against -61.4 ps
+# (top_s19i against top_s19e, placement-estimated wires).
+export DVE_GATE_LEAF = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DVE_FLOW)/post_cts.tcl
 export DVE_CLOCK_PIN_BUFFER = BUFx16f_ASAP7_75t_L
