@@ -454,6 +454,12 @@ integration.
    * - Item
      - Figure
      - Run
+   * - lane of the current RTL
+     - the lane's tags changed in commit 00f4420; its run ``lane_s33`` routed
+       to 8 router markers at two macro edges with setup -89.6 ps before its
+       hold ECO, and has no sign-off. The lane rows below are of the lane RTL
+       before that commit
+     - ``lane_s33``
    * - lane timing
      - setup -41.9 ps at SS (18 endpoints, ``span_valid`` into the span input
        registers), hold -17.9 ps at FF (one endpoint, bank 3's write data)
@@ -478,10 +484,13 @@ integration.
      - ``top_s17h``
    * - top layout
      - 37 router violations beside the lanes' west edges and 3 shorts; DRC
-       and LVS not run. The top of the current RTL has no detailed route: its
-       router stopped at 45,693 violations after five iterations, most of them
-       among the context unit's cells at the core's west edge
-     - ``top_s17h``, ``top_s18mh``
+       and LVS not run. The top of the current RTL has no detailed route:
+       ``top_s18mh``'s router stopped at 45,693 violations after five
+       iterations, most of them among the context unit's cells at the core's
+       west edge, and ``top_s19h``, whose clock gates have no trees of their
+       own, holds that corner at 73% after hold repair at global route and
+       has not been routed in detail
+     - ``top_s17h``, ``top_s18mh``, ``top_s19h``
    * - top IR drop
      - VSS 2.07% and VDD 2.05% against 2%
      - ``top_s17h``

@@ -1284,6 +1284,15 @@ about the lanes' internal insertion. The views of a lane after its tree
 overstate the routed lane's latency slightly, so the top's hold is judged
 again at sign-off against the routed lane's views.
 
+The top's clock gates are cloned as the lane's are, one ICGx3 for each
+group of 16 nearby registers. Each clone is a sink of the tree and drives
+its registers directly, with no tree of its own. The builder had put a
+buffer and two more below it under every clone, 9,715 BUFx12f in all, and
+1,171 of them among the context unit's registers at the core's west edge,
+which filled that corner to 87% of its area before hold repair (run
+``top_s19e``). Without them the top's tree has 1,081 buffers and that corner
+holds 66% (run ``top_s19i``).
+
 Routing
 -------
 
@@ -1578,7 +1587,8 @@ from ``lane_s29`` and ``top_s15`` on is built with the first five. The reset
 bridge's change reaches only the top, and ``top_s17``, ``top_s17h`` and
 every later top run hold it. The home lane of line setup reaches only the
 top, and ``top_s18`` is the first top run built with it. The window of a
-walk up the rows reaches only the lane, and no routed lane holds it yet.
+walk up the rows reaches only the lane, and ``lane_s33`` is the first lane run
+built with it.
 
 ============================================  ======================================================================
 Change                                        Failing case

@@ -912,3 +912,47 @@ overflow figure.
      - 45,693 after five iterations, most at the core's west edge among the context unit's cells
      - 
      - `top_s18.rst <top_s18.rst>`_
+   * - top_s19e, top_s19i
+     - ``dve``
+     - 00f4420
+     - clock tree of ``top_s19a``'s placement, against ``lane_s33``'s views after its tree, with the builder's trees under the gate clones (e) and without them (i); probes, not routed
+     - -61.4 (e), -59.0 (i), placement-estimated wires
+     - -3,370 (e), -4,160 (i)
+     - -377.7 ps (e), -234.6 ps (i) at the tree's end
+     - not run
+     - not run
+     - context corner 87% (e), 66% (i)
+     - `top_s19.rst <top_s19.rst>`_
+   * - top_s19
+     - ``dve``
+     - 00f4420, flow of 575ff00
+     - global route, gates driving their registers without trees of their own
+     - +7.17 in the stage's report
+     - 0
+     - not repaired
+     - 3 (M6)
+     - 
+     - 225,701 um2, 82%
+     - `top_s19.rst <top_s19.rst>`_
+   * - top_s19h
+     - ``dve``
+     - 00f4420, flow of 575ff00
+     - ``top_s19``'s global route with hold repaired there; not routed in detail
+     - -2.9 after the hold repair
+     - -2.9
+     - -45.6 ps after the hold repair
+     - 3 (M6)
+     - 
+     - context corner 73%
+     - `top_s19.rst <top_s19.rst>`_
+   * - lane_s33
+     - ``dve_lane``
+     - 00f4420
+     - ``make lane-final`` from an empty build: routed, finished; its hold ECO route running at the stop
+     - -89.6 at the finish report
+     - -9,033
+     - 140 endpoints at the finish report
+     - 3 at global route
+     - 8 router markers at two macro edges
+     - 
+     - `lane_s33.rst <lane_s33.rst>`_
