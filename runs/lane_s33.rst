@@ -50,3 +50,9 @@ to 30 after the 14th and 8 at the end:
 
 The finish report (7.7 minutes) gives setup -89.6 ps (TNS -9.03 ns, 450 endpoints) and
 140 hold endpoints, before the ECO.
+
+The hold ECO sized up 96 drivers for slew in three rounds (61 pins stayed
+over 290 ps) and found 245 hold endpoints to repair. Its detailed route routes the whole lane again: it went from 45,623 violations
+after the first iteration to 118 after the ninth, 105 minutes in, and was
+stopped there with the session. The ECO's variant therefore has no final
+database, no threshold swaps and no sign-off.
